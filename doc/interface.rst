@@ -1,0 +1,674 @@
+Kinghorn-RTE interface specification
+====================================
+
+Kinghorn-RTE keeps the reliable-transport state of one 200 Gb/s NIC port. The
+transmit scheduler reports every packet it sends, the receive parser hands over
+every acknowledgment, and the engine answers with retransmit requests and send
+credit toward the scheduler and with completions toward the host queues. A
+two-level timing wheel times out connections whose packets stay unacknowledged.
+This document fixes everything that can be seen at the ports and registers. It
+is the reference for the testbench and the reference model.
+
+Sizes and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock ``core_clk``
+     - 1.12 ns (893 MHz); all event ports are on it
+   * - Fabric clock ``fab_clk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``; the AHB-Lite port is on it
+   * - ``NUM_BANKS`` (top parameter)
+     - 8 (6 to 8 allowed); capacity is 256 x ``NUM_BANKS`` connections (2,048 at 8)
+   * - Connection id
+     - 11 bits in every record; bank = id mod ``NUM_BANKS``, row = id div ``NUM_BANKS``
+   * - Packet sequence number (PSN)
+     - 24 bits, modulo 2^24
+   * - Time base unit
+     - 125 ns; ``send_time`` counts units modulo 2^24
+   * - Timer bucket
+     - 1 us (8 units); deadlines are kept in us modulo 2^14 (16.384 ms)
+   * - Window
+     - 64 packets: at most 64 PSNs from ``una`` are tracked
+
+Ports
+-----
+
+Every interface on ``core_clk`` is valid/ready: a transfer happens on a rising
+edge where both are high. ``valid`` and the data never depend on ``ready`` in the
+same cycle, and once ``valid`` is raised the engine's outputs hold valid and data
+until the transfer. Inputs are held to the same rule. Scan ports exist in the RTL
+and are connected when the chains are stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``
+     - in, out, in
+     - 1, 1, 128
+     - west
+     - ACK records from the receive parser
+   * - ``send_valid``, ``send_ready``, ``send_data``
+     - in, out, in
+     - 1, 1, 64
+     - east
+     - send records from the transmit scheduler
+   * - ``send_time``
+     - out
+     - 24
+     - east
+     - the time base in 125 ns units, for stamping packets; ACKs echo it
+   * - ``rtx_valid``, ``rtx_ready``, ``rtx_data``
+     - out, in, out
+     - 1, 1, 64
+     - east
+     - retransmit requests and credit messages to the transmit scheduler
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - out, in, out
+     - 1, 1, 64
+     - south
+     - completions to the host queues
+   * - ``ahb_*``
+     - 
+     - 
+     - south
+     - AHB-Lite slave on ``fab_clk``: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+       ``hwdata[31:0]``, ``hready`` in; ``hrdata[31:0]``, ``hreadyout``,
+       ``hresp`` out
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - south
+     - core clock; core reset, active low, asynchronous assertion
+   * - ``fab_clk``, ``fab_rst_n``
+     - in
+     - 1, 1
+     - south
+     - fabric clock; fabric reset, active low, asynchronous assertion
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - south
+     - scan shift enable (also the clock gates' test enable); scan mode (takes
+       the reset synchronisers' outputs from the reset pins). Both 0 in
+       functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - south
+     - scan chains: 0 to 6 in the ``core_clk`` domain, 7 in the ``fab_clk``
+       domain. ``scan_out`` is 0 in the RTL
+
+Records
+-------
+
+Bits not listed are reserved: the engine ignores them on input and drives 0 on
+output.
+
+Send record (``send_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - type
+     - 0 DATA, 1 OPEN, 2 CLOSE, 3 reserved (rejected and counted as a send reject)
+   * - 58:48
+     - conn
+     - connection id
+   * - 23:0
+     - psn
+     - DATA: the PSN sent; OPEN: the first PSN of the connection; CLOSE: ignored
+
+ACK record (``ack_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:64
+     - sack
+     - selective-ack bitmap: bit j set means PSN cum + 1 + j was received
+   * - 58:48
+     - conn
+     - connection id
+   * - 47:24
+     - echo
+     - the ``send_time`` value stamped into the packet that caused this ACK
+   * - 23:0
+     - cum
+     - cumulative PSN: every PSN before cum was received, and cum was not
+
+Retransmit record (``rtx_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - type
+     - 0 fast retransmit, 1 timeout retransmit, 2 credit only
+   * - 58:48
+     - conn
+     - connection id
+   * - 38:32
+     - credit
+     - send credit, 0 to 64 (see `Send credit`_)
+   * - 23:0
+     - psn
+     - the PSN to send again; for credit only, the connection's ``una``
+
+Completion record (``cpl_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - type
+     - 0 acknowledged, 1 connection failed
+   * - 58:48
+     - conn
+     - connection id
+   * - 38:32
+     - count
+     - acknowledged: packets newly acknowledged cumulatively (1 to 64); failed: 0
+   * - 23:0
+     - una
+     - the new cumulative PSN (acknowledged); the oldest unacknowledged PSN (failed)
+
+Connection state
+----------------
+
+Each connection has a 128-bit state word in its bank's 256x128 macro and a
+64-bit outstanding-packet bitmap in the bank's 256x64 macro, at the same row.
+Bit i of the bitmap is set while PSN ``una + i`` has been sent and is neither
+cumulatively nor selectively acknowledged. The debug read returns both words.
+After the initialisation sweep every word is zero, which is a closed connection
+with an idle timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Width
+     - Meaning
+     - Written in
+   * - 23:0
+     - ``una``
+     - 24
+     - oldest unacknowledged PSN
+     - EX
+   * - 30:24
+     - ``next_off``
+     - 7
+     - next new PSN minus ``una``, 0 to 64
+     - EX
+   * - 31
+     - ``open``
+     - 1
+     - connection open
+     - EX
+   * - 47:32
+     - ``srtt``
+     - 16
+     - smoothed RTT in 125 ns units
+     - EX
+   * - 63:48
+     - ``rttvar``
+     - 16
+     - RTT variance in 125 ns units
+     - EX
+   * - 77:64
+     - ``deadline``
+     - 14
+     - timer deadline in us, modulo 2^14
+     - EX
+   * - 80:78
+     - ``backoff``
+     - 3
+     - consecutive timeouts, 0 to 7
+     - EX
+   * - 82:81
+     - ``tstate``
+     - 2
+     - timer state: 0 idle, 1 queued, 2 filed
+     - EX
+   * - 94:83
+     - ``link``
+     - 12
+     - next connection in the same wheel bucket: bit 94 valid, 93:83 id
+     - WB
+   * - 101:95
+     - ``cwnd``
+     - 7
+     - congestion window in packets, 1 to 64
+     - WB
+   * - 108:102
+     - ``ssthresh``
+     - 7
+     - slow-start threshold in packets, 2 to 64
+     - WB
+   * - 115:109
+     - ``ca_count``
+     - 7
+     - packets acknowledged in congestion avoidance since cwnd last grew
+     - WB
+   * - 122:116
+     - ``rtx_mark``
+     - 7
+     - offset from ``una`` below which holes have been retransmitted; 0 outside
+       recovery
+     - WB
+   * - 127:123
+     - reserved
+     - 5
+     - written 0
+     - 
+
+Event processing
+----------------
+
+Each record taken from a port is one event. Events of one connection are applied
+in the order of the frame (see `Intake and order`_), and every event sees the
+complete result of every earlier event of that connection. The rules below give
+the result of one event. ``W`` is the walker's bucket time in us at the moment
+the event is applied (see `Timing wheel`_), and ``inflight`` is the number of set
+bits in the bitmap after the event.
+
+Derived values:
+
+- ``rto_base = clamp((srtt + 4 * rttvar) >> 3, RTO_MIN, RTO_MAX)`` in us, from
+  ``srtt`` and ``rttvar`` as they are before the event.
+- ``rto(b) = min(rto_base << b, RTO_MAX)``.
+- Arithmetic on PSNs is modulo 2^24 and on deadlines modulo 2^14. A deadline
+  ``d`` has passed when ``(d - W) mod 2^14`` is 0 or at least 2^13.
+
+A record whose connection id is at or above the capacity is dropped at intake
+and counted in ``ID_REJECTED``; it changes no state and produces no output.
+
+OPEN
+~~~~
+
+``una = psn``, ``next_off = 0``, bitmap 0, ``open = 1``, ``srtt = INIT_SRTT``,
+``rttvar = INIT_RTTVAR``, ``backoff = 0``, ``cwnd = INIT_CWND``, ``ssthresh =
+64``, ``ca_count = 0``, ``rtx_mark = 0``. ``deadline``, ``tstate`` and ``link``
+are kept. An OPEN of an open connection opens it afresh. Counted in
+``SEND_APPLIED``.
+
+CLOSE
+~~~~~
+
+``open = 0``, ``next_off = 0``, bitmap 0. Everything else, the timer included, is
+kept; a filed timer goes idle when the walker reaches it. A CLOSE of a closed
+connection changes nothing. Counted in ``SEND_APPLIED``.
+
+DATA
+~~~~
+
+With ``off = psn - una``:
+
+- Connection closed, reserved type, ``off >= 64``, or ``off > next_off``: rejected,
+  no change, counted in ``SEND_REJECTED``.
+- ``off = next_off`` (a new packet): bitmap bit ``off`` set, ``next_off + 1``.
+- ``off < next_off`` (the scheduler sent an outstanding packet again): no change
+  to the window.
+
+An applied DATA record that finds the bitmap empty before it also restarts the
+timer: ``backoff = 0`` and ``deadline = W + rto_base``. If ``tstate`` is idle it
+becomes queued and the connection enters the start queue. Counted in
+``SEND_APPLIED``. A DATA record produces no output.
+
+ACK
+~~~
+
+With ``adv = cum - una``:
+
+- Connection closed or ``adv > next_off``: rejected, no change, no output,
+  counted in ``ACK_REJECTED``.
+- Otherwise the ACK is applied and counted in ``ACK_APPLIED``:
+
+  1. Window: ``una = cum``, ``next_off = next_off - adv``, bitmap =
+     ``(bitmap >> adv) & ~(sack << 1)``, keeping 64 bits.
+  2. RTT, only when ``adv > 0``: ``sample = min((t_acc - echo) mod 2^24, 65535)``,
+     where ``t_acc`` is the ``send_time`` value driven in the cycle in which the
+     ACK was accepted at the port. Then ``err = sample - srtt`` (signed),
+     ``srtt = srtt + (err >>> 3)``, ``rttvar = rttvar + ((|err| - rttvar) >>> 2)``,
+     with arithmetic shifts that round toward minus infinity, and both results
+     clamped to 0 to 65535.
+  3. Timer, only when ``adv > 0``: ``backoff = 0``; if the new bitmap is not
+     empty, ``deadline = W + rto_base`` (with ``rto_base`` from step 2's inputs,
+     that is, before this ACK's sample).
+  4. Congestion window, only when ``adv > 0``: if ``cwnd < ssthresh``, ``cwnd =
+     min(cwnd + adv, 64)``; otherwise ``ca_count = ca_count + adv`` and, if then
+     ``ca_count >= cwnd``, ``ca_count = ca_count - cwnd`` and ``cwnd =
+     min(cwnd + 1, 64)``. ``rtx_mark = max(rtx_mark - adv, 0)``.
+  5. Loss: let ``recv`` be the bits below ``next_off`` that are clear in the new
+     bitmap (selectively acknowledged packets), ``hr`` the highest of them, and
+     ``h`` the lowest set bit of the new bitmap at or above ``rtx_mark``. If both
+     exist and ``h + 3 <= hr``, the ACK asks a fast retransmit of PSN ``una +
+     h``. If ``rtx_mark`` was 0 before this step, the connection enters
+     recovery: ``ssthresh = max(inflight >> 1, 2)``, ``cwnd = ssthresh``,
+     ``ca_count = 0``. In either case ``rtx_mark = h + 1``. Counted in
+     ``RTX_FAST``.
+  6. Output: a fast retransmit record if step 5 asked for one; otherwise a
+     credit-only record if ``adv > 0``; otherwise none. A completion
+     (acknowledged, ``count = adv``, the new ``una``) if ``adv > 0``.
+
+Send credit
+~~~~~~~~~~~
+
+Every retransmit record carries ``credit = max(0, min(cwnd - inflight, 64 -
+next_off))`` from the state after the event. The scheduler must not send a new
+PSN beyond the credit; a DATA record at ``una + 64`` or later is rejected in any
+case.
+
+Timer pop
+~~~~~~~~~
+
+The walker takes connections off the list of the bucket it walks, one a timer
+slot (see `Timing wheel`_). For each popped connection:
+
+- Closed, or bitmap empty: ``tstate`` becomes idle. No output.
+- ``deadline`` has passed (a timeout): ``backoff = min(backoff + 1, 7)``.
+
+  - If the new ``backoff`` exceeds ``RETRY_LIMIT``, the connection fails: a
+    completion (failed, ``una``), ``open = 0``, ``next_off = 0``, bitmap 0,
+    ``tstate`` idle. Counted in ``CONN_FAILED``.
+  - Otherwise a timeout retransmit record for PSN ``una``, ``ssthresh =
+    max(inflight >> 1, 2)``, ``cwnd = 1``, ``ca_count = 0``, ``rtx_mark = 1``,
+    ``deadline = W + rto(backoff)``, and the connection is filed again at
+    ``min(deadline, W + rto_base)``. Counted in ``RTX_TIMEOUT``.
+
+- Otherwise (the deadline has moved later): filed again at ``min(deadline, W +
+  rto_base)``.
+
+Timing wheel
+------------
+
+The time base is a 32-bit phase accumulator that adds ``TIME_INC`` every
+``core_clk`` cycle. Each carry out advances ``send_time`` by one 125 ns unit, and
+the current time in us, ``now``, is ``send_time[16:3]``. The reset value of
+``TIME_INC`` is 38,482,907, which is 2^32 x 1.12 / 125 rounded.
+
+A connection whose timer is filed sits on the singly linked list of one bucket.
+The fine wheel has 256 buckets of 1 us (a 256x32 macro) and the coarse wheel 64
+buckets of 256 us (a 64x28 macro). A bucket word holds the list head: bit 11
+valid, bits 10:0 the connection id, the rest 0. Filing prepends, so the order in
+which the connections of one bucket are popped is free.
+
+Filing at time ``T`` (always later than ``W``): if ``T - W < 256`` the connection
+goes to fine bucket ``T[7:0]``, otherwise to coarse bucket ``T[13:8]``. A filing
+therefore never targets the bucket being walked. No connection is filed further
+ahead than its ``rto_base``, so a longer deadline is reached by being filed again.
+
+The walker holds ``W``. It walks bucket ``W`` once ``now >= W``: when ``W[7:0]``
+is 0 it first empties coarse bucket ``W[13:8]`` (a cascade), then fine bucket
+``W[7:0]``. Emptying a bucket reads and clears its head, then pops its list one
+connection a timer slot, each pop following the popped connection's ``link``.
+Cascaded connections are popped by the same rule as any other, so each is filed
+again into a fine bucket or times out. When the fine list is empty, ``W``
+advances by one. A timer therefore fires at the walk of the first bucket at or
+after its deadline, or of the bucket it is filed in, whichever is later.
+
+Queued connections (start queue, 16 entries) are filed by the timer slot: a
+connection whose ``tstate`` is queued is filed at ``deadline`` if that is later
+than ``W``, else at ``W + 1``, and its ``tstate`` becomes filed; any other is
+dropped from the queue unchanged.
+
+Timer slot priority, highest first:
+
+1. A filing, when the start queue holds 8 or more entries.
+2. A walker step (head read or pop), when its output queues have room.
+3. A debug read.
+4. A filing.
+
+Lateness. The walker's lag is ``now - W``. With the output queues accepting, a
+minimum RTO of 20 us and all 2,048 connections active, the lag stays within 16
+us. A timer then fires at most 17 us after its deadline (the lag plus the
+bucket). A stalled walker delays timers but never fires one early, because every
+deadline is computed from ``W``.
+
+Intake and order
+----------------
+
+After reset the engine runs in frames of three ``core_clk`` cycles: slot 0 takes
+a send record, slot 1 an ACK, slot 2 a timer step. A slot whose source has
+nothing waiting is a bubble; slots are not lent to other sources. An event is
+admitted in its slot only when every queue it may write has room for it, counting
+events already in flight:
+
+- a send record may write the start queue;
+- an ACK may write the retransmit queue and the completion queue;
+- a timer pop may write either output queue.
+
+A bank reads or writes once a cycle. An event whose slot met, one frame earlier,
+an event of another connection in the same bank waits one frame (its slot is a
+bubble). The line rate is therefore one send record and one ACK a frame while
+consecutive records of one source go to different banks.
+
+The retransmit and completion queues hold 16 entries each and present their
+records in the order in which events were applied. An ACK that writes both
+queues writes them in the same cycle. An ACK accepted with no contention (its
+slot free of stalls and both output queues empty and ready) presents its
+retransmit record on ``rtx_valid`` within 10 cycles of the edge on which it was
+accepted; the requirement is 11.
+
+Where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Events of one connection in consecutive slots
+     - applied in slot order; each sees the previous result
+   * - Events of two connections in one bank, same slot of consecutive frames
+     - the later waits one frame; order within each source is kept
+   * - Send and ACK of one connection in one frame
+     - the send first (slot 0), then the ACK (slot 1)
+   * - Several connections due in one bucket
+     - popped in an order that is free
+   * - A filing and the walker on one wheel macro
+     - never the same bucket; both take effect
+   * - Configuration write and events in flight
+     - each event uses the old or the new value; the order is free
+   * - Counter increment and a counter read
+     - the read returns the value before or after the increment
+   * - Debug read and events of the same connection
+     - the read returns the word as it stood between two events
+   * - Start queue full
+     - send records wait at the port (``send_ready`` falls when the skid buffer fills)
+
+Registers
+---------
+
+AHB-Lite, 32-bit words at word-aligned addresses. ``ID`` and ``STATUS`` are
+answered by the fabric side and never wait; every other register is in the core
+domain and is reached through the crossing, with wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B525445
+     - block identity
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0: core ready (reset ended and the initialisation sweep done), as
+       synchronised to ``fab_clk``
+   * - 0x010
+     - ``TIME_INC``
+     - RW
+     - 38482907
+     - time base increment per cycle (units of 125 ns / 2^32)
+   * - 0x014
+     - ``RTO_MIN``
+     - RW
+     - 20
+     - minimum RTO in us, bits 13:0; a value below 20 is stored as 20
+   * - 0x018
+     - ``RTO_MAX``
+     - RW
+     - 8000
+     - maximum RTO in us, bits 12:0; larger values are stored as 8191
+   * - 0x01C
+     - ``RETRY_LIMIT``
+     - RW
+     - 6
+     - bits 2:0, timeouts in a row before a connection fails
+   * - 0x020
+     - ``INIT_CWND``
+     - RW
+     - 10
+     - bits 6:0, cwnd after OPEN; 0 is stored as 1, above 64 as 64
+   * - 0x024
+     - ``INIT_SRTT``
+     - RW
+     - 800
+     - bits 15:0, srtt after OPEN, 125 ns units
+   * - 0x028
+     - ``INIT_RTTVAR``
+     - RW
+     - 200
+     - bits 15:0, rttvar after OPEN, 125 ns units
+   * - 0x100
+     - ``SEND_APPLIED``
+     - RO
+     - 0
+     - send records applied
+   * - 0x104
+     - ``SEND_REJECTED``
+     - RO
+     - 0
+     - send records rejected by the rules of DATA
+   * - 0x108
+     - ``ACK_APPLIED``
+     - RO
+     - 0
+     - ACKs applied
+   * - 0x10C
+     - ``ACK_REJECTED``
+     - RO
+     - 0
+     - ACKs rejected
+   * - 0x110
+     - ``ID_REJECTED``
+     - RO
+     - 0
+     - records of either kind dropped at intake for an id at or above the capacity
+   * - 0x114
+     - ``RTX_FAST``
+     - RO
+     - 0
+     - fast retransmit records
+   * - 0x118
+     - ``RTX_TIMEOUT``
+     - RO
+     - 0
+     - timeout retransmit records
+   * - 0x11C
+     - ``CONN_FAILED``
+     - RO
+     - 0
+     - connections failed after the retry limit
+   * - 0x120
+     - ``LAG_MAX``
+     - RO
+     - 0
+     - largest walker lag seen, in us, bits 13:0
+   * - 0x124
+     - ``NOW``
+     - RO
+     - 0
+     - ``now`` in us, bits 13:0
+   * - 0x128
+     - ``WALKER``
+     - RO
+     - 0
+     - ``W`` in us, bits 13:0
+   * - 0x200
+     - ``DBG_CONN``
+     - RW
+     - 0
+     - write: start a debug read of connection bits 10:0 (ignored while busy);
+       read: bit 31 busy, bit 30 id beyond capacity, bits 10:0 the id
+   * - 0x210 to 0x21C
+     - ``DBG_STATE0`` to ``3``
+     - RO
+     - 0
+     - the state word of the last debug read, bits 31:0 first
+   * - 0x220, 0x224
+     - ``DBG_BITMAP0``, ``1``
+     - RO
+     - 0
+     - the bitmap of the last debug read, bits 31:0 first
+
+Counters are 32 bits and wrap. Configuration registers are read back as stored.
+A debug read of an id beyond the capacity sets bit 30 and returns zeros.
+
+Transfer rules: only word transfers (``hsize`` = 2) to word-aligned addresses
+are served. Any other transfer, an unmapped address, and any core-domain access
+while the core is in reset or sweeping answers with the two-cycle ERROR response.
+IDLE and BUSY transfers answer OKAY with no wait. Bursts are served as single
+transfers; ``hburst`` and ``hprot`` are ignored. Writes to read-only registers
+are ignored (OKAY).
+
+Resets
+------
+
+Each reset acts on its own domain alone.
+
+``core_rst_n`` low drops every event in flight and every queue entry, returns the
+configuration registers and counters to their reset values, and holds
+``ack_ready``, ``send_ready``, ``rtx_valid`` and ``cpl_valid`` low. After it
+rises, a synchroniser releases the core two ``core_clk`` edges later, and an
+initialisation sweep writes zero to every row of every macro (256 cycles). The
+ports stay closed through the sweep, and ``STATUS`` bit 0 rises after it. An AHB
+access to a core-domain register meanwhile ends with ERROR, including one that
+was waiting when the reset fell.
+
+``fab_rst_n`` low resets the AHB slave only: ``hreadyout`` is high, ``hresp`` is
+OKAY, and no transfer is taken. The core, its configuration and its counters run
+on. An access that the core was serving when the fabric reset fell is abandoned
+by the core. After ``fab_rst_n`` rises, the first transfer is served normally;
+it is held with wait states until the crossing is idle.
+
+Scan
+----
+
+``scan_en`` enables shifting and opens every clock gate; ``scan_mode`` takes the
+reset synchronisers' outputs from the reset pins. Chains are stitched after
+placement; the RTL drives ``scan_out`` low.
