@@ -447,9 +447,11 @@ Timer slot priority, highest first:
 4. A filing.
 
 Lateness. The walker's lag is ``now - W``. With the output queues accepting, a
-minimum RTO of 20 us and all 2,048 connections active, the lag stays within 16
-us. A timer then fires at most 17 us after its deadline (the lag plus the
-bucket). A stalled walker delays timers but never fires one early, because every
+minimum RTO of 20 us and all 2,048 connections active, with the connections of a
+bucket spread over the banks, the lag stays within 16 us, and a timer fires at
+most 17 us after its deadline (the lag plus the bucket). A bucket whose
+connections all sit in one bank takes a bank bubble on every other pop and can
+lag up to about 28 us. A stalled walker delays timers but never fires one early, because every
 deadline is computed from ``W``.
 
 Intake and order

@@ -1,0 +1,885 @@
+Kinghorn-RTE design specification
+=================================
+
+Kinghorn-RTE is the reliable-transport engine of one 200 Gb/s port of the
+offload NIC. It keeps acknowledgment and retransmission state for 2,048
+connections. The transmit scheduler reports each packet it sends, and the
+receive parser hands over each acknowledgment. The engine answers with
+retransmit requests and send credit toward the scheduler and with completions
+toward the host queues. A two-level timing wheel times out connections whose
+packets stay unacknowledged. The NIC carries two copies, one per port, and each
+runs on the clock of its port.
+
+What is seen at the ports and registers is specified in the Kinghorn-RTE
+interface specification and is not repeated here. This document describes how
+the block is built and derives its sizes and margins.
+
+Frame
+-----
+
+A minimum packet of 84 bytes (672 bits) lasts 3.36 ns at 200 Gb/s. We divide
+that time into three ``core_clk`` cycles of 1.12 ns (893 MHz), which form one
+frame:
+
+- slot 0 takes a send record,
+- slot 1 takes an ACK,
+- slot 2 takes a timer step (a walker step, a filing from the start queue, or a
+  debug read).
+
+At line rate the engine applies one send record and one ACK a frame, and the
+wheel gets one step a frame. A slot whose source has nothing waiting is a
+bubble. Slots are not lent to another source, because the bank rule below
+relies on each slot keeping its source.
+
+Connection state is kept in SRAM and all events pass through one shared
+pipeline. The alternative, dedicated logic for each connection, is weighed in
+"PSi: a silicon compiler for very fast protocol processing", section 4.4. At
+2,048 connections of 192 bits each, memory with a shared pipeline is by far the
+smaller choice.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Work
+   * - ``rte_ack_in``
+     - skid buffer of two entries with registered ``ready`` at the west edge,
+       ACK decode
+   * - ``rte_send_in``
+     - skid buffer of two entries with registered ``ready`` at the east edge,
+       send record decode
+   * - ``rte_intake``
+     - slot pick, bank and row, id range check, compare with the three events
+       ahead, queue credit check
+   * - ``rte_bank`` (x ``NUM_BANKS``)
+     - one 256x128 state macro and one 256x64 bitmap macro on a shared address,
+       chip enable and write enable
+   * - ``rte_merge``
+     - ack advance, bitmap shift and SACK merge, DATA window rules (EX)
+   * - ``rte_estimator``
+     - RTT sample, ``srtt``, ``rttvar``, ``rto_base``, backoff and deadline (EX)
+   * - WB stage
+     - popcount, ``cwnd``, ``ssthresh`` and ``ca_count`` rules, hole pick,
+       ``rtx_mark``, credit, output records, timer link, write word
+   * - ``rte_wheel``
+     - time base, walker, start queue (16 entries), fine and coarse wheel macros
+   * - ``rte_rtx_out``, ``rte_cpl_out``
+     - output queues of 16 entries with registered ``valid`` and data at the
+       pins
+   * - ``rte_host``
+     - AHB-Lite slave on ``fab_clk``, fabric side of the crossing
+   * - ``rte_regs``
+     - configuration, counters and debug result, core side of the crossing
+   * - Wrappers
+     - ``rte_sram_256x128``, ``rte_sram_256x64``, ``rte_sram_256x32``,
+       ``rte_sram_64x28``, ``rte_clock_gate``, ``rte_sync``,
+       ``rte_reset_sync``
+
+ACKs enter at the west edge and send records at the east edge. Intake, the bank
+mux, the forwarding network, merge and estimator sit in the middle of the logic
+band, under the bank macros. The retransmit queue and ``send_time`` leave at the
+east edge, next to the wheel. Completions and the AHB port leave at the south
+edge.
+
+Intake computes bank = id mod ``NUM_BANKS`` and row = id div ``NUM_BANKS``.
+At ``NUM_BANKS`` = 8 these are plain bit fields of the id. At 6 or 7 they need a
+constant divider, which fits in the IN stage. Ids at or above the capacity are
+dropped at intake and counted.
+
+Pipeline
+--------
+
+An event takes five stages. Cycle numbers count from intake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - IN
+     - slot pick, bank and row, hazard compare, queue credit check, into IR
+   * - 1
+     - RA
+     - IR drives the bank address and chip enable, the macros sample at the end
+       of the cycle
+   * - 2
+     - RD
+     - macro read data (218 ps after the clock), bank mux, bypass of the events
+       two and three ahead, into RD (192 bits)
+   * - 3
+     - EX
+     - 2:1 bypass of the event one ahead (registered select), ack advance,
+       bitmap shift and merge, send update, timer decision, estimator, into XR
+   * - 4
+     - WB
+     - late fields (in-flight count, ``cwnd`` and ``ssthresh`` rules, hole pick,
+       timer link from the wheel), write word, macro write at the end of the
+       cycle, records into the output queues
+
+Banks
+~~~~~
+
+An event reads its bank at the end of cycle 1 and writes it at the end of cycle
+4. The distance is three cycles, one frame. A write therefore meets only the
+read of the same slot one frame later, and a bank never sees more than one
+access in a cycle:
+
+- If the later event is on the same connection, it skips the read and takes
+  the forwarded write word.
+- If it is on another connection of the same bank, its slot becomes a bubble
+  and it waits one frame.
+
+The macros are single-port, which is all the kit offers. With 8 banks and
+connections spread over them, an event meets the same bank as the event three
+cycles ahead one time in eight.
+
+Forwarding
+~~~~~~~~~~
+
+Events of one connection can sit in consecutive cycles, and each must see the
+result of the one before. Intake compares the id with the three events ahead
+and registers the selects. No compare then sits in a data path. A forward
+always carries the write word of the older event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Newest writer
+     - Taken in
+     - Source
+   * - Event one ahead
+     - EX (EX fields), WB (WB fields)
+     - XR, and the WB output register
+   * - Event two ahead
+     - RD
+     - write word being formed in WB in the same cycle
+   * - Event three ahead
+     - RD
+     - register holding the last write word
+   * - Four or more ahead
+     - RA
+     - macro (already written)
+
+Each state field has exactly one writing stage, given in the "Connection
+state" table of the interface specification. EX writes the window, the RTT
+estimates and the timer fields. WB writes ``cwnd``, ``ssthresh``,
+``ca_count``, ``rtx_mark`` and ``link``. This gives two one-cycle loops:
+
+- EX to XR to EX, for the ack advance and the bitmap shift and merge. This is
+  the loop that the requirements fix at one cycle.
+- WB to the WB output register to WB, for the WB fields. WB takes them from the
+  WB output of the event ahead when it is on the same connection, else from RD.
+
+EX never reads a WB field. If both stages wrote ``cwnd``, a timeout, a DATA
+record and an ACK on one connection in three consecutive slots would lose one
+of the two updates. The rules of the interface specification are split so that
+any step that needs ``inflight``, ``cwnd`` or ``rtx_mark`` falls in WB.
+
+Timer slot events
+~~~~~~~~~~~~~~~~~
+
+The timer slot carries four kinds of event:
+
+- HEAD reads and clears a bucket head. It reads the wheel macro in EX and writes
+  zero in WB, with no bank access.
+- POP takes the connection at the walker's chain head through the bank like any
+  event. Its ``link`` is taken from RD and becomes the next chain head in time
+  for the next timer slot. EX decides idle, timeout or filing again and the
+  target bucket, which is read in EX and written in WB.
+- FILE takes the head of the start queue and files it, the same way.
+- DEBUG reads a connection and hands the write word and bitmap to ``rte_regs``,
+  writing them back unchanged.
+
+Timer events are three cycles apart. The wheel reads (EX) and writes (WB) of
+two timer events therefore fall in different cycles.
+
+ACK to retransmit request
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements allow 11 cycles from an accepted ACK to its retransmit request
+with no contention. We count the cycles after the edge that accepts the ACK.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Skid buffer to intake, decode
+     - 1
+   * - Wait for slot 1 of the frame
+     - 0 to 2
+   * - IN, RA, RD, EX, WB (WB writes the retransmit queue)
+     - 5
+   * - Queue to output register
+     - 1
+   * - Output register, ``rtx_valid`` high
+     - 1
+   * - Total
+     - at most 10
+
+This leaves one cycle to the requirement. The testbench reports the largest
+figure over ACKs that met no contention.
+
+Memories
+--------
+
+Eighteen macros at ``NUM_BANKS`` = 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 22 18 22
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Area (um²)
+   * - Connection state (128-bit word)
+     - 8
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 8 x 1,404.5
+   * - Outstanding-packet bitmap
+     - 8
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 8 x 702.2
+   * - Fine wheel, 256 buckets
+     - 1
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 351.1
+   * - Coarse wheel, 64 buckets
+     - 1
+     - ``fakeram7_64x28``
+     - 14.63 x 6
+     - 87.8
+   * - Total
+     - 18
+     -
+     -
+     - 17,292.7
+
+Why 256x128 and 256x64 in each bank:
+
+- A connection needs 123 bits of state and a 64-bit bitmap, 192 bits with
+  padding. At 256 rows a bank holds 256 connections, and 8 banks hold the
+  2,048 of the requirements.
+- The kit has no 192-bit macro. One ``fakeram7_256x256`` per bank would leave 64
+  bits a row unused, take 2,793 um² against 2,106.7 um² for the pair (5,490 um²
+  more over 8 banks), and be 33.25 um wide. Eight such columns would not fit the
+  row described under `Floorplan`_.
+- The state word and the bitmap are read and written together. The two
+  macros share address, chip enable and write enable and behave as one 192-bit
+  memory.
+
+The fine wheel holds a 12-bit head (valid and id) per bucket. The 256x32 is
+the smallest 256-row macro in the kit. The coarse wheel uses the 64x28 that the
+requirements name, with 12 of its 28 bits in use.
+
+All four are single-port with one access a cycle and no write mask. A write
+stores a whole word. Their pins sit on the left edge on M4, with read data at
+the bottom and the clock and control pins at the top. M1 to M4 are blocked over
+them. Their Liberty is typical only, and the constraints derate the macros by
+10% in place of the 5% used for cells.
+
+Each macro sits in its wrapper (``rte_sram_*``) with a clock gate enabled by
+the access. The kit's behavioural model of ``fakeram_*`` ORs a write into
+the stored word, and ``fakeram7_64x28`` ships only a stub. We therefore write
+models of all four. Synthesis treats the macros as black boxes from their
+Liberty.
+
+After ``core_rst_n`` an initialisation sweep writes zero to all rows of all
+macros (rows 0 to 255, and 0 to 63 of the coarse wheel), all macros in
+parallel, in 256 cycles. No port is ready until it ends.
+
+Timing wheel
+------------
+
+The time base is a 32-bit phase accumulator that adds ``TIME_INC`` every cycle.
+Its reset value, 38,482,907, is 2^32 x 1.12 / 125 rounded. A carry then comes
+each 125 ns and advances ``send_time``. A fine bucket is 1 us (8 units). The
+fine wheel spans 256 us and the coarse wheel 64 x 256 us = 16.384 ms, which
+matches the 14-bit deadline in microseconds.
+
+Each bucket holds the head of a singly linked list. The ``link`` and ``tstate``
+of a connection sit in its state word. Filing prepends. It reads the bucket
+head, writes the connection's ``link`` along with the state write, and writes
+the bucket head. Only the timer slot files.
+
+Two rules keep the wheel cheap and safe:
+
+- "now" for all deadlines is the walker's bucket time ``W``, not the time
+  base. A stalled walker delays timers but cannot alias them.
+- No connection is filed further ahead than its ``rto_base``. A longer
+  deadline (backoff) is reached by filing again when the bucket is walked.
+
+An ACK only moves the deadline, and the walk files again any connection whose
+deadline has moved. A timer therefore fires at bucket resolution, at most one
+bucket after its deadline plus the walker's lag. That retransmission timers
+need no finer resolution is argued in the "A General-Purpose Protocol Processor"
+thesis, section 4.2.
+
+Timer-slot budget
+~~~~~~~~~~~~~~~~~
+
+One timer slot a frame gives 1 us / 3.36 ns = 297.6 timer steps a microsecond.
+
+An active connection costs at most two timer steps per minimum RTO: one filing
+from the start queue and one pop when its bucket is walked. A pop that files
+the connection again does so within the same step. For 2,048 connections that is
+2 x 2,048 = 4,096 steps per minimum RTO.
+
+We allow 80% of the timer slots for these steps. The other 20% cover bank
+bubbles (one step in eight for ids spread over the banks), bucket head
+reads (one a microsecond, 0.3% of the slots), cascades and debug reads. The
+minimum RTO must then satisfy
+
+  RTO_MIN >= 4,096 / (0.8 x 297.6 per us) = 4,096 / 238.1 per us = 17.2 us.
+
+We set the floor at 20 us, and ``RTO_MIN`` stores any smaller value as 20. At
+20 us there are 20 x 297.6 = 5,952 timer slots per minimum RTO, of which the
+4,096 steps use 68.8%.
+
+A connection whose ``rto_base`` is 256 us or more is filed in the coarse wheel
+and costs three steps (filing, cascade, pop) per ``rto_base``. That is less than
+0.3 steps per 20 us, well inside its share.
+
+Walker lateness
+~~~~~~~~~~~~~~~
+
+The lag is ``now - W``. The interface specification bounds it at 16 us with the
+output queues accepting, a minimum RTO of 20 us and all 2,048 connections
+active. The bound follows from the slot budget.
+
+The largest backlog is the whole budget falling due at once. All 2,048
+connections sit in one fine bucket, and each popped connection needs at most
+one more step before the walker catches up (a filing after it goes idle and
+restarts, or a second pop after a short move of its deadline). After a timeout,
+a filing or a fresh move, a deadline lies about ``RTO_MIN`` = 20 us ahead of
+``W``, beyond the lag, so no connection needs a third step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Timer slots during the catch-up
+     - Slots
+   * - Pops of the full bucket
+     - 2,048
+   * - One more step for each popped connection
+     - 2,048
+   * - Head reads, one per fine bucket walked (16) and one cascade
+     - 17
+   * - Bank bubbles, one in eight of the 4,113 steps above
+     - 514
+   * - Debug reads (ranked below the walker, so none while it lags)
+     - 0
+   * - Total
+     - 4,627
+
+At 297.6 slots a microsecond, 4,627 slots take 15.5 us, within the 16 us
+bound (4,762 slots). A timer then fires at most 17 us after its deadline, the
+lag plus one bucket. Note that 16 us is 80% of the 20 us minimum RTO, the same
+share as in the budget above.
+
+The bubble count assumes that consecutive timer events fall in random banks. A
+bucket whose list puts connections of one bank next to each other would bubble
+on each step and take 8,209 slots, about 27.6 us. The workload run on all 2,048
+connections at the minimum RTO reads ``LAG_MAX`` to check the bound.
+
+With an output queue full, the walker holds (its slot serves a filing or a debug
+read instead) and the lag grows. Timers then fire late, never early.
+
+Clocks and clock gating
+-----------------------
+
+``core_clk`` (1.12 ns) enters at the south edge, and its root sits under the
+logic band. ``fab_clk`` (2.5 ns, asynchronous to ``core_clk``) also enters at
+the south edge, toward the east. It clocks only ``rte_host``, which holds the
+fabric side of the crossing.
+
+The idle target pushes gating toward the root. All clock gates are
+``rte_clock_gate`` instances (an ICG cell with ``scan_en`` on its test enable):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Gate
+     - Enable
+     - Placement
+   * - Event pipeline (IN to WB registers, merge, estimator, WB)
+     - any event in flight, reset, sweep
+     - near the root
+   * - Output queues (control and storage)
+     - queue not empty, a write, reset
+     - near the root
+   * - Start queue
+     - queue not empty, a write, reset
+     - near the root
+   * - Registers (access, counters, debug result)
+     - an AHB access, a count, a debug read, reset
+     - near the root
+   * - Skid-buffer data
+     - the port's ``valid``, reset
+     - at the port edge
+   * - Each macro (18)
+     - the macro's chip enable, sweep
+     - in the channel beside the macro's clock pin
+
+Always clocked are the time base, the walker, the skid-buffer control, the
+synchronisers and the reset synchronisers. At idle (no events, wheel ticking)
+only these run, plus the event pipeline for about six cycles a microsecond while
+the walker reads the next bucket head.
+
+Each enable includes the reset and the sweep. The registers reset
+synchronously, and a closed gate would leave them unreset.
+
+The skid-buffer data registers (384 flops) have a separate gate. Left on the
+always-clocked tree, they would be more than three times the rest of it. Their
+gate is driven from the port's ``valid`` and must sit at the edge, within the
+port budget.
+
+Skew must stay within 80 ps over all ``core_clk`` sinks, macro clock pins
+included. The coarse gates sit within a few microns of the root. The gated
+branches then start at the same point and the tree builder balances the leaves
+below them. The macro gates are leaf gates, and the clock reaches them through
+the channels. The clock pins sit up to 84 um above the band (see `Floorplan`_),
+so clock buffers must be placed in the channel rows beside them. Clock nets use
+M4 to M7. Skew is measured over all sinks by a script of the project.
+
+Resets
+------
+
+Each clock domain has a reset, and a reset of one domain alone is
+specified in the "Resets" section of the interface specification. In the
+design:
+
+- ``rte_reset_sync`` asserts asynchronously and releases after two edges of its
+  clock. It is the only place with an asynchronous reset, because the ASAP7
+  scan flops have none. All other registers reset synchronously.
+- ``scan_mode`` takes the synchronisers' outputs from the reset pins. The
+  tester then controls reset during shift and capture.
+- After the core release, the sweep runs for 256 cycles with all core-side
+  ``ready`` and ``valid`` low. It then sets the core-ready level, which reaches
+  ``STATUS`` bit 0 through a synchroniser.
+- A core reset drops the queues and all events in flight and keeps the AHB
+  port answering. Core-domain accesses then end with ERROR.
+- A fabric reset leaves the core, its configuration and its counters running.
+
+AHB crossing
+------------
+
+``rte_host`` serves ``ID`` and ``STATUS`` on the fabric side and passes all
+other accesses to ``rte_regs`` over a four-phase request and acknowledge pair:
+
+1. The fabric side raises ``req`` with address and write data held.
+2. The core side synchronises ``req``, performs the access, drives read data
+   and error, and raises ``ack``.
+3. The fabric side synchronises ``ack``, completes the AHB data phase and drops
+   ``req``.
+4. The core side sees ``req`` low and drops ``ack``.
+
+Address, write data and read data are held stable while the level that
+qualifies them stands. Only the request, the acknowledge and two status
+levels pass through ``rte_sync``:
+
+- The fabric side watches a synchronised core-ready level. It answers ERROR
+  without a request while the core is in reset or sweeping, and abandons a
+  waiting request with ERROR if core-ready falls.
+- If the fabric resets while ``req`` stands, the core sees ``req`` fall before
+  its ``ack``. It abandons the access and drives a synchronised busy level
+  until it is idle. After ``fab_rst_n`` rises, the fabric side starts no
+  request until ``ack`` and busy are both low, holding the transfer with wait
+  states.
+
+All paths between the domains are held to 1.12 ns by ``set_max_delay``, with no
+hold check. We estimate a core-domain access at about seven ``fab_clk`` cycles
+(two synchroniser stages each way plus the access), and a following one waits
+about four more while the pair returns to zero. The number of wait states is not
+part of the interface.
+
+Scan
+----
+
+Scan is mux-D full scan of the functional flops, in 8 chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 6
+     - ``core_clk``
+     - all core flops, balanced to within one flop
+   * - 7
+     - ``fab_clk``
+     - ``rte_host`` and the fabric-side synchronisers
+
+- The flops are swapped for scan flops after the floorplan and stitched by
+  location after the first global placement. The ASAP7 scan flops have only an
+  inverted output, and the chains invert along their length.
+- Each chain stays in one clock domain and needs no lock-up latch. No chain
+  ends on a synchroniser's first stage.
+- ``scan_en`` opens all clock gates through their test enable and gets a
+  buffer tree. ``scan_mode`` bypasses the reset synchronisers.
+- Shift runs at 100 MHz on both clocks (mode ``shift``).
+- The macros are outside the chains.
+
+Floorplan
+---------
+
+This is the first version. It is redesigned from the first placement and
+frozen at RTL freeze.
+
+Outline
+~~~~~~~
+
+The die is a 1.5:1 rectangle with the core inset by 2.16 um. Utilisation is
+(cells + taps + macros) / core area, counted on the floorplan with the
+synthesised netlist, and starts at 52%. The core area is therefore
+
+  core area = (cells + taps + 17,292.7 um²) / 0.52.
+
+The die size follows from the first synthesis and is not set here.
+
+North row
+~~~~~~~~~
+
+The north of the core holds one row of macro columns. Each bank column is its
+state macro with its bitmap macro stacked above, 126 um tall with left edges
+aligned:
+
+- The state macro sits at the bottom, unflipped (or mirrored about the vertical
+  axis in the left column of a pair). Its read data, the widest bus, then faces
+  the logic band.
+- The bitmap macro above it is flipped about the horizontal axis (about both
+  axes in the left column of a pair). Its clock, address and control pins then
+  meet those of the state macro at 84 um, and one group of buffers in the
+  channel serves both.
+- Columns are mirrored in pairs. The two columns of a pair face one shared
+  pin channel.
+- The wheel macros stack in a ninth column at the east end, the fine wheel at
+  the bottom, beside the wheel logic.
+
+A channel is either at least 18 um wide and placeable with taps, or routing-only
+under a placement blockage. Rows narrower than 14 um beside a macro get no taps,
+and a narrower channel cannot hold cells. Pin channels must be placeable, because
+the clock and hold buffers of the macros sit in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Row width
+     - um
+   * - 8 bank columns of 16.72
+     - 133.76
+   * - Wheel column (the wider of 8.36 and 14.63)
+     - 14.63
+   * - 5 pin channels of 18 (4 shared by pairs, 1 for the wheel)
+     - 90.00
+   * - 3 back-to-back gaps between pairs, two 1 um halos each
+     - 6.00
+   * - Halos at the two core edges
+     - 2.00
+   * - Total core width needed
+     - 246.39
+
+A 1.5:1 die with a 2.16 um inset has a core 246.39 um wide when the die is
+250.71 um wide. The core is then 162.82 um tall and 40,117 um² in area, and at
+52% it holds 17,292.7 um² of macros with 3,568 um² of cells and taps. This is
+about 0.07 um² for each of the 50,000 instances of the requirements. If the
+first synthesis gives less cell area, the outline at 52% is narrower than the
+row. We then make the wheel channel routing-only, which saves 10 um. The wheel
+clock pins sit within 48 um of the band, and their buffers can stand in it.
+
+The buses leave the macro pins on M4 and run down on M5 and M7, in the channels
+and over the macros, which block only M1 to M4.
+
+Logic band
+~~~~~~~~~~
+
+Below the row, a logic band spans the full width. With the column height of
+126 um and a halo above and below, the band is the core height less 128 um,
+about 35 um at the smallest outline above. From west to east:
+
+- ACK skid buffers at the west end, next to the ACK pins.
+- Intake, the bank mux, forwarding, merge, estimator and WB in the middle.
+- Send skid buffers, ``send_time``, the retransmit queue and the wheel logic at
+  the east end.
+- Completion queue and AHB logic at the south edge, toward the east.
+
+The 8:1 bank mux is built as a tree along the row. The 2:1 stage of each pair
+sits at the foot of its shared channel, the next stage between two pairs, and
+the last stage in the middle. No cross-section of the band then carries more
+than two 192-bit read buses, where a central mux would draw four from each
+side. The write word is one 192-bit bus broadcast along the row, since only
+the addressed bank's write enable is raised.
+
+Pins
+~~~~
+
+Pins are placed by query of the port names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 10 15
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+   * - West
+     - ``ack_*``
+     - 130
+     - M4
+   * - East
+     - ``send_*`` (with ``send_time``), ``rtx_*``
+     - 156
+     - M4
+   * - South
+     - ``cpl_*``, ``ahb_*``, clocks, resets, ``scan_*``
+     - 181
+     - M5
+
+On the west and east edges the pins stay within the band's span. At four M4
+tracks apart (0.192 um) the ACK pins take 25 um and the east pins 30 um.
+
+Power grid
+~~~~~~~~~~
+
+- Cell rails on M1 and M2.
+- Straps on M5 over the whole core. They run denser over the macros to reach
+  the macros' M4 supply stripes, and climb to M8 through M6 and M7 at their
+  crossings.
+- Main grid on M8 and M9, with the supply pins on M9.
+- Signals on M1 to M7 only.
+
+The requirements give SRAM power estimates for IR analysis of 3 mW per
+256x128, 2 mW per 256x64 and 1 mW per wheel macro, 42 mW in all. Static IR
+drop must stay within 3% per rail. The integration notes share that limit out
+between the block and the chip.
+
+Timing budgets
+--------------
+
+All figures are at SS, 0.63 V, 100 C, with 35 ps setup uncertainty. The figures
+for logic and wire are estimates for placement to confirm.
+
+RD stage
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - RD path, farthest bank
+     - ps
+   * - Macro clock to read data
+     - 218
+   * - 10% derate on the typical-only macro model
+     - 22
+   * - Wire from the farthest column, about 250 um on M5 to M7 with repeaters
+     - 130
+   * - 8:1 bank mux (three 2:1 levels)
+     - 75
+   * - Bypass of the events two and three ahead
+     - 35
+   * - Flop setup
+     - 30
+   * - Setup uncertainty
+     - 35
+   * - Total
+     - 545
+
+RD uses about 0.55 ns of the 1.12 ns cycle. The remaining 0.57 ns covers the
+skew between the gated macro clocks and the RD flops and the 5% derates on
+cells and wires.
+
+EX loop
+~~~~~~~
+
+The loop runs from XR through the 2:1 bypass, the 24-bit subtract and compare
+(``adv`` against ``next_off``), the 64-bit shift by up to 64, the SACK merge and
+the empty test, back to XR. The estimator runs in parallel, with its update of
+``srtt`` and ``rttvar`` and ``rto_base`` for the new deadline.
+
+- The shift takes only the low 7 bits of ``adv``, which settle early. The full
+  24-bit compare runs beside the shift and selects the result at the end.
+- The RTT sample depends only on the ACK and ``t_acc``. It is computed before
+  EX and stays out of the loop.
+
+The cycle less uncertainty, setup and clock-to-output leaves about 1.0 ns. We
+aim for logic and wire of at most 0.9 ns at SS after placement, keeping about
+0.1 ns for the clock tree and routing. A miss is fixed in the RTL first.
+
+WB stage
+~~~~~~~~
+
+WB runs the popcount of 64 bits, the ``cwnd`` and ``ssthresh`` rules that use
+it, the hole pick and the credit, then the write word to the write pins of the
+farthest bank. Its other path runs from macro to macro. The wheel macro's read
+data becomes the ``link`` bits of the state write in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wheel read data to the state macro's write data
+     - ps
+   * - Wheel macro clock to read data, with 10% derate
+     - 240
+   * - Wire from the east end to the farthest column, about 250 um
+     - 130
+   * - Write word mux
+     - 30
+   * - Macro setup (50 ps), with 10% derate
+     - 55
+   * - Setup uncertainty
+     - 35
+   * - Total
+     - 490
+
+We aim for the main WB path (popcount to write pins) at about 0.7 ns.
+
+Ports
+~~~~~
+
+Data inputs land on a flop at their edge, and outputs leave a flop.
+The time left inside the block is the cycle less the external delay and the
+35 ps uncertainty, measured from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Ports
+     - External (ps)
+     - Left inside (ps)
+     - First or last flop
+   * - ``ack_valid``, ``ack_data`` in
+     - 560
+     - 525
+     - skid buffer at the west edge
+   * - ``ack_ready`` out
+     - 560
+     - 525
+     - registered ``ready`` at the west edge
+   * - ``send_valid``, ``send_data`` in
+     - 450
+     - 635
+     - skid buffer at the east edge
+   * - ``send_ready``, ``send_time`` out
+     - 450
+     - 635
+     - flops at the east edge
+   * - ``rtx_ready`` in, ``rtx_valid``, ``rtx_data`` out
+     - 450
+     - 635
+     - output register at the east edge
+   * - ``cpl_ready`` in, ``cpl_valid``, ``cpl_data`` out
+     - 500
+     - 585
+     - output register at the south edge
+   * - ``ahb_*`` (2.5 ns cycle)
+     - 1,250
+     - 1,215
+     - ``rte_host``
+
+The ACK input leaves about 500 ps from pin to flop after setup, as the parser is
+across the die. The ACK skid buffers therefore sit at the west edge, and the
+decode follows the flop.
+
+Power
+-----
+
+The requirements limit idle standard-cell power to 15% of full load. Idle means
+no events with the wheel ticking. The design meets it by gating, as described
+under `Clocks and clock gating`_.
+
+We estimate about 4,700 flops from the field widths of the interface
+specification. The output queues hold 2,048 of them, and the skid buffers,
+pipeline registers, counters and debug result most of the rest. The
+always-clocked core set is about 110 flops (time base 56, walker about 43, skid
+control, synchronisers), plus the fabric side at 400 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Idle budget, part of full-load standard-cell power
+     - Share (%)
+   * - Always-clocked registers, core and fabric
+     - 3
+   * - Clock trunk from the root to the coarse gates, and the gates
+     - 2
+   * - Walker head reads, one a microsecond
+     - 1
+   * - Leakage
+     - 9
+   * - Total
+     - 15
+
+Leakage is the same at idle and under load and takes the largest share.
+Synthesis maps to RVT and LVT only, and flops and clock cells are RVT. SLVT
+enters only where repair after placement needs it, and the requirements cap it
+at 35% of cells. That cap is a ceiling, not a target. The flow reports the
+SLVT share at each stage.
+
+Full-load and idle power come from the power analysis with the activity of two
+testbench runs: the sustained workload, and a run with no events and the wheel
+ticking. A script of the project compares the two. Macro power is left out of
+the ratio, as the requirement concerns standard cells.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - Core clock, frame
+     - 1.12 ns, 3 cycles (3.36 ns)
+   * - Timer steps
+     - 297.6 a microsecond
+   * - Minimum RTO
+     - 20 us (the budget needs 17.2 us)
+   * - Walker lag, timer lateness
+     - 16 us (15.5 us derived), 17 us
+   * - ACK to retransmit request
+     - at most 10 cycles (requirement 11)
+   * - Macros
+     - 18, 17,292.7 um²
+   * - North row width
+     - 246.39 um
+   * - Die size and cell count
+     - set at the first synthesis
+   * - Starting utilisation, outline
+     - 52%, 1.5:1
+   * - RD stage
+     - about 0.55 ns of 1.12 ns
+   * - EX loop target after placement
+     - 0.9 ns
+   * - Core skew
+     - at most 80 ps
+   * - Static IR drop
+     - 3% per rail, shared with the chip
+   * - Idle standard-cell power
+     - at most 15% of full load
+   * - SLVT share
+     - at most 35% of cells
