@@ -1,0 +1,60 @@
+# DESIGN
+set design(top) kinghorn_rte
+set design(macros) {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
+
+# CELLS
+set design(vts) {RVT LVT SLVT}              ;# the first gives flops and clock cells
+set design(synth_vts) {RVT LVT}
+set design(slvt_share_max) 0.35
+set design(clock_buffers) {BUFx4 BUFx8 BUFx12f BUFx16f}
+set design(tap) {TAPCELL R}
+set design(scan_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# FLOORPLAN
+set floorplan(site) asap7sc7p5t
+set floorplan(utilisation) 0.52
+set floorplan(aspect) 1.5
+set floorplan(core_margin) 2.16
+set floorplan(macro_halo) 1.0
+set floorplan(macro_gap) 0.216              ;# between abutting macros, over the M4 spacing
+set floorplan(channel_min) 18.0
+set floorplan(tap_distance) 25.0
+
+# PINS
+set pins(west) {ack_*}
+set pins(east) {send_* rtx_*}
+set pins(south) {cpl_* ahb_* core_clk core_rst_n fab_clk fab_rst_n scan_*}
+set pins(horizontal_layer) M4
+set pins(vertical_layer) M5
+
+# POWER
+set power(rail_width) 0.018
+set power(M5) {width 0.12 spacing 0.072 pitch 5.4 offset 1.08}
+set power(M6) {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+set power(M7) {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
+set power(M8) {width 1.6 spacing 1.0 pitch 21.6 offset 8.1}
+set power(M9) {width 1.6 spacing 1.0 pitch 21.6 offset 10.8}
+set power(macro_M5) {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
+set power(cut_pitch) {M6-M7 {0.078 0.078} M8-M9 {0.114 0.114}}
+
+# LAYERS
+set layers(signal_min) M2
+set layers(signal_max) M7
+set layers(clock_min) M4
+set layers(power) {M8 M9}
+set layers(supply_pins) M9
+
+# SCAN
+set scan(enable) scan_en
+set scan(in) scan_in
+set scan(out) scan_out
+set scan(chains) {core_clk 7 fab_clk 1}
+set scan(never_last) {*meta_q*}
+set scan(balance_tolerance) 1
+
+# PLACEMENT
+set placement(density) 0.60
+
+# REPAIR
+set timing(setup_margin) 0                  ;# ps
+set timing(hold_margin) 10                  ;# ps

@@ -1,0 +1,150 @@
+proc report_stage {name} {
+  set file [build_path reports/$name.rpt]
+  set lines {}
+  lappend lines "stage $name"
+  lappend lines [format "core_area_um2 %.1f" [core_area]]
+  lappend lines [format "logic_area_um2 %.1f" [area_of logic]]
+  lappend lines [format "tap_area_um2 %.1f" [area_of tap]]
+  lappend lines [format "macro_area_um2 %.1f" [area_of block]]
+  lappend lines [format "utilisation %.4f" [utilisation]]
+  lappend lines "instances [llength [[block] getInsts]]"
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+proc report_timing_summary {name} {
+  set file [build_path reports/$name.timing.rpt]
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -corner slow > $file
+  report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+proc report_vt_share {name} {
+  global cells
+  set total 0
+  set slvt 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr total
+    if {[$master getName] in $cells(slvt)} {
+      incr slvt
+    }
+  }
+  global design
+  set share [expr {$total ? double($slvt) / $total : 0}]
+  puts [format "vt: %d of %d cells SLVT (%.1f%%, limit %.0f%%)" $slvt $total [expr {100 * $share}] [expr {100 * $design(slvt_share_max)}]]
+  return $share
+}
+
+# CI GATES
+# The flow stops on a constraint that matches nothing, an unconstrained
+# endpoint or unclocked register, a macro that is not legally placed, and a
+# supply pin or grid part that is not connected.
+proc constraint_faults {} {
+  set faults {}
+  foreach line [split $::sdc_messages \n] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+      lappend faults "constraint: [string trim $line]"
+    }
+  }
+  return $faults
+}
+
+proc timing_setup_faults {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock
+  set text [sta::redirect_string_end]
+  set faults {}
+  foreach line [split $text \n] {
+    if {[regexp {There (are|is) [0-9]+ } $line]} {
+      lappend faults "timing: [string trim $line]"
+    }
+  }
+  if {[llength $faults]} {
+    puts $text
+  }
+  return $faults
+}
+
+proc macro_faults {} {
+  set core [[block] getCoreArea]
+  set macros {}
+  set faults {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      lappend faults "macro: $name is not fixed in place"
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "macro: $name lies outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "macro: $name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  if {[llength $macros] == 0} {
+    lappend faults "macro: the design has no macro"
+  }
+  return $faults
+}
+
+proc supply_faults {} {
+  set faults {}
+  set unconnected 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr unconnected
+        if {$unconnected <= 10} {
+          lappend faults "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+      }
+    }
+  }
+  if {$unconnected > 10} {
+    lappend faults "supply: [expr {$unconnected - 10}] more supply pins are not connected"
+  }
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    if {[catch {check_power_grid -net [$net getName] -floorplanning} result]} {
+      lappend faults "supply: the grid of [$net getName] is not connected ($result)"
+    }
+  }
+  return $faults
+}
+
+proc check_flow_gates {} {
+  set faults [concat [constraint_faults] [timing_setup_faults] [macro_faults] [supply_faults]]
+  foreach fault $faults {
+    puts "GATE FAIL $fault"
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] flow gate faults"
+  }
+  puts "GATE PASS constraints, endpoints, macros and supplies"
+}

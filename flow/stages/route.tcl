@@ -1,0 +1,16 @@
+source [file join $::env(FLOW_LIB) flow.tcl]
+begin_stage route
+load_stage cts 1
+
+global_route -verbose -congestion_report_file [build_path reports/route_congestion.rpt]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $timing(setup_margin) -hold_margin $timing(hold_margin)
+detailed_placement
+global_route -end_incremental
+
+detailed_route -output_drc [build_path reports/route_drc.rpt] -verbose 1
+check_placement -verbose
+
+report_stage route
+save_stage route

@@ -1,0 +1,353 @@
+source [file join $::env(FLOW_LIB) flow.tcl]
+
+# TARGETS
+# The specification's figures. The block's settings are held to these too,
+# so that an edit of the settings cannot move a target.
+set target(utilisation) 0.52
+set target(utilisation_tolerance) 0.02
+set target(growth_after_floorplan) 0.05
+set target(aspect) 1.5
+set target(sides) {
+  west {ack_*}
+  east {send_* rtx_*}
+  south {cpl_* ahb_* core_clk core_rst_n fab_clk fab_rst_n scan_*}
+}
+set target(signal_max) M7
+set target(power_layers) {M8 M9}
+set target(chains) {core_clk 7 fab_clk 1}
+set target(channel_min) 18.0
+
+# CHAIN TRACE
+# Each chain is traced from its scan input through SI and QN to the scan
+# output of the same index.
+proc trace_chain {index} {
+  global scan
+  set net [[[block] findBTerm $scan(in)\[$index\]] getNet]
+  set flops {}
+  set seen [dict create]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "$scan(out)\[$index\]"} {
+        return [list $flops 1]
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    if {$next eq "NULL" || [dict exists $seen $next]} {
+      return [list $flops 0]
+    }
+    dict set seen $next 1
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return [list $flops 0]
+}
+
+set stage $::env(CHECK_STAGE)
+read_kit
+read_db [build_path $stage.odb]
+set_layers
+if {[info exists ::env(CHECK_FAULTS)] && $::env(CHECK_FAULTS) ne ""} {
+  puts "check: applying $::env(CHECK_FAULTS)"
+  source $::env(CHECK_FAULTS)
+}
+
+set failures 0
+set items 0
+proc verdict {item passed detail} {
+  global failures items
+  incr items
+  if {$passed} {
+    puts "PASS $item $detail"
+  } else {
+    puts "FAIL $item $detail"
+    incr failures
+  }
+}
+
+proc finish {} {
+  global failures items stage
+  if {$failures} {
+    puts "check: $failures of $items items fail at $stage"
+    exit 1
+  }
+  puts "check: all $items items pass at $stage"
+  exit 0
+}
+
+# UTILISATION AND OUTLINE
+set measured [utilisation]
+if {$stage eq "floorplan"} {
+  set low [expr {$target(utilisation) - $target(utilisation_tolerance)}]
+  set high [expr {$target(utilisation) + $target(utilisation_tolerance)}]
+} else {
+  set low [expr {$target(utilisation) - $target(utilisation_tolerance)}]
+  set high [expr {$target(utilisation) + $target(growth_after_floorplan)}]
+}
+verdict utilisation [expr {$measured >= $low && $measured <= $high && $floorplan(utilisation) == $target(utilisation)}] \
+  [format "%.3f of the core at %s, allowed %.3f to %.3f; setting %.3f" $measured $stage $low $high $floorplan(utilisation)]
+
+lassign [core_box] core_left core_bottom core_right core_top
+set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
+verdict outline [expr {abs($aspect - $target(aspect)) <= 0.01 && $floorplan(aspect) == $target(aspect)}] \
+  [format "core %.2f x %.2f um, %.3f:1" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $aspect]
+
+# MACROS AND KEEP-OUTS
+set macros {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# The macros' pins are all on the left edge of the master, so the pin edge
+# is west unless the macro is mirrored about the y axis.
+proc pin_edge {inst} {
+  if {[$inst getOrient] in {MY R180}} {
+    return east
+  }
+  return west
+}
+
+# Free width in front of a macro's pin edge, up to the next macro or the core.
+proc channel_in_front {inst} {
+  global macros core_left core_right
+  lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+  set edge [pin_edge $inst]
+  set limit [expr {$edge eq "west" ? $core_left : $core_right}]
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    lassign [box_microns [$other getBBox]] ox1 oy1 ox2 oy2
+    if {$oy2 <= $y1 || $oy1 >= $y2} {
+      continue
+    }
+    if {$edge eq "west" && $ox2 <= $x1} {
+      set limit [expr {max($limit, $ox2)}]
+    } elseif {$edge eq "east" && $ox1 >= $x2} {
+      set limit [expr {min($limit, $ox1)}]
+    }
+  }
+  return [expr {$edge eq "west" ? $x1 - $limit : $limit - $x2}]
+}
+
+set orientation_faults {}
+foreach inst $macros {
+  set name [$inst getName]
+  set orientation [$inst getOrient]
+  if {$orientation ni {R0 MY MX R180}} {
+    lappend orientation_faults "$name is turned ($orientation)"
+    continue
+  }
+  # The state macros' read data lies in the lower half of the pin edge, so
+  # it faces the logic band only when the macro is not flipped.
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && $orientation ni {R0 MY}} {
+    lappend orientation_faults "$name has its read data away from the logic band ($orientation)"
+  }
+  set channel [channel_in_front $inst]
+  if {$channel < $target(channel_min)} {
+    lappend orientation_faults [format "%s faces a channel of %.2f um" $name $channel]
+  }
+}
+verdict macro_orientation [expr {[llength $orientation_faults] == 0 && [llength $macros] > 0}] \
+  "[llength $macros] macros[expr {[llength $orientation_faults] ? ": [join $orientation_faults {; }]" : ""}]"
+
+set keepout_faults {}
+foreach inst $macros {
+  lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+  set halo $floorplan(macro_halo)
+  foreach row [[block] getRows] {
+    lassign [box_microns [$row getBBox]] rx1 ry1 rx2 ry2
+    if {$rx1 < $x2 + $halo - 1e-6 && $rx2 > $x1 - $halo + 1e-6 && $ry1 < $y2 + $halo - 1e-6 && $ry2 > $y1 - $halo + 1e-6} {
+      lappend keepout_faults "row [$row getName] enters the halo of [$inst getName]"
+      break
+    }
+  }
+}
+if {$stage ni {floorplan global_place}} {
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] cx1 cy1 cx2 cy2
+    foreach macro $macros {
+      lassign [box_microns [$macro getBBox]] x1 y1 x2 y2
+      if {$cx1 < $x2 && $cx2 > $x1 && $cy1 < $y2 && $cy2 > $y1} {
+        lappend keepout_faults "[$inst getName] lies on [$macro getName]"
+      }
+    }
+  }
+}
+verdict keepouts [expr {[llength $keepout_faults] == 0}] \
+  "halo $floorplan(macro_halo) um[expr {[llength $keepout_faults] ? ": [join [lrange $keepout_faults 0 9] {; }]" : ""}]"
+
+# PIN SIDES
+proc port_side {bterm} {
+  global core_left core_right core_bottom core_top
+  set die [[block] getDieArea]
+  lassign [box_microns $die] dx1 dy1 dx2 dy2
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lassign [box_microns $box] x1 y1 x2 y2
+      if {$x1 <= $dx1 + 1e-3} {
+        return west
+      } elseif {$x2 >= $dx2 - 1e-3} {
+        return east
+      } elseif {$y1 <= $dy1 + 1e-3} {
+        return south
+      } elseif {$y2 >= $dy2 - 1e-3} {
+        return north
+      }
+    }
+  }
+  return none
+}
+
+set side_faults {}
+set counted 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set expected none
+  dict for {side patterns} $target(sides) {
+    if {[matches_any $name $patterns]} {
+      set expected $side
+      break
+    }
+  }
+  set actual [port_side $bterm]
+  incr counted
+  if {$actual ne $expected} {
+    lappend side_faults "$name on $actual, wanted $expected"
+  }
+}
+verdict pin_side [expr {[llength $side_faults] == 0}] \
+  "$counted ports[expr {[llength $side_faults] ? ": [join [lrange $side_faults 0 9] {; }]" : ""}]"
+
+# ROUTING LAYERS
+set tech [[ord::get_db] getTech]
+set layer_faults {}
+set signal_max [[$tech findRoutingLayer [[block] getMaxRoutingLayer]] getName]
+if {$signal_max ne $target(signal_max) || $layers(signal_max) ne $target(signal_max)} {
+  lappend layer_faults "signals reach $signal_max (setting $layers(signal_max))"
+}
+if {$layers(power) ne $target(power_layers)} {
+  lappend layer_faults "power layers set to $layers(power)"
+}
+foreach net [[block] getNets] {
+  set type [$net getSigType]
+  if {$type ni {POWER GROUND}} {
+    continue
+  }
+  set on_layers {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict set on_layers [[$wire getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach layer $target(power_layers) {
+    if {![dict exists $on_layers $layer]} {
+      lappend layer_faults "[$net getName] has no straps on $layer"
+    }
+  }
+  set pin_layers {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set pin_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  if {[dict keys $pin_layers] ne [lindex $target(power_layers) end]} {
+    lappend layer_faults "[$net getName] has pins on [dict keys $pin_layers]"
+  }
+}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level > [[$tech findLayer $target(signal_max)] getRoutingLevel]} {
+        lappend layer_faults "port [$bterm getName] is on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict routing_layers [expr {[llength $layer_faults] == 0}] \
+  "signals up to $signal_max, power on [join $target(power_layers) {, }][expr {[llength $layer_faults] ? ": [join [lrange $layer_faults 0 9] {; }]" : ""}]"
+
+# SCAN CHAINS
+set scan_faults {}
+if {$stage eq "floorplan"} {
+  set plain 0
+  foreach inst [[block] getInsts] {
+    if {[dict exists $cells(scan_map) [[$inst getMaster] getName]]} {
+      incr plain
+    }
+  }
+  if {$plain == 0} {
+    lappend scan_faults "no flop has a scan twin"
+  }
+  if {$scan(chains) ne $target(chains)} {
+    lappend scan_faults "chains set to $scan(chains)"
+  }
+  verdict scan_chains [expr {[llength $scan_faults] == 0}] \
+    "$plain flops to swap and stitch after the floorplan[expr {[llength $scan_faults] ? ": [join $scan_faults {; }]" : ""}]"
+  finish
+}
+
+set on_chains 0
+set index 0
+set lengths [dict create]
+dict for {clock count} $target(chains) {
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lassign [trace_chain $index] flops complete
+    if {!$complete} {
+      lappend scan_faults "chain $index does not reach $scan(out)\[$index\]"
+    }
+    set clocks [lsort -unique [lmap flop $flops {clock_port_of $flop}]]
+    if {$clocks ne [list $clock]} {
+      lappend scan_faults "chain $index is clocked by [join $clocks {, }], wanted $clock"
+    }
+    if {[llength $flops] && [matches_any [[lindex $flops end] getName] $scan(never_last)]} {
+      lappend scan_faults "chain $index ends on [[lindex $flops end] getName]"
+    }
+    dict lappend lengths $clock [llength $flops]
+    incr on_chains [llength $flops]
+    incr index
+  }
+}
+dict for {clock counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  if {$spread > $scan(balance_tolerance)} {
+    lappend scan_faults "$clock chains differ by $spread flops ([join $counts {, }])"
+  }
+}
+set total [llength [scan_flops]]
+if {$on_chains != $total} {
+  lappend scan_faults "$on_chains of $total scan flops are on chains"
+}
+if {$scan(chains) ne $target(chains)} {
+  lappend scan_faults "chains set to $scan(chains)"
+}
+set chain_summary [join [lmap {clock counts} $lengths {format "%s %s" $clock [join $counts /]}] {; }]
+verdict scan_chains [expr {[llength $scan_faults] == 0}] \
+  "$chain_summary[expr {[llength $scan_faults] ? ": [join [lrange $scan_faults 0 9] {; }]" : ""}]"
+
+finish
