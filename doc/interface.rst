@@ -301,14 +301,16 @@ bits in the bitmap after the event.
 
 Derived values:
 
-- ``rto_base = clamp((srtt + 4 * rttvar) >> 3, RTO_MIN, RTO_MAX)`` in us, from
-  ``srtt`` and ``rttvar`` as they are before the event.
+- ``rto_base = max(min(max((srtt + 4 * rttvar) >> 3, RTO_MIN), RTO_MAX), 1)`` in
+  us, from ``srtt`` and ``rttvar`` as they are before the event. ``RTO_MAX``
+  wins over ``RTO_MIN`` when the two cross.
 - ``rto(b) = min(rto_base << b, RTO_MAX)``.
 - Arithmetic on PSNs is modulo 2^24 and on deadlines modulo 2^14. A deadline
   ``d`` has passed when ``(d - W) mod 2^14`` is 0 or at least 2^13.
 
 A record whose connection id is at or above the capacity is dropped at intake
-and counted in ``ID_REJECTED``; it changes no state and produces no output.
+and counted in ``ID_REJECTED``; it uses up its slot, changes no state and
+produces no output.
 
 OPEN
 ~~~~
@@ -365,7 +367,8 @@ With ``adv = cum - una``:
   4. Congestion window, only when ``adv > 0``: if ``cwnd < ssthresh``, ``cwnd =
      min(cwnd + adv, 64)``; otherwise ``ca_count = ca_count + adv`` and, if then
      ``ca_count >= cwnd``, ``ca_count = ca_count - cwnd`` and ``cwnd =
-     min(cwnd + 1, 64)``. ``rtx_mark = max(rtx_mark - adv, 0)``.
+     min(cwnd + 1, 64)``; the sum is formed in 8 bits and its low 7 bits are
+     kept. ``rtx_mark = max(rtx_mark - adv, 0)``.
   5. Loss: let ``recv`` be the bits below ``next_off`` that are clear in the new
      bitmap (selectively acknowledged packets), ``hr`` the highest of them, and
      ``h`` the lowest set bit of the new bitmap at or above ``rtx_mark``. If both
@@ -429,8 +432,9 @@ The walker holds ``W``. It walks bucket ``W`` once ``now >= W``: when ``W[7:0]``
 is 0 it first empties coarse bucket ``W[13:8]`` (a cascade), then fine bucket
 ``W[7:0]``. Emptying a bucket reads and clears its head, then pops its list one
 connection a timer slot, each pop following the popped connection's ``link``.
-Cascaded connections are popped by the same rule as any other, so each is filed
-again into a fine bucket or times out. When the fine list is empty, ``W``
+Cascaded connections are popped by the same rule as any other, so each times
+out or is filed again by the filing rule (into a coarse bucket again when both
+its deadline and its ``rto_base`` lie 256 us or more ahead). When the fine list is empty, ``W``
 advances by one. A timer therefore fires at the walk of the first bucket at or
 after its deadline, or of the bucket it is filed in, whichever is later.
 
@@ -540,7 +544,8 @@ domain and is reached through the crossing, with wait states.
      - ``RTO_MIN``
      - RW
      - 20
-     - minimum RTO in us, bits 13:0; a value below 20 is stored as 20
+     - minimum RTO in us, bits 13:0; a value below 20 is stored as 20, one
+       above 16383 as 16383
    * - 0x018
      - ``RTO_MAX``
      - RW
@@ -639,6 +644,8 @@ domain and is reached through the crossing, with wait states.
      - the bitmap of the last debug read, bits 31:0 first
 
 Counters are 32 bits and wrap. Configuration registers are read back as stored.
+The clamps act on the whole written word; other registers keep only their listed
+bits.
 A debug read of an id beyond the capacity sets bit 30 and returns zeros.
 
 Transfer rules: only word transfers (``hsize`` = 2) to word-aligned addresses
@@ -655,7 +662,8 @@ Each reset acts on its own domain alone.
 
 ``core_rst_n`` low drops every event in flight and every queue entry, returns the
 configuration registers and counters to their reset values, and holds
-``ack_ready``, ``send_ready``, ``rtx_valid`` and ``cpl_valid`` low. After it
+``ack_ready``, ``send_ready``, ``rtx_valid`` and ``cpl_valid`` low from the
+moment it falls, so no transfer is taken on the next edge. After it
 rises, a synchroniser releases the core two ``core_clk`` edges later, and an
 initialisation sweep writes zero to every row of every macro (256 cycles). The
 ports stay closed through the sweep, and ``STATUS`` bit 0 rises after it. An AHB
