@@ -170,6 +170,9 @@ Retransmit record (``rtx_data``)
    * - 58:48
      - conn
      - connection id
+   * - 47:40
+     - limit
+     - low 8 bits of the first PSN that must not be sent yet (see `Send credit`_)
    * - 38:32
      - credit
      - send credit, 0 to 64 (see `Send credit`_)
@@ -385,9 +388,19 @@ Send credit
 ~~~~~~~~~~~
 
 Every retransmit record carries ``credit = max(0, min(cwnd - inflight, 64 -
-next_off))`` from the state after the event. The scheduler must not send a new
-PSN beyond the credit; a DATA record at ``una + 64`` or later is rejected in any
-case.
+next_off))`` from the state after the event, and ``limit = (una + next_off +
+credit) mod 256``. The credit counts from ``una + next_off`` as the event left
+them, and DATA records that the scheduler sent before the event may still be on
+their way in, so the credit alone can overstate the room. The scheduler sends a
+new PSN only while its low 8 bits come before ``limit``, modulo 256; its next PSN
+is never more than 64 ahead of ``una``, so the comparison is exact. A DATA record
+at ``una + 64`` or later is rejected in any case.
+
+An OPEN produces no record: the scheduler starts a connection with ``INIT_CWND``
+packets of credit. An ACK that only selectively acknowledges produces no record
+either, so the room it frees is reported with the next cumulative advance, fast
+retransmit or timeout. The scheduler must have its DATA record accepted before
+the packet can be acknowledged; an ACK for a PSN not yet recorded is rejected.
 
 Timer pop
 ~~~~~~~~~
@@ -555,7 +568,8 @@ domain and is reached through the crossing, with wait states.
      - ``RETRY_LIMIT``
      - RW
      - 6
-     - bits 2:0, timeouts in a row before a connection fails
+     - bits 2:0, timeouts in a row before a connection fails; ``backoff``
+       stops at 7, so 7 means never
    * - 0x020
      - ``INIT_CWND``
      - RW
@@ -670,11 +684,16 @@ ports stay closed through the sweep, and ``STATUS`` bit 0 rises after it. An AHB
 access to a core-domain register meanwhile ends with ERROR, including one that
 was waiting when the reset fell.
 
-``fab_rst_n`` low resets the AHB slave only: ``hreadyout`` is high, ``hresp`` is
-OKAY, and no transfer is taken. The core, its configuration and its counters run
-on. An access that the core was serving when the fabric reset fell is abandoned
-by the core. After ``fab_rst_n`` rises, the first transfer is served normally;
-it is held with wait states until the crossing is idle.
+``fab_rst_n`` low resets the AHB slave only: from the moment it falls
+``hreadyout`` is high, ``hresp`` is OKAY, and no transfer is taken. The core, its
+configuration and its counters run on. Its release is synchronised inside: the
+fabric reset ends on the second rising edge of ``fab_clk`` after ``fab_rst_n``
+rises, and the fabric must start no transfer before that edge. The first
+transfer after it is served normally; it is held with wait states until the
+crossing is idle. An access that was waiting when the fabric reset fell is
+never answered, and its late answer from the core is never taken for a later
+transfer. A write among them may or may not have taken effect in the core; the
+outcome is free.
 
 Scan
 ----

@@ -91,6 +91,13 @@ module kinghorn_rte #(
   assign rtx_valid = rtx_valid_q & core_rst_sync_n;
   assign cpl_valid = cpl_valid_q & core_rst_sync_n;
 
+  // The AHB slave shows ready and OKAY from the moment fab_rst_n falls, for the same reason.
+  logic ahb_hreadyout_q;
+  logic ahb_hresp_q;
+
+  assign ahb_hreadyout = ahb_hreadyout_q | !fab_rst_sync_n;
+  assign ahb_hresp = ahb_hresp_q & fab_rst_sync_n;
+
   // INITIALISATION SWEEP AND FRAME SLOT
   logic       sweep;
   logic [7:0] sweep_row;
@@ -608,8 +615,8 @@ module kinghorn_rte #(
     .ahb_hwdata     (ahb_hwdata),
     .ahb_hready     (ahb_hready),
     .ahb_hrdata     (ahb_hrdata),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (ahb_hresp),
+    .ahb_hreadyout  (ahb_hreadyout_q),
+    .ahb_hresp      (ahb_hresp_q),
     .core_ready_raw (ready_core),
     .cross_req      (cross_req),
     .cross_addr     (cross_addr),

@@ -268,6 +268,12 @@ module rte_writeback (
   assign credit = window_left[7] ? 7'd0
                 : window_left[6:0] < space_left ? window_left[6:0] : space_left;
 
+  // The credit counts from the window as this event left it, which may already hold
+  // DATA records still on their way in, so the record also carries the send limit.
+  logic [7:0] send_limit;
+
+  assign send_limit = rc_una[7:0] + {1'b0, rc_word[30:24]} + {1'b0, credit};
+
   // RECORDS
   logic rc_send;
   logic rc_ack;
@@ -285,6 +291,7 @@ module rte_writeback (
   always_comb begin
     rtx_data = 64'd0;
     rtx_data[58:48] = rc_conn;
+    rtx_data[47:40] = send_limit;
     rtx_data[38:32] = credit;
     rtx_data[23:0] = rc_una;
     if (rc_loss) begin
