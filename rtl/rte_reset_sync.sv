@@ -19,7 +19,22 @@ module rte_reset_sync (
     end
   end
 
-  // Scan mode gives the tester direct control of the domain reset.
-  assign rst_n = scan_mode ? rst_pin_n : sync_q;
+  // Scan mode gives the tester direct control of the domain reset. The bypass is
+  // built from kit cells, because synthesis writes a plain mux with a consensus
+  // term that keeps a path from the raw reset pin even while scan_mode is 0.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_pin_n),
+    .B1 (functional),
+    .B2 (sync_q),
+    .Y  (rst_n)
+  );
 
 endmodule
