@@ -1,0 +1,104 @@
+{
+  "top": "kinghorn_rte",
+  "files": [
+    "rtl/rte_reset_sync.sv",
+    "rtl/rte_sync.sv",
+    "rtl/rte_clock_gate.sv",
+    "rtl/rte_sram_256x128.sv",
+    "rtl/rte_sram_256x64.sv",
+    "rtl/rte_sram_256x32.sv",
+    "rtl/rte_sram_64x28.sv",
+    "rtl/rte_ack_in.sv",
+    "rtl/rte_send_in.sv",
+    "rtl/rte_rtx_out.sv",
+    "rtl/rte_cpl_out.sv",
+    "rtl/rte_regs.sv",
+    "rtl/rte_host.sv",
+    "rtl/rte_bank.sv",
+    "rtl/rte_intake.sv",
+    "rtl/rte_read.sv",
+    "rtl/rte_estimator.sv",
+    "rtl/rte_merge.sv",
+    "rtl/rte_writeback.sv",
+    "rtl/rte_start_queue.sv",
+    "rtl/rte_wheel.sv",
+    "rtl/kinghorn_rte.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kinghorn_rte_tb",
+    "files": [
+      "models/fakeram_256x128.v",
+      "models/fakeram_256x64.v",
+      "models/fakeram7_256x32.v",
+      "models/fakeram7_64x28.v",
+      "tb/rte_ref_model.sv",
+      "tb/rte_ahb_master.sv",
+      "tb/kinghorn_rte_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=sack_credit",
+      "+test=timers",
+      "+test=same_conn",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rte_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/blocks/kinghorn_rte/setup.tcl",
+    "sdc": [
+      "constraints/kinghorn_rte.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "line_rate_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

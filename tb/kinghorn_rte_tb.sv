@@ -1,0 +1,2417 @@
+`timescale 1ns/1ps
+module kinghorn_rte_tb;
+  import rte_ref_pkg::*;
+
+  localparam int CONNS = 2048;           // capacity at the default NUM_BANKS
+  localparam int BANKS = 8;
+  localparam int SEPARATION = 48;        // cycles between a connection's send and ACK
+  localparam int APPLY_CYCLES = 24;      // acceptance to application, unstalled
+  localparam longint WATCHDOG_CYCLES = 900000;
+
+  // CLOCKS AND RESETS
+  real  core_period = 1.12;
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #1.25 fab_clk = ~fab_clk;
+  end
+
+  // DUT
+  logic         ack_valid = 1'b0;
+  logic         ack_ready;
+  logic [127:0] ack_data = '0;
+  logic         send_valid = 1'b0;
+  logic         send_ready;
+  logic [63:0]  send_data = '0;
+  logic [23:0]  send_time;
+  logic         rtx_valid;
+  logic         rtx_ready = 1'b1;
+  logic [63:0]  rtx_data;
+  logic         cpl_valid;
+  logic         cpl_ready = 1'b1;
+  logic [63:0]  cpl_data;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  kinghorn_rte dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .ack_valid     (ack_valid),
+    .ack_ready     (ack_ready),
+    .ack_data      (ack_data),
+    .send_valid    (send_valid),
+    .send_ready    (send_ready),
+    .send_data     (send_data),
+    .send_time     (send_time),
+    .rtx_valid     (rtx_valid),
+    .rtx_ready     (rtx_ready),
+    .rtx_data      (rtx_data),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // A single slave, so the bus ready is its own.
+  assign ahb_hready = ahb_hreadyout;
+
+  rte_ahb_master ahb (
+    .fab_clk   (fab_clk),
+    .fab_rst_n (fab_rst_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  // BENCH STATE
+  // Each test runs in its own process, started by tests_start. With all tests
+  // in one process the build inlined them into a single function, which took
+  // over 20 minutes to compile.
+  event    tests_start;
+  rte_ref_model model;
+  string   test_name = "workload";
+  int      seed = 1;
+  int      errors = 0;
+  longint  cycle = 0;
+  longint  abs_units = 0;
+  bit [23:0] last_send_time = '0;
+  longint  now_us = 0;
+  int      lag_bound_us = 2;
+  bit      late_check = 1;
+  longint  ports_closed_until = 0;
+  longint  core_release_cycle = 0;
+  bit      in_core_reset = 1;
+  bit      reset_port_fail_seen = 0;
+
+  // PSEUDO-RANDOM NUMBERS
+  bit [63:0] prng = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned rand32();
+    prng ^= prng << 13;
+    prng ^= prng >> 7;
+    prng ^= prng << 17;
+    return prng[47:16];
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (rand32() % 100) < percent;
+  endfunction
+
+  // MESSAGES
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL t=%0t cycle=%0d us=%0d: %s", $time, cycle, now_us, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("bench: %s", text);
+  endfunction
+
+  // W TRACKER
+  // Polls WALKER while enabled, for tests in which the walker stalls for
+  // longer than any lag bound. A timeout is early when the walker read after
+  // it is still below the deadline.
+  bit       w_tracker_on = 0;
+  longint   w_last = -1;
+  typedef struct {
+    int     conn;
+    longint cyc;
+    longint need;
+  } early_check_t;
+  early_check_t early_checks[$];
+  bit       hold[CONNS];
+
+  // TIME OF THE WALKER
+  // The walker's bucket time at an event lies between now minus the lag bound
+  // and now plus one, later by the time the event may wait before it applies.
+  function automatic longint apply_slack_us();
+    longint units = (longint'(APPLY_CYCLES) * longint'(model.cfg.time_inc)) >> 32;
+    return (units >> 3) + 1;
+  endfunction
+
+  function automatic longint w_lo();
+    if (w_tracker_on && w_last >= 0) return w_last;
+    return now_us - lag_bound_us;
+  endfunction
+
+  function automatic longint w_hi();
+    return now_us + 1 + apply_slack_us();
+  endfunction
+
+  // PORT DRIVERS
+  bit [63:0]  send_q[$];
+  bit [127:0] ack_q[$];
+  bit         send_fire;
+  bit         ack_fire;
+  bit         rtx_fire;
+  bit         cpl_fire;
+  int         send_gap_percent = 0;
+  int         ack_gap_percent = 0;
+  int         rtx_ready_percent = 100;
+  int         cpl_ready_percent = 100;
+  bit         rtx_hold_low = 0;
+  bit         cpl_hold_low = 0;
+  bit         flush_ports = 0;
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Inputs change on the falling edge, half a cycle away from the edge that
+  // samples them, so no ordering of processes at the rising edge matters.
+  always @(negedge core_clk) begin
+    bit holding;
+    holding = send_valid && !send_fire;
+    if (send_valid && send_fire) void'(send_q.pop_front());
+    if (flush_ports) begin
+      send_q.delete();
+      send_valid <= 1'b0;
+    end else if (!holding) begin
+      if (send_q.size() > 0 && !chance(send_gap_percent)) begin
+        send_valid <= 1'b1;
+        send_data  <= send_q[0];
+      end else begin
+        send_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    bit holding;
+    holding = ack_valid && !ack_fire;
+    if (ack_valid && ack_fire) void'(ack_q.pop_front());
+    if (flush_ports) begin
+      ack_q.delete();
+      ack_valid <= 1'b0;
+    end else if (!holding) begin
+      if (ack_q.size() > 0 && !chance(ack_gap_percent)) begin
+        ack_valid <= 1'b1;
+        ack_data  <= ack_q[0];
+      end else begin
+        ack_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    rtx_ready <= !rtx_hold_low && (rtx_ready_percent >= 100 || chance(rtx_ready_percent));
+    cpl_ready <= !cpl_hold_low && (cpl_ready_percent >= 100 || chance(cpl_ready_percent));
+  end
+
+  // EXPECTED OUTPUTS
+  typedef struct {
+    bit [63:0] rec;
+    longint    accept;
+    longint    seq;
+  } expect_t;
+
+  expect_t exp_rtx[CONNS][$];
+  expect_t exp_cpl[CONNS][$];
+  int      pending_out = 0;
+  longint  ack_seq = 0;
+  longint  last_rtx_seq = -1;
+  longint  last_cpl_seq = -1;
+
+  // Captured traffic of connections whose order the test resolves itself.
+  typedef struct {
+    int         kind;       // 0 send, 1 ACK, 2 retransmit, 3 completion
+    int         conn;
+    bit [127:0] rec;
+    bit [23:0]  t_acc;
+    longint     cyc;
+    longint     us;
+  } capture_t;
+
+  bit       manual[CONNS];
+  capture_t captured[$];
+
+  // PER-CONNECTION BENCH STATE
+  longint   last_send_accept[CONNS];
+  longint   last_ack_accept[CONNS];
+  int       ack_out_pending[CONNS];
+  bit [23:0] data_stamp[CONNS];
+  longint   deadline_nominal[CONNS];
+  bit       deadline_known[CONNS];
+  bit       missing_reported[CONNS];
+  int       timeouts_seen[CONNS];
+  int       failures_seen[CONNS];
+
+  // STATISTICS
+  longint   sends_accepted = 0;
+  longint   acks_accepted = 0;
+  longint   window_start = -1;
+  longint   window_end = -1;
+  longint   window_sends = 0;
+  longint   window_acks = 0;
+  int       ack_rtx_max = -1;
+  int       ack_rtx_count = 0;
+  longint   late_max_us = -1000;
+  longint   late_vs_due_max = -1000;
+  longint   last_ack_accept_any = -100;
+  int       last_ack_bank = -1;
+  int       last_ack_conn = -1;
+  longint   ack_take_estimate = -100;
+  bit       ack_contended = 0;
+  longint   last_unready = -100;
+  longint   last_timer_record = -100;
+  int       timeout_records = 0;
+  int       failure_records = 0;
+  int       fast_records = 0;
+
+  // Timeouts of the calibration group of the R4 test.
+  longint   r4_origin = 0;
+  longint   r4_fire[6];
+
+  // MONITOR
+  // Samples every port a quarter cycle before the edge that transfers, when
+  // the bench's inputs and the engine's outputs are both settled.
+  bit        rtx_waiting = 0;
+  bit        cpl_waiting = 0;
+  bit [63:0] rtx_last = '0;
+  bit [63:0] cpl_last = '0;
+  longint    rtx_first = 0;
+  longint    cpl_first = 0;
+
+  event sample;
+
+  always @(negedge core_clk) begin
+    #(core_period / 4.0);
+    ->sample;
+  end
+
+  always @(sample) begin
+    // The time base restarts with the core, so the bench's count follows it.
+    if (core_rst_n) abs_units += longint'(24'(send_time - last_send_time));
+    else if (!$isunknown(send_time)) abs_units = longint'(send_time);
+    last_send_time = send_time;
+    now_us = abs_units >> 3;
+
+    if (!core_rst_n || cycle < ports_closed_until) begin
+      if (send_ready === 1'b1 || ack_ready === 1'b1 || rtx_valid === 1'b1 || cpl_valid === 1'b1) begin
+        if (!reset_port_fail_seen)
+          fail($sformatf("port open during reset or sweep: send_ready %b ack_ready %b rtx_valid %b cpl_valid %b",
+                         send_ready, ack_ready, rtx_valid, cpl_valid));
+        reset_port_fail_seen = 1;
+      end
+      send_fire = 0;
+      ack_fire = 0;
+      rtx_fire = 0;
+      cpl_fire = 0;
+      rtx_waiting = 0;
+      cpl_waiting = 0;
+    end else begin
+      if ($isunknown({send_ready, ack_ready, rtx_valid, cpl_valid}))
+        fail("unknown value on a ready or valid output");
+      send_fire = send_valid && send_ready;
+      ack_fire  = ack_valid && ack_ready;
+      rtx_fire  = rtx_valid && rtx_ready;
+      cpl_fire  = cpl_valid && cpl_ready;
+      if (!rtx_ready || !cpl_ready) last_unready = cycle;
+
+      if (rtx_valid) begin
+        if (!rtx_waiting) rtx_first = cycle;
+        else if (rtx_data !== rtx_last) fail("rtx_data changed while rtx_valid waited for rtx_ready");
+      end else if (rtx_waiting) fail("rtx_valid fell before the transfer");
+      if (cpl_valid) begin
+        if (!cpl_waiting) cpl_first = cycle;
+        else if (cpl_data !== cpl_last) fail("cpl_data changed while cpl_valid waited for cpl_ready");
+      end else if (cpl_waiting) fail("cpl_valid fell before the transfer");
+      rtx_waiting = rtx_valid && !rtx_ready;
+      cpl_waiting = cpl_valid && !cpl_ready;
+      rtx_last = rtx_data;
+      cpl_last = cpl_data;
+
+      if (send_fire) on_send(send_data);
+      if (ack_fire) on_ack(ack_data, send_time);
+      if (rtx_fire) on_rtx(rtx_data, rtx_first);
+      if (cpl_fire) on_cpl(cpl_data, cpl_first);
+      if (late_check && cycle % 256 == 0) scan_missing_timeouts();
+    end
+  end
+
+  // INPUT EVENTS
+  function automatic void on_send(bit [63:0] rec);
+    int conn = int'(rec[58:48]);
+    result_t r;
+    sends_accepted++;
+    if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle < window_end)) window_sends++;
+    last_send_accept[conn] = cycle;
+    if (rec[63:62] == SEND_DATA) data_stamp[conn] = send_time;
+    if (manual[conn]) begin
+      captured.push_back('{0, conn, {64'h0, rec}, send_time, cycle, now_us});
+      return;
+    end
+    r = model.send(rec, w_lo(), w_hi(), now_us, lag_bound_us);
+    if (r.set_deadline) begin
+      deadline_nominal[conn] = now_us + r.rto_us;
+      deadline_known[conn] = 1;
+      missing_reported[conn] = 0;
+    end
+    traffic_on_send(conn, rec, r);
+  endfunction
+
+  function automatic void on_ack(bit [127:0] rec, bit [23:0] t_acc);
+    int conn = int'(rec[58:48]);
+    int bank = conn % BANKS;
+    result_t r;
+    acks_accepted++;
+    if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle < window_end)) window_acks++;
+    last_ack_accept[conn] = cycle;
+    if (manual[conn]) begin
+      captured.push_back('{1, conn, rec, t_acc, cycle, now_us});
+      last_ack_accept_any = cycle;
+      last_ack_bank = bank;
+      return;
+    end
+    r = model.ack(rec, t_acc, w_lo(), w_hi(), now_us, lag_bound_us);
+    if (r.set_deadline) begin
+      deadline_nominal[conn] = now_us + r.rto_us;
+      deadline_known[conn] = 1;
+      missing_reported[conn] = 0;
+    end
+    ack_seq++;
+    // Earliest cycle at which the intake can take this ACK: one frame after
+    // the ACK ahead, two after it when that one is of another connection in
+    // the same bank. An ACK held back by more than the two cycles to its own
+    // slot is not counted in the latency figure.
+    begin
+      longint after_previous = ack_take_estimate + ((bank == last_ack_bank && conn != last_ack_conn) ? 6 : 3);
+      ack_contended = after_previous > cycle + 3;
+      ack_take_estimate = (after_previous > cycle + 1) ? after_previous : cycle + 1;
+    end
+    last_ack_conn = conn;
+    if (r.has_rtx) begin
+      longint accept = ack_contended ? -1 : cycle;
+      exp_rtx[conn].push_back('{r.rtx, accept, ack_seq});
+      pending_out++;
+    end
+    if (r.has_cpl) begin
+      exp_cpl[conn].push_back('{r.cpl, cycle, ack_seq});
+      pending_out++;
+      ack_out_pending[conn]++;
+    end
+    last_ack_accept_any = cycle;
+    last_ack_bank = bank;
+    traffic_on_ack(conn, rec, r);
+  endfunction
+
+  // OUTPUT EVENTS
+  function automatic void check_timer_pop(int conn, string what);
+    longint lateness;
+    if (!model.may_time_out(conn)) begin
+      fail($sformatf("%s of conn %0d, which is closed or has nothing outstanding (%s)",
+                     what, conn, conn_text(model.conns[conn])));
+      return;
+    end
+    if (exp_rtx[conn].size() > 0 || exp_cpl[conn].size() > 0)
+      fail($sformatf("%s of conn %0d overtook the outputs of an earlier ACK", what, conn));
+    if (now_us + 1 < model.deadline_lo[conn])
+      fail($sformatf("%s of conn %0d at %0d us, before its deadline (earliest %0d us)",
+                     what, conn, now_us, model.deadline_lo[conn]));
+    if (w_tracker_on) early_checks.push_back('{conn, cycle, model.deadline_lo[conn]});
+    if (late_check && now_us > model.due_hi(conn) + lag_bound_us + 2)
+      fail($sformatf("%s of conn %0d at %0d us, later than its bound %0d us",
+                     what, conn, now_us, model.due_hi(conn) + lag_bound_us + 2));
+    lateness = now_us - deadline_nominal[conn];
+    if (lateness > late_max_us) late_max_us = lateness;
+    if (now_us - model.due_hi(conn) > late_vs_due_max) late_vs_due_max = now_us - model.due_hi(conn);
+  endfunction
+
+  function automatic void on_rtx(bit [63:0] rec, longint first);
+    int conn = int'(rec[58:48]);
+    expect_t e;
+    result_t r;
+    if (manual[conn]) begin
+      captured.push_back('{2, conn, {64'h0, rec}, 24'h0, first, now_us});
+      if (rec[63:62] == RTX_TYPE_TIMEOUT) last_timer_record = cycle;
+      return;
+    end
+    // A timeout is applied to the model when its record is seen. The tests
+    // keep a connection's other events away from the time its pop may come,
+    // or make them change nothing, so the order is fixed.
+    if (rec[63:62] == RTX_TYPE_TIMEOUT) begin
+      if (conn >= 400 && conn < 406) r4_fire[conn - 400] = first;
+      timeout_records++;
+      timeouts_seen[conn]++;
+      last_timer_record = cycle;
+      check_timer_pop(conn, "timeout retransmit");
+      if (!model.may_time_out(conn)) return;
+      r = model.timeout(conn, now_us - lag_bound_us - 1, now_us + 1, now_us, lag_bound_us);
+      deadline_nominal[conn] = now_us + r.rto_us;
+      missing_reported[conn] = 0;
+      if (!r.has_rtx) fail($sformatf("conn %0d: expected a failure completion, saw %s", conn, rtx_text(rec)));
+      else if (r.rtx !== rec) fail($sformatf("timeout record %s, expected %s", rtx_text(rec), rtx_text(r.rtx)));
+      else if (int'(rec[38:32]) + model.conns[conn].next_off > 64) fail("credit lets a PSN beyond una + 63 through");
+      traffic_on_rtx(conn, rec);
+      return;
+    end
+    if (rec[63:62] == RTX_TYPE_FAST) fast_records++;
+    if (exp_rtx[conn].size() == 0) begin
+      fail($sformatf("unexpected %s", rtx_text(rec)));
+      return;
+    end
+    e = exp_rtx[conn].pop_front();
+    pending_out--;
+    if (e.rec !== rec) fail($sformatf("%s, expected %s", rtx_text(rec), rtx_text(e.rec)));
+    if (e.seq < last_rtx_seq) fail($sformatf("%s presented out of ACK order", rtx_text(rec)));
+    last_rtx_seq = e.seq;
+    if (int'(rec[38:32]) > 64) fail("credit above 64");
+    if (e.accept >= 0 && last_unready < e.accept && last_timer_record < e.accept) begin
+      int latency = int'(first - (e.accept + 1));
+      if (latency > ack_rtx_max) ack_rtx_max = latency;
+      if (latency > 10) fail($sformatf("%s presented %0d cycles after its uncontended ACK", rtx_text(rec), latency));
+      ack_rtx_count++;
+    end
+    traffic_on_rtx(conn, rec);
+  endfunction
+
+  function automatic void on_cpl(bit [63:0] rec, longint first);
+    int conn = int'(rec[58:48]);
+    expect_t e;
+    result_t r;
+    if (manual[conn]) begin
+      captured.push_back('{3, conn, {64'h0, rec}, 24'h0, first, now_us});
+      return;
+    end
+    if (rec[63:62] == CPL_TYPE_FAILED) begin
+      failure_records++;
+      failures_seen[conn]++;
+      last_timer_record = cycle;
+      check_timer_pop(conn, "failure completion");
+      if (!model.may_time_out(conn)) return;
+      r = model.timeout(conn, now_us - lag_bound_us - 1, now_us + 1, now_us, lag_bound_us);
+      if (!r.has_cpl) fail($sformatf("conn %0d: expected a timeout retransmit, saw %s", conn, cpl_text(rec)));
+      else if (r.cpl !== rec) fail($sformatf("%s, expected %s", cpl_text(rec), cpl_text(r.cpl)));
+      traffic_on_fail(conn);
+      return;
+    end
+    if (exp_cpl[conn].size() == 0) begin
+      fail($sformatf("unexpected %s", cpl_text(rec)));
+      return;
+    end
+    e = exp_cpl[conn].pop_front();
+    pending_out--;
+    ack_out_pending[conn]--;
+    if (e.rec !== rec) fail($sformatf("%s, expected %s", cpl_text(rec), cpl_text(e.rec)));
+    if (e.seq < last_cpl_seq) fail($sformatf("%s presented out of ACK order", cpl_text(rec)));
+    last_cpl_seq = e.seq;
+  endfunction
+
+  // MISSING TIMEOUTS
+  function automatic void scan_missing_timeouts();
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if (manual[conn] || missing_reported[conn] || !model.may_time_out(conn)) continue;
+      if (now_us > model.due_hi(conn) + lag_bound_us + 3) begin
+        fail($sformatf("conn %0d: no timeout by %0d us (due by %0d us, lag bound %0d)",
+                       conn, now_us, model.due_hi(conn), lag_bound_us));
+        missing_reported[conn] = 1;
+      end
+    end
+  endfunction
+
+  // CLOSED-LOOP TRAFFIC
+  // A scheduler and a peer for each member connection. A send and an ACK of
+  // one connection are kept SEPARATION cycles apart, so the engine applies
+  // them in acceptance order. In strict mode the ACKs always advance, and a
+  // send waits for the completions of earlier ACKs, which keeps the order even
+  // when ACKs stall behind full output queues.
+  bit        traffic_on = 0;
+  bit        traffic_strict = 0;
+  bit        traffic_flush = 0;
+  int        traffic_members[$];
+  bit        member[CONNS];
+  int        loss_percent = 5;
+  int        close_percent = 1;
+  int        illegal_percent = 2;
+  int        ignore_credit_percent = 3;
+  int        ack_delay_min = 20;
+  int        ack_delay_max = 400;
+  int        dup_ack_percent = 30;
+  int        new_data_percent = 100;
+  bit [23:0] peer_cum[CONNS];
+  bit [127:0] peer_received[CONNS];
+  bit [23:0] peer_echo[CONNS];
+  longint    peer_due[CONNS];
+  bit        peer_active[CONNS];
+  bit [7:0]  sched_limit[CONNS];
+  bit [23:0] resend_q[CONNS][$];
+  int        send_pending_conn = -1;
+  int        ack_pending_conn = -1;
+  int        member_cursor = 0;
+
+  function automatic void peer_reset(int conn, bit [23:0] psn);
+    peer_cum[conn] = psn;
+    peer_received[conn] = '0;
+    peer_due[conn] = -1;
+    peer_active[conn] = 1;
+    sched_limit[conn] = psn[7:0] + 8'(model.cfg.init_cwnd);
+    resend_q[conn].delete();
+  endfunction
+
+  function automatic void traffic_on_send(int conn, bit [63:0] rec, result_t r);
+    bit [23:0] psn = rec[23:0];
+    bit [23:0] distance;
+    if (conn == send_pending_conn) send_pending_conn = -1;
+    if (!member[conn]) return;
+    case (rec[63:62])
+      SEND_OPEN:  if (r.applied) peer_reset(conn, psn);
+      SEND_CLOSE: begin
+        peer_active[conn] = 0;
+        peer_due[conn] = -1;
+        resend_q[conn].delete();
+      end
+      SEND_DATA: begin
+        if (!r.applied || !peer_active[conn]) return;
+        distance = psn - peer_cum[conn];
+        if (distance >= 24'h80_0000 && peer_due[conn] < 0) peer_due[conn] = cycle + rand_range(ack_delay_min, ack_delay_max);
+        if (distance >= 24'd128) return;
+        if (!traffic_flush && chance(loss_percent)) return;
+        peer_received[conn][distance] = 1'b1;
+        peer_echo[conn] = send_time;
+        while (peer_received[conn][0]) begin
+          peer_received[conn] = peer_received[conn] >> 1;
+          peer_cum[conn] = peer_cum[conn] + 1;
+        end
+        if (peer_due[conn] < 0) peer_due[conn] = cycle + rand_range(ack_delay_min, ack_delay_max);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void traffic_on_ack(int conn, bit [127:0] rec, result_t r);
+    if (conn == ack_pending_conn) ack_pending_conn = -1;
+  endfunction
+
+  function automatic void traffic_on_rtx(int conn, bit [63:0] rec);
+    if (!member[conn]) return;
+    sched_limit[conn] = rec[47:40];
+    if (rec[63:62] == RTX_TYPE_FAST || rec[63:62] == RTX_TYPE_TIMEOUT) resend_q[conn].push_back(rec[23:0]);
+  endfunction
+
+  function automatic void traffic_on_fail(int conn);
+    if (!member[conn]) return;
+    peer_active[conn] = 0;
+    peer_due[conn] = -1;
+    resend_q[conn].delete();
+  endfunction
+
+  function automatic bit send_allowed(int conn);
+    if (manual[conn] || hold[conn] || conn == ack_pending_conn) return 0;
+    if (cycle - last_ack_accept[conn] < SEPARATION) return 0;
+    if (traffic_strict && ack_out_pending[conn] > 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit ack_allowed(int conn);
+    if (manual[conn] || hold[conn] || conn == send_pending_conn) return 0;
+    if (cycle - last_send_accept[conn] < SEPARATION) return 0;
+    return 1;
+  endfunction
+
+  // A new PSN may be sent while its low 8 bits come before the limit.
+  function automatic bit before_limit(bit [23:0] psn, bit [7:0] limit);
+    bit [7:0] room = limit - psn[7:0];
+    return room != 0 && room <= 8'd128;
+  endfunction
+
+  function automatic bit [63:0] choose_send(int conn, output bit ok);
+    conn_t     c = model.conns[conn];
+    bit [23:0] psn;
+    int        pick;
+    ok = 1;
+    if (!c.open) begin
+      if (traffic_flush) begin
+        ok = 0;
+        return '0;
+      end
+      if (chance(5)) return make_send(SEND_DATA, conn, c.una);
+      return make_send(SEND_OPEN, conn, 24'(rand32()));
+    end
+    while (resend_q[conn].size() > 0) begin
+      psn = resend_q[conn].pop_front();
+      if (24'(psn - c.una) < 24'(c.next_off)) return make_send(SEND_DATA, conn, psn);
+    end
+    if (traffic_flush) begin
+      if (c.bitmap == 0) begin
+        ok = 0;
+        return '0;
+      end
+      pick = rand_range(0, 63);
+      for (int i = 0; i < 64; i++) begin
+        if (c.bitmap[(pick + i) % 64]) return make_send(SEND_DATA, conn, c.una + 24'((pick + i) % 64));
+      end
+    end
+    if (chance(close_percent)) return make_send(SEND_CLOSE, conn, 24'(rand32()));
+    if (chance(illegal_percent)) begin
+      case (rand_range(0, 3))
+        0: return make_send(2'd3, conn, c.una);
+        1: return make_send(SEND_DATA, conn, c.una + 24'(c.next_off) + 24'(rand_range(1, 10)));
+        2: return make_send(SEND_DATA, conn, c.una + 24'(rand_range(64, 200)));
+        default: return make_send(SEND_DATA, conn, c.una - 24'(rand_range(1, 100)));
+      endcase
+    end
+    psn = c.una + 24'(c.next_off);
+    if (c.next_off < 64 && chance(new_data_percent) &&
+        (before_limit(psn, sched_limit[conn]) || chance(ignore_credit_percent)))
+      return make_send(SEND_DATA, conn, psn);
+    if (c.next_off > 0 && chance(20)) return make_send(SEND_DATA, conn, c.una + 24'(rand_range(0, c.next_off - 1)));
+    ok = 0;
+    return '0;
+  endfunction
+
+  function automatic bit [127:0] make_peer_ack(int conn);
+    bit [63:0] sack = peer_received[conn][64:1];
+    return make_ack(conn, peer_cum[conn], sack, peer_echo[conn]);
+  endfunction
+
+  // Generators, one record at a time for each source.
+  always @(posedge core_clk) begin
+    int conn;
+    int count;
+    bit ok;
+    bit [63:0] rec;
+    bit [127:0] arec;
+    bit [23:0] adv;
+    if (traffic_on && !in_core_reset && traffic_members.size() > 0) begin
+      if (send_q.size() == 0 && !send_valid) begin
+        count = traffic_members.size();
+        for (int tries = 0; tries < 4; tries++) begin
+          conn = traffic_members[rand_range(0, count - 1)];
+          if (!send_allowed(conn)) continue;
+          rec = choose_send(conn, ok);
+          if (!ok) continue;
+          send_q.push_back(rec);
+          send_pending_conn = conn;
+          break;
+        end
+      end
+      if (ack_q.size() == 0 && !ack_valid) begin
+        count = traffic_members.size();
+        for (int i = 0; i < count; i++) begin
+          member_cursor = (member_cursor + 1) % count;
+          conn = traffic_members[member_cursor];
+          if (peer_due[conn] < 0 || peer_due[conn] > cycle || !peer_active[conn]) continue;
+          if (!ack_allowed(conn)) continue;
+          adv = peer_cum[conn] - model.conns[conn].una;
+          if ((traffic_strict || traffic_flush || !chance(dup_ack_percent)) && adv == 0) begin
+            peer_due[conn] = -1;
+            continue;
+          end
+          arec = make_peer_ack(conn);
+          if (!traffic_strict && !traffic_flush && chance(illegal_percent))
+            arec[23:0] = model.conns[conn].una + 24'(model.conns[conn].next_off) + 24'(rand_range(1, 5));
+          ack_q.push_back(arec);
+          ack_pending_conn = conn;
+          peer_due[conn] = -1;
+          break;
+        end
+      end
+    end
+  end
+
+  function automatic void traffic_join(int conn);
+    if (member[conn]) return;
+    member[conn] = 1;
+    traffic_members.push_back(conn);
+    peer_active[conn] = 0;
+    peer_due[conn] = -1;
+  endfunction
+
+  function automatic void traffic_clear();
+    foreach (traffic_members[i]) member[traffic_members[i]] = 0;
+    traffic_members.delete();
+  endfunction
+
+  // Resends every outstanding packet without loss until all are acknowledged.
+  task automatic traffic_drain(longint limit_cycles);
+    longint start = cycle;
+    bit busy;
+    traffic_flush = 1;
+    forever begin
+      busy = (pending_out > 0) || send_q.size() > 0 || ack_q.size() > 0 || send_valid || ack_valid;
+      foreach (traffic_members[i]) begin
+        int conn = traffic_members[i];
+        if (model.conns[conn].open && model.conns[conn].bitmap != 0) busy = 1;
+        if (peer_due[conn] >= 0) busy = 1;
+      end
+      if (!busy) break;
+      if (cycle - start > limit_cycles) begin
+        fail("traffic did not drain");
+        foreach (traffic_members[i]) begin
+          int conn = traffic_members[i];
+          if ((model.conns[conn].open && model.conns[conn].bitmap != 0) || peer_due[conn] >= 0)
+            note($sformatf("conn %0d: %s; peer cum %0d due %0d active %0d received %h", conn, conn_text(model.conns[conn]),
+                           peer_cum[conn], peer_due[conn], peer_active[conn], peer_received[conn]));
+        end
+        break;
+      end
+      repeat (16) @(posedge core_clk);
+    end
+    traffic_on = 0;
+    traffic_flush = 0;
+    wait_quiet(200000);
+  endtask
+
+  // STIMULUS HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_us(longint us);
+    longint target = now_us + us;
+    while (now_us < target) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until_us(longint target);
+    while (now_us < target) @(posedge core_clk);
+  endtask
+
+  task automatic wait_inputs();
+    while (send_q.size() > 0 || ack_q.size() > 0 || send_valid || ack_valid) @(posedge core_clk);
+  endtask
+
+  // Waits until every input is taken and every predicted output is seen.
+  task automatic wait_quiet(longint limit_cycles = 20000);
+    longint start = cycle;
+    while (send_q.size() > 0 || ack_q.size() > 0 || send_valid || ack_valid || pending_out > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("outputs still pending after %0d cycles: %0d records", limit_cycles, pending_out));
+        report_pending();
+        return;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  function automatic void report_pending();
+    int shown = 0;
+    for (int conn = 0; conn < CONNS && shown < 8; conn++) begin
+      if (exp_rtx[conn].size() > 0) begin
+        note($sformatf("still expected: %s", rtx_text(exp_rtx[conn][0].rec)));
+        shown++;
+      end
+      if (exp_cpl[conn].size() > 0) begin
+        note($sformatf("still expected: %s", cpl_text(exp_cpl[conn][0].rec)));
+        shown++;
+      end
+    end
+  endfunction
+
+  task automatic send_record(bit [1:0] kind, int conn, bit [23:0] psn);
+    send_q.push_back(make_send(kind, conn, psn));
+  endtask
+
+  task automatic send_now(bit [1:0] kind, int conn, bit [23:0] psn);
+    send_record(kind, conn, psn);
+    wait_inputs();
+  endtask
+
+  // ACK with an echo that gives the stated RTT sample.
+  task automatic ack_record(int conn, bit [23:0] cum, bit [63:0] sack, int rtt_units);
+    ack_q.push_back(make_ack(conn, cum, sack, send_time - 24'(rtt_units)));
+  endtask
+
+  task automatic ack_now(int conn, bit [23:0] cum, bit [63:0] sack, int rtt_units);
+    ack_record(conn, cum, sack, rtt_units);
+    wait_inputs();
+  endtask
+
+  // REGISTER HELPERS
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] value);
+    ahb.read_ok(addr, value);
+  endtask
+
+  task automatic config_write(bit [11:0] addr, bit [31:0] value);
+    bit [31:0] back;
+    ahb.write_ok(addr, value);
+    cfg_write(model.cfg, addr, value);
+    ahb.read_ok(addr, back);
+    if (back !== cfg_read(model.cfg, addr))
+      fail($sformatf("register 0x%03h reads 0x%08h after writing 0x%08h, expected 0x%08h",
+                     addr, back, value, cfg_read(model.cfg, addr)));
+  endtask
+
+  // With traffic running, a counter read must lie between the model's counts
+  // before and after the access.
+  // The low bound is the model's count from at least 48 cycles earlier,
+  // because the engine counts an event when it applies it.
+  bit [31:0] counter_history[4][NUM_COUNTERS];
+
+  always @(sample) begin
+    if (cycle % 16 == 0) begin
+      for (int h = 3; h > 0; h--) counter_history[h] = counter_history[h - 1];
+      foreach (model.counters[i]) counter_history[0][i] = model.counters[i];
+    end
+  end
+
+  task automatic check_counters(string where);
+    bit [31:0] value;
+    bit [31:0] low;
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      low = (counter_history[3][i] < model.counters[i]) ? counter_history[3][i] : model.counters[i];
+      reg_read(REG_COUNTER0 + 12'(4 * i), value);
+      if (value < low || value > model.counters[i])
+        fail($sformatf("%s: counter 0x%03h reads %0d, expected %0d to %0d", where, REG_COUNTER0 + 12'(4 * i),
+                       value, low, model.counters[i]));
+    end
+  endtask
+
+  task automatic check_lag(int bound);
+    bit [31:0] value;
+    reg_read(REG_LAG_MAX, value);
+    note($sformatf("LAG_MAX %0d us", value));
+    if (value > bound) fail($sformatf("LAG_MAX %0d us exceeds %0d us", value, bound));
+  endtask
+
+  task automatic debug_read(int conn, output bit [127:0] word, output bit [63:0] bitmap);
+    bit [31:0] value;
+    int polls = 0;
+    ahb.write_ok(REG_DBG_CONN, 32'(conn));
+    do begin
+      reg_read(REG_DBG_CONN, value);
+      polls++;
+    end while (value[31] && polls < 100);
+    if (value[31]) fail($sformatf("debug read of conn %0d stays busy", conn));
+    if (value[10:0] != 11'(conn)) fail($sformatf("DBG_CONN reads id %0d, expected %0d", value[10:0], conn));
+    if (value[30] != (conn >= model.capacity)) fail($sformatf("DBG_CONN bit 30 is %0d for conn %0d", value[30], conn));
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_DBG_STATE0 + 12'(4 * i), value);
+      word[32 * i +: 32] = value;
+    end
+    for (int i = 0; i < 2; i++) begin
+      reg_read(REG_DBG_BITMAP0 + 12'(4 * i), value);
+      bitmap[32 * i +: 32] = value;
+    end
+  endtask
+
+  // Debug read of a quiet connection, compared with the model.
+  task automatic check_conn(int conn);
+    bit [127:0] word;
+    bit [63:0]  bitmap;
+    string      diff;
+    longint     low;
+    longint     span;
+    bit [13:0]  offset;
+    debug_read(conn, word, bitmap);
+    diff = compare_state(model.conns[conn], word, bitmap);
+    if (deadline_known[conn]) begin
+      low = model.deadline_lo[conn];
+      span = model.deadline_hi[conn] - low;
+      offset = 14'(word[77:64] - 14'(low));
+      if (offset > span)
+        diff = {diff, $sformatf(" deadline %0d outside %0d..%0d", word[77:64], low % 16384, model.deadline_hi[conn] % 16384)};
+    end
+    if (diff != "") fail($sformatf("debug read of conn %0d:%s", conn, diff));
+  endtask
+
+  function automatic void clear_expectations();
+    for (int conn = 0; conn < CONNS; conn++) begin
+      exp_rtx[conn].delete();
+      exp_cpl[conn].delete();
+      ack_out_pending[conn] = 0;
+      deadline_known[conn] = 0;
+      missing_reported[conn] = 0;
+    end
+    pending_out = 0;
+    last_rtx_seq = -1;
+    last_cpl_seq = -1;
+  endfunction
+
+  // RESETS
+  // Asserts core_rst_n in mid cycle and releases it on an edge.
+  task automatic core_reset(int low_cycles, bit at_open_ports = 1);
+    int tries = 0;
+    // Falls while the readies are high, to show that they drop at once.
+    do begin
+      @(posedge core_clk);
+      tries++;
+    end while (at_open_ports && !(send_ready === 1'b1 && ack_ready === 1'b1) && tries < 200);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    in_core_reset = 1;
+    reset_port_fail_seen = 0;
+    ports_closed_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    model.reset();
+    clear_expectations();
+    foreach (counter_history[h, i]) counter_history[h][i] = 0;
+    flush_ports = 1;
+    send_pending_conn = -1;
+    ack_pending_conn = -1;
+    repeat (low_cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    flush_ports = 0;
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    ports_closed_until = cycle + 256;
+  endtask
+
+  task automatic wait_core_ready(int limit_cycles = 2000);
+    longint start = cycle;
+    bit [31:0] status;
+    while (!(send_ready === 1'b1)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail("send_ready never rose after the core reset");
+        break;
+      end
+    end
+    in_core_reset = 0;
+    do begin
+      ahb.read_ok(REG_STATUS, status);
+    end while (status[0] !== 1'b1 && cycle - start < limit_cycles + 4000);
+    if (status[0] !== 1'b1) fail("STATUS bit 0 never rose");
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (10) @(posedge core_clk);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ports_closed_until = cycle + 256;
+    wait_core_ready();
+  endtask
+
+  // END OF TEST
+  task automatic finish_test();
+    wait_quiet(200000);
+    check_counters("end of test");
+    if (ahb.errors > 0) errors += ahb.errors;
+    if (ack_rtx_count > 0) $display("FIGURE ack_rtx_cycles %0d", ack_rtx_max);
+    note($sformatf("%0d sends and %0d ACKs accepted, %0d fast, %0d timeout, %0d failure records, %0d ACK latencies measured",
+                   sends_accepted, acks_accepted, fast_records, timeout_records, failure_records, ack_rtx_count));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    static longint limit = WATCHDOG_CYCLES;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait (cycle >= limit);
+    $display("BENCH FAIL: watchdog after %0d cycles in test %s", limit, test_name);
+    $finish;
+  end
+
+
+  // Timer settings shared by the timer tests: rto_base is 20 us.
+  task automatic fast_timers(int time_scale);
+    config_write(REG_TIME_INC, (time_scale >= 112) ? 32'hFFFF_FFFF : TIME_INC_RESET * 32'(time_scale));
+    config_write(REG_INIT_SRTT, 80);
+    config_write(REG_INIT_RTTVAR, 20);
+  endtask
+
+  task automatic open_conn(int conn, bit [23:0] psn);
+    send_now(SEND_OPEN, conn, psn);
+  endtask
+
+  // Outstanding packets of a quiet connection, all acknowledged.
+  function automatic bit [127:0] ack_all(int conn, int rtt_units);
+    conn_t c = model.conns[conn];
+    return make_ack(conn, c.una + 24'(c.next_off), 64'h0, send_time - 24'(rtt_units));
+  endfunction
+
+  // WORKLOAD
+  // Every connection is opened, then DATA goes round all connections in id
+  // order and the ACK stream follows half a round behind, so consecutive
+  // records of each source go to different banks and a connection's DATA and
+  // ACK are thousands of cycles apart. A few connections lose their ACKs for
+  // a while and must time out. During that time they only see resends of
+  // una and duplicate ACKs, which change nothing in either order against the
+  // timeout.
+  task automatic test_workload();
+    int        rounds = 10;
+    int        loss_round = 2;
+    int        total;
+    int        send_index = 0;
+    int        ack_index = 0;
+    int        lossy_phase[CONNS];
+    longint    window_cycles;
+    longint    rate;
+    bit [23:0] psn;
+    int        conn;
+    conn_t     c;
+    void'($value$plusargs("rounds=%d", rounds));
+    total = rounds * CONNS;
+    lag_bound_us = 16;
+    config_write(REG_INIT_SRTT, 24);
+    config_write(REG_INIT_RTTVAR, 8);
+
+    for (int i = 0; i < CONNS; i++) begin
+      lossy_phase[i] = 0;
+      send_record(SEND_OPEN, i, 24'(rand32()));
+    end
+    wait_quiet(20000);
+
+    $display("FIGURE workload_start_ns %0d", longint'($time));
+    while (send_index < total || ack_index < total + CONNS / 2) begin
+      while (send_q.size() < 2 && send_index < total) begin
+        conn = send_index % CONNS;
+        c = model.conns[conn];
+        if (send_index == CONNS) window_start = cycle;
+        if (send_index / CONNS == loss_round && conn % 97 == 13 && lossy_phase[conn] == 0) begin
+          lossy_phase[conn] = 1;
+          psn = c.una + 24'(c.next_off);
+        end else if (lossy_phase[conn] == 1 && timeouts_seen[conn] == 0) begin
+          psn = c.una;
+        end else begin
+          psn = c.una + 24'(c.next_off);
+        end
+        send_q.push_back(make_send(SEND_DATA, conn, psn));
+        send_index++;
+      end
+      if (send_index >= total && window_end < 0) window_end = cycle;
+      while (ack_q.size() < 2 && ack_index < total + CONNS / 2) begin
+        conn = (ack_index + CONNS / 2) % CONNS;
+        c = model.conns[conn];
+        if (lossy_phase[conn] == 1 && timeouts_seen[conn] == 0)
+          ack_q.push_back(make_ack(conn, c.una, 64'h0, data_stamp[conn]));
+        else
+          ack_q.push_back(make_ack(conn, c.una + 24'(c.next_off), 64'h0, data_stamp[conn]));
+        if (lossy_phase[conn] == 1 && timeouts_seen[conn] > 0) lossy_phase[conn] = 2;
+        ack_index++;
+      end
+      @(posedge core_clk);
+    end
+    $display("FIGURE workload_end_ns %0d", longint'($time));
+    wait_quiet(20000);
+
+    for (int i = 0; i < CONNS; i++) begin
+      if (i % 97 == 13 && timeouts_seen[i] == 0) fail($sformatf("lossy conn %0d never timed out", i));
+      c = model.conns[i];
+      if (c.next_off != 0) ack_q.push_back(make_ack(i, c.una + 24'(c.next_off), 64'h0, data_stamp[i]));
+    end
+    wait_quiet(20000);
+
+    window_cycles = window_end - window_start;
+    rate = (window_sends + window_acks) * 1000 * 3 / (window_cycles * 2);
+    note($sformatf("window %0d cycles: %0d sends, %0d ACKs", window_cycles, window_sends, window_acks));
+    $display("FIGURE line_rate_permille %0d", rate);
+    if (rate < 990) fail($sformatf("line rate %0d permille, below 990", rate));
+    $display("FIGURE timer_late_us %0d", late_max_us);
+    check_lag(16);
+    for (int i = 0; i < 8; i++) check_conn(rand_range(0, CONNS - 1));
+  endtask
+
+  // IDLE
+  // Timers filed at RTO_MAX, then nothing but the wheel for a stretch.
+  task automatic test_idle();
+    int        idle_cycles = 30000;
+    bit [31:0] now_reg;
+    bit [31:0] walker;
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    config_write(REG_INIT_SRTT, 40000);
+    config_write(REG_INIT_RTTVAR, 10000);
+    for (int i = 0; i < 64; i++) send_record(SEND_OPEN, i * 31, 24'(i * 1000));
+    for (int i = 0; i < 64; i++) send_record(SEND_DATA, i * 31, 24'(i * 1000));
+    wait_quiet();
+    $display("FIGURE idle_start_ns %0d", longint'($time));
+    wait_cycles(idle_cycles);
+    $display("FIGURE idle_end_ns %0d", longint'($time));
+    reg_read(REG_NOW, now_reg);
+    reg_read(REG_WALKER, walker);
+    note($sformatf("NOW %0d WALKER %0d after %0d idle cycles", now_reg, walker, idle_cycles));
+    if (14'(now_reg[13:0] - walker[13:0]) > 14'd2 && 14'(walker[13:0] - now_reg[13:0]) > 14'd1)
+      fail($sformatf("walker %0d is not keeping up with now %0d while idle", walker, now_reg));
+    if (14'(now_reg[13:0] - 14'(now_us)) > 14'd1 && 14'(14'(now_us) - now_reg[13:0]) > 14'd1)
+      fail($sformatf("NOW %0d differs from send_time's %0d us", now_reg, now_us % 16384));
+    check_lag(2);
+    for (int i = 0; i < 4; i++) check_conn(i * 31);
+    for (int i = 0; i < 64; i++) send_record(SEND_CLOSE, i * 31, 0);
+  endtask
+
+  // REGISTERS
+  task automatic expect_error(bit write, bit [11:0] addr, bit [2:0] size, string what);
+    bit [31:0] data;
+    bit        error;
+    int        waits;
+    bit        aborted;
+    ahb.acquire();
+    ahb.transfer(write, addr, 32'h0000_0015, size, 3'd0, data, error, waits, aborted);
+    ahb.release_bus();
+    if (!error) fail($sformatf("%s at 0x%03h size %0d answered OKAY", what, addr, size));
+  endtask
+
+  task automatic read_no_wait(bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    int waits;
+    bit aborted;
+    ahb.acquire();
+    ahb.transfer(1'b0, addr, 32'h0, 3'd2, 3'd0, data, error, waits, aborted);
+    ahb.release_bus();
+    if (error) fail($sformatf("read of 0x%03h answered ERROR", addr));
+    if (waits != 0) fail($sformatf("read of 0x%03h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] first_read;
+    bit [127:0] word;
+    bit [63:0] bitmap;
+    longint    start_units;
+    longint    expected_units;
+    longint    start_cycle;
+    int        a = 3;
+    int        b = 12;
+    int        f = 21;
+
+    // reset values
+    read_no_wait(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads 0x%08h", value));
+    read_no_wait(REG_STATUS, value);
+    if (value !== 32'h1) fail($sformatf("STATUS reads 0x%08h", value));
+    for (int i = 0; i < 7; i++) begin
+      bit [11:0] addr = REG_TIME_INC + 12'(4 * i);
+      reg_read(addr, value);
+      if (value !== cfg_read(model.cfg, addr)) fail($sformatf("register 0x%03h resets to 0x%08h", addr, value));
+    end
+    check_counters("after reset");
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_DBG_STATE0 + 12'(4 * i), value);
+      if (value !== 0) fail($sformatf("DBG_STATE%0d resets to 0x%08h", i, value));
+    end
+    reg_read(REG_DBG_CONN, value);
+    if (value !== 0) fail($sformatf("DBG_CONN resets to 0x%08h", value));
+
+    // stored values and clamps
+    config_write(REG_RTO_MIN, 5);
+    config_write(REG_RTO_MIN, 0);
+    config_write(REG_RTO_MIN, 1234);
+    config_write(REG_RTO_MAX, 9000);
+    config_write(REG_RTO_MAX, 8191);
+    config_write(REG_RTO_MAX, 300);
+    config_write(REG_RETRY_LIMIT, 0);
+    config_write(REG_RETRY_LIMIT, 7);
+    config_write(REG_INIT_CWND, 0);
+    config_write(REG_INIT_CWND, 100);
+    config_write(REG_INIT_CWND, 64);
+    config_write(REG_INIT_CWND, 33);
+    config_write(REG_INIT_SRTT, 16'hFFFF);
+    config_write(REG_INIT_RTTVAR, 16'hA5A5);
+    config_write(REG_RTO_MIN, 32'h0001_2345);
+    config_write(REG_RTO_MIN, 16000);
+    config_write(REG_RTO_MAX, 0);
+    config_write(REG_INIT_CWND, 32'h100);
+    config_write(REG_RETRY_LIMIT, 9);
+    config_write(REG_INIT_SRTT, 32'h0001_2345);
+    config_write(REG_INIT_RTTVAR, 32'hFFFF_0007);
+    config_write(REG_TIME_INC, 32'hFFFF_FFFF);
+    config_write(REG_TIME_INC, TIME_INC_RESET * 2);
+
+    // time base rate
+    wait_cycles(10);
+    start_units = abs_units;
+    start_cycle = cycle;
+    wait_cycles(20000);
+    expected_units = ((cycle - start_cycle) * longint'(TIME_INC_RESET) * 2) >> 32;
+    if (abs_units - start_units < expected_units - 1 || abs_units - start_units > expected_units + 1)
+      fail($sformatf("send_time advanced %0d units in %0d cycles, expected %0d",
+                     abs_units - start_units, cycle - start_cycle, expected_units));
+    reg_read(REG_NOW, value);
+    if (value[31:14] != 0 || (14'(value[13:0] - 14'(now_us)) > 14'd1 && 14'(14'(now_us) - value[13:0]) > 14'd1))
+      fail($sformatf("NOW reads %0d, send_time gives %0d", value, now_us % 16384));
+    reg_read(REG_WALKER, value);
+    if (14'(14'(now_us) - value[13:0]) > 14'd3 && 14'(value[13:0] - 14'(now_us)) > 14'd2)
+      fail($sformatf("WALKER reads %0d, now is %0d", value, now_us % 16384));
+
+    // read-only registers ignore writes
+    ahb.write_ok(REG_ID, 32'h1234_5678);
+    ahb.write_ok(REG_STATUS, 32'h0);
+    ahb.write_ok(REG_COUNTER0, 32'h55);
+    ahb.write_ok(REG_COUNTER0 + 12'h14, 32'h55);
+    ahb.write_ok(REG_NOW, 32'h0);
+    ahb.write_ok(REG_DBG_STATE0, 32'hFFFF_FFFF);
+    ahb.write_ok(REG_DBG_BITMAP0 + 12'h4, 32'hFFFF_FFFF);
+    read_no_wait(REG_ID, value);
+    if (value !== ID_VALUE) fail("a write changed ID");
+    reg_read(REG_DBG_STATE0, value);
+    if (value !== 0) fail("a write changed DBG_STATE0");
+    check_counters("after writes to counters");
+
+    // error responses
+    expect_error(1'b0, 12'h008, 3'd2, "unmapped read");
+    expect_error(1'b1, 12'h00C, 3'd2, "unmapped write");
+    expect_error(1'b0, 12'h02C, 3'd2, "unmapped read");
+    expect_error(1'b0, 12'h0FC, 3'd2, "unmapped read");
+    expect_error(1'b0, 12'h12C, 3'd2, "unmapped read");
+    expect_error(1'b1, 12'h1FC, 3'd2, "unmapped write");
+    expect_error(1'b0, 12'h204, 3'd2, "unmapped read");
+    expect_error(1'b0, 12'h228, 3'd2, "unmapped read");
+    expect_error(1'b0, 12'h300, 3'd2, "unmapped read");
+    expect_error(1'b1, 12'hFFC, 3'd2, "unmapped write");
+    expect_error(1'b0, REG_ID, 3'd0, "byte read");
+    expect_error(1'b1, REG_RTO_MIN, 3'd1, "halfword write");
+    expect_error(1'b0, REG_COUNTER0, 3'd1, "halfword read");
+    expect_error(1'b1, REG_INIT_CWND, 3'd0, "byte write");
+    expect_error(1'b0, 12'h011, 3'd2, "misaligned read");
+    expect_error(1'b1, 12'h016, 3'd2, "misaligned write");
+    expect_error(1'b0, 12'h003, 3'd2, "misaligned read");
+    reg_read(REG_RTO_MIN, value);
+    if (value !== cfg_read(model.cfg, REG_RTO_MIN)) fail("a rejected write changed RTO_MIN");
+    reg_read(REG_INIT_CWND, value);
+    if (value !== cfg_read(model.cfg, REG_INIT_CWND)) fail("a rejected write changed INIT_CWND");
+
+    // idle, busy and burst transfers
+    ahb.idle_transfer(2'b00);
+    ahb.idle_transfer(2'b01);
+    begin
+      bit error;
+      int waits;
+      bit aborted;
+      ahb.acquire();
+      ahb.transfer(1'b1, REG_INIT_SRTT, 32'd321, 3'd2, 3'd3, value, error, waits, aborted);
+      ahb.transfer(1'b0, REG_INIT_SRTT, 32'd0, 3'd2, 3'd5, value, error, waits, aborted);
+      ahb.release_bus();
+      cfg_write(model.cfg, REG_INIT_SRTT, 321);
+      if (error || value !== 32'd321) fail($sformatf("burst-typed transfers read INIT_SRTT as %0d", value));
+    end
+
+    // traffic for every counter
+    config_write(REG_RTO_MIN, 20);
+    config_write(REG_RTO_MAX, 8000);
+    config_write(REG_INIT_CWND, 10);
+    config_write(REG_RETRY_LIMIT, 1);
+    fast_timers(32);
+    open_conn(a, 24'hFFFFF0);
+    for (int i = 0; i < 8; i++) send_record(SEND_DATA, a, 24'hFFFFF0 + 24'(i));
+    send_record(SEND_DATA, a, 24'hFFFFF0 + 24'd9);
+    send_record(SEND_DATA, a, 24'hFFFFF0 + 24'd64);
+    send_record(SEND_DATA, a, 24'hFFFFF0 - 24'd1);
+    send_record(2'd3, a, 24'hFFFFF0);
+    send_record(SEND_DATA, b, 24'd0);
+    wait_quiet();
+    ack_now(a, 24'hFFFFF0, 64'h0000_0000_0000_0007, 20);
+    ack_now(a, 24'hFFFFF0 + 24'd20, 64'h0, 20);
+    ack_now(b, 24'd0, 64'h0, 20);
+    wait_quiet();
+    check_conn(a);
+    ack_now(a, 24'hFFFFF0 + 24'd5, 64'h0, 16);
+    wait_quiet();
+    check_conn(a);
+    open_conn(f, 24'd77);
+    send_now(SEND_DATA, f, 24'd77);
+    start_units = now_us;
+    while (failures_seen[f] == 0 && now_us < start_units + 200) @(posedge core_clk);
+    if (failures_seen[f] == 0) fail("RETRY_LIMIT 1 never failed the connection");
+    send_now(SEND_DATA, f, 24'd78);
+    ack_now(f, 24'd78, 64'h0, 8);
+    wait_quiet();
+    check_conn(f);
+    ack_now(a, model.conns[a].una + 24'(model.conns[a].next_off), 64'h0, 8);
+    send_now(SEND_CLOSE, a, 0);
+    send_now(SEND_CLOSE, a, 0);
+    wait_quiet();
+    check_conn(a);
+    check_conn(b);
+    check_counters("after directed traffic");
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      if (model.counters[i] == 0 && i != ID_REJECTED) fail($sformatf("counter %0d was never exercised", i));
+
+    // a debug read of every bank, and reads while traffic runs
+    for (int i = 0; i < BANKS; i++) begin
+      debug_read(1000 + i, word, bitmap);
+      if (word !== 0 || bitmap !== 0) fail($sformatf("untouched conn %0d reads nonzero", 1000 + i));
+    end
+    reg_read(REG_COUNTER0, first_read);
+    for (int i = 0; i < 30; i++) send_record(SEND_DATA, 1200 + i, 0);
+    reg_read(REG_COUNTER0 + 12'h4, value);
+    wait_quiet();
+    if (value > model.counters[SEND_REJECTED]) fail("SEND_REJECTED read during traffic is beyond its final value");
+    config_write(REG_RETRY_LIMIT, 6);
+  endtask
+
+  // CORE RESET
+  longint send_open_cycle = -1;
+  longint ack_open_cycle = -1;
+
+  always @(sample) begin
+    if (!core_rst_n) begin
+      send_open_cycle = -1;
+      ack_open_cycle = -1;
+    end else begin
+      if (send_open_cycle < 0 && send_ready === 1'b1) begin
+        send_open_cycle = cycle;
+        note($sformatf("send_ready rose at cycle %0d, %0d cycles after the reset rose", cycle, cycle - core_release_cycle));
+      end
+      if (ack_open_cycle < 0 && ack_ready === 1'b1) begin
+        ack_open_cycle = cycle;
+        note($sformatf("ack_ready rose at cycle %0d, %0d cycles after the reset rose", cycle, cycle - core_release_cycle));
+      end
+    end
+  end
+
+  task automatic pause_peers();
+    foreach (traffic_members[i]) begin
+      peer_active[traffic_members[i]] = 0;
+      peer_due[traffic_members[i]] = -1;
+      resend_q[traffic_members[i]].delete();
+    end
+  endtask
+
+  task automatic during_sweep_checks();
+    bit [31:0] value;
+    bit        error;
+    read_no_wait(REG_STATUS, value);
+    if (value[0] !== 1'b0) fail("STATUS bit 0 is set during the core reset or sweep");
+    read_no_wait(REG_ID, value);
+    if (value !== ID_VALUE) fail("ID reads wrong during the core reset");
+    ahb.read(REG_NOW, value, error);
+    if (!error) fail("a core register read during the core reset answered OKAY");
+    ahb.write(REG_INIT_CWND, 32'd3, error);
+    if (!error) fail("a core register write during the core reset answered OKAY");
+  endtask
+
+  task automatic core_reset_case(int low_cycles, bit with_waiting_read, int post_open, int post_ack);
+    bit [31:0] value;
+    bit        error;
+    int        waits;
+    bit        aborted;
+    bit        was_waiting;
+    longint    release_cycle;
+    if (with_waiting_read) begin
+      fork
+        begin
+          ahb.acquire();
+          ahb.begin_transfer(1'b0, REG_NOW, 32'h0, 3'd2, 3'd0);
+          ahb.finish_transfer(REG_NOW, value, error, waits, aborted);
+          ahb.release_bus();
+          if (!error) fail("a read waiting when the core reset fell did not end with ERROR");
+        end
+        begin
+          @(posedge fab_clk);
+          @(posedge fab_clk);
+          #0.3;
+          was_waiting = !ahb_hreadyout;
+          core_reset(low_cycles, 0);
+          if (!was_waiting) fail("the AHB read was not waiting when the core reset fell");
+        end
+      join
+    end else begin
+      core_reset(low_cycles);
+    end
+    release_cycle = cycle;
+    pause_peers();
+    send_q.push_back(make_send(SEND_OPEN, post_open, 24'd4242));
+    ack_q.push_back(make_ack(post_ack, 24'd1, 64'h0, 24'd0));
+    if (with_waiting_read) during_sweep_checks();
+    wait_core_ready();
+    if (send_open_cycle - release_cycle > 300) fail($sformatf("ports opened %0d cycles after the reset rose", send_open_cycle - release_cycle));
+    if (last_send_accept[post_open] != send_open_cycle)
+      fail("the send record waiting through the reset was not taken in the first open cycle");
+    if (last_ack_accept[post_ack] != ack_open_cycle)
+      fail("the ACK waiting through the reset was not taken in the first open cycle");
+
+    // first access after the reset
+    ahb.write_ok(REG_RTO_MIN, 32'd1000);
+    cfg_write(model.cfg, REG_RTO_MIN, 32'd1000);
+    reg_read(REG_RTO_MIN, value);
+    if (value !== 32'd1000) fail($sformatf("RTO_MIN reads %0d after the first write following the reset", value));
+    for (int i = 1; i < 7; i++) begin
+      bit [11:0] addr = REG_TIME_INC + 12'(4 * i);
+      if (addr == REG_RTO_MIN) continue;
+      reg_read(addr, value);
+      if (value !== cfg_read(model.cfg, addr)) fail($sformatf("register 0x%03h reads 0x%08h after the core reset", addr, value));
+    end
+    reg_read(REG_TIME_INC, value);
+    if (value !== TIME_INC_RESET) fail("TIME_INC did not return to its reset value");
+    check_counters("after the core reset");
+    quiet_check(traffic_members[0]);
+    check_conn(post_open);
+  endtask
+
+  task automatic test_core_reset();
+    config_write(REG_RTO_MIN, 1000);
+    config_write(REG_INIT_CWND, 20);
+    config_write(REG_TIME_INC, TIME_INC_RESET * 2);
+    for (int i = 0; i < 64; i++) traffic_join(i * 5 + 1);
+    traffic_on = 1;
+    wait_cycles(6000);
+    core_reset_case(40, 1, 700, 701);
+    wait_cycles(5000);
+    core_reset_case(2, 0, 702, 703);
+    wait_cycles(3000);
+    traffic_drain(60000);
+  endtask
+
+  // FABRIC RESET
+  // A debug read is under way when fab_rst_n falls; the write in the first
+  // cycle after it rises must take effect. Traffic runs throughout.
+  task automatic test_fabric_reset();
+    bit [31:0] value;
+    bit        error;
+    int        waits;
+    bit        aborted;
+    bit [31:0] srtt_value;
+    int        spare = 2001;
+    int        gaps[12] = '{2, 2, 2, 2, 2, 2, 3, 4, 5, 7, 10, 22};
+    bit [127:0] word;
+    bit [63:0] bitmap;
+    config_write(REG_RTO_MIN, 1000);
+    close_percent = 0;
+    for (int i = 0; i < 32; i++) traffic_join(i * 7 + 3);
+    traffic_on = 1;
+    while (1) begin
+      bit all_open = 1;
+      foreach (traffic_members[i]) if (!model.conns[traffic_members[i]].open) all_open = 0;
+      if (all_open) break;
+      wait_cycles(50);
+    end
+    wait_cycles(2000);
+
+    for (int k = 0; k < 12; k++) begin
+      int delay = k % 4;
+      int low = 1 + (k % 3);
+      srtt_value = 32'd1000 + 32'(k);
+      ahb.acquire();
+      ahb.transfer(1'b1, REG_DBG_CONN, 32'(traffic_members[k]), 3'd2, 3'd0, value, error, waits, aborted);
+      if (k % 4 == 3) ahb.begin_transfer(1'b1, REG_INIT_RTTVAR, 32'd77, 3'd2, 3'd0);
+      else ahb.begin_transfer(1'b0, REG_DBG_STATE0 + 12'(4 * (k % 4)), 32'h0, 3'd2, 3'd0);
+      repeat (delay) @(posedge fab_clk);
+      #0.4;
+      if (ahb_hreadyout !== 1'b0) note("the access had no wait state when the fabric reset fell");
+      fab_rst_n = 1'b0;
+      #0.1;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("fabric reset %0d: hreadyout %b hresp %b right after fab_rst_n fell", k, ahb_hreadyout, ahb_hresp));
+      for (int i = 0; i < low; i++) begin
+        if (k % 3 == 2 && i == 0) begin
+          ahb.begin_transfer(1'b1, REG_INIT_CWND, 32'd50, 3'd2, 3'd0);
+        end else begin
+          @(negedge fab_clk);
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail($sformatf("fabric reset %0d: hreadyout %b hresp %b in reset cycle %0d", k, ahb_hreadyout, ahb_hresp, i));
+          @(posedge fab_clk);
+        end
+      end
+      // Released just after a rising edge. The reset ends on the second rising
+      // edge after that, so the first six writes have their address phase in
+      // the first cycle after it and the others a few cycles later.
+      #0.3;
+      fab_rst_n = 1'b1;
+      repeat (gaps[k]) @(posedge fab_clk);
+      ahb.transfer(1'b1, REG_INIT_SRTT, srtt_value, 3'd2, 3'd0, value, error, waits, aborted);
+      if (error || aborted) fail("the write after the fabric reset failed");
+      ahb.transfer(1'b0, REG_INIT_SRTT, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+      ahb.release_bus();
+      cfg_write(model.cfg, REG_INIT_SRTT, srtt_value);
+      if (error || value !== srtt_value)
+        fail($sformatf("INIT_SRTT reads %0d after the write %0d cycles after the end of fabric reset %0d, expected %0d",
+                       value, gaps[k] - 2, k, srtt_value));
+      wait_cycles(rand_range(50, 400));
+    end
+
+    reg_read(REG_INIT_CWND, value);
+    if (value !== cfg_read(model.cfg, REG_INIT_CWND)) fail("a write presented during the fabric reset was taken");
+    // The writes to INIT_RTTVAR were abandoned; whether the core had already
+    // stored them is not specified, so either value is accepted.
+    reg_read(REG_INIT_RTTVAR, value);
+    if (value !== cfg_read(model.cfg, REG_INIT_RTTVAR) && value !== 32'd77)
+      fail($sformatf("INIT_RTTVAR reads %0d after abandoned writes of 77", value));
+    cfg_write(model.cfg, REG_INIT_RTTVAR, value);
+    check_counters("after the fabric resets");
+    traffic_drain(60000);
+    open_conn(spare, 24'd9);
+    wait_quiet();
+    check_conn(spare);
+  endtask
+
+  // SEND CREDIT AND SACK
+  task automatic test_sack_credit();
+    int        c1 = 40;
+    int        c2 = 41;
+    int        c3 = 49;
+    conn_t     c;
+    int        count;
+    bit [63:0] sack;
+    config_write(REG_RTO_MIN, 2000);
+
+    // slow start past 64 packets, scheduler keeping to the credit
+    open_conn(c1, 24'hFFFF00);
+    for (int round = 0; round < 7; round++) begin
+      c = model.conns[c1];
+      count = credit(c);
+      for (int i = 0; i < count; i++) send_record(SEND_DATA, c1, c.una + 24'(c.next_off + i));
+      wait_quiet();
+      c = model.conns[c1];
+      if (c.next_off == 64) begin
+        send_now(SEND_DATA, c1, c.una + 24'd64);
+        send_now(SEND_DATA, c1, c.una + 24'd65);
+      end
+      if (round % 2 == 0) begin
+        ack_now(c1, c.una + 24'(c.next_off), 64'h0, 12);
+      end else begin
+        for (int i = 1; i <= c.next_off; i += 7) ack_record(c1, c.una + 24'(i), 64'h0, 12);
+        ack_record(c1, c.una + 24'(c.next_off), 64'h0, 12);
+      end
+      wait_quiet();
+      check_conn(c1);
+    end
+
+    // SACK-heavy window: holes at 0, 5 and 20
+    config_write(REG_INIT_CWND, 64);
+    open_conn(c2, 24'd5000);
+    for (int i = 0; i < 64; i++) send_record(SEND_DATA, c2, 24'd5000 + 24'(i));
+    wait_quiet();
+    sack = ~64'h0;
+    sack[63] = 1'b0;
+    sack[4] = 1'b0;
+    sack[19] = 1'b0;
+    for (int i = 0; i < 4; i++) ack_now(c2, 24'd5000, sack, 30);
+    send_now(SEND_DATA, c2, 24'd5064);
+    send_now(SEND_DATA, c2, 24'd5000);
+    send_now(SEND_DATA, c2, 24'd5005);
+    wait_quiet();
+    check_conn(c2);
+    ack_now(c2, 24'd5005, sack >> 5, 30);
+    ack_now(c2, 24'd5020, sack >> 20, 30);
+    wait_quiet();
+    check_conn(c2);
+    ack_now(c2, 24'd5064, 64'h0, 30);
+    for (int i = 0; i < 64; i++) send_record(SEND_DATA, c2, 24'd5064 + 24'(i));
+    wait_quiet();
+    ack_now(c2, 24'd5064 + 24'd64, 64'h0, 30);
+    wait_quiet();
+    check_conn(c2);
+
+    // every pattern of a short window
+    config_write(REG_INIT_CWND, 10);
+    open_conn(c3, 24'd0);
+    for (int pattern = 0; pattern < 64; pattern++) begin
+      c = model.conns[c3];
+      for (int i = c.next_off; i < 8; i++) send_record(SEND_DATA, c3, c.una + 24'(i));
+      wait_quiet();
+      c = model.conns[c3];
+      ack_now(c3, c.una + 24'(pattern % 3), 64'(pattern), 5);
+      ack_now(c3, model.conns[c3].una, 64'(pattern) | 64'h80, 5);
+      wait_quiet();
+      if (pattern % 8 == 7) check_conn(c3);
+    end
+    c = model.conns[c3];
+    ack_now(c3, c.una + 24'(c.next_off), 64'h0, 5);
+
+    // closed-loop flows with loss
+    loss_percent = 12;
+    close_percent = 0;
+    illegal_percent = 1;
+    dup_ack_percent = 60;
+    for (int i = 0; i < 48; i++) traffic_join(100 + i * 9);
+    traffic_on = 1;
+    wait_cycles(25000);
+    traffic_drain(80000);
+    for (int i = 0; i < 4; i++) check_conn(100 + i * 9);
+    if (fast_records == 0) fail("no fast retransmit happened");
+  endtask
+
+  // TIMERS
+
+  task automatic timer_recovery(int conn);
+    while (timeouts_seen[conn] < 2) @(posedge core_clk);
+    wait_us(5);
+    ack_q.push_back(ack_all(conn, 30));
+    wait_us(3);
+    send_record(SEND_DATA, conn, model.conns[conn].una + 24'(model.conns[conn].next_off));
+    while (timeouts_seen[conn] < 3) @(posedge core_clk);
+    wait_us(2);
+    ack_q.push_back(ack_all(conn, 30));
+  endtask
+
+  task automatic request_response(int conn, int index);
+    longint sent;
+    int     early;
+    open_conn(conn, 24'(index * 1000));
+    wait_us(index);
+    for (int i = 0; i < 6; i++) begin
+      early = 3 - i;
+      send_record(SEND_DATA, conn, model.conns[conn].una + 24'(model.conns[conn].next_off));
+      sent = now_us;
+      wait_us(2);
+      ack_q.push_back(ack_all(conn, 14));
+      wait_until_us(sent + 20 - early);
+    end
+    wait_us(2);
+    ack_q.push_back(ack_all(conn, 14));
+  endtask
+
+  task automatic moved_deadline(int conn);
+    open_conn(conn, 24'd10);
+    send_record(SEND_DATA, conn, 24'd10);
+    send_record(SEND_DATA, conn, 24'd11);
+    wait_us(15);
+    ack_q.push_back(make_ack(conn, 24'd11, 64'h0, send_time - 24'd10));
+    while (timeouts_seen[conn] < 1) @(posedge core_clk);
+    wait_us(2);
+    ack_q.push_back(ack_all(conn, 30));
+  endtask
+
+  task automatic ack_after_timeouts(int first, int count, int needed);
+    bit done[];
+    int left = count;
+    done = new[count];
+    while (left > 0) begin
+      for (int i = 0; i < count; i++) begin
+        if (!done[i] && timeouts_seen[first + i] >= needed) begin
+          ack_q.push_back(ack_all(first + i, 20));
+          done[i] = 1;
+          left--;
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_timers();
+    bit [31:0] value;
+    longint    start_us;
+    fast_timers(32);
+    config_write(REG_RETRY_LIMIT, 3);
+
+    // backoff to failure, recovery, request and response, moved deadline
+    for (int i = 0; i < 4; i++) begin
+      open_conn(100 + i, 24'(i * 100));
+      send_record(SEND_DATA, 100 + i, 24'(i * 100));
+      if (i % 2 == 1) send_record(SEND_DATA, 100 + i, 24'(i * 100 + 1));
+    end
+    open_conn(110, 24'd0);
+    send_record(SEND_DATA, 110, 24'd0);
+    start_us = now_us;
+    fork
+      timer_recovery(110);
+      request_response(120, 0);
+      request_response(121, 1);
+      request_response(122, 2);
+      request_response(123, 3);
+      request_response(124, 4);
+      moved_deadline(130);
+    join
+    while (now_us < start_us + 320) @(posedge core_clk);
+    for (int i = 0; i < 4; i++) begin
+      if (failures_seen[100 + i] != 1 || timeouts_seen[100 + i] != 3)
+        fail($sformatf("conn %0d: %0d timeouts and %0d failures, expected 3 and 1",
+                       100 + i, timeouts_seen[100 + i], failures_seen[100 + i]));
+      send_record(SEND_DATA, 100 + i, model.conns[100 + i].una);
+      ack_record(100 + i, model.conns[100 + i].una, 64'h0, 1);
+    end
+    wait_quiet();
+    for (int i = 120; i < 125; i++) if (timeouts_seen[i] != 0) fail($sformatf("request and response conn %0d timed out", i));
+    check_conn(100);
+    check_conn(110);
+    check_conn(130);
+    check_lag(lag_bound_us);
+
+    // RTO_MAX wins when it is below RTO_MIN
+    config_write(REG_RTO_MIN, 100);
+    config_write(REG_RTO_MAX, 50);
+    open_conn(131, 24'd0);
+    send_now(SEND_DATA, 131, 24'd0);
+    while (timeouts_seen[131] < 2) @(posedge core_clk);
+    wait_us(2);
+    ack_q.push_back(ack_all(131, 30));
+    wait_quiet();
+    check_conn(131);
+    config_write(REG_RTO_MIN, 20);
+    config_write(REG_RTO_MAX, 8000);
+
+    // cascades through the coarse wheel
+    fast_timers(64);
+    config_write(REG_RTO_MIN, 600);
+    config_write(REG_RTO_MAX, 1000);
+    for (int i = 0; i < 6; i++) begin
+      open_conn(140 + i, 24'd0);
+      send_now(SEND_DATA, 140 + i, 24'd0);
+      wait_us(97);
+    end
+    ack_after_timeouts(140, 6, 2);
+    wait_quiet();
+    check_conn(140);
+    check_conn(145);
+    check_lag(lag_bound_us);
+
+    // walker lag: more pops due than timer slots
+    config_write(REG_RTO_MIN, 20);
+    config_write(REG_RTO_MAX, 8000);
+    config_write(REG_RETRY_LIMIT, 6);
+    lag_bound_us = 400;
+    for (int i = 0; i < 300; i++) send_record(SEND_OPEN, 500 + i, 24'(i));
+    wait_quiet();
+    for (int i = 0; i < 300; i++) send_record(SEND_DATA, 500 + i, 24'(i));
+    ack_after_timeouts(500, 300, 1);
+    wait_quiet(100000);
+    reg_read(REG_LAG_MAX, value);
+    note($sformatf("walker lag test: LAG_MAX %0d us, latest timeout %0d us after its due bound", value, late_vs_due_max));
+    if (late_vs_due_max > longint'(value) + 3)
+      fail($sformatf("a timeout came %0d us after its due time, more than LAG_MAX %0d allows", late_vs_due_max, value));
+    if (value > 0 && late_vs_due_max < 0 && value > 8)
+      note("LAG_MAX shows lag that no timeout saw");
+  endtask
+
+  // FREE ORDERS
+  // A connection in manual mode has its events captured. Its outcome is then
+  // rebuilt for every legal order of a DATA (D), an ACK (A) and an optional
+  // timeout pop (T), followed by a CLOSE, and must match one of them in its
+  // outputs and in a debug read.
+  bit [63:0] cand_rtx[$];
+  bit [63:0] cand_cpl[$];
+  conn_t     cand_state;
+  int        cand_counts[NUM_COUNTERS];
+  int        order_seen[string];
+
+  function automatic void cand_note(result_t r);
+    if (r.has_rtx) cand_rtx.push_back(r.rtx);
+    if (r.has_cpl) cand_cpl.push_back(r.cpl);
+    if (r.counter >= 0) cand_counts[r.counter]++;
+    if (r.fast) cand_counts[RTX_FAST]++;
+  endfunction
+
+  function automatic bit build_candidate(int conn, conn_t start, bit [63:0] d_rec, bit [127:0] a_rec,
+                                         bit [23:0] t_acc, bit ack_first, int t_pos);
+    result_t r;
+    cand_rtx.delete();
+    cand_cpl.delete();
+    foreach (cand_counts[i]) cand_counts[i] = 0;
+    cand_state = start;
+    for (int pos = 0; pos < 3; pos++) begin
+      if (pos == t_pos) begin
+        if (!cand_state.open || cand_state.bitmap == 0) return 0;
+        r = apply_timeout(cand_state, conn, model.cfg);
+        cand_note(r);
+      end
+      if (pos < 2) begin
+        if ((pos == 0) != ack_first) r = apply_send(cand_state, d_rec, model.cfg);
+        else r = apply_ack(cand_state, a_rec, t_acc, model.cfg);
+        cand_note(r);
+      end
+    end
+    r = apply_send(cand_state, make_send(SEND_CLOSE, conn, 0), model.cfg);
+    cand_note(r);
+    return 1;
+  endfunction
+
+  function automatic bit same_records(bit [63:0] seen[$], bit [63:0] built[$]);
+    if (seen.size() != built.size()) return 0;
+    foreach (seen[i]) if (seen[i] !== built[i]) return 0;
+    return 1;
+  endfunction
+
+  // Resolves one manual connection and hands it back to the model.
+  task automatic resolve_manual(int conn, conn_t start, bit allow_timeout);
+    bit [63:0]  d_rec = '0;
+    bit [127:0] a_rec = '0;
+    bit [23:0]  t_acc = '0;
+    bit [63:0]  seen_rtx[$];
+    bit [63:0]  seen_cpl[$];
+    longint     timeout_us = -1;
+    bit [127:0] word;
+    bit [63:0]  bitmap;
+    bit         matched = 0;
+    string      name;
+    int         sends = 0;
+    foreach (captured[i]) begin
+      if (captured[i].conn != conn) continue;
+      case (captured[i].kind)
+        0: begin
+          if (captured[i].rec[63:62] == SEND_DATA) d_rec = captured[i].rec[63:0];
+          sends++;
+        end
+        1: begin
+          a_rec = captured[i].rec;
+          t_acc = captured[i].t_acc;
+        end
+        2: begin
+          seen_rtx.push_back(captured[i].rec[63:0]);
+          if (captured[i].rec[63:62] == RTX_TYPE_TIMEOUT) timeout_us = captured[i].us;
+        end
+        default: seen_cpl.push_back(captured[i].rec[63:0]);
+      endcase
+    end
+    debug_read(conn, word, bitmap);
+    for (int t_pos = -1; t_pos < 3 && !matched; t_pos++) begin
+      if (t_pos >= 0 && !allow_timeout) continue;
+      for (int ack_first = 0; ack_first < 2 && !matched; ack_first++) begin
+        if (!build_candidate(conn, start, d_rec, a_rec, t_acc, ack_first[0], t_pos)) continue;
+        if (!same_records(seen_rtx, cand_rtx) || !same_records(seen_cpl, cand_cpl)) continue;
+        if (compare_state(cand_state, word, bitmap) != "") continue;
+        matched = 1;
+        name = ack_first ? "AD" : "DA";
+        if (t_pos >= 0) name = {name.substr(0, t_pos - 1), "T", name.substr(t_pos, 1)};
+        if (t_pos == 0) name = {"T", ack_first ? "AD" : "DA"};
+        if (order_seen.exists(name)) order_seen[name]++;
+        else order_seen[name] = 1;
+        if (t_pos >= 0 && timeout_us + 1 < model.deadline_lo[conn])
+          fail($sformatf("conn %0d timed out at %0d us, before its deadline %0d", conn, timeout_us, model.deadline_lo[conn]));
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("conn %0d: no legal order explains %0d retransmit and %0d completion records and the state read back",
+                     conn, seen_rtx.size(), seen_cpl.size()));
+      foreach (seen_rtx[i]) note($sformatf("  seen %s", rtx_text(seen_rtx[i])));
+      foreach (seen_cpl[i]) note($sformatf("  seen %s", cpl_text(seen_cpl[i])));
+      void'(build_candidate(conn, start, d_rec, a_rec, t_acc, 0, -1));
+      note($sformatf("  D A gives %s", conn_text(cand_state)));
+      cand_state = start;
+    end
+    model.conns[conn] = cand_state;
+    foreach (cand_counts[i]) model.counters[i] += cand_counts[i];
+    deadline_known[conn] = 0;
+    manual[conn] = 0;
+  endtask
+
+  task automatic check_tstate(int conn, int expected, string where);
+    bit [127:0] word;
+    bit [63:0]  bitmap;
+    debug_read(conn, word, bitmap);
+    if (int'(word[82:81]) != expected) fail($sformatf("conn %0d %s: tstate %0d, expected %0d", conn, where, word[82:81], expected));
+    if (compare_state(model.conns[conn], word, bitmap) != "")
+      fail($sformatf("debug read of conn %0d %s:%s", conn, where, compare_state(model.conns[conn], word, bitmap)));
+  endtask
+
+  // SAME CONNECTION AND SAME BANK
+  task automatic r4_group(int first, int count, longint offsets[$], int lead);
+    conn_t  start[];
+    longint origin;
+    bit     injected[];
+    int     left = count;
+    start = new[count];
+    injected = new[count];
+    for (int i = 0; i < count; i++) send_record(SEND_OPEN, first + i, 24'd0);
+    wait_quiet();
+    wait_until_us(now_us + 1);
+    origin = cycle;
+    for (int i = 0; i < count; i++) send_record(SEND_DATA, first + i, 24'd0);
+    for (int i = 0; i < count; i++) send_record(SEND_DATA, first + i, 24'd1);
+    wait_inputs();
+    if (offsets.size() == 0) begin
+      // calibration: where the timeouts land without interference
+      for (int i = 0; i < count; i++) begin
+        while (timeouts_seen[first + i] == 0) @(posedge core_clk);
+      end
+      r4_origin = origin;
+      return;
+    end
+    wait_quiet();
+    for (int i = 0; i < count; i++) begin
+      start[i] = model.conns[first + i];
+      manual[first + i] = 1;
+    end
+    while (left > 0) begin
+      for (int i = 0; i < count; i++) begin
+        if (!injected[i] && cycle >= origin + offsets[i] - lead) begin
+          send_q.push_back(make_send(SEND_DATA, first + i, 24'd2));
+          ack_q.push_back(make_ack(first + i, 24'd1, 64'h0, send_time - 24'd40));
+          injected[i] = 1;
+          left--;
+        end
+      end
+      @(posedge core_clk);
+    end
+    wait_inputs();
+    wait_us(3);
+    for (int i = 0; i < count; i++) send_record(SEND_CLOSE, first + i, 24'd0);
+    wait_inputs();
+    wait_cycles(100);
+    for (int i = 0; i < count; i++) resolve_manual(first + i, start[i], 1);
+    captured.delete();
+  endtask
+
+  task automatic test_same_conn();
+    int        s = 200;
+    conn_t     c;
+    longint    offsets[$];
+    fast_timers(4);
+
+    // one connection, one source, consecutive records
+    open_conn(s, 24'd0);
+    send_record(SEND_DATA, s, 24'd0);
+    send_record(SEND_DATA, s, 24'd1);
+    send_record(SEND_DATA, s, 24'd2);
+    wait_quiet();
+    ack_record(s, 24'd1, 64'h0, 10);
+    ack_record(s, 24'd1, 64'h1, 10);
+    ack_record(s, 24'd3, 64'h0, 10);
+    wait_quiet();
+    for (int i = 3; i < 11; i++) send_record(SEND_DATA, s, 24'(i));
+    wait_quiet();
+    ack_record(s, 24'd3, 64'h1, 11);
+    ack_record(s, 24'd3, 64'h3, 11);
+    ack_record(s, 24'd3, 64'h7, 11);
+    ack_record(s, 24'd3, 64'hF, 11);
+    ack_record(s, 24'd4, 64'h1F, 11);
+    ack_record(s, 24'd4, 64'h3F, 11);
+    wait_quiet();
+    send_record(SEND_DATA, s, 24'd4);
+    send_record(SEND_DATA, s, 24'd11);
+    send_record(SEND_DATA, s, 24'd12);
+    send_record(SEND_DATA, s, 24'd4);
+    wait_quiet();
+    ack_record(s, 24'd10, 64'h1, 9);
+    ack_record(s, 24'd13, 64'h0, 9);
+    wait_quiet();
+    check_conn(s);
+
+    // three connections of one bank, interleaved
+    for (int i = 1; i < 4; i++) open_conn(s + 8 * i, 24'd0);
+    for (int k = 0; k < 6; k++) for (int i = 1; i < 4; i++) send_record(SEND_DATA, s + 8 * i, 24'(k));
+    wait_quiet();
+    for (int k = 1; k < 7; k++) for (int i = 1; i < 4; i++) ack_record(s + 8 * i, 24'(k), 64'h0, 7);
+    wait_quiet();
+    for (int i = 1; i < 4; i++) check_conn(s + 8 * i);
+
+    // a DATA and an ACK of one connection accepted together: the send's
+    // slot comes first in a frame, but the frame boundary is not visible at
+    // the ports, so either order is accepted
+    config_write(REG_RTO_MIN, 400);
+    for (int i = 0; i < 8; i++) begin
+      open_conn(300 + i, 24'd50);
+      send_record(SEND_DATA, 300 + i, 24'd50);
+    end
+    wait_quiet();
+    for (int i = 0; i < 8; i++) begin
+      conn_t first_state = model.conns[300 + i];
+      manual[300 + i] = 1;
+      send_q.push_back(make_send(SEND_DATA, 300 + i, 24'd51));
+      wait_cycles(i % 3);
+      ack_q.push_back(make_ack(300 + i, 24'd52, 64'h0, send_time - 24'd3));
+      wait_inputs();
+      send_record(SEND_CLOSE, 300 + i, 24'd0);
+      wait_inputs();
+      wait_cycles(60);
+      resolve_manual(300 + i, first_state, 0);
+      captured.delete();
+    end
+    config_write(REG_RTO_MIN, 20);
+
+    // R5: two and three DATA in consecutive frames on idle timers, and three
+    // DATA that each find the bitmap empty, filed with others in one bucket.
+    // The pops of a bucket may come in any order; each connection is checked
+    // on its own.
+    for (int i = 0; i < 23; i++) send_record(SEND_OPEN, 600 + i, 24'd0);
+    send_record(SEND_DATA, 602, 24'd0);
+    send_record(SEND_DATA, 602, 24'd1);
+    send_record(SEND_DATA, 602, 24'd2);
+    wait_quiet();
+    ack_now(602, 24'd0, 64'h1, 5);
+    ack_now(602, 24'd0, 64'h3, 5);
+    ack_now(602, 24'd1, 64'h1, 5);
+    wait_quiet();
+    if (model.conns[602].bitmap != 0 || model.conns[602].next_off != 2) fail("R5 setup did not leave an empty bitmap");
+    wait_us(30);
+    check_tstate(602, 0, "after its timer went idle");
+    wait_until_us(now_us + 1);
+    send_record(SEND_DATA, 600, 24'd0);
+    send_record(SEND_DATA, 600, 24'd1);
+    send_record(SEND_DATA, 600, 24'd2);
+    send_record(SEND_DATA, 601, 24'd0);
+    send_record(SEND_DATA, 601, 24'd1);
+    send_record(SEND_DATA, 602, 24'd1);
+    send_record(SEND_DATA, 602, 24'd2);
+    send_record(SEND_DATA, 602, 24'd3);
+    for (int i = 3; i < 23; i++) send_record(SEND_DATA, 600 + i, 24'd0);
+    ack_after_timeouts(600, 23, 1);
+    wait_quiet();
+    wait_us(45);
+    for (int i = 0; i < 23; i++)
+      if (timeouts_seen[600 + i] != 1) fail($sformatf("R5: conn %0d timed out %0d times in its bucket", 600 + i, timeouts_seen[600 + i]));
+
+    // R4: timeout, DATA and ACK of one connection in consecutive slots. The
+    // calibration group shows where the pops fall; each later group puts the
+    // DATA and ACK a little earlier or later around that point.
+    offsets.delete();
+    r4_group(400, 6, offsets, 0);
+    wait_quiet();
+    for (int i = 400; i < 406; i++) ack_q.push_back(ack_all(i, 20));
+    wait_quiet();
+    for (int i = 0; i < 6; i++) offsets.push_back(r4_fire[i] - r4_origin);
+    for (int g = 0; g < 10; g++) r4_group(410 + 6 * g, 6, offsets, 2 * g - 4);
+    foreach (order_seen[name]) note($sformatf("order %s seen %0d times", name, order_seen[name]));
+    if (!order_seen.exists("TDA") && !order_seen.exists("TAD")) fail("R4: no group put the timeout right before the DATA and ACK");
+
+    // OPEN and CLOSE on filed connections
+    open_conn(650, 24'd0);
+    send_now(SEND_DATA, 650, 24'd0);
+    wait_quiet();
+    send_now(SEND_CLOSE, 650, 24'd0);
+    wait_quiet();
+    check_tstate(650, 2, "closed while filed");
+    wait_us(30);
+    check_tstate(650, 0, "after the walker reached it");
+    open_conn(650, 24'd7);
+    send_now(SEND_DATA, 650, 24'd7);
+    open_conn(651, 24'd0);
+    send_now(SEND_DATA, 651, 24'd0);
+    wait_us(10);
+    open_conn(651, 24'd500);
+    wait_us(2);
+    send_now(SEND_DATA, 651, 24'd500);
+    wait_quiet();
+    check_tstate(651, 2, "opened again while filed");
+    ack_after_timeouts(650, 2, 1);
+    wait_quiet();
+  endtask
+
+  // BACKPRESSURE
+  longint send_blocked = 0;
+  longint ack_blocked = 0;
+
+  always @(sample) begin
+    if (core_rst_n && cycle >= ports_closed_until) begin
+      if (send_valid && !send_ready) send_blocked++;
+      if (ack_valid && !ack_ready) ack_blocked++;
+    end
+  end
+
+  task automatic walker_tracker();
+    bit [31:0] value;
+    longint    start;
+    longint    walker;
+    bit [13:0] last;
+    bit [13:0] behind;
+    reg_read(REG_WALKER, value);
+    behind = 14'(now_us) - value[13:0];
+    walker = (behind > 14'd16000) ? now_us + longint'(14'(value[13:0] - 14'(now_us))) : now_us - longint'(behind);
+    last = value[13:0];
+    while (w_tracker_on) begin
+      start = cycle;
+      reg_read(REG_WALKER, value);
+      walker += longint'(14'(value[13:0] - last));
+      last = value[13:0];
+      w_last = walker;
+      // Leaves the bus free for a moment, so other accesses get their turn.
+      repeat (3) @(posedge fab_clk);
+      while (early_checks.size() > 0 && early_checks[0].cyc < start) begin
+        if (walker < early_checks[0].need)
+          fail($sformatf("conn %0d timed out with the walker at or below %0d us, before its deadline %0d us",
+                         early_checks[0].conn, walker, early_checks[0].need));
+        void'(early_checks.pop_front());
+      end
+    end
+  endtask
+
+  task automatic test_backpressure();
+    longint    start;
+    longint    sends_before;
+    longint    stall_cycles;
+    int        stall_us = 16500;
+    int        h = 1200;
+    int        h_step = 0;
+    int        t_next = 0;
+    longint    stall_start_us;
+    bit [31:0] value;
+    void'($value$plusargs("stall_us=%d", stall_us));
+
+    // random readiness under closed-loop traffic
+    config_write(REG_RTO_MIN, 3000);
+    traffic_strict = 1;
+    rtx_ready_percent = 40;
+    cpl_ready_percent = 60;
+    loss_percent = 8;
+    for (int i = 0; i < 64; i++) traffic_join(800 + i * 3);
+    traffic_on = 1;
+    wait_cycles(12000);
+    note("backpressure: stalls");
+    start = ack_blocked;
+    rtx_hold_low = 1;
+    wait_cycles(2500);
+    rtx_hold_low = 0;
+    if (ack_blocked - start < 1500) fail("the ACK port kept accepting while rtx_ready was low");
+    start = ack_blocked;
+    cpl_hold_low = 1;
+    wait_cycles(2500);
+    cpl_hold_low = 0;
+    if (ack_blocked - start < 1500) fail("the ACK port kept accepting while cpl_ready was low");
+    wait_cycles(4000);
+    note("backpressure: drain");
+    rtx_ready_percent = 100;
+    cpl_ready_percent = 100;
+    traffic_drain(80000);
+    note("backpressure: one bank");
+    traffic_clear();
+    traffic_strict = 0;
+
+    // sends to one bank back to back
+    for (int i = 0; i < 24; i++) send_record(SEND_OPEN, 1600 + 8 * i, 24'd0);
+    wait_quiet();
+    start = send_blocked;
+    for (int i = 0; i < 24; i++) send_record(SEND_DATA, 1600 + 8 * i, 24'd0);
+    wait_quiet();
+    if (send_blocked - start < 10) fail("send_ready never fell for sends to one bank");
+    for (int i = 0; i < 24; i++) ack_q.push_back(ack_all(1600 + 8 * i, 9));
+    wait_quiet();
+
+    // R7: cpl_ready low for longer than the wheel's range
+    fast_timers(64);
+    config_write(REG_RTO_MIN, 3000);
+    late_check = 0;
+    lag_bound_us = 20000;
+    w_tracker_on = 1;
+    fork
+      walker_tracker();
+    join_none
+    wait_cycles(200);
+    note("backpressure: completion stall");
+    for (int i = 0; i < 16; i++) open_conn(1000 + i, 24'd0);
+    for (int i = 0; i < 32; i++) begin
+      open_conn(1100 + i, 24'd0);
+      send_record(SEND_DATA, 1100 + i, 24'd0);
+      send_record(SEND_DATA, 1100 + i, 24'd1);
+    end
+    wait_quiet();
+    cpl_hold_low = 1;
+    for (int i = 0; i < 32; i++) ack_q.push_back(make_ack(1100 + i, 24'd2, 64'h0, send_time - 24'd4));
+    wait_cycles(600);
+    if (ack_q.size() == 0) fail("the completion queue never filled");
+
+    start = cycle;
+    stall_start_us = now_us;
+    sends_before = sends_accepted;
+    config_write(REG_RTO_MIN, 20);
+    while (now_us < stall_start_us + stall_us) begin
+      while (send_q.size() < 2) begin
+        if (t_next < 16 && now_us > stall_start_us + 3000 + 700 * t_next) begin
+          send_q.push_back(make_send(SEND_DATA, 1000 + t_next, 24'd0));
+          t_next++;
+        end else begin
+          send_q.push_back(make_send((h_step == 0) ? SEND_OPEN : (h_step == 1) ? SEND_DATA : SEND_CLOSE, h, 24'd0));
+          h_step++;
+          if (h_step == 3) begin
+            h_step = 0;
+            h = (h + 1 < CONNS) ? h + 1 : 1200;
+          end
+        end
+      end
+      @(posedge core_clk);
+    end
+    stall_cycles = cycle - start;
+    note($sformatf("completion stall of %0d cycles: %0d sends accepted", stall_cycles, sends_accepted - sends_before));
+    if ((sends_accepted - sends_before) * 3 < stall_cycles * 95 / 100)
+      fail($sformatf("sends slowed during the completion stall: %0d in %0d cycles", sends_accepted - sends_before, stall_cycles));
+    for (int i = 0; i < 16; i++) if (timeouts_seen[1000 + i] > 0) fail($sformatf("conn %0d timed out while the walker was blocked", 1000 + i));
+    reg_read(REG_LAG_MAX, value);
+    note($sformatf("LAG_MAX %0d us during the stall", value));
+    cpl_hold_low = 0;
+    wait_quiet(100000);
+    ack_after_timeouts(1000, t_next, 1);
+    wait_quiet(100000);
+    if (h_step != 0) send_record(SEND_CLOSE, h, 24'd0);
+    wait_quiet();
+    w_tracker_on = 0;
+    wait_cycles(200);
+    if (early_checks.size() > 0) note($sformatf("%0d timeouts had no walker sample after them", early_checks.size()));
+    lag_bound_us = 2;
+  endtask
+
+  // RANDOM
+
+  task automatic quiet_check(int conn);
+    hold[conn] = 1;
+    while (cycle - last_send_accept[conn] < SEPARATION || cycle - last_ack_accept[conn] < SEPARATION ||
+           ack_out_pending[conn] > 0 || send_pending_conn == conn || ack_pending_conn == conn)
+      @(posedge core_clk);
+    wait_cycles(30);
+    check_conn(conn);
+    hold[conn] = 0;
+  endtask
+
+  task automatic test_random();
+    int count = rand_range(40, 160);
+    int conn;
+    int cycles = 40000;
+    void'($value$plusargs("cycles=%d", cycles));
+    config_write(REG_TIME_INC, TIME_INC_RESET * 32'(rand_range(1, 4)));
+    config_write(REG_RTO_MIN, 3000);
+    config_write(REG_INIT_CWND, rand_range(1, 64));
+    config_write(REG_INIT_SRTT, rand_range(0, 2000));
+    config_write(REG_INIT_RTTVAR, rand_range(0, 500));
+    traffic_strict = (seed % 2 == 0);
+    loss_percent = rand_range(0, 15);
+    close_percent = rand_range(0, 2);
+    illegal_percent = rand_range(0, 3);
+    ignore_credit_percent = rand_range(0, 10);
+    dup_ack_percent = rand_range(0, 60);
+    ack_delay_min = rand_range(0, 100);
+    ack_delay_max = ack_delay_min + rand_range(0, 2000);
+    if (traffic_strict) begin
+      rtx_ready_percent = rand_range(50, 95);
+      cpl_ready_percent = rand_range(50, 95);
+    end
+    send_gap_percent = rand_range(0, 30);
+    ack_gap_percent = rand_range(0, 30);
+    note($sformatf("random: %0d connections, strict %0d, loss %0d%%, ready %0d%%/%0d%%",
+                   count, traffic_strict, loss_percent, rtx_ready_percent, cpl_ready_percent));
+    while (traffic_members.size() < count) begin
+      conn = rand_range(0, CONNS - 1);
+      if (chance(20) && traffic_members.size() > 0) conn = (traffic_members[$] + 8 * rand_range(1, 3)) % CONNS;
+      traffic_join(conn);
+    end
+    traffic_on = 1;
+    for (int t = 0; t < cycles; t += 4000) begin
+      wait_cycles(4000);
+      quiet_check(traffic_members[rand_range(0, traffic_members.size() - 1)]);
+    end
+    send_gap_percent = 0;
+    ack_gap_percent = 0;
+    rtx_ready_percent = 100;
+    cpl_ready_percent = 100;
+    traffic_drain(100000);
+    for (int i = 0; i < 6; i++) check_conn(traffic_members[rand_range(0, traffic_members.size() - 1)]);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    prng = prng ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    void'(rand32());
+    model = new(CONNS);
+    for (int conn = 0; conn < CONNS; conn++) begin
+      last_send_accept[conn] = -1000;
+      last_ack_accept[conn] = -1000;
+      ack_out_pending[conn] = 0;
+      manual[conn] = 0;
+      member[conn] = 0;
+      deadline_nominal[conn] = 0;
+      deadline_known[conn] = 0;
+      timeouts_seen[conn] = 0;
+      failures_seen[conn] = 0;
+    end
+    note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, core_period));
+    power_on();
+    -> tests_start;
+  end
+
+  initial begin
+    @(tests_start);
+    if (!(test_name inside {"workload", "idle", "core_reset", "fabric_reset", "sack_credit", "timers", "same_conn", "backpressure", "registers", "random"})) fail($sformatf("unknown test %s", test_name));
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "fabric_reset") begin
+      test_fabric_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "sack_credit") begin
+      test_sack_credit();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "timers") begin
+      test_timers();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "same_conn") begin
+      test_same_conn();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "random") begin
+      test_random();
+      finish_test();
+    end
+  end
+
+endmodule
