@@ -94,7 +94,21 @@ module rte_host (
   logic        write_q;
   logic [31:0] wdata_q;
 
-  assign crossing_idle = ~ack_sync & ~busy_sync;
+  // A request cut short by a fabric reset can still reach the core and be answered after the
+  // reset ends, too late for ack and busy to show it yet. The settle count holds new requests
+  // for seven fab_clk cycles after the reset, which covers two core_clk synchroniser edges, the
+  // one-cycle access and two fab_clk synchroniser edges for the answer.
+  logic [2:0] settle_q;
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      settle_q <= 3'd7;
+    end else if (settle_q != 3'd0) begin
+      settle_q <= settle_q - 3'd1;
+    end
+  end
+
+  assign crossing_idle = ~ack_sync & ~busy_sync & (settle_q == 3'd0);
 
   always_comb begin
     state_next = state_q;
