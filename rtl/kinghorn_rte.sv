@@ -61,18 +61,23 @@ module kinghorn_rte #(
   logic core_rst;
   logic fab_rst;
 
+  logic core_held_n;
+  logic fab_held_n;
+
   rte_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_pin_n (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (core_rst_sync_n)
+    .rst_n     (core_rst_sync_n),
+    .held_n    (core_held_n)
   );
 
   rte_reset_sync u_fab_reset (
     .clk       (fab_clk),
     .rst_pin_n (fab_rst_n),
     .scan_mode (scan_mode),
-    .rst_n     (fab_rst_sync_n)
+    .rst_n     (fab_rst_sync_n),
+    .held_n    (fab_held_n)
   );
 
   assign core_rst = !core_rst_sync_n;
@@ -80,23 +85,25 @@ module kinghorn_rte #(
 
   // PORT HANDSHAKES
   // The synchronous reset only acts at the next edge, so the handshake flops are also
-  // masked by the synchronised reset level, which falls as soon as core_rst_n does.
+  // masked by the synchroniser's own level, which falls as soon as core_rst_n does. The
+  // level is taken ahead of the scan bypass, which would otherwise give the reset pins a
+  // timed path to these outputs in scan shift.
   logic ack_ready_q;
   logic send_ready_q;
   logic rtx_valid_q;
   logic cpl_valid_q;
 
-  assign ack_ready = ack_ready_q & core_rst_sync_n;
-  assign send_ready = send_ready_q & core_rst_sync_n;
-  assign rtx_valid = rtx_valid_q & core_rst_sync_n;
-  assign cpl_valid = cpl_valid_q & core_rst_sync_n;
+  assign ack_ready = ack_ready_q & core_held_n;
+  assign send_ready = send_ready_q & core_held_n;
+  assign rtx_valid = rtx_valid_q & core_held_n;
+  assign cpl_valid = cpl_valid_q & core_held_n;
 
   // The AHB slave shows ready and OKAY from the moment fab_rst_n falls, for the same reason.
   logic ahb_hreadyout_q;
   logic ahb_hresp_q;
 
-  assign ahb_hreadyout = ahb_hreadyout_q | !fab_rst_sync_n;
-  assign ahb_hresp = ahb_hresp_q & fab_rst_sync_n;
+  assign ahb_hreadyout = ahb_hreadyout_q | !fab_held_n;
+  assign ahb_hresp = ahb_hresp_q & fab_held_n;
 
   // INITIALISATION SWEEP AND FRAME SLOT
   logic       sweep;

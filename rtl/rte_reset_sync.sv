@@ -3,7 +3,8 @@ module rte_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic scan_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic held_n     // synchronised level without the scan bypass
 );
 
   logic meta_q;
@@ -18,6 +19,8 @@ module rte_reset_sync (
       sync_q <= meta_q;
     end
   end
+
+  assign held_n = sync_q;
 
   // Scan mode gives the tester direct control of the domain reset. The bypass is
   // built from kit cells, because synthesis writes a plain mux with a consensus
