@@ -8,7 +8,8 @@ CHECK_THREADS ?= 4
 SIM_RUN = $(SIM_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 NETLIST_SIM_RUN = $(SIM_RUN) -nospecify
 CELL_MODEL_DIR := $(KIT_DIR)/verilog/stdcell
-RTL_CELL_MODELS := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL_CELL_MODELS := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 MACRO_MODELS := $(wildcard models/*.v)
 CELL_MODELS = python3 -B tests/scan/cell_models.py $(CELL_MODEL_DIR)
 
