@@ -12,6 +12,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7")
 INVERTER = re.compile(r"^INVx\w*_ASAP7")
+AND_GATE = re.compile(r"^AND2x\w*_ASAP7")
 
 
 def net_name(text):
@@ -35,7 +36,8 @@ def read_netlist(path):
 
 
 # Walks from a scan output back to its scan input. Only scan flops (entered
-# at QN, left at SI), buffers and inverters may stand on the way.
+# at QN, left at SI), buffers, inverters and the output gate that scan_mode
+# opens may stand on the way.
 def trace(index, instances, drivers, aliases):
     net = f"scan_out[{index}]"
     target = f"scan_in[{index}]"
@@ -60,6 +62,8 @@ def trace(index, instances, drivers, aliases):
             input_pin = "SI"
         elif BUFFER.match(cell) or INVERTER.match(cell):
             inversions += 1 if INVERTER.match(cell) else 0
+            input_pin = "A"
+        elif AND_GATE.match(cell) and pin == "Y" and name.lstrip("\\").startswith("scan_out_gate_"):
             input_pin = "A"
         else:
             return flops, inversions, f"net {net} is driven by {cell} {name}.{pin}"
