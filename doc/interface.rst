@@ -447,9 +447,13 @@ is 0 it first empties coarse bucket ``W[13:8]`` (a cascade), then fine bucket
 connection a timer slot, each pop following the popped connection's ``link``.
 Cascaded connections are popped by the same rule as any other, so each times
 out or is filed again by the filing rule (into a coarse bucket again when both
-its deadline and its ``rto_base`` lie 256 us or more ahead). When the fine list is empty, ``W``
-advances by one. A timer therefore fires at the walk of the first bucket at or
-after its deadline, or of the bucket it is filed in, whichever is later.
+its deadline and its ``rto_base`` lie 256 us or more ahead). When the fine list is empty, the
+walker keeps ``W`` at the bucket it has just walked until ``now`` passes it, and
+then advances ``W`` by one and walks that bucket. A timer therefore fires at the
+walk of the first bucket at or after its deadline, or of the bucket it is filed
+in, whichever is later. Because deadlines count from ``W``, which can stand up
+to one bucket behind ``now``, a timer can expire up to 1 us before its RTO has
+fully passed: timers have bucket resolution.
 
 Queued connections (start queue, 16 entries) are filed by the timer slot: a
 connection whose ``tstate`` is queued is filed at ``deadline`` if that is later

@@ -1267,6 +1267,24 @@ module kinghorn_rte_tb;
     if (14'(14'(now_us) - value[13:0]) > 14'd3 && 14'(value[13:0] - 14'(now_us)) > 14'd2)
       fail($sformatf("WALKER reads %0d, now is %0d", value, now_us % 16384));
 
+    // time base stopped: the walker waits and a debug read still completes
+    // on an otherwise idle engine
+    config_write(REG_TIME_INC, 32'd0);
+    wait_cycles(3000);
+    start_units = abs_units;
+    reg_read(REG_NOW, first_read);
+    wait_cycles(5000);
+    if (abs_units != start_units) fail($sformatf("send_time moved %0d units with TIME_INC 0", abs_units - start_units));
+    reg_read(REG_NOW, value);
+    if (value !== first_read) fail($sformatf("NOW moved from %0d to %0d with TIME_INC 0", first_read, value));
+    reg_read(REG_WALKER, value);
+    note($sformatf("WALKER %0d with the time base stopped at %0d us", value, first_read));
+    if (value[13:0] != first_read[13:0] && value[13:0] != 14'(first_read[13:0] + 14'd1))
+      fail($sformatf("WALKER reads %0d with the time base stopped at %0d", value, first_read));
+    debug_read(1234, word, bitmap);
+    if (word !== 0 || bitmap !== 0) fail("untouched conn 1234 reads nonzero with the time base stopped");
+    config_write(REG_TIME_INC, TIME_INC_RESET * 2);
+
     // read-only registers ignore writes
     ahb.write_ok(REG_ID, 32'h1234_5678);
     ahb.write_ok(REG_STATUS, 32'h0);
@@ -1519,7 +1537,7 @@ module kinghorn_rte_tb;
       ahb.transfer(1'b1, REG_DBG_CONN, 32'(traffic_members[k]), 3'd2, 3'd0, value, error, waits, aborted);
       if (k % 4 == 3) ahb.begin_transfer(1'b1, REG_INIT_RTTVAR, 32'd77, 3'd2, 3'd0);
       else ahb.begin_transfer(1'b0, REG_DBG_STATE0 + 12'(4 * (k % 4)), 32'h0, 3'd2, 3'd0);
-      repeat (delay) @(posedge fab_clk);
+      if (delay > 0) ahb.data_phase(delay);
       #0.4;
       if (ahb_hreadyout !== 1'b0) note("the access had no wait state when the fabric reset fell");
       fab_rst_n = 1'b0;
@@ -1528,7 +1546,7 @@ module kinghorn_rte_tb;
         fail($sformatf("fabric reset %0d: hreadyout %b hresp %b right after fab_rst_n fell", k, ahb_hreadyout, ahb_hresp));
       for (int i = 0; i < low; i++) begin
         if (k % 3 == 2 && i == 0) begin
-          ahb.begin_transfer(1'b1, REG_INIT_CWND, 32'd50, 3'd2, 3'd0);
+          ahb.present_in_reset(1'b1, REG_INIT_CWND, 32'd50);
         end else begin
           @(negedge fab_clk);
           if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -1566,6 +1584,147 @@ module kinghorn_rte_tb;
     open_conn(spare, 24'd9);
     wait_quiet();
     check_conn(spare);
+  endtask
+
+  // CREDIT WITH A SEND WAITING
+  // Connections 0 and 8 share bank 0. DATA 0 of connection 8 is followed by
+  // DATA 62 of connection 0, which waits a frame for the bank, and the ACK
+  // with cum 1 accepted one to three cycles after DATA 62 is applied in that
+  // frame, ahead of it. The credit of 3 then counts room that DATA 62
+  // already holds, but the limit stops the scheduler at una + 63.
+  task automatic credit_send_waiting(int gap);
+    conn_t      start;
+    conn_t      expected;
+    result_t    r;
+    bit [63:0]  d_rec = make_send(SEND_DATA, 0, 24'd62);
+    bit [127:0] a_rec;
+    bit [23:0]  t_acc;
+    longint     d_cyc = -1;
+    longint     a_cyc = -1;
+    bit [63:0]  seen_rtx[$];
+    bit [63:0]  seen_cpl[$];
+    bit [63:0]  want_rtx[$];
+    bit [63:0]  want_cpl[$];
+    bit [127:0] word;
+    bit [63:0]  bitmap;
+    bit [7:0]   limit;
+    bit [23:0]  psn;
+    string      diff;
+
+    config_write(REG_INIT_CWND, 64);
+    open_conn(8, 24'd0);
+    open_conn(0, 24'd0);
+    for (int i = 0; i < 62; i++) send_record(SEND_DATA, 0, 24'(i));
+    wait_quiet();
+
+    // the waiting send and the ACK
+    start = model.conns[0];
+    manual[0] = 1;
+    send_record(SEND_DATA, 8, 24'd0);
+    send_q.push_back(d_rec);
+    while (d_cyc < 0) begin
+      @(posedge core_clk);
+      foreach (captured[i]) if (captured[i].kind == 0) d_cyc = captured[i].cyc;
+    end
+    wait_cycles(gap - 1);
+    ack_q.push_back(make_ack(0, 24'd1, 64'h0, send_time - 24'd6));
+    wait_inputs();
+    wait_cycles(60);
+    foreach (captured[i]) begin
+      case (captured[i].kind)
+        1: begin
+          a_rec = captured[i].rec;
+          t_acc = captured[i].t_acc;
+          a_cyc = captured[i].cyc;
+        end
+        2: seen_rtx.push_back(captured[i].rec[63:0]);
+        3: seen_cpl.push_back(captured[i].rec[63:0]);
+        default: ;
+      endcase
+    end
+    captured.delete();
+    if (a_cyc - d_cyc < 1 || a_cyc - d_cyc > 3)
+      fail($sformatf("credit_send_waiting: ACK accepted %0d cycles after DATA 62, outside 1 to 3", a_cyc - d_cyc));
+
+    // ACK first by the bank-port rule
+    expected = start;
+    r = apply_ack(expected, a_rec, t_acc, model.cfg);
+    model.count(r);
+    if (r.has_rtx) want_rtx.push_back(r.rtx);
+    if (r.has_cpl) want_cpl.push_back(r.cpl);
+    r = apply_send(expected, d_rec, model.cfg);
+    model.count(r);
+    if (!same_records(seen_rtx, want_rtx) || !same_records(seen_cpl, want_cpl)) begin
+      fail($sformatf("credit_send_waiting gap %0d: outputs differ from the ACK applied ahead of DATA 62", gap));
+      foreach (seen_rtx[i]) note($sformatf("  seen %s", rtx_text(seen_rtx[i])));
+      foreach (want_rtx[i]) note($sformatf("  expected %s", rtx_text(want_rtx[i])));
+    end
+    if (want_rtx.size() != 1 || want_rtx[0] !== 64'h8000_4103_0000_0001)
+      fail("credit_send_waiting: the reference does not give credit 3 and limit 65 for PSN 1");
+    debug_read(0, word, bitmap);
+    diff = compare_state(expected, word, bitmap);
+    if (diff != "") fail($sformatf("credit_send_waiting: debug read of conn 0:%s", diff));
+    model.conns[0] = expected;
+    deadline_known[0] = 0;
+    manual[0] = 0;
+
+    // a scheduler that keeps to the limit stops at una + 63
+    limit = seen_rtx.size() > 0 ? seen_rtx[0][47:40] : 8'd0;
+    psn = model.conns[0].una + 24'(model.conns[0].next_off);
+    while (before_limit(psn, limit)) begin
+      if (24'(psn - model.conns[0].una) > 24'd63) fail($sformatf("credit_send_waiting: limit %0d lets PSN %0d through", limit, psn));
+      send_now(SEND_DATA, 0, psn);
+      psn++;
+    end
+    wait_quiet();
+    if (psn != model.conns[0].una + 24'd64) fail($sformatf("credit_send_waiting: the limit stopped the scheduler at PSN %0d", psn));
+    check_conn(0);
+
+    // one that reads the credit as a count sends una + 64, which is rejected
+    send_now(SEND_DATA, 0, psn);
+    wait_quiet();
+    check_conn(0);
+    ack_now(0, psn, 64'h0, 6);
+    ack_now(8, 24'd1, 64'h0, 6);
+    wait_quiet();
+  endtask
+
+  // CA_COUNT ABOVE CWND
+  // Recovery cuts cwnd to 2, and the cumulative ACK that ends it adds 10
+  // packets, of which one cwnd is taken. Later ACKs of 63 and 64 packets
+  // carry the count past 64 and wrap its 8-bit sum.
+  task automatic ca_count_above_cwnd(int conn);
+    bit [127:0] word;
+    bit [63:0]  bitmap;
+    bit [23:0]  una;
+    config_write(REG_INIT_CWND, 10);
+    open_conn(conn, 24'd0);
+    for (int i = 0; i < 10; i++) send_record(SEND_DATA, conn, 24'(i));
+    wait_quiet();
+    ack_now(conn, 24'd0, 64'h1FF, 9);
+    wait_quiet();
+    send_now(SEND_DATA, conn, 24'd0);
+    ack_now(conn, 24'd10, 64'h0, 9);
+    wait_quiet();
+    debug_read(conn, word, bitmap);
+    if (word[115:109] != 7'd8 || word[101:95] != 7'd3)
+      fail($sformatf("ca_count_above_cwnd: ca_count %0d cwnd %0d, expected 8 and 3", word[115:109], word[101:95]));
+    check_conn(conn);
+
+    una = 24'd10;
+    send_now(SEND_DATA, conn, una);
+    ack_now(conn, una + 24'd1, 64'h0, 9);
+    for (int k = 0; k < 3; k++) begin
+      una = model.conns[conn].una;
+      for (int i = model.conns[conn].next_off; i < 64; i++) send_record(SEND_DATA, conn, una + 24'(i));
+      wait_quiet();
+      ack_now(conn, una + 24'd64, 64'h0, 9);
+      wait_quiet();
+      check_conn(conn);
+    end
+    if (model.conns[conn].ca_count != 55 || model.conns[conn].cwnd != 7)
+      fail($sformatf("ca_count_above_cwnd: reference ends at ca_count %0d cwnd %0d, expected 55 and 7",
+                     model.conns[conn].ca_count, model.conns[conn].cwnd));
   endtask
 
   // SEND CREDIT AND SACK
@@ -1641,6 +1800,10 @@ module kinghorn_rte_tb;
     end
     c = model.conns[c3];
     ack_now(c3, c.una + 24'(c.next_off), 64'h0, 5);
+
+    // model counterexamples
+    for (int gap = 1; gap <= 3; gap++) credit_send_waiting(gap);
+    ca_count_above_cwnd(44);
 
     // closed-loop flows with loss
     loss_percent = 12;
@@ -1762,6 +1925,21 @@ module kinghorn_rte_tb;
     wait_quiet();
     check_conn(131);
     config_write(REG_RTO_MIN, 20);
+    config_write(REG_RTO_MAX, 8000);
+
+    // backoff stops at 7, so RETRY_LIMIT 7 never fails a connection
+    config_write(REG_RETRY_LIMIT, 7);
+    config_write(REG_RTO_MAX, 40);
+    open_conn(132, 24'd0);
+    send_now(SEND_DATA, 132, 24'd0);
+    while (timeouts_seen[132] < 9) @(posedge core_clk);
+    wait_us(2);
+    check_conn(132);
+    if (failures_seen[132] != 0) fail("conn 132 failed with RETRY_LIMIT 7");
+    ack_q.push_back(ack_all(132, 30));
+    wait_quiet();
+    check_conn(132);
+    config_write(REG_RETRY_LIMIT, 3);
     config_write(REG_RTO_MAX, 8000);
 
     // cascades through the coarse wheel

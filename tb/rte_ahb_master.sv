@@ -46,6 +46,16 @@ module rte_ahb_master (
     busy = 0;
   endtask
 
+  // FABRIC RESET
+  // The master shares the fabric reset. Its address phase falls to IDLE as
+  // fab_rst_n falls and stays there until its next transfer, so a transfer
+  // cut short by the reset is dropped and never presented again.
+  always @(negedge fab_rst_n) begin
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+  end
+
   // ONE TRANSFER
   // Signals change on the falling edge of fab_clk and responses are sampled
   // a quarter cycle before the rising edge. begin_transfer returns after the
@@ -109,6 +119,36 @@ module rte_ahb_master (
       if (resp && !last_resp) fail($sformatf("ERROR response to 0x%03h is not two cycles", addr));
       if (!resp && last_resp) fail($sformatf("OKAY after an ERROR cycle on 0x%03h", addr));
     end
+  endtask
+
+  // Data phase of the transfer that begin_transfer started, held for the
+  // given number of rising edges without a finish.
+  task automatic data_phase(input int edges);
+    @(negedge fab_clk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = next_wdata;
+    repeat (edges) @(posedge fab_clk);
+  endtask
+
+  // A transfer presented while the fabric is in reset, as a faulty master
+  // would, for one rising edge and then withdrawn. The slave must not take it.
+  task automatic present_in_reset(input bit write, input bit [11:0] addr, input bit [31:0] wdata);
+    if (fab_rst_n) fail($sformatf("transfer to 0x%03h meant for the fabric reset presented outside it", addr));
+    @(negedge fab_clk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = addr;
+    hwrite = write;
+    hsize  = 3'd2;
+    hburst = 3'd0;
+    next_wdata = wdata;
+    @(posedge fab_clk);
+    #(QUARTER / 4.0);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = next_wdata;
   endtask
 
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
