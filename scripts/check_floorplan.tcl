@@ -19,17 +19,43 @@ set target(channel_min) 18.0
 
 # CHAIN TRACE
 # Each chain is traced from its scan input through SI and QN to the scan
-# output of the same index.
+# output of the same index. The output may sit behind the gate that holds
+# it low outside scan mode.
+proc drives_port {net name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reaches_port {net name} {
+  if {[drives_port $net $name]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] findMTerm SI] ne "NULL"} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_port [$output getNet] $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc trace_chain {index} {
   global scan
   set net [[[block] findBTerm $scan(in)\[$index\]] getNet]
   set flops {}
   set seen [dict create]
   while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "$scan(out)\[$index\]"} {
-        return [list $flops 1]
-      }
+    if {[llength $flops] && [reaches_port $net "$scan(out)\[$index\]"]} {
+      return [list $flops 1]
     }
     set next NULL
     foreach iterm [$net getITerms] {

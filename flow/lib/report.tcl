@@ -148,3 +148,23 @@ proc check_flow_gates {} {
   }
   puts "GATE PASS constraints, endpoints, macros and supplies"
 }
+
+# Counts the router's markers in its report, one for each violation, and
+# records them with the antenna count.
+proc report_markers {name drc_report antennas} {
+  set markers 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report r]
+    foreach line [split [read $channel] \n] {
+      if {[string match -nocase "*violation type*" $line]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  set channel [open [build_path reports/$name.markers.rpt] w]
+  puts $channel "drc_markers $markers"
+  puts $channel "antenna_violations $antennas"
+  close $channel
+  puts "markers: $markers router DRC markers, $antennas antenna violations"
+}

@@ -197,7 +197,28 @@ proc connect_chain {index flops} {
     $out_port disconnect
     remove_unloaded $old_net
   }
-  $out_port connect [output_net [lindex $flops end] ${index}_end]
+
+  # The chain's last flop may hold no reset value, so the port is gated by the scan
+  # mode to keep it at 0, as the RTL has it, in functional operation.
+  set master [[ord::get_db] findMaster $scan(out_gate)]
+  set gate [odb::dbInst_create [block] $master scan_out_gate_$index]
+  [$gate findITerm A] connect [output_net [lindex $flops end] ${index}_end]
+  [$gate findITerm B] connect [port_net $scan(mode)]
+  set gated_net [odb::dbNet_create [block] scan_out_gated_$index]
+  [$gate findITerm Y] connect $gated_net
+
+  # The port buffering at placement left these outputs alone, so the gate gets its own.
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $scan(out_buffer)] scan_out_buffer_$index]
+  [$buffer findITerm A] connect $gated_net
+  set out_net [odb::dbNet_create [block] scan_out_net_$index]
+  [$buffer findITerm Y] connect $out_net
+  $out_port connect $out_net
+
+  set box [[lindex [$out_port getBPins] 0] getBBox]
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+  }
 }
 
 proc stitch_scan_chains {} {
@@ -232,5 +253,6 @@ proc stitch_scan_chains {} {
   dict for {clock flops} $domains {
     error "scan: [llength $flops] scan flops clocked by '$clock' belong to no chain"
   }
+  global_connect
   puts "scan: [join $report {; }]"
 }

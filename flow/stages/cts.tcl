@@ -4,9 +4,6 @@ load_stage place
 source [file join $::env(BLOCK_DIR) clock.tcl]
 
 estimate_parasitics -placement
-# Clock nets are routed from M4 up, so they are estimated on one layer
-# there in place of the kit's mean.
-set_wire_rc -clock -layer $clock(layer)
 clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
   -sink_clustering_size $clock(sink_cluster_size) \
   -sink_clustering_max_diameter $clock(sink_cluster_diameter) \
@@ -17,8 +14,8 @@ clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
 # take from the built tree, so they are read again before repair.
 read_constraints 1
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $clock(setup_margin)
-repair_timing -hold -hold_margin $clock(hold_margin)
+repair_timing -setup -setup_margin $timing(setup_margin,cts)
+repair_timing -hold -hold_margin $timing(hold_margin,cts)
 detailed_placement
 check_placement -verbose
 

@@ -5,22 +5,27 @@ foreach lef [concat $cells(cell_lefs) $cells(macro_lefs)] {
 }
 read_def $::env(STAGE_DEF)
 
-# Placement only: cells, macros and blockages, without wires or straps.
+# Placement: cells, macros and blockages, without wires or straps. With
+# PICTURE_WIRES set, the signal wires up to M4 are drawn too, which also
+# shows where the cells are at sizes that draw no cell.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 set options {}
-foreach {control value} {
-  "Instances/Physical/*" false
-  "Shape Types/Routing/*" false
-  "Nets/*" false
-  "Misc/Instances/Blockages" true
-  "Misc/Scale bar" true
-  "Layers/M5" false "Layers/M6" false "Layers/M7" false "Layers/M8" false "Layers/M9" false
-  "Layers/V5" false "Layers/V6" false "Layers/V7" false "Layers/V8" false
-} {
+foreach {control value} [list \
+  "Instances/Physical/*" false \
+  "Shape Types/Routing/*" [expr {$wires ? "true" : "false"}] \
+  "Nets/*" [expr {$wires ? "true" : "false"}] \
+  "Nets/Power" false "Nets/Ground" false \
+  "Misc/Instances/Blockages" true \
+  "Misc/Scale bar" true \
+  "Layers/M5" false "Layers/M6" false "Layers/M7" false "Layers/M8" false "Layers/M9" false \
+  "Layers/V5" false "Layers/V6" false "Layers/V7" false "Layers/V8" false \
+] {
   lappend options -display_option [list $control $value]
 }
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image {*}$options -resolution [expr {$width / 1600.0}] $::env(IMAGE)
+set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image {*}$options -resolution [expr {$width / double($pixels)}] $::env(IMAGE)
 if {![file exists $::env(IMAGE)]} {
   error "no image was written"
 }

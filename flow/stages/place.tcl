@@ -3,8 +3,9 @@ begin_stage place
 load_stage global_place
 
 estimate_parasitics -placement
+buffer_ports -buffer_cell $cells(port_buffer)
 repair_design
-repair_timing -setup -setup_margin $timing(setup_margin)
+repair_timing -setup -setup_margin $timing(setup_margin,place)
 detailed_placement
 check_placement -verbose
 

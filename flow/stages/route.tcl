@@ -5,11 +5,12 @@ load_stage cts 1
 global_route -verbose -congestion_report_file [build_path reports/route_congestion.rpt]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $timing(setup_margin) -hold_margin $timing(hold_margin)
+repair_timing -setup -hold -setup_margin $timing(setup_margin,route) -hold_margin $timing(hold_margin,route)
 detailed_placement
 global_route -end_incremental
 
 detailed_route -output_drc [build_path reports/route_drc.rpt] -verbose 1
+report_markers route [build_path reports/route_drc.rpt] [check_antennas -report_file [build_path reports/route_antenna.rpt]]
 check_placement -verbose
 
 report_stage route

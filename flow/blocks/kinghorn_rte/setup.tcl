@@ -7,6 +7,7 @@ set design(vts) {RVT LVT SLVT}              ;# the first gives flops and clock c
 set design(synth_vts) {RVT LVT}
 set design(slvt_share_max) 0.35
 set design(clock_buffers) {BUFx4 BUFx8 BUFx12f BUFx16f}
+set design(port_buffer) BUFx2
 set design(tap) {TAPCELL R}
 set design(scan_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -31,7 +32,7 @@ set pins(vertical_layer) M5
 set power(rail_width) 0.018
 set power(M5) {width 0.12 spacing 0.072 pitch 5.4 offset 1.08}
 set power(M6) {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
-set power(M7) {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
+set power(M7) {width 0.544 spacing 0.128 pitch 10.8 offset 5.4}  ;# pitch halved for the drop at the wheel macros
 set power(M8) {width 1.6 spacing 1.0 pitch 21.6 offset 8.1}
 set power(M9) {width 1.6 spacing 1.0 pitch 21.6 offset 10.8}
 set power(macro_M5) {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
@@ -48,13 +49,38 @@ set layers(supply_pins) M9
 set scan(enable) scan_en
 set scan(in) scan_in
 set scan(out) scan_out
+set scan(mode) scan_mode
+set scan(out_gate) AND2x2_ASAP7_75t_R
+set scan(out_buffer) BUFx2_ASAP7_75t_R
 set scan(chains) {core_clk 7 fab_clk 1}
 set scan(never_last) {*meta_q*}
 set scan(balance_tolerance) 1
+
+# WIRE RC BEFORE ROUTING
+# Resistance and capacitance per micron (kohm, fF) of each layer, fitted to
+# the extraction of the routed block by scripts/rc_correlation.tcl. The
+# capacitance moves by up to 7% on M4 and M7 with the netlist, so it is
+# fitted again after each change of the RTL. The signal value for placement
+# is the mean of the layers weighted by routed length. Clock nets are routed
+# from M4 up and estimated on M5.
+set parasitics(layer,M2) {0.02971 0.2023}
+set parasitics(layer,M3) {0.03127 0.1648}
+set parasitics(layer,M4) {0.01803 0.1634}
+set parasitics(layer,M5) {0.01899 0.1865}
+set parasitics(layer,M6) {0.01187 0.1572}
+set parasitics(layer,M7) {0.01251 0.1473}
+set parasitics(signal) {0.01933 0.1678}
+set parasitics(clock_layer) M5
 
 # PLACEMENT
 set placement(density) 0.60
 
 # REPAIR
-set timing(setup_margin) 0                  ;# ps
-set timing(hold_margin) 10                  ;# ps
+# Setup and hold margins by stage, in ps, from the stage margin table.
+set timing(setup_margin,place) 250
+set timing(setup_margin,cts) 75
+set timing(setup_margin,route) 25
+set timing(setup_margin,eco) 10
+set timing(hold_margin,cts) 25
+set timing(hold_margin,route) 5
+set timing(hold_margin,eco) 5

@@ -1,0 +1,220 @@
+Kinghorn-RTE layout flow
+========================
+
+The block is laid out flat by a small Tcl library (``flow/lib``), the block's
+own setup, floorplan, clock and ECO files (``flow/blocks/kinghorn_rte``) and
+one script per stage (``flow/stages``), driven by make. Every stage starts
+from the database that the stage before it saved and writes a database, a
+DEF and a netlist. A stage runs again only when the content of its inputs
+changes. Which tool runs each stage is listed in ``tools/README.rst``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - ``floorplan``
+     - Outline from the synthesized netlist at 52% utilization on a 1.5:1
+       core, bank columns, wheel macros, pins by side, taps, power grid.
+   * - ``global_place``
+     - Scan flops swapped in, timing-driven global placement, chains stitched
+       by location, flow gates (constraints, endpoints, macros, supplies).
+   * - ``place``
+     - Port buffers, design repair, setup repair with the placement margin,
+       legalization.
+   * - ``cts``
+     - Clock gates placed, clock tree, constraints read again with the built
+       tree, setup and hold repair with the tree's margins.
+   * - ``route``
+     - Global route (it stops on any overflow), setup and hold repair on
+       global-route wires, detailed route, router DRC and antenna counts.
+   * - ``final``
+     - ECO repair on extracted wires, fill, markers counted, database saved,
+       then extraction to ``final.spef``.
+   * - ``gds``
+     - KLayout merges the kit's cell layouts into the final DEF.
+   * - ``handoff``
+     - Abstract LEF, Liberty for each corner, netlist, SPEF, GDS and
+       constraints in ``build/kinghorn_rte/handoff``.
+
+Clock tree
+----------
+
+The design specification (Clocks and clock gating) puts the coarse gates
+near the root and each macro gate beside its macro. The tree builder, left alone, moves gates toward their loads, so
+the clock file places them and fixes them before the tree is built:
+
+- the nine coarse gates (event pipeline, output queues, start queue,
+  registers) stand together just inside the core above the ``core_clk``
+  port,
+- the two skid-buffer gates stay at their port edges,
+- each of the 18 macro gates sits 1.5 um from its macro's clock pin, in the
+  channel on the pin's side.
+
+The macro clock pins stay on their own gates while the tree is built, and
+the builder balances each macro branch through its gate against the
+registers. We also built the tree with the macro pins taken off their gates
+and put back afterwards. The gates were then timed as register sinks, and
+the gate delay into the 25 fF macro pin came on top: skew over all sinks
+rose to 94 to 158 ps, against 16 ps with the pins left on. The tree uses
+BUFx4 to BUFx16f, with BUFx16f at the root. It aims at 50 ps of skew, which
+leaves 30 ps of the 80 ps limit for extraction and the other corners. Clock
+wires are estimated on M5 and routed on M4 to M7. ``scan_en`` gets its
+buffer tree from design repair, because the flow leaves it free.
+
+Power grid
+----------
+
+The grid is built in the floorplan stage from the block's setup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Layer
+     - Width, pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018, rows
+     - cell rails
+   * - M5
+     - 0.12, 5.4 (2.16 over macros)
+     - reaches the macros' M4 supply bars
+   * - M6
+     - 0.288, 5.4
+     - spreads current over the core
+   * - M7
+     - 0.544, 10.8
+     - halved pitch for the drop at the wheel macros
+   * - M8, M9
+     - 1.6, 21.6
+     - main grid, supply pins on M9
+
+With the requirements' SRAM power and the rails fed at bumps on a 40 um
+pitch, the drop was 3.2% with M7 at a 21.6 um pitch and 1.7% at 10.8 um
+(``runs/ir_grid.rst``), against the 3% that the block shares with the chip.
+
+Routing
+-------
+
+Signals use M2 to M7 (M1 holds only the cells' pins), and M8 and M9 carry
+only the power grid. Global routing must end without overflow, or the
+stage stops. The router's DRC markers and the antenna violations are counted
+after detailed routing and again after the ECO, in
+``reports/route.markers.rpt`` and ``reports/final.markers.rpt``. ASAP7 has no
+antenna rules, so that count is zero by construction.
+
+Wire resistance and capacitance before routing
+----------------------------------------------
+
+Estimates before routing use a resistance and a capacitance per micron for
+each layer (global route) and one value for signal wires (placement). The kit
+gives values correlated on other designs. We measure our own from the routed
+block: ``make check-rc`` fits each signal net's extracted resistance and
+capacitance, by least squares over the nets, as the sum of its routed length
+on each layer times a value per micron (vias take part in the resistance
+fit). The signal value is the mean of the layers weighted by routed length.
+The fitted values are entered in the block's setup, and the check holds the
+values in use to the next extraction within 5% on every layer.
+
+The resistance fit returns the extraction rules exactly. Capacitance depends
+on the neighbours. It moves by up to 4% between layouts of one netlist, and
+by up to 7% on M4 and M7 when the netlist changes, so the capacitance is
+fitted again after each change of the RTL (``runs/wire_rc.rst``). The kit's
+values were up to 56% off on resistance (M2) and up to 48% on capacitance
+(M7).
+
+Setup margins by stage
+----------------------
+
+Placement times ideal clocks. After it, the tree adds insertion delay with
+5% derates on branches that part at the root, the hold buffers at the macro
+inputs go in, and each later repair gives away slack above its own margin
+for area. Each stage therefore repairs to a setup margin of its own, and
+reads its slack less that margin. ``make check-margins`` compares the 500
+worst setup endpoints of placement and of the clock tree stage with extracted
+timing of the routed block, and requires that no endpoint reads more than
+30 ps more optimistic than there. The margins below were chosen from that
+table over the runs in ``runs/stage_margins.rst``. The hold margin is larger
+after the tree than at global route, so that the hold cells at the macro
+inputs go in while the tree stage still reads their cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+   * - Placement
+     - 250 ps
+     - none
+   * - Clock tree
+     - 75 ps
+     - 25 ps
+   * - Global route
+     - 25 ps
+     - 5 ps
+   * - ECO on extracted wires
+     - 10 ps
+     - 5 ps
+
+GDS and hand-off views
+----------------------
+
+``make gds`` streams the final DEF with the kit's layer map and merges the
+kit's cell layouts, with the cells kept as instances. The layer map's own
+LEF paths count from the DEF's folder, so the script names the LEF files
+with full paths, and it stops if a via or a cell other than an SRAM macro
+comes out empty. The SRAM macros have no layout in the kit and stay black
+boxes.
+
+``make handoff`` writes the views for integration. Each corner's Liberty is
+written in a session with that corner alone, from the constraints less
+their ``set_driving_cell`` lines, because a driving cell at the clock port
+would count into every arc and several corners in one session would give
+every view the slow clock-to-output.
+
+Own checks
+----------
+
+Each check takes its limits from the make command line, so that it can be
+run against a limit that it must miss, and each fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Check
+     - Limit and its source
+   * - ``check-clock``
+     - Arrival at every ``core_clk`` sink, registers and macro clock pins, in
+       one session per corner (slow, typical, fast), on the stage's
+       extraction. Skew is the latest less the earliest arrival. The slew at
+       the macro clock pins is held at the typical corner.
+     - ``SKEW_LIMIT_PS=80`` (requirements, core skew),
+       ``CLOCK_SLEW_LIMIT_PS=60`` (sign-off limit for ASAP7 clock pins)
+   * - ``check-cells``
+     - SLVT share of the cells at each stage, and the utilization at the
+       floorplan.
+     - ``SLVT_LIMIT_PCT=35``, ``UTILISATION_PCT=52`` within 2 points
+       (requirements, targets)
+   * - ``check-rc``
+     - Resistance and capacitance per micron in use before routing against
+       the fit to the extraction of the routed block.
+     - ``RC_LIMIT_PCT=5`` (requirements, flow demonstrations)
+   * - ``check-margins``
+     - The 500 worst endpoints of placement and of the tree stage, less
+       each stage's margin, against the routed block at the slow corner.
+     - ``MARGIN_LIMIT_PS=30`` (requirements, flow demonstrations)
+
+Each check writes its report to ``build/kinghorn_rte/reports``. The checks
+were each seen to fail once against a limit they must miss (for example
+``make check-clock SKEW_LIMIT_PS=1``). ``check-margins`` reads the flow's own
+extraction of the routed block, or sign-off's when ``SIGNOFF_SPEF`` names
+its slow-corner SPEF.
