@@ -1,0 +1,242 @@
+Kinghorn-RTE runs
+=================
+
+Every run below took the block from synthesis to the routed, ECO-repaired
+database. Slack is at the slow corner, in ps: at placement and after the
+tree on the flow's estimates, at the end on the flow's extraction of the
+routed block (except r0, whose final report did not read the extraction).
+Hold is the final hold slack at the slow and fast corners. Overflow is that
+of global routing, DRC the router's markers after the ECO. Area is the
+utilization (cells, taps and macros over the core) and the standard-cell
+area without taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 8 17 9 8 8 6 16 10
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS place / tree / final
+     - TNS final
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r0
+     - 443060f
+     - final
+     - +120.5 / +15.8 / +34.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 54.0%, 3,255 um²
+     -
+   * - r1
+     - working tree
+     - final
+     - +65.5 / +14.8 / +73.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 54.0%, 3,256 um²
+     - ``clock_tree.rst``
+   * - r2
+     - working tree
+     - final
+     - +133.7 / +5.2 / +26.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 54.0%, 3,177 um²
+     - ``wire_rc.rst``
+   * - r3
+     - working tree
+     - final
+     - +138.2 / +2.9 / +24.7
+     - 0
+     - -0.0
+     - 0
+     - 0
+     - 54.1%, 3,221 um²
+     - ``stage_margins.rst``
+   * - r4
+     - working tree
+     - final
+     - +220.3 / +4.5 / +36.8
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 54.2%, 3,253 um²
+     - ``stage_margins.rst``
+   * - r5
+     - working tree
+     - final
+     - +242.8 / +15.8 / +31.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 54.2%, 3,271 um²
+     - ``stage_margins.rst``
+   * - r6
+     - working tree
+     - final
+     - +255.5 / +32.2 / +82.7
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 54.1%, 3,236 um²
+     - ``stage_margins.rst``
+   * - r7
+     - working tree
+     - final
+     - -230.5 / -228.9 / -229.0
+     - -453.0
+     - +11.7
+     - 0
+     - 0
+     - 54.3%, 3,282 um²
+     - ``reset_outputs.rst``
+   * - r8
+     - working tree
+     - final
+     - -229.4 / -228.0 / -227.4
+     - -453.7
+     - +13.6
+     - 0
+     - 0
+     - 54.3%, 3,307 um²
+     - ``reset_outputs.rst``
+   * - r9
+     - working tree
+     - final
+     - +255.7 / +28.7 / +52.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 54.3%, 3,424 um²
+     - ``ir_grid.rst``
+   * - r10
+     - working tree
+     - final
+     - +260.9 / +22.6 / +57.6
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 54.7%, 3,578 um²
+     - ``stage_margins.rst``
+   * - r11
+     - working tree
+     - final
+     - +255.4 / +42.6 / +42.0
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 54.6%, 3,548 um²
+     - ``stage_margins.rst``
+   * - r12
+     - working tree
+     - final
+     - +254.9 / +41.5 / +62.4
+     - 0
+     - +20.7
+     - 0
+     - 0
+     - 54.6%, 3,555 um²
+     -
+   * - r13
+     - working tree
+     - final
+     - +254.1 / +19.7 / +57.1
+     - 0
+     - +19.2
+     - 0
+     - 0
+     - 54.5%, 3,394 um²
+     - ``wire_rc.rst``
+   * - r14
+     - working tree
+     - final
+     - +257.5 / +12.5 / +55.6
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 54.6%, 3,409 um²
+     - ``wire_rc.rst``
+   * - r15
+     - working tree
+     - final
+     - +244.6 / +70.4 / +75.3
+     - 0
+     - +19.3
+     - 0
+     - 0
+     - 54.5%, 3,381 um²
+     - ``wire_rc.rst``
+   * - r16
+     - working tree
+     - final
+     - +224.5 / +27.9 / +49.8
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 54.6%, 3,410 um²
+     - ``signoff_fourth.rst``
+
+r7 and r8 include a top-level RTL in which the fabric reset reaches two AHB
+outputs through logic. Without those two endpoints r8 has +44.8 ps at the
+end. From r9 the reset synchroniser's bypass is built from kit cells. The RTL
+changed between runs as well: 18,009 cells after synthesis in r7 and r8,
+20,761 in r9 to r11, 20,986 in r12 and 18,293 from r13 on. From r13 the
+scan outputs sit behind gates that hold them low outside scan mode, and
+from r16 behind a buffer too. A second build of the r16 files gave the same
+DEF, byte for byte.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 45 30
+
+   * - Run
+     - Layout
+     - Result
+     - Record
+   * - S1
+     - r1 settings
+     - setup +13.9 ps, hold +4.8 ps (TT), skew 21.9 ps, DRC and LVS clean;
+       fails electrical, crossings, structure, and four checks without
+       inputs
+     - ``signoff_first.rst``
+   * - S2
+     - r8
+     - setup -223 ps (two AHB outputs behind the reset), hold +13.0 ps (FF),
+       skew 22.8 ps, DRC and LVS clean; fails slack, crossings, structure
+     - ``signoff_second.rst``
+   * - S3
+     - r11
+     - setup +55.6 ps, hold +19.3 ps (FF), skew 26.7 ps, DRC and LVS clean,
+       IR 0.73%; fails structure and the shift-mode reset paths
+     - ``signoff_third.rst``
+   * - S4
+     - r15
+     - setup +78.3 ps, shift +300.9 ps, hold +19.8 ps (FF), skew 26.5 ps,
+       DRC and LVS clean, IR 0.58%; fails structure and the scan-output
+       port buffers
+     - ``signoff_fourth.rst``
+
+The layout picture (``kinghorn_rte.png``) is of r16, made by
+``make runs/kinghorn_rte.png``.
