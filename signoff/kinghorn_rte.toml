@@ -88,3 +88,36 @@ reason = "bits 61:59 and 47:24 of a send record are reserved and ignored"
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
 reason = "the slave serves bursts as single transfers, so it needs only htrans[1] and ignores hburst and hprot"
+
+# POWER
+# The rails are fed at the bumps over the M9 straps, and the SRAMs draw the specification's estimates.
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeram7_64x28 = 1.0
+sources.VDD = [["M9", 15.56, 14.0], ["M9", 15.56, 20.0], ["M9", 15.56, 26.0],
+               ["M9", 101.96, 14.0], ["M9", 101.96, 20.0], ["M9", 101.96, 26.0],
+               ["M9", 188.36, 14.0], ["M9", 188.36, 20.0], ["M9", 188.36, 26.0],
+               ["M9", 58.76, 54.0], ["M9", 58.76, 60.0], ["M9", 58.76, 66.0],
+               ["M9", 145.16, 54.0], ["M9", 145.16, 60.0], ["M9", 145.16, 66.0],
+               ["M9", 209.96, 54.0], ["M9", 209.96, 60.0], ["M9", 209.96, 66.0],
+               ["M9", 15.56, 94.0], ["M9", 15.56, 100.0], ["M9", 15.56, 106.0],
+               ["M9", 101.96, 94.0], ["M9", 101.96, 100.0], ["M9", 101.96, 106.0],
+               ["M9", 188.36, 94.0], ["M9", 188.36, 100.0], ["M9", 188.36, 106.0],
+               ["M9", 58.76, 134.0], ["M9", 58.76, 140.0], ["M9", 58.76, 146.0],
+               ["M9", 145.16, 134.0], ["M9", 145.16, 140.0], ["M9", 145.16, 146.0],
+               ["M9", 209.96, 134.0], ["M9", 209.96, 140.0], ["M9", 209.96, 146.0]]
+sources.VSS = [["M9", 56.16, 14.0], ["M9", 56.16, 20.0], ["M9", 56.16, 26.0],
+               ["M9", 142.56, 14.0], ["M9", 142.56, 20.0], ["M9", 142.56, 26.0],
+               ["M9", 228.96, 14.0], ["M9", 228.96, 20.0], ["M9", 228.96, 26.0],
+               ["M9", 12.96, 54.0], ["M9", 12.96, 60.0], ["M9", 12.96, 66.0],
+               ["M9", 99.36, 54.0], ["M9", 99.36, 60.0], ["M9", 99.36, 66.0],
+               ["M9", 185.76, 54.0], ["M9", 185.76, 60.0], ["M9", 185.76, 66.0],
+               ["M9", 56.16, 94.0], ["M9", 56.16, 100.0], ["M9", 56.16, 106.0],
+               ["M9", 142.56, 94.0], ["M9", 142.56, 100.0], ["M9", 142.56, 106.0],
+               ["M9", 228.96, 94.0], ["M9", 228.96, 100.0], ["M9", 228.96, 106.0],
+               ["M9", 12.96, 134.0], ["M9", 12.96, 140.0], ["M9", 12.96, 146.0],
+               ["M9", 99.36, 134.0], ["M9", 99.36, 140.0], ["M9", 99.36, 146.0],
+               ["M9", 185.76, 134.0], ["M9", 185.76, 140.0], ["M9", 185.76, 146.0]]
