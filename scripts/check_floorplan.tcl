@@ -30,9 +30,12 @@ proc drives_port {net name} {
   return 0
 }
 
-proc reaches_port {net name} {
+proc reaches_port {net name {depth 2}} {
   if {[drives_port $net $name]} {
     return 1
+  }
+  if {$depth == 0} {
+    return 0
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -40,7 +43,8 @@ proc reaches_port {net name} {
       continue
     }
     foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_port [$output getNet] $name]} {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+          && [reaches_port [$output getNet] $name [expr {$depth - 1}]]} {
         return 1
       }
     }
