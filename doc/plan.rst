@@ -553,7 +553,15 @@ synthesised netlist, and starts at 52%. The core area is therefore
 
   core area = (cells + taps + 17,292.7 um²) / 0.52.
 
-The die size follows from the first synthesis and is not set here.
+The first synthesis of the full design at ``NUM_BANKS`` = 8 gave 18,293 cells
+(4,575 registers, 2,126 um² of cells) against the plan's figure of about
+50,000 instances. Fewer banks only shrink the design, so 8 stays, and the
+block is well under its planned size; we neither pad it nor cut its function.
+At 52% the outline is a core of 239.652 x 159.57 um in a die of
+243.972 x 163.89 um (52.2% on the floorplan). This outline was frozen with the
+RTL (``floorplan(core_size)`` in the block's setup file). The row fits in that
+width because the built floorplan abuts the back-to-back columns of each pair
+and gives the wheel column its channel on the east edge.
 
 North row
 ~~~~~~~~~
@@ -868,7 +876,7 @@ Sizes and margins
    * - North row width
      - 246.39 um
    * - Die size and cell count
-     - set at the first synthesis
+     - 243.972 x 163.89 um; 18,293 cells after synthesis (frozen with the RTL)
    * - Starting utilisation, outline
      - 52%, 1.5:1
    * - RD stage

@@ -15,6 +15,9 @@ set design(scan_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set floorplan(site) asap7sc7p5t
 set floorplan(utilisation) 0.52
 set floorplan(aspect) 1.5
+
+# Outline frozen at RTL freeze: the size that 52% gave on the first synthesis of the frozen RTL.
+set floorplan(core_size) {239.652 159.57}
 set floorplan(core_margin) 2.16
 set floorplan(macro_halo) 1.0
 set floorplan(macro_gap) 0.216              ;# between abutting macros, over the M4 spacing

@@ -1,0 +1,23 @@
+Size at the first synthesis and the bank count
+==============================================
+
+Synthesis of the full RTL at ``NUM_BANKS`` = 8, slow corner, commit 0ee56b4
+(``build/kinghorn_rte/reports/synth_results.txt``)::
+
+    cells 18293
+    registers 4575
+    area 19418.037
+
+Of the area, 17,292.7 um² are the 18 macros and 2,125 um² are cells. After
+placement the block holds 25,700 placed instances with taps, port and repair
+buffers (fourth and fifth sign-off runs), and about 100,000 with fill.
+
+The requirements plan about 50,000 instances and let the architects take 6 to 8
+banks after trial synthesis. Every bank removed takes two macros and their
+read path away, so no bank count comes nearer 50,000 than 8. We keep 8 banks
+(2,048 connections, the requirements' capacity) and record that the block is
+at about 37% of its planned instance count. Nothing was added to reach the
+planned size and no function was cut.
+
+The outline at 52% starting utilisation is a core of 239.652 x 159.57 um in a
+die of 243.972 x 163.89 um, 52.2% on the floorplan. It is frozen with the RTL.
