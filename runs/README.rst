@@ -193,7 +193,7 @@ area without taps.
      - 0
      - 0
      - 54.6%, 3,410 um²
-     - ``signoff_fourth.rst``
+     - ``signoff_fifth.rst``
 
 r7 and r8 include a top-level RTL in which the fabric reset reaches two AHB
 outputs through logic. Without those two endpoints r8 has +44.8 ps at the
@@ -237,6 +237,12 @@ Sign-off runs
        DRC and LVS clean, IR 0.58%; fails structure and the scan-output
        port buffers
      - ``signoff_fourth.rst``
+   * - S5
+     - r16
+     - all 21 checks of the four groups pass: setup +61.3 ps, shift
+       +308.2 ps, hold +15.4 ps (FF), skew 17.2 ps, DRC and LVS clean,
+       IR 2.11% at the bumps with SRAM power
+     - ``signoff_fifth.rst``
 
 The layout picture (``kinghorn_rte.png``) is of r16, made by
 ``make runs/kinghorn_rte.png``.

@@ -1,7 +1,7 @@
 Static IR drop with bump feeds and macro power
 ==============================================
 
-Layout r8, grid change in r9, checked on r11 and r15 (working tree).
+Layout r8, grid change in r9, checked on r11, r15 and r16 (working tree).
 
 Cause
 -----
@@ -64,8 +64,8 @@ overflow, and the router ended with no marker. The capacitance of M7 fell by
 (``wire_rc.rst``).
 
 On r11, built with the new grid, the same analysis read 1.56% on VDD and
-1.60% on VSS with the bump feeds and the macro power, and on r15 1.71% and
-1.47%. The third sign-off
+1.60% on VSS with the bump feeds and the macro power, on r15 1.71% and 1.47%,
+and on r16 1.71% and 1.32%. The third sign-off
 run, fed over all M9 straps and without the macro power, read 0.73% on VDD
 and 0.72% on VSS.
 
@@ -110,6 +110,9 @@ did not move.
                   ["M9", 99.36, 134.0], ["M9", 99.36, 140.0], ["M9", 99.36, 146.0],
                   ["M9", 185.76, 134.0], ["M9", 185.76, 140.0], ["M9", 185.76, 146.0]]
 
-The figures here are estimates until sign-off runs with the table. The
-cells' power is that of sign-off's workload at the typical corner, and the
-macro power is the requirements' estimate.
+With the table in the configuration, ``signoff run ... --only power,ir`` on
+r16 read 2.11% on VDD and 1.58% on VSS at 58.9 mW, against 1.71% and 1.32%
+by hand. The hand analysis fed a 1.6 um square of strap at each point,
+and sign-off feeds the points in its own way. Its figure is the one that
+counts, and it leaves 0.9 points of the 3% for the chip above. The macro power is the requirements' estimate, so
+the drop is an estimate too.
