@@ -243,6 +243,16 @@ Sign-off runs
        +308.2 ps, hold +15.4 ps (FF), skew 17.2 ps, DRC and LVS clean,
        IR 2.11% at the bumps with SRAM power
      - ``signoff_fifth.rst``
+   * - S6
+     - r16 (commit 979cae8)
+     - the whole run, every group: 28 checks pass; fails only ``record``,
+       since ``runs/signoff.csv`` had no row yet
+     - ``signoff_whole.rst``
+   * - S7
+     - r16 (commit 3bd283c)
+     - the whole run again with ``--record``, which writes
+       ``runs/signoff.csv``
+     - ``signoff_whole.rst``
 
 The layout picture (``kinghorn_rte.png``) is of r16, made by
 ``make runs/kinghorn_rte.png``.
