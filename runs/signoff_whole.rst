@@ -55,3 +55,12 @@ Main figures
 Not judged by sign-off here: antenna rules (the kit has none), frozen and
 rebuilt views (none configured), hierarchy levels (the block is flat) and
 project faults (none listed).
+
+S7 repeated the run with ``--record`` on the same layout (commit 3bd283c; the
+commits in between touch only documents and records)::
+
+    SIGNOFF PASS kinghorn_rte: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Its figures stand in ``runs/signoff.csv``, against which later runs are held
+within 2%.
