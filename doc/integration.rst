@@ -154,9 +154,11 @@ Resets and start-up
 
 ``core_rst_n`` resets the core domain and ``fab_rst_n`` the AHB slave. Each acts
 alone, and they may be asserted and released in any order. Both are active low
-and assert asynchronously, with no clock needed. The release needs the clock of
-that domain running, because the block leaves reset two edges after the pin
-rises and its registers reset synchronously on those edges.
+and assert asynchronously at their synchronisers, which close the ports' handshakes
+at once. The registers inside reset synchronously from the third edge of the
+domain's clock after the pin falls, and the block leaves reset on the fourth edge
+after it rises, so the clock of that domain must run through both edges of a
+reset.
 
 Start-up:
 

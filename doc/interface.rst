@@ -298,16 +298,18 @@ Event processing
 Each record taken from a port is one event. Events of one connection are applied
 in the order of the frame (see `Intake and order`_), and every event sees the
 complete result of every earlier event of that connection. The rules below give
-the result of one event. ``W`` is the walker's bucket time in us at the moment
-the event is applied (see `Timing wheel`_), and ``inflight`` is the number of set
-bits in the bitmap after the event.
+the result of one event. ``W`` is the wheel time in us and ``B`` the walker's
+bucket at the moment the event is applied (see `Timing wheel`_), and
+``inflight`` is the number of set bits in the bitmap after the event.
 
 Derived values:
 
 - ``rto_base = max(min(max((srtt + 4 * rttvar) >> 3, RTO_MIN), RTO_MAX), 1)`` in
   us, from ``srtt`` and ``rttvar`` as they are before the event. ``RTO_MAX``
   wins over ``RTO_MIN`` when the two cross.
-- ``rto(b) = min(rto_base << b, RTO_MAX)``.
+- ``rto(b) = min(rto_base << b, RTO_MAX)``, so no RTO exceeds 8,191 us.
+- ``F = max(min(RTO_MIN, RTO_MAX), 1)``, the filing floor: the least value that
+  ``rto_base`` can take.
 - Arithmetic on PSNs is modulo 2^24 and on deadlines modulo 2^14. A deadline
   ``d`` has passed when ``(d - W) mod 2^14`` is 0 or at least 2^13.
 
@@ -416,11 +418,10 @@ slot (see `Timing wheel`_). For each popped connection:
     ``tstate`` idle. Counted in ``CONN_FAILED``.
   - Otherwise a timeout retransmit record for PSN ``una``, ``ssthresh =
     max(inflight >> 1, 2)``, ``cwnd = 1``, ``ca_count = 0``, ``rtx_mark = 1``,
-    ``deadline = W + rto(backoff)``, and the connection is filed again at
-    ``min(deadline, W + rto_base)``. Counted in ``RTX_TIMEOUT``.
+    ``deadline = W + rto(backoff)``, and the connection is filed again by the
+    filing rule. Counted in ``RTX_TIMEOUT``.
 
-- Otherwise (the deadline has moved later): filed again at ``min(deadline, W +
-  rto_base)``.
+- Otherwise (the deadline has moved later): filed again by the filing rule.
 
 Timing wheel
 ------------
@@ -436,29 +437,46 @@ buckets of 256 us (a 64x28 macro). A bucket word holds the list head: bit 11
 valid, bits 10:0 the connection id, the rest 0. Filing prepends, so the order in
 which the connections of one bucket are popped is free.
 
-Filing at time ``T`` (always later than ``W``): if ``T - W < 256`` the connection
-goes to fine bucket ``T[7:0]``, otherwise to coarse bucket ``T[13:8]``. A filing
-therefore never targets the bucket being walked. No connection is filed further
-ahead than its ``rto_base``, so a longer deadline is reached by being filed again.
+Two times drive the wheel. The walker's bucket ``B`` is the bucket that the
+walker is emptying or has last emptied. The wheel time ``W`` is the time from
+which deadlines are counted. Each step of ``now`` (a tick, once a microsecond)
+advances ``W`` by one, unless ``W - B`` is already 32; that tick is dropped.
+``W`` therefore equals ``now`` while the walker keeps within 32 us of it, and
+never runs ahead of it. Both start at 0 after reset.
 
-The walker holds ``W``. It walks bucket ``W`` once ``now >= W``: when ``W[7:0]``
-is 0 it first empties coarse bucket ``W[13:8]`` (a cascade), then fine bucket
-``W[7:0]``. Emptying a bucket reads and clears its head, then pops its list one
-connection a timer slot, each pop following the popped connection's ``link``.
-Cascaded connections are popped by the same rule as any other, so each times
-out or is filed again by the filing rule (into a coarse bucket again when both
-its deadline and its ``rto_base`` lie 256 us or more ahead). When the fine list is empty, the
-walker keeps ``W`` at the bucket it has just walked until ``now`` passes it, and
-then advances ``W`` by one and walks that bucket. A timer therefore fires at the
-walk of the first bucket at or after its deadline, or of the bucket it is filed
-in, whichever is later. Because deadlines count from ``W``, which can stand up
-to one bucket behind ``now``, a timer can expire up to 1 us before its RTO has
-fully passed: timers have bucket resolution.
+The walker walks bucket ``B``: when ``B[7:0]`` is 0 it first empties coarse
+bucket ``B[13:8]`` (a cascade), then fine bucket ``B[7:0]``. Emptying a bucket
+reads and clears its head, then pops its list one connection a timer slot, each
+pop following the popped connection's ``link``. Cascaded connections are popped
+by the same rule as any other. When the fine list is empty and ``B`` differs
+from ``W``, the walker advances ``B`` by one and walks that bucket; otherwise it
+waits for the next tick.
+
+Filing rule. A connection with deadline ``d`` is filed at the target ``T``, with
+``a = (d - B) mod 2^14``:
+
+- ``T = d`` if ``d`` has not passed and ``a < F``;
+- ``T = B + 1`` if ``d`` has passed (only a filing from the start queue can find
+  it so);
+- ``T = B + F`` otherwise.
+
+If ``T - B < 256`` the connection goes to fine bucket ``T[7:0]``, otherwise to
+coarse bucket ``T[13:8]``. A filing therefore never targets the bucket being
+walked, and no connection is filed more than ``F`` ahead of ``B``. A deadline
+that a later event sets lies at least ``F`` ahead of the wheel time, which is
+never behind ``B``, so a connection always sits in a bucket at or before its
+deadline, and a longer deadline is reached by being filed again. A timer fires
+at the walk of the first bucket at or after its deadline.
+
+A deadline counts from ``W``, which never runs ahead of ``now`` and then moves
+at most one step a tick. A timer therefore expires no earlier than its RTO less
+one bucket after the event that set it: timers have bucket resolution. Lowering
+``RTO_MIN`` or ``RTO_MAX`` lowers ``F`` for later filings only, so a timer filed
+before the write can fire late once, by up to the old ``F`` less the new one.
 
 Queued connections (start queue, 16 entries) are filed by the timer slot: a
-connection whose ``tstate`` is queued is filed at ``deadline`` if that is later
-than ``W``, else at ``W + 1``, and its ``tstate`` becomes filed; any other is
-dropped from the queue unchanged.
+connection whose ``tstate`` is queued is filed by the filing rule and its
+``tstate`` becomes filed; any other is dropped from the queue unchanged.
 
 Timer slot priority, highest first:
 
@@ -467,13 +485,16 @@ Timer slot priority, highest first:
 3. A debug read.
 4. A filing.
 
-Lateness. The walker's lag is ``now - W``. With the output queues accepting, a
+Lateness. The walker's lag is ``W - B``. With the output queues accepting, a
 minimum RTO of 20 us and all 2,048 connections active, with the connections of a
 bucket spread over the banks, the lag stays within 16 us, and a timer fires at
 most 17 us after its deadline (the lag plus the bucket). A bucket whose
 connections all sit in one bank takes a bank bubble on every other pop and can
-lag up to about 28 us. A stalled walker delays timers but never fires one early, because every
-deadline is computed from ``W``.
+lag up to about 28 us. A walker that falls further behind (held by a full
+output queue, or given more pops than the timer slots can serve) lets the lag
+reach 32 us and then drops ticks. Timers filed before then fire late by the
+dropped ticks as well, and a deadline set meanwhile still counts from ``W``, so
+it fires no earlier than its RTO less one bucket after the event.
 
 Intake and order
 ----------------
@@ -633,7 +654,7 @@ domain and is reached through the crossing, with wait states.
      - ``LAG_MAX``
      - RO
      - 0
-     - largest walker lag seen, in us, bits 13:0
+     - largest walker lag ``W - B`` seen, in us, bits 13:0 (at most 32)
    * - 0x124
      - ``NOW``
      - RO
@@ -643,7 +664,7 @@ domain and is reached through the crossing, with wait states.
      - ``WALKER``
      - RO
      - 0
-     - ``W`` in us, bits 13:0
+     - the walker's bucket ``B`` in us, bits 13:0
    * - 0x200
      - ``DBG_CONN``
      - RW
@@ -676,13 +697,18 @@ are ignored (OKAY).
 Resets
 ------
 
-Each reset acts on its own domain alone.
+Each reset acts on its own domain alone. A reset pin asserts asynchronously at
+its synchroniser, which masks the domain's handshake outputs at once. The
+domain's registers see the reset through two more flops of its clock, so both
+edges of the reset that they see are synchronous: they are reset from the third
+rising edge after the pin falls, and every clock gate of the domain is open
+while the reset stands.
 
 ``core_rst_n`` low drops every event in flight and every queue entry, returns the
 configuration registers and counters to their reset values, and holds
 ``ack_ready``, ``send_ready``, ``rtx_valid`` and ``cpl_valid`` low from the
 moment it falls, so no transfer is taken on the next edge. After it
-rises, a synchroniser releases the core two ``core_clk`` edges later, and an
+rises, the core leaves reset on the fourth rising edge of ``core_clk``, and an
 initialisation sweep writes zero to every row of every macro (256 cycles). The
 ports stay closed through the sweep, and ``STATUS`` bit 0 rises after it. An AHB
 access to a core-domain register meanwhile ends with ERROR, including one that
@@ -691,13 +717,15 @@ was waiting when the reset fell.
 ``fab_rst_n`` low resets the AHB slave only: from the moment it falls
 ``hreadyout`` is high, ``hresp`` is OKAY, and no transfer is taken. The core, its
 configuration and its counters run on. Its release is synchronised inside: the
-fabric reset ends on the second rising edge of ``fab_clk`` after ``fab_rst_n``
+fabric reset ends on the fourth rising edge of ``fab_clk`` after ``fab_rst_n``
 rises, and the fabric must start no transfer before that edge. The first
 transfer after it is served normally; it is held with wait states until the
 crossing is idle. An access that was waiting when the fabric reset fell is
 never answered, and its late answer from the core is never taken for a later
-transfer. A write among them may or may not have taken effect in the core; the
-outcome is free.
+transfer. A write among them takes effect whole or not at all; which of the two
+is free. The address, write flag and write data of a request are kept through
+the fabric reset and change only when the next request starts, so the core
+never takes a word that the reset has half cleared.
 
 Scan
 ----

@@ -316,18 +316,33 @@ of a connection sit in its state word. Filing prepends. It reads the bucket
 head, writes the connection's ``link`` along with the state write, and writes
 the bucket head. Only the timer slot files.
 
-Two rules keep the wheel cheap and safe:
+Three rules keep the wheel cheap and safe:
 
-- "now" for all deadlines is the walker's bucket time ``W``, not the time
-  base. A stalled walker delays timers but cannot alias them.
-- No connection is filed further ahead than its ``rto_base``. A longer
-  deadline (backoff) is reached by filing again when the bucket is walked.
+- Deadlines count from the wheel time ``W``, not from the time base and not
+  from the walker's bucket ``B``. ``W`` follows ``now`` one tick (1 us) at a
+  time but stays within 32 us of ``B``, and ticks beyond that are dropped. A
+  deadline is then at most 8,191 + 32 buckets from ``B``, well inside the
+  14-bit wheel, however long the walker was held. Deadlines counted from ``B``
+  would be early after a hold: the walker then runs through empty buckets at
+  two timer slots each, and a connection that sent during the hold would time
+  out, and back off, within microseconds.
+- No connection is filed more than the floor ``F = max(min(RTO_MIN, RTO_MAX),
+  1)`` ahead of ``B``. Every deadline that a later event sets lies at least
+  ``F`` ahead, so a connection never sits in a bucket beyond its deadline,
+  even when its RTO falls after filing (an RTO of 1,000 us filed, then
+  20 us after a few ACKs). Longer deadlines are reached by filing again.
+- Every RTO, backoff included, is at most ``RTO_MAX`` (8,191 us), so a
+  deadline is always less than half the 14-bit wheel ahead of ``W`` and the
+  signed compare decides whether it has passed.
 
 An ACK only moves the deadline, and the walk files again any connection whose
 deadline has moved. A timer therefore fires at bucket resolution, at most one
 bucket after its deadline plus the walker's lag. That retransmission timers
 need no finer resolution is argued in the "A General-Purpose Protocol Processor"
 thesis, section 4.2.
+
+The floor costs nothing in the budget below, which already allows each
+connection one pop per minimum RTO.
 
 Timer-slot budget
 ~~~~~~~~~~~~~~~~~
@@ -357,7 +372,7 @@ and costs three steps (filing, cascade, pop) per ``rto_base``. That is less than
 Walker lateness
 ~~~~~~~~~~~~~~~
 
-The lag is ``now - W``. The interface specification bounds it at 16 us with the
+The lag is ``W - B``. The interface specification bounds it at 16 us with the
 output queues accepting, a minimum RTO of 20 us and all 2,048 connections
 active. The bound follows from the slot budget.
 
@@ -366,7 +381,7 @@ connections sit in one fine bucket, and each popped connection needs at most
 one more step before the walker catches up (a filing after it goes idle and
 restarts, or a second pop after a short move of its deadline). After a timeout,
 a filing or a fresh move, a deadline lies about ``RTO_MIN`` = 20 us ahead of
-``W``, beyond the lag, so no connection needs a third step.
+``B``, beyond the lag, so no connection needs a third step.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +413,10 @@ on each step and take 8,209 slots, about 27.6 us. The workload run on all 2,048
 connections at the minimum RTO reads ``LAG_MAX`` to check the bound.
 
 With an output queue full, the walker holds (its slot serves a filing or a debug
-read instead) and the lag grows. Timers then fire late, never early.
+read instead) and the lag grows to 32 us, after which ticks are dropped. Timers
+then fire late, never early. The 32 us limit lies above the 28 us of the
+one-bank case, so ticks are dropped only when the walker is held or overloaded
+beyond the budget.
 
 Clocks and clock gating
 -----------------------
@@ -468,6 +486,15 @@ design:
 - ``rte_reset_sync`` asserts asynchronously and releases after two edges of its
   clock. It is the only place with an asynchronous reset, because the ASAP7
   scan flops have none. All other registers reset synchronously.
+- The synchroniser's output passes two more flops without reset before it is
+  distributed. An assertion reaches the synchroniser at any point of the cycle,
+  and would otherwise reach the synchronous resets unclocked: some flops of a
+  word would clear and others not, and the edge that closes the clock gates
+  could leave gated flops unreset. Both edges of the distributed reset are
+  therefore clocked, and the domain is reset from the third edge after its pin
+  falls and leaves reset on the fourth after it rises. Every clock gate's enable
+  includes the distributed reset. The handshake outputs are masked by the
+  synchroniser's own level from the moment the pin falls.
 - ``scan_mode`` takes the synchronisers' outputs from the reset pins. The
   tester then controls reset during shift and capture.
 - After the core release, the sweep runs for 256 cycles with all core-side
@@ -491,8 +518,14 @@ other accesses to ``rte_regs`` over a four-phase request and acknowledge pair:
 4. The core side sees ``req`` low and drops ``ack``.
 
 Address, write data and read data are held stable while the level that
-qualifies them stands. Only the request, the acknowledge and two status
-levels pass through ``rte_sync``:
+qualifies them stands. The fabric side's address, write flag and write data
+registers have no reset and load only as a request starts, once ``ack`` and
+busy are both seen low. A fabric reset under a standing request drops ``req``
+but leaves the payload as it was, because the core may take it up to two core
+cycles after ``req`` falls. A write cut by a fabric reset therefore takes effect
+whole or not at all. The address phase is held in separate registers until the
+request starts. Only the request, the acknowledge and two status levels pass
+through ``rte_sync``:
 
 - The fabric side watches a synchronised core-ready level. It answers ERROR
   without a request while the core is in reset or sweeping, and abandons a
@@ -559,7 +592,10 @@ The first synthesis of the full design at ``NUM_BANKS`` = 8 gave 18,293 cells
 block is well under its planned size; we neither pad it nor cut its function.
 At 52% the outline is a core of 239.652 x 159.57 um in a die of
 243.972 x 163.89 um (52.2% on the floorplan). This outline was frozen with the
-RTL (``floorplan(core_size)`` in the block's setup file). The row fits in that
+RTL (``floorplan(core_size)`` in the block's setup file). The fixes of the
+second review after the freeze (reset assertion stages, wheel time, filing
+floor, crossing payload) brought synthesis to 18,450 cells and 4,620 registers.
+The outline stayed as frozen, at 52.2% on the floorplan. The row fits in that
 width because the built floorplan abuts the back-to-back columns of each pair
 and gives the wheel column its channel on the east edge.
 
@@ -876,7 +912,7 @@ Sizes and margins
    * - North row width
      - 246.39 um
    * - Die size and cell count
-     - 243.972 x 163.89 um; 18,293 cells after synthesis (frozen with the RTL)
+     - 243.972 x 163.89 um (frozen with the RTL); 18,450 cells after synthesis
    * - Starting utilisation, outline
      - 52%, 1.5:1
    * - RD stage
