@@ -135,6 +135,7 @@ module kinghorn_rte #(
   logic [31:0] time_inc;
   logic [13:0] rto_min;
   logic [12:0] rto_max;
+  logic [13:0] rto_floor;
   logic [2:0]  retry_limit;
   logic [6:0]  init_cwnd;
   logic [15:0] init_srtt;
@@ -380,6 +381,8 @@ module kinghorn_rte #(
 
   // EXECUTE STAGE
   logic [13:0] walker;
+  logic [13:0] wheel_time;
+  logic [13:0] walker_lag;
   logic        walk_coarse;
   logic        wheel_read;
   logic        wheel_coarse;
@@ -391,9 +394,11 @@ module kinghorn_rte #(
     .clk             (pipe_clk),
     .rst             (core_rst),
     .walker          (walker),
+    .wheel_time      (wheel_time),
     .walk_coarse     (walk_coarse),
     .rto_min         (rto_min),
     .rto_max         (rto_max),
+    .rto_floor       (rto_floor),
     .retry_limit     (retry_limit),
     .init_srtt       (init_srtt),
     .init_rttvar     (init_rttvar),
@@ -510,6 +515,8 @@ module kinghorn_rte #(
     .send_time       (send_time),
     .now             (now),
     .walker          (walker),
+    .wheel_time      (wheel_time),
+    .lag             (walker_lag),
     .walk_coarse     (walk_coarse),
     .walk_head       (walk_head),
     .walk_pop        (walk_pop),
@@ -579,6 +586,7 @@ module kinghorn_rte #(
     .time_inc          (time_inc),
     .rto_min           (rto_min),
     .rto_max           (rto_max),
+    .rto_floor         (rto_floor),
     .retry_limit       (retry_limit),
     .init_cwnd         (init_cwnd),
     .init_srtt         (init_srtt),
@@ -593,6 +601,7 @@ module kinghorn_rte #(
     .inc_conn_failed   (inc_conn_failed),
     .now_us            (now),
     .walker_us         (walker),
+    .lag_us            (walker_lag),
     .dbg_req           (dbg_req),
     .dbg_conn          (dbg_conn),
     .dbg_done          (dbg_read_done || dbg_reject),

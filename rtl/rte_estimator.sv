@@ -6,8 +6,10 @@ module rte_estimator (
   input  logic [13:0] deadline,
   input  logic [2:0]  backoff,
   input  logic [13:0] walker,
+  input  logic [13:0] wheel_time,
   input  logic [13:0] rto_min,
   input  logic [12:0] rto_max,
+  input  logic [13:0] rto_floor,
   input  logic        queued_filing,
   output logic [15:0] srtt_next,
   output logic [15:0] rttvar_next,
@@ -46,7 +48,6 @@ module rte_estimator (
   logic        floor_high;
   logic        base_is_min;
   logic        base_is_max;
-  logic [13:0] rto_base;
 
   assign rto_ceiling = {1'b0, rto_max[12:1], rto_max[0] || rto_max == 13'd0};
   assign spread = {3'b000, srtt} + {1'b0, rttvar, 2'b00};
@@ -56,20 +57,19 @@ module rte_estimator (
   assign floor_high = rto_min > rto_ceiling;
   assign base_is_min = raw_low && !floor_high;
   assign base_is_max = !base_is_min && (raw_low || raw_high);
-  assign rto_base = base_is_min ? rto_min : base_is_max ? rto_ceiling : rto_raw[13:0];
 
   // DEADLINE FROM THE BASE TIMEOUT
-  // The walker time is added to each candidate in parallel with the clamp.
-  logic [16:0] walker_raw_sum;
-  logic [13:0] walker_plus_raw;
-  logic [13:0] walker_plus_min;
-  logic [13:0] walker_plus_max;
+  // The wheel time is added to each candidate in parallel with the clamp.
+  logic [16:0] time_raw_sum;
+  logic [13:0] time_plus_raw;
+  logic [13:0] time_plus_min;
+  logic [13:0] time_plus_max;
 
-  assign walker_raw_sum = {walker, 3'b000} + {1'b0, srtt} + {rttvar[14:0], 2'b00};
-  assign walker_plus_raw = 14'(walker_raw_sum >> 3);
-  assign walker_plus_min = walker + rto_min;
-  assign walker_plus_max = walker + rto_ceiling;
-  assign deadline_base = base_is_min ? walker_plus_min : base_is_max ? walker_plus_max : walker_plus_raw;
+  assign time_raw_sum = {wheel_time, 3'b000} + {1'b0, srtt} + {rttvar[14:0], 2'b00};
+  assign time_plus_raw = 14'(time_raw_sum >> 3);
+  assign time_plus_min = wheel_time + rto_min;
+  assign time_plus_max = wheel_time + rto_ceiling;
+  assign deadline_base = base_is_min ? time_plus_min : base_is_max ? time_plus_max : time_plus_raw;
 
   // DEADLINE AFTER A TIMEOUT
   // rto(b) = min(rto_base << b, RTO_MAX), and the shifted value passes RTO_MAX exactly
@@ -84,29 +84,30 @@ module rte_estimator (
   assign backoff_large = raw_low ? rto_min > ceiling_shifted : rto_raw > {2'b00, ceiling_shifted};
   assign min_shifted = rto_min << backoff_next;
   assign raw_shifted = rto_raw[13:0] << backoff_next;
-  assign deadline_backoff = backoff_large ? walker_plus_max
-                          : raw_low ? walker + min_shifted
-                          : walker + raw_shifted;
+  assign deadline_backoff = backoff_large ? time_plus_max
+                          : raw_low ? wheel_time + min_shifted
+                          : wheel_time + raw_shifted;
 
   // DEADLINE TEST
   logic [13:0] ahead;
 
-  assign ahead = deadline - walker;
+  assign ahead = deadline - wheel_time;
   assign passed = ahead == 14'd0 || ahead[13];
 
   // FILING TARGET
-  // A pop files at min(deadline, W + rto_base), a queued connection at its
-  // deadline or else at W + 1.
-  logic ahead_below_base;
-  logic use_deadline;
+  // Nothing is filed more than the floor ahead of the walker, so a deadline that a
+  // later event brings forward can never lie before the connection's bucket. A passed
+  // deadline only reaches here from the start queue, and goes to the next bucket.
+  logic [13:0] bucket_ahead;
+  logic        use_deadline;
+  logic        use_next;
   logic [13:0] target;
 
-  assign ahead_below_base = base_is_min ? ahead < rto_min
-                          : base_is_max ? ahead < rto_ceiling
-                          : {2'b00, ahead} < rto_raw;
-  assign use_deadline = !passed && (queued_filing || ahead_below_base);
-  assign target = use_deadline ? deadline : queued_filing ? walker + 14'd1 : deadline_base;
-  assign target_coarse = use_deadline ? ahead >= 14'd256 : !queued_filing && rto_base >= 14'd256;
+  assign bucket_ahead = deadline - walker;
+  assign use_deadline = !passed && bucket_ahead < rto_floor;
+  assign use_next = passed && queued_filing;
+  assign target = use_deadline ? deadline : use_next ? walker + 14'd1 : walker + rto_floor;
+  assign target_coarse = use_deadline ? bucket_ahead >= 14'd256 : !use_next && rto_floor >= 14'd256;
   assign target_bucket = target_coarse ? {2'b00, target[13:8]} : target[7:0];
 
 endmodule

@@ -93,6 +93,8 @@ module rte_host (
   logic [11:0] addr_q;
   logic        write_q;
   logic [31:0] wdata_q;
+  logic [11:0] phase_addr_q;
+  logic        phase_write_q;
 
   // A request cut short by a fabric reset can still reach the core and be answered after the
   // reset ends, too late for ack and busy to show it yet. The settle count holds new requests
@@ -161,14 +163,12 @@ module rte_host (
   end
 
   // HELD TRANSFER
-  // Address and write data stay fixed while the request stands, and the read data is taken only under a
-  // synchronised ack.
+  // The read data is taken only under a synchronised ack.
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       hrdata_q <= '0;
-      addr_q <= '0;
-      write_q <= 1'b0;
-      wdata_q <= '0;
+      phase_addr_q <= '0;
+      phase_write_q <= 1'b0;
     end else begin
       if (start && transfer_local && !transfer_bad && !ahb_hwrite) begin
         hrdata_q <= local_data;
@@ -176,12 +176,19 @@ module rte_host (
         hrdata_q <= cross_rdata;
       end
       if (start && !transfer_local && !transfer_bad) begin
-        addr_q <= ahb_haddr;
-        write_q <= ahb_hwrite;
+        phase_addr_q <= ahb_haddr;
+        phase_write_q <= ahb_hwrite;
       end
-      if (state_q == STATE_START && state_next == STATE_WAIT) begin
-        wdata_q <= ahb_hwdata;
-      end
+    end
+  end
+
+  // The request's address, direction and write data have no reset and load only as a request starts, with the
+  // crossing idle. A fabric reset under a standing request then leaves them as the core may still be taking them.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst && state_q == STATE_START && state_next == STATE_WAIT) begin
+      addr_q <= phase_addr_q;
+      write_q <= phase_write_q;
+      wdata_q <= ahb_hwdata;
     end
   end
 

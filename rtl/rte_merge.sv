@@ -7,9 +7,11 @@ module rte_merge #(
 
   // WALKER AND CONFIGURATION
   input  logic [13:0]          walker,
+  input  logic [13:0]          wheel_time,
   input  logic                 walk_coarse,
   input  logic [13:0]          rto_min,
   input  logic [12:0]          rto_max,
+  input  logic [13:0]          rto_floor,
   input  logic [2:0]           retry_limit,
   input  logic [15:0]          init_srtt,
   input  logic [15:0]          init_rttvar,
@@ -118,8 +120,10 @@ module rte_merge #(
     .deadline         (deadline),
     .backoff          (backoff),
     .walker           (walker),
+    .wheel_time       (wheel_time),
     .rto_min          (rto_min),
     .rto_max          (rto_max),
+    .rto_floor        (rto_floor),
     .queued_filing    (is_file),
     .srtt_next        (srtt_next),
     .rttvar_next      (rttvar_next),

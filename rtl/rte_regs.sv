@@ -7,6 +7,7 @@ module rte_regs (
   output logic [31:0]  time_inc,
   output logic [13:0]  rto_min,
   output logic [12:0]  rto_max,
+  output logic [13:0]  rto_floor,   // least rto_base, kept with RTO_MIN and RTO_MAX
   output logic [2:0]   retry_limit,
   output logic [6:0]   init_cwnd,
   output logic [15:0]  init_srtt,
@@ -21,6 +22,7 @@ module rte_regs (
   input  logic         inc_conn_failed,
   input  logic [13:0]  now_us,
   input  logic [13:0]  walker_us,
+  input  logic [13:0]  lag_us,
   output logic         dbg_req,
   output logic [10:0]  dbg_conn,
   input  logic         dbg_done,
@@ -116,6 +118,7 @@ module rte_regs (
   logic [31:0]  time_inc_q;
   logic [13:0]  rto_min_q;
   logic [12:0]  rto_max_q;
+  logic [13:0]  rto_floor_q;
   logic [2:0]   retry_limit_q;
   logic [6:0]   init_cwnd_q;
   logic [15:0]  init_srtt_q;
@@ -202,6 +205,14 @@ module rte_regs (
     end
   end
 
+  // FILING FLOOR
+  // The floor is stored with the write that changes it, to keep the clamp out of EX.
+  function automatic logic [13:0] floor_of(input logic [13:0] minimum, input logic [12:0] maximum);
+    logic [13:0] ceiling;
+    ceiling = (maximum == 13'd0) ? 14'd1 : {1'b0, maximum};
+    return (minimum > ceiling) ? ceiling : minimum;
+  endfunction
+
   // ACCESS REGISTERS
   // Configuration and the crossing's held answer change only when an access is taken.
   logic        access_clk;
@@ -222,6 +233,7 @@ module rte_regs (
       time_inc_q <= TIME_INC_RESET;
       rto_min_q <= RTO_MIN_RESET;
       rto_max_q <= RTO_MAX_RESET;
+      rto_floor_q <= floor_of(RTO_MIN_RESET, RTO_MAX_RESET);
       retry_limit_q <= RETRY_LIMIT_RESET;
       init_cwnd_q <= INIT_CWND_RESET;
       init_srtt_q <= INIT_SRTT_RESET;
@@ -232,8 +244,14 @@ module rte_regs (
       if (write_take) begin
         case (cross_addr)
           ADDR_TIME_INC:    time_inc_q <= cross_wdata;
-          ADDR_RTO_MIN:     rto_min_q <= rto_min_written;
-          ADDR_RTO_MAX:     rto_max_q <= rto_max_written;
+          ADDR_RTO_MIN: begin
+            rto_min_q <= rto_min_written;
+            rto_floor_q <= floor_of(rto_min_written, rto_max_q);
+          end
+          ADDR_RTO_MAX: begin
+            rto_max_q <= rto_max_written;
+            rto_floor_q <= floor_of(rto_min_q, rto_max_written);
+          end
           ADDR_RETRY_LIMIT: retry_limit_q <= cross_wdata[2:0];
           ADDR_INIT_CWND:   init_cwnd_q <= init_cwnd_written;
           ADDR_INIT_SRTT:   init_srtt_q <= cross_wdata[15:0];
@@ -275,15 +293,11 @@ module rte_regs (
   end
 
   // WALKER LAG
-  logic [13:0] lag;
-
-  assign lag = now_us - walker_us;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       lag_max_q <= '0;
-    end else if (lag > lag_max_q) begin
-      lag_max_q <= lag;
+    end else if (lag_us > lag_max_q) begin
+      lag_max_q <= lag_us;
     end
   end
 
@@ -332,6 +346,7 @@ module rte_regs (
   assign time_inc = time_inc_q;
   assign rto_min = rto_min_q;
   assign rto_max = rto_max_q;
+  assign rto_floor = rto_floor_q;
   assign retry_limit = retry_limit_q;
   assign init_cwnd = init_cwnd_q;
   assign init_srtt = init_srtt_q;

@@ -1,4 +1,4 @@
-// Reset synchroniser with asynchronous assertion and a two-flop release.
+// Reset synchroniser with asynchronous assertion, a two-flop release and a synchronous output.
 module rte_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
@@ -22,6 +22,17 @@ module rte_reset_sync (
 
   assign held_n = sync_q;
 
+  // The domain's registers reset synchronously, so the assertion, which reaches sync_q at
+  // any point of the cycle, passes two plain flops before it is distributed. The first of
+  // them may go metastable on an assertion and the second resolves it.
+  logic assert_meta_q;
+  logic assert_sync_q;
+
+  always_ff @(posedge clk) begin
+    assert_meta_q <= sync_q;
+    assert_sync_q <= assert_meta_q;
+  end
+
   // Scan mode gives the tester direct control of the domain reset. The bypass is
   // built from kit cells, because synthesis writes a plain mux with a consensus
   // term that keeps a path from the raw reset pin even while scan_mode is 0.
@@ -36,7 +47,7 @@ module rte_reset_sync (
     .A1 (scan_mode),
     .A2 (rst_pin_n),
     .B1 (functional),
-    .B2 (sync_q),
+    .B2 (assert_sync_q),
     .Y  (rst_n)
   );
 

@@ -10,6 +10,8 @@ module rte_wheel (
   output logic [23:0] send_time,
   output logic [13:0] now,
   output logic [13:0] walker,
+  output logic [13:0] wheel_time,
+  output logic [13:0] lag,
   output logic        walk_coarse,
 
   // WALKER STEPS
@@ -66,6 +68,25 @@ module rte_wheel (
     end
   end
 
+  // WHEEL TIME
+  // Deadlines count from the wheel time, which follows now one tick at a time but
+  // stays within 32 us of the walker. Ticks beyond that are dropped, so a walker that
+  // catches up after a long hold never makes new deadlines early.
+  localparam logic [13:0] LAG_LIMIT = 14'd32;
+
+  logic tick;
+
+  assign tick = phase_carry && send_time[2:0] == 3'b111;
+  assign lag = wheel_time - walker;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wheel_time <= 14'd0;
+    end else if (tick && lag < LAG_LIMIT) begin
+      wheel_time <= wheel_time + 14'd1;
+    end
+  end
+
   // WALKER
   // A pop's link reaches the EX register in time for the next timer slot, so
   // the chain is taken from there while the pop is in EX.
@@ -111,7 +132,7 @@ module rte_wheel (
       end else if (list_end && walk_coarse) begin
         walk_state <= WALK_HEAD;
         walk_coarse <= 1'b0;
-      end else if ((list_end || walk_state == WALK_DONE) && now != walker) begin
+      end else if ((list_end || walk_state == WALK_DONE) && wheel_time != walker) begin
         walker <= walker + 14'd1;
         walk_coarse <= walker[7:0] == 8'hFF;
         walk_state <= WALK_HEAD;
