@@ -27,7 +27,7 @@ export BUILD_DIR REPORT_DIR CELL_LISTS SYNTH_NETLIST
 
 .PHONY: all cells synth floorplan global_place place cts route final picture
 .PHONY: ci-flow check-floorplan check-detects clean FORCE
-.PHONY: gds handoff checks check-clock check-cells check-rc check-margins
+.PHONY: gds handoff checks check-clock check-cells check-rc check-margins check-reset check-reset-detects
 
 all: final
 
@@ -203,9 +203,27 @@ check-margins: $(BUILD_DIR)/final.odb
 	$(call logged,CHECK_STAGE=final $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_final)
 	@MARGIN_LIMIT_PS=$(MARGIN_LIMIT_PS) tclsh scripts/stage_margin.tcl
 
-checks: check-clock check-cells check-rc check-margins
+# RESET ASSERTION
+# No pin but the synchronisers' own may follow a reset pin within a cycle.
+RESET_STAGE ?= final
+RESET_CHECK = RESET_NETLIST=$(BUILD_DIR)/$(RESET_STAGE).v $(PNR_CMD) scripts/reset_assertion.tcl
+
+check-reset: $(BUILD_DIR)/$(RESET_STAGE).odb
+	$(call logged,$(RESET_CHECK),reset_$(RESET_STAGE))
+	@grep -h -E "^(reset endpoints|PASS|FAIL)" $(LOG_DIR)/reset_$(RESET_STAGE).log
+
+check-reset-detects: $(BUILD_DIR)/$(RESET_STAGE).odb
+	@echo "== reset check with the core reset joined straight to its synchroniser"
+	@if RESET_PLANT=u_core_reset $(RESET_CHECK) > $(LOG_DIR)/reset_planted.log 2>&1; then \
+	  echo "the reset check passed a reset that asserts asynchronously"; exit 1; fi
+	@grep -h -E "^(planted|FAIL)" $(LOG_DIR)/reset_planted.log
+	@grep -q "^FAIL reset assertion" $(LOG_DIR)/reset_planted.log || { echo "the reset check did not run"; exit 1; }
+	@echo "detected"
+
+checks: check-clock check-cells check-rc check-margins check-reset check-reset-detects
 
 ci-flow: check-floorplan check-detects
+	$(MAKE) check-reset check-reset-detects RESET_STAGE=global_place
 
 # VERIFICATION AND SIGN-OFF
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

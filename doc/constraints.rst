@@ -135,6 +135,12 @@ short, so that both stages clear within one core period of the pin. In shift
 mode the pins bypass the synchronisers, but with ``scan_en`` high they reach no
 register that shifts, so the same bound serves.
 
+The synchroniser's output passes two more flops of its clock before it reaches
+the domain's registers, so the reset that they see is an ordinary clocked signal,
+timed in both its edges like any other data. ``make check-reset`` holds the
+netlist to that: with the timer's preset and clear arcs enabled, nothing but the
+synchronisers' own pins and the masked handshake outputs may follow a reset pin.
+
 We chose this over the half-period input delay for two reasons:
 
 * An input delay would add recovery and removal checks at the synchroniser's
