@@ -701,8 +701,8 @@ Each reset acts on its own domain alone. A reset pin asserts asynchronously at
 its synchroniser, which masks the domain's handshake outputs at once. The
 domain's registers see the reset through two more flops of its clock, so both
 edges of the reset that they see are synchronous: they are reset from the third
-rising edge after the pin falls, and every clock gate of the domain is open
-while the reset stands.
+rising edge after the pin falls, and the clock gate of every register that has
+a reset value is open while the reset stands.
 
 ``core_rst_n`` low drops every event in flight and every queue entry, returns the
 configuration registers and counters to their reset values, and holds

@@ -492,8 +492,8 @@ design:
   word would clear and others not, and the edge that closes the clock gates
   could leave gated flops unreset. Both edges of the distributed reset are
   therefore clocked, and the domain is reset from the third edge after its pin
-  falls and leaves reset on the fourth after it rises. Every clock gate's enable
-  includes the distributed reset. The handshake outputs are masked by the
+  falls and leaves reset on the fourth after it rises. The enable of every
+  clock gate whose registers have a reset includes the distributed reset. The handshake outputs are masked by the
   synchroniser's own level from the moment the pin falls.
 - ``scan_mode`` takes the synchronisers' outputs from the reset pins. The
   tester then controls reset during shift and capture.

@@ -59,13 +59,13 @@ reason = "the core holds read data and error while its acknowledge stands; the f
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-reason = "asynchronous assertion, released through the two-flop reset synchroniser u_core_reset"
+reason = "asynchronous assertion at the two-flop reset synchroniser u_core_reset, whose output two plain flops clock before it is distributed"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["fab_rst_n"]
-reason = "asynchronous assertion, released through the two-flop reset synchroniser u_fab_reset"
+reason = "asynchronous assertion at the two-flop reset synchroniser u_fab_reset, whose output two plain flops clock before it is distributed"
 
 [[crossing]]
 scheme = "other"
