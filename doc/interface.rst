@@ -307,7 +307,8 @@ Derived values:
 - ``rto_base = max(min(max((srtt + 4 * rttvar) >> 3, RTO_MIN), RTO_MAX), 1)`` in
   us, from ``srtt`` and ``rttvar`` as they are before the event. ``RTO_MAX``
   wins over ``RTO_MIN`` when the two cross.
-- ``rto(b) = min(rto_base << b, RTO_MAX)``, so no RTO exceeds 8,191 us.
+- ``rto(b) = min(rto_base << b, max(RTO_MAX, 1))``, so no RTO exceeds 8,191 us
+  and none is 0.
 - ``F = max(min(RTO_MIN, RTO_MAX), 1)``, the filing floor: the least value that
   ``rto_base`` can take.
 - Arithmetic on PSNs is modulo 2^24 and on deadlines modulo 2^14. A deadline
