@@ -74,7 +74,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=wheel"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,6 +6,10 @@ module kinghorn_rte_tb;
   localparam int BANKS = 8;
   localparam int SEPARATION = 48;        // cycles between a connection's send and ACK
   localparam int APPLY_CYCLES = 24;      // acceptance to application, unstalled
+  localparam int CORE_RELEASE_EDGES = 4; // core_clk edges from core_rst_n rising to the end of reset
+  localparam int FAB_RELEASE_EDGES = 4;  // fab_clk edges from fab_rst_n rising to the end of reset
+  localparam int SWEEP_CYCLES = 256;
+  localparam int LAG_LIMIT = 32;         // largest W - B; further ticks are dropped
   localparam longint WATCHDOG_CYCLES = 900000;
 
   // CLOCKS AND RESETS
@@ -125,6 +129,9 @@ module kinghorn_rte_tb;
   bit [23:0] last_send_time = '0;
   longint  now_us = 0;
   int      lag_bound_us = 2;
+  longint  w_offset_us = 0;      // now - W, from ticks dropped while the walker was held
+  longint  w_spread_us = 1;      // how far W may lie below now - w_offset_us
+  longint  watchdog_cycles = WATCHDOG_CYCLES;
   bit      late_check = 1;
   longint  ports_closed_until = 0;
   longint  core_release_cycle = 0;
@@ -159,6 +166,42 @@ module kinghorn_rte_tb;
     $display("bench: %s", text);
   endfunction
 
+  // CROSSING PAYLOAD
+  // The address, write flag and write data of a request must hold from the
+  // edge that raises it while it stands and, if a fabric reset drops it
+  // first, until the core has acknowledged it, so the core never takes a
+  // word that changes under it. A core reset ends the wait, since the core
+  // then drops the access. Sampled just after each fab_clk edge. The check
+  // names signals inside the engine, so only the bench's own file list
+  // enables it.
+  bit crossing_check_on = 0;
+
+`ifdef INTERNAL_CHECKS
+  bit [44:0] crossing_payload = '0;
+  bit        crossing_held = 0;
+  bit        crossing_raised = 0;
+  bit        crossing_acked = 1;
+
+  always @(posedge fab_clk) begin
+    bit [44:0] payload;
+    #0.1;
+    payload = {dut.u_host.cross_addr, dut.u_host.cross_write, dut.u_host.cross_wdata};
+    if (crossing_check_on && crossing_held && payload !== crossing_payload)
+      fail($sformatf("crossing payload changed from addr 0x%03h write %b data 0x%08h to addr 0x%03h write %b data 0x%08h with req %b ack %b busy %b",
+                     crossing_payload[44:33], crossing_payload[32], crossing_payload[31:0], payload[44:33], payload[32], payload[31:0],
+                     dut.u_host.cross_req, dut.u_regs.cross_ack, dut.u_regs.cross_busy));
+    if (dut.u_host.cross_req === 1'b1 && !crossing_raised) crossing_acked = 0;
+    crossing_raised = dut.u_host.cross_req === 1'b1;
+    crossing_held = crossing_raised || !crossing_acked;
+    crossing_payload = payload;
+  end
+
+  // ack can be high for less than a fab_clk cycle, so it is watched on core_clk.
+  always @(posedge core_clk) begin
+    if (dut.u_regs.cross_ack === 1'b1 || !core_rst_n) crossing_acked = 1;
+  end
+`endif
+
   // W TRACKER
   // Polls WALKER while enabled, for tests in which the walker stalls for
   // longer than any lag bound. A timeout is early when the walker read after
@@ -173,9 +216,13 @@ module kinghorn_rte_tb;
   early_check_t early_checks[$];
   bit       hold[CONNS];
 
-  // TIME OF THE WALKER
-  // The walker's bucket time at an event lies between now minus the lag bound
-  // and now plus one, later by the time the event may wait before it applies.
+  // BOUNDS OF THE WHEEL TIME
+  // W follows now a tick at a time and never runs ahead of it. It falls behind
+  // only by dropped ticks, which the tests that hold the walker allow for in
+  // w_spread_us and measure afterwards into w_offset_us. At an event W lies
+  // between those bounds and now plus the time the event may wait before it
+  // applies. With the walker tracker on, the last WALKER read is a lower
+  // bound, since B never passes W.
   function automatic longint apply_slack_us();
     longint units = (longint'(APPLY_CYCLES) * longint'(model.cfg.time_inc)) >> 32;
     return (units >> 3) + 1;
@@ -183,10 +230,14 @@ module kinghorn_rte_tb;
 
   function automatic longint w_lo();
     if (w_tracker_on && w_last >= 0) return w_last;
-    return now_us - lag_bound_us;
+    return now_us - w_offset_us - w_spread_us;
   endfunction
 
   function automatic longint w_hi();
+    return now_us - w_offset_us + 1 + apply_slack_us();
+  endfunction
+
+  function automatic longint now_hi();
     return now_us + 1 + apply_slack_us();
   endfunction
 
@@ -257,6 +308,14 @@ module kinghorn_rte_tb;
 
   expect_t exp_rtx[CONNS][$];
   expect_t exp_cpl[CONNS][$];
+
+  // Every retransmit record taken, with now at its first presentation.
+  typedef struct {
+    bit [63:0] rec;
+    longint    us;
+  } seen_t;
+
+  seen_t   rtx_seen[CONNS][$];
   int      pending_out = 0;
   longint  ack_seq = 0;
   longint  last_rtx_seq = -1;
@@ -278,6 +337,7 @@ module kinghorn_rte_tb;
   // PER-CONNECTION BENCH STATE
   longint   last_send_accept[CONNS];
   longint   last_ack_accept[CONNS];
+  longint   last_send_us[CONNS];
   int       ack_out_pending[CONNS];
   bit [23:0] data_stamp[CONNS];
   longint   deadline_nominal[CONNS];
@@ -321,6 +381,10 @@ module kinghorn_rte_tb;
   bit [63:0] cpl_last = '0;
   longint    rtx_first = 0;
   longint    cpl_first = 0;
+  longint    rtx_first_us = 0;
+  longint    cpl_first_us = 0;
+  longint    rtx_empty_us = 0;       // now when rtx_valid was last low
+  longint    rtx_pop_lo_us = 0;      // earliest now at which the presented record was made
 
   event sample;
 
@@ -358,13 +422,23 @@ module kinghorn_rte_tb;
       cpl_fire  = cpl_valid && cpl_ready;
       if (!rtx_ready || !cpl_ready) last_unready = cycle;
 
+      // A record made by a timer pop reaches the port at most APPLY_CYCLES
+      // after the queue ahead of it was last empty.
       if (rtx_valid) begin
-        if (!rtx_waiting) rtx_first = cycle;
-        else if (rtx_data !== rtx_last) fail("rtx_data changed while rtx_valid waited for rtx_ready");
-      end else if (rtx_waiting) fail("rtx_valid fell before the transfer");
+        if (!rtx_waiting) begin
+          rtx_first = cycle;
+          rtx_first_us = now_us;
+          rtx_pop_lo_us = rtx_empty_us - apply_slack_us();
+        end else if (rtx_data !== rtx_last) fail("rtx_data changed while rtx_valid waited for rtx_ready");
+      end else begin
+        if (rtx_waiting) fail("rtx_valid fell before the transfer");
+        rtx_empty_us = now_us;
+      end
       if (cpl_valid) begin
-        if (!cpl_waiting) cpl_first = cycle;
-        else if (cpl_data !== cpl_last) fail("cpl_data changed while cpl_valid waited for cpl_ready");
+        if (!cpl_waiting) begin
+          cpl_first = cycle;
+          cpl_first_us = now_us;
+        end else if (cpl_data !== cpl_last) fail("cpl_data changed while cpl_valid waited for cpl_ready");
       end else if (cpl_waiting) fail("cpl_valid fell before the transfer");
       rtx_waiting = rtx_valid && !rtx_ready;
       cpl_waiting = cpl_valid && !cpl_ready;
@@ -375,6 +449,9 @@ module kinghorn_rte_tb;
       if (ack_fire) on_ack(ack_data, send_time);
       if (rtx_fire) on_rtx(rtx_data, rtx_first);
       if (cpl_fire) on_cpl(cpl_data, cpl_first);
+      if (rtx_fire) begin
+        rtx_seen[int'(rtx_data[58:48])].push_back('{rtx_data, rtx_first_us});
+      end
       if (late_check && cycle % 256 == 0) scan_missing_timeouts();
     end
   end
@@ -386,12 +463,13 @@ module kinghorn_rte_tb;
     sends_accepted++;
     if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle < window_end)) window_sends++;
     last_send_accept[conn] = cycle;
+    last_send_us[conn] = now_us;
     if (rec[63:62] == SEND_DATA) data_stamp[conn] = send_time;
     if (manual[conn]) begin
       captured.push_back('{0, conn, {64'h0, rec}, send_time, cycle, now_us});
       return;
     end
-    r = model.send(rec, w_lo(), w_hi(), now_us, lag_bound_us);
+    r = model.send(rec, w_lo(), w_hi(), now_us, now_hi());
     if (r.set_deadline) begin
       deadline_nominal[conn] = now_us + r.rto_us;
       deadline_known[conn] = 1;
@@ -413,7 +491,7 @@ module kinghorn_rte_tb;
       last_ack_bank = bank;
       return;
     end
-    r = model.ack(rec, t_acc, w_lo(), w_hi(), now_us, lag_bound_us);
+    r = model.ack(rec, t_acc, w_lo(), w_hi(), now_us, now_hi());
     if (r.set_deadline) begin
       deadline_nominal[conn] = now_us + r.rto_us;
       deadline_known[conn] = 1;
@@ -446,7 +524,9 @@ module kinghorn_rte_tb;
   endfunction
 
   // OUTPUT EVENTS
-  function automatic void check_timer_pop(int conn, string what);
+  // A timeout comes no earlier than the RTO less one bucket after the event
+  // that set its deadline, judged at the record's first presentation.
+  function automatic void check_timer_pop(int conn, string what, longint shown_us);
     longint lateness;
     if (!model.may_time_out(conn)) begin
       fail($sformatf("%s of conn %0d, which is closed or has nothing outstanding (%s)",
@@ -455,9 +535,9 @@ module kinghorn_rte_tb;
     end
     if (exp_rtx[conn].size() > 0 || exp_cpl[conn].size() > 0)
       fail($sformatf("%s of conn %0d overtook the outputs of an earlier ACK", what, conn));
-    if (now_us + 1 < model.deadline_lo[conn])
+    if (shown_us < model.early_us[conn])
       fail($sformatf("%s of conn %0d at %0d us, before its deadline (earliest %0d us)",
-                     what, conn, now_us, model.deadline_lo[conn]));
+                     what, conn, shown_us, model.early_us[conn]));
     if (w_tracker_on) early_checks.push_back('{conn, cycle, model.deadline_lo[conn]});
     if (late_check && now_us > model.due_hi(conn) + lag_bound_us + 2)
       fail($sformatf("%s of conn %0d at %0d us, later than its bound %0d us",
@@ -484,9 +564,9 @@ module kinghorn_rte_tb;
       timeout_records++;
       timeouts_seen[conn]++;
       last_timer_record = cycle;
-      check_timer_pop(conn, "timeout retransmit");
+      check_timer_pop(conn, "timeout retransmit", rtx_first_us);
       if (!model.may_time_out(conn)) return;
-      r = model.timeout(conn, now_us - lag_bound_us - 1, now_us + 1, now_us, lag_bound_us);
+      r = model.timeout(conn, rtx_pop_lo_us - w_offset_us - w_spread_us, now_us - w_offset_us + 1, rtx_pop_lo_us, now_us + 1);
       deadline_nominal[conn] = now_us + r.rto_us;
       missing_reported[conn] = 0;
       if (!r.has_rtx) fail($sformatf("conn %0d: expected a failure completion, saw %s", conn, rtx_text(rec)));
@@ -506,7 +586,9 @@ module kinghorn_rte_tb;
     if (e.seq < last_rtx_seq) fail($sformatf("%s presented out of ACK order", rtx_text(rec)));
     last_rtx_seq = e.seq;
     if (int'(rec[38:32]) > 64) fail("credit above 64");
-    if (e.accept >= 0 && last_unready < e.accept && last_timer_record < e.accept) begin
+    // An output queue that was held is still draining for up to 16 cycles
+    // after its ready rises, so an ACK accepted then is not uncontended.
+    if (e.accept >= 0 && last_unready + 32 < e.accept && last_timer_record < e.accept) begin
       int latency = int'(first - (e.accept + 1));
       if (latency > ack_rtx_max) ack_rtx_max = latency;
       if (latency > 10) fail($sformatf("%s presented %0d cycles after its uncontended ACK", rtx_text(rec), latency));
@@ -527,9 +609,9 @@ module kinghorn_rte_tb;
       failure_records++;
       failures_seen[conn]++;
       last_timer_record = cycle;
-      check_timer_pop(conn, "failure completion");
+      check_timer_pop(conn, "failure completion", cpl_first_us);
       if (!model.may_time_out(conn)) return;
-      r = model.timeout(conn, now_us - lag_bound_us - 1, now_us + 1, now_us, lag_bound_us);
+      r = model.timeout(conn, w_lo(), w_hi(), now_us, now_hi());
       if (!r.has_cpl) fail($sformatf("conn %0d: expected a timeout retransmit, saw %s", conn, cpl_text(rec)));
       else if (r.cpl !== rec) fail($sformatf("%s, expected %s", cpl_text(rec), cpl_text(r.cpl)));
       traffic_on_fail(conn);
@@ -820,6 +902,10 @@ module kinghorn_rte_tb;
     while (send_q.size() > 0 || ack_q.size() > 0 || send_valid || ack_valid) @(posedge core_clk);
   endtask
 
+  task automatic wait_sends();
+    while (send_q.size() > 0 || send_valid) @(posedge core_clk);
+  endtask
+
   // Waits until every input is taken and every predicted output is seen.
   task automatic wait_quiet(longint limit_cycles = 20000);
     longint start = cycle;
@@ -875,7 +961,7 @@ module kinghorn_rte_tb;
   task automatic config_write(bit [11:0] addr, bit [31:0] value);
     bit [31:0] back;
     ahb.write_ok(addr, value);
-    cfg_write(model.cfg, addr, value);
+    model.write_config(addr, value, now_us, lag_bound_us);
     ahb.read_ok(addr, back);
     if (back !== cfg_read(model.cfg, addr))
       fail($sformatf("register 0x%03h reads 0x%08h after writing 0x%08h, expected 0x%08h",
@@ -912,6 +998,19 @@ module kinghorn_rte_tb;
     reg_read(REG_LAG_MAX, value);
     note($sformatf("LAG_MAX %0d us", value));
     if (value > bound) fail($sformatf("LAG_MAX %0d us exceeds %0d us", value, bound));
+  endtask
+
+  // Once the walker has caught up, WALKER reads W, which trails now by the
+  // ticks dropped so far. WALKER is read first, so the difference can exceed
+  // the offset by the time between the reads.
+  task automatic measure_wheel_offset(output longint offset);
+    bit [31:0] walker;
+    bit [31:0] now_reg;
+    reg_read(REG_WALKER, walker);
+    reg_read(REG_NOW, now_reg);
+    offset = longint'(14'(now_reg[13:0] - walker[13:0]));
+    w_offset_us = (offset > 0) ? offset - 1 : 0;
+    w_spread_us = 2;
   endtask
 
   task automatic debug_read(int conn, output bit [127:0] word, output bit [63:0] bitmap);
@@ -993,7 +1092,9 @@ module kinghorn_rte_tb;
     flush_ports = 0;
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
-    ports_closed_until = cycle + 256;
+    ports_closed_until = cycle + CORE_RELEASE_EDGES + SWEEP_CYCLES;
+    w_offset_us = 0;
+    w_spread_us = 1;
   endtask
 
   task automatic wait_core_ready(int limit_cycles = 2000);
@@ -1021,7 +1122,8 @@ module kinghorn_rte_tb;
     fab_rst_n = 1'b1;
     @(negedge core_clk);
     core_rst_n = 1'b1;
-    ports_closed_until = cycle + 256;
+    core_release_cycle = cycle;
+    ports_closed_until = cycle + CORE_RELEASE_EDGES + SWEEP_CYCLES;
     wait_core_ready();
   endtask
 
@@ -1039,10 +1141,9 @@ module kinghorn_rte_tb;
   endtask
 
   initial begin
-    static longint limit = WATCHDOG_CYCLES;
-    void'($value$plusargs("watchdog=%d", limit));
-    wait (cycle >= limit);
-    $display("BENCH FAIL: watchdog after %0d cycles in test %s", limit, test_name);
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    $display("BENCH FAIL: watchdog after %0d cycles in test %s", watchdog_cycles, test_name);
     $finish;
   end
 
@@ -1084,6 +1185,7 @@ module kinghorn_rte_tb;
     bit [23:0] psn;
     int        conn;
     conn_t     c;
+    longint    offset;
     void'($value$plusargs("rounds=%d", rounds));
     total = rounds * CONNS;
     lag_bound_us = 16;
@@ -1143,6 +1245,8 @@ module kinghorn_rte_tb;
     if (rate < 990) fail($sformatf("line rate %0d permille, below 990", rate));
     $display("FIGURE timer_late_us %0d", late_max_us);
     check_lag(16);
+    measure_wheel_offset(offset);
+    if (offset > 2) fail($sformatf("WALKER trails NOW by %0d us at rest, although the lag never reached %0d us", offset, LAG_LIMIT));
     for (int i = 0; i < 8; i++) check_conn(rand_range(0, CONNS - 1));
   endtask
 
@@ -1504,6 +1608,71 @@ module kinghorn_rte_tb;
     traffic_drain(60000);
   endtask
 
+  // WRITE CUT BY A FABRIC RESET
+  // fab_rst_n falls at points from the first cycle of a write to RTO_MIN to
+  // after the core has answered it, at two phases against core_clk. In a
+  // third of the cases a read goes just before, and in another third the
+  // write is the first access after an earlier fabric reset, so that it waits
+  // for the crossing and the reset can catch it before its request. The
+  // register must then hold the old or the new value and no other register
+  // may change, and a read in the first cycle after the reset ends must be
+  // served.
+  task automatic write_cut_by_reset();
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit        error;
+    int        waits;
+    bit        aborted;
+    int        taken = 0;
+    int        cuts = 30;
+    for (int k = 0; k < cuts; k++) begin
+      int edges = (k % 10) / 2;
+      old_value = cfg_read(model.cfg, REG_RTO_MIN);
+      new_value = (old_value == 32'd1000) ? 32'd1300 : 32'd1000;
+      ahb.acquire();
+      if (k / 10 == 1) begin
+        ahb.transfer(1'b0, REG_INIT_CWND, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+      end else if (k / 10 == 2) begin
+        @(posedge fab_clk);
+        #0.3;
+        fab_rst_n = 1'b0;
+        @(posedge fab_clk);
+        #0.3;
+        fab_rst_n = 1'b1;
+        repeat (FAB_RELEASE_EDGES) @(posedge fab_clk);
+      end
+      ahb.begin_transfer(1'b1, REG_RTO_MIN, new_value, 3'd2, 3'd0);
+      ahb.data_phase(edges);
+      #((k % 2 == 0) ? 0.45 : 1.6);
+      fab_rst_n = 1'b0;
+      repeat (1 + k % 3) @(posedge fab_clk);
+      #0.3;
+      fab_rst_n = 1'b1;
+      repeat (FAB_RELEASE_EDGES) @(posedge fab_clk);
+      ahb.transfer(1'b0, REG_RTO_MIN, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+      ahb.release_bus();
+      if (error || aborted) begin
+        fail($sformatf("write cut %0d: the read in the first cycle after the fabric reset answered %s",
+                       k, aborted ? "nothing" : "ERROR"));
+        value = old_value;
+      end else if (value !== old_value && value !== new_value) begin
+        fail($sformatf("write cut %0d: RTO_MIN reads %0d after a write of %0d cut by the fabric reset %0d cycles into its data phase, expected %0d or %0d",
+                       k, value, new_value, edges, old_value, new_value));
+      end
+      if (value === new_value) taken++;
+      model.write_config(REG_RTO_MIN, value, now_us, lag_bound_us);
+      wait_cycles(rand_range(20, 200));
+    end
+    note($sformatf("write cut by the fabric reset: %0d of %0d writes took effect", taken, cuts));
+    for (int i = 0; i < 7; i++) begin
+      bit [11:0] addr = REG_TIME_INC + 12'(4 * i);
+      reg_read(addr, value);
+      if (value !== cfg_read(model.cfg, addr))
+        fail($sformatf("write cut: register 0x%03h reads 0x%08h, expected 0x%08h", addr, value, cfg_read(model.cfg, addr)));
+    end
+  endtask
+
   // FABRIC RESET
   // A debug read is under way when fab_rst_n falls; the write in the first
   // cycle after it rises must take effect. Traffic runs throughout.
@@ -1514,7 +1683,7 @@ module kinghorn_rte_tb;
     bit        aborted;
     bit [31:0] srtt_value;
     int        spare = 2001;
-    int        gaps[12] = '{2, 2, 2, 2, 2, 2, 3, 4, 5, 7, 10, 22};
+    int        gaps[12] = '{4, 4, 4, 4, 4, 4, 5, 6, 7, 9, 12, 24};
     bit [127:0] word;
     bit [63:0] bitmap;
     config_write(REG_RTO_MIN, 1000);
@@ -1554,12 +1723,20 @@ module kinghorn_rte_tb;
           @(posedge fab_clk);
         end
       end
-      // Released just after a rising edge. The reset ends on the second rising
-      // edge after that, so the first six writes have their address phase in
-      // the first cycle after it and the others a few cycles later.
+      // Released just after a rising edge. The reset ends on the fourth rising
+      // edge after that, so the first six accesses have their address phase in
+      // the first cycle after it and the others a few cycles later. Three of
+      // those six read ID, which the fabric side answers at once only if its
+      // reset has ended.
       #0.3;
       fab_rst_n = 1'b1;
       repeat (gaps[k]) @(posedge fab_clk);
+      if (k < 6 && k % 2 == 0) begin
+        ahb.transfer(1'b0, REG_ID, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+        if (error || aborted || waits != 0 || value !== ID_VALUE)
+          fail($sformatf("fabric reset %0d: ID read in the first cycle after the reset ends gave 0x%08h, error %b, %0d waits",
+                         k, value, error, waits));
+      end
       ahb.transfer(1'b1, REG_INIT_SRTT, srtt_value, 3'd2, 3'd0, value, error, waits, aborted);
       if (error || aborted) fail("the write after the fabric reset failed");
       ahb.transfer(1'b0, REG_INIT_SRTT, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
@@ -1567,7 +1744,7 @@ module kinghorn_rte_tb;
       cfg_write(model.cfg, REG_INIT_SRTT, srtt_value);
       if (error || value !== srtt_value)
         fail($sformatf("INIT_SRTT reads %0d after the write %0d cycles after the end of fabric reset %0d, expected %0d",
-                       value, gaps[k] - 2, k, srtt_value));
+                       value, gaps[k] - FAB_RELEASE_EDGES, k, srtt_value));
       wait_cycles(rand_range(50, 400));
     end
 
@@ -1579,6 +1756,7 @@ module kinghorn_rte_tb;
     if (value !== cfg_read(model.cfg, REG_INIT_RTTVAR) && value !== 32'd77)
       fail($sformatf("INIT_RTTVAR reads %0d after abandoned writes of 77", value));
     cfg_write(model.cfg, REG_INIT_RTTVAR, value);
+    write_cut_by_reset();
     check_counters("after the fabric resets");
     traffic_drain(60000);
     open_conn(spare, 24'd9);
@@ -1727,6 +1905,95 @@ module kinghorn_rte_tb;
                      model.conns[conn].ca_count, model.conns[conn].cwnd));
   endtask
 
+  // CREDIT SPENT TWICE
+  // In recovery with most of the window selectively acknowledged, two fast
+  // retransmits each report 4 packets of room from next_off 60. The scheduler
+  // sends 60 to 63 on the first, but their DATA records are applied only
+  // after the second. Credit read as a count would let 64 to 67 through, which
+  // are rejected and never sent again; the limit stops the scheduler at
+  // una + 63. PSN 60 is then lost, comes back through a fast retransmit, and
+  // the flow completes.
+  task automatic wait_rtx(int conn, int seen, output bit [63:0] record);
+    longint start = cycle;
+    while (rtx_seen[conn].size() == seen && cycle - start < 2000) @(posedge core_clk);
+    if (rtx_seen[conn].size() == seen) begin
+      fail($sformatf("conn %0d: no retransmit record came", conn));
+      record = '0;
+    end else begin
+      record = rtx_seen[conn][$].rec;
+    end
+  endtask
+
+  task automatic credit_overlap(int conn);
+    bit [63:0] sack = 64'h07FF_FFFF_FFFF_FFFF & ~(64'h1 << 3) & ~(64'h1 << 9);
+    bit [31:0] rejected_before;
+    bit [31:0] rejected_after;
+    bit [63:0] record;
+    bit [23:0] psn;
+    bit [23:0] waiting[$];
+    int        seen;
+    int        credit_sum = 0;
+
+    config_write(REG_INIT_CWND, 64);
+    open_conn(conn, 24'd0);
+    for (int i = 0; i < 60; i++) send_record(SEND_DATA, conn, 24'(i));
+    wait_quiet();
+
+    // PSNs 1 to 3 received: fast retransmit of 0, recovery with no room
+    ack_now(conn, 24'd0, 64'h7, 10);
+    wait_quiet();
+    reg_read(REG_COUNTER0 + 12'h4, rejected_before);
+
+    // all but 0, 4 and 10 received: fast retransmit of 4 with room for 4
+    seen = rtx_seen[conn].size();
+    ack_now(conn, 24'd0, sack, 10);
+    wait_rtx(conn, seen, record);
+    credit_sum += int'(record[38:32]);
+    psn = model.conns[conn].una + 24'(model.conns[conn].next_off);
+    while (before_limit(psn, record[47:40])) begin
+      if (24'(psn - model.conns[conn].una) >= 24'd64) fail($sformatf("credit overlap: limit %0d lets PSN %0d through", record[47:40], psn));
+      waiting.push_back(psn);
+      psn++;
+    end
+
+    // the same ACK again asks for 10 before those DATA records are applied
+    seen = rtx_seen[conn].size();
+    ack_now(conn, 24'd0, sack, 10);
+    wait_cycles(6);
+    foreach (waiting[i]) send_record(SEND_DATA, conn, waiting[i]);
+    wait_rtx(conn, seen, record);
+    credit_sum += int'(record[38:32]);
+    if (int'(waiting.size()) >= credit_sum)
+      fail($sformatf("credit overlap: the two records give %0d of credit for %0d packets sent, so the case did not arise",
+                     credit_sum, waiting.size()));
+    if (before_limit(psn, record[47:40]))
+      fail($sformatf("credit overlap: the second limit %0d lets PSN %0d through while PSNs up to %0d are on their way in",
+                     record[47:40], psn, psn - 1));
+    wait_quiet();
+
+    // resends of 0, 4 and 10, and PSN 60 lost
+    send_record(SEND_DATA, conn, 24'd0);
+    send_record(SEND_DATA, conn, 24'd4);
+    send_record(SEND_DATA, conn, 24'd10);
+    wait_quiet();
+    seen = rtx_seen[conn].size();
+    ack_now(conn, 24'd60, 64'h7, 10);
+    wait_rtx(conn, seen, record);
+    if (record[63:62] != RTX_TYPE_FAST || record[23:0] != 24'd60)
+      fail($sformatf("credit overlap: the loss of PSN 60 gave %s", rtx_text(record)));
+    send_now(SEND_DATA, conn, record[23:0]);
+    wait_quiet();
+    ack_now(conn, 24'd64, 64'h0, 10);
+    wait_quiet();
+
+    reg_read(REG_COUNTER0 + 12'h4, rejected_after);
+    if (rejected_after != rejected_before)
+      fail($sformatf("credit overlap: %0d DATA records rejected", rejected_after - rejected_before));
+    if (model.conns[conn].una != 24'd64 || model.conns[conn].bitmap != 0)
+      fail($sformatf("credit overlap: the flow did not complete: %s", conn_text(model.conns[conn])));
+    check_conn(conn);
+  endtask
+
   // SEND CREDIT AND SACK
   task automatic test_sack_credit();
     int        c1 = 40;
@@ -1804,6 +2071,7 @@ module kinghorn_rte_tb;
     // model counterexamples
     for (int gap = 1; gap <= 3; gap++) credit_send_waiting(gap);
     ca_count_above_cwnd(44);
+    credit_overlap(57);
 
     // closed-loop flows with loss
     loss_percent = 12;
@@ -1878,6 +2146,7 @@ module kinghorn_rte_tb;
   task automatic test_timers();
     bit [31:0] value;
     longint    start_us;
+    longint    offset;
     fast_timers(32);
     config_write(REG_RETRY_LIMIT, 3);
 
@@ -1924,7 +2193,19 @@ module kinghorn_rte_tb;
     ack_q.push_back(ack_all(131, 30));
     wait_quiet();
     check_conn(131);
+
+    // RTO_MAX 0 gives an RTO and a filing floor of 1 us, so the timer fires
+    // at every bucket
     config_write(REG_RTO_MIN, 20);
+    config_write(REG_RTO_MAX, 0);
+    open_conn(133, 24'd0);
+    send_now(SEND_DATA, 133, 24'd0);
+    start_us = last_send_us[133];
+    while (timeouts_seen[133] < 2 && now_us < start_us + 40) @(posedge core_clk);
+    if (timeouts_seen[133] < 2) fail($sformatf("conn 133 timed out %0d times in 40 us with RTO_MAX 0", timeouts_seen[133]));
+    ack_q.push_back(ack_all(133, 30));
+    wait_quiet();
+    check_conn(133);
     config_write(REG_RTO_MAX, 8000);
 
     // backoff stops at 7, so RETRY_LIMIT 7 never fails a connection
@@ -1962,6 +2243,7 @@ module kinghorn_rte_tb;
     config_write(REG_RTO_MAX, 8000);
     config_write(REG_RETRY_LIMIT, 6);
     lag_bound_us = 400;
+    w_spread_us = 400;
     for (int i = 0; i < 300; i++) send_record(SEND_OPEN, 500 + i, 24'(i));
     wait_quiet();
     for (int i = 0; i < 300; i++) send_record(SEND_DATA, 500 + i, 24'(i));
@@ -1969,10 +2251,15 @@ module kinghorn_rte_tb;
     wait_quiet(100000);
     reg_read(REG_LAG_MAX, value);
     note($sformatf("walker lag test: LAG_MAX %0d us, latest timeout %0d us after its due bound", value, late_vs_due_max));
-    if (late_vs_due_max > longint'(value) + 3)
+    // Below the limit no tick was dropped, so the lag bounds every timeout.
+    // At the limit the dropped ticks make timers later still.
+    if (value > LAG_LIMIT) fail($sformatf("LAG_MAX %0d us exceeds %0d us", value, LAG_LIMIT));
+    else if (value < LAG_LIMIT && late_vs_due_max > longint'(value) + 3)
       fail($sformatf("a timeout came %0d us after its due time, more than LAG_MAX %0d allows", late_vs_due_max, value));
     if (value > 0 && late_vs_due_max < 0 && value > 8)
       note("LAG_MAX shows lag that no timeout saw");
+    measure_wheel_offset(offset);
+    note($sformatf("W trails now by %0d us after the backlog", offset));
   endtask
 
   // FREE ORDERS
@@ -2067,8 +2354,8 @@ module kinghorn_rte_tb;
         if (t_pos == 0) name = {"T", ack_first ? "AD" : "DA"};
         if (order_seen.exists(name)) order_seen[name]++;
         else order_seen[name] = 1;
-        if (t_pos >= 0 && timeout_us + 1 < model.deadline_lo[conn])
-          fail($sformatf("conn %0d timed out at %0d us, before its deadline %0d", conn, timeout_us, model.deadline_lo[conn]));
+        if (t_pos >= 0 && timeout_us < model.early_us[conn])
+          fail($sformatf("conn %0d timed out at %0d us, before its deadline (earliest %0d us)", conn, timeout_us, model.early_us[conn]));
       end
     end
     if (!matched) begin
@@ -2325,6 +2612,7 @@ module kinghorn_rte_tb;
     int        h_step = 0;
     int        t_next = 0;
     longint    stall_start_us;
+    longint    offset;
     bit [31:0] value;
     void'($value$plusargs("stall_us=%d", stall_us));
 
@@ -2417,6 +2705,7 @@ module kinghorn_rte_tb;
     for (int i = 0; i < 16; i++) if (timeouts_seen[1000 + i] > 0) fail($sformatf("conn %0d timed out while the walker was blocked", 1000 + i));
     reg_read(REG_LAG_MAX, value);
     note($sformatf("LAG_MAX %0d us during the stall", value));
+    if (value != LAG_LIMIT) fail($sformatf("LAG_MAX %0d us after a stall of %0d us, expected the limit of %0d us", value, stall_us, LAG_LIMIT));
     cpl_hold_low = 0;
     wait_quiet(100000);
     ack_after_timeouts(1000, t_next, 1);
@@ -2427,6 +2716,271 @@ module kinghorn_rte_tb;
     wait_cycles(200);
     if (early_checks.size() > 0) note($sformatf("%0d timeouts had no walker sample after them", early_checks.size()));
     lag_bound_us = 2;
+    measure_wheel_offset(offset);
+    note($sformatf("W trails now by %0d us after the stall", offset));
+  endtask
+
+  // WHEEL TIME
+  // Time runs fast in these cases, within the timer slot budget for a few
+  // connections: at 16 times the reset TIME_INC a microsecond is about 56
+  // cycles or 18 timer slots, and at 64 times about 14 cycles or 4 slots,
+  // against the walker's 2 for an empty bucket.
+
+  // WALKER HELD
+  // rtx_ready stays low for 1 ms, so credit records fill the retransmit queue
+  // and the walker stops. A connection filed just before the hold fires once
+  // it ends, late by the hold. Another sends its first packet at the end of
+  // the hold. Its deadline counts from W, which stopped 32 us ahead of the
+  // walker, so as the walker catches up its first timeout still comes no
+  // earlier than its RTO less one bucket after the send, and each later one
+  // no earlier than rto(b) less one bucket after the one before. The fillers
+  // have RTOs of 8 ms, so none of them times out while its ACK waits.
+  task automatic walker_hold();
+    int        filed_conn = 1300;
+    int        fresh_conn = 1301;
+    int        first_filler = 1310;
+    int        fillers = 24;
+    int        hold_us = 1000;
+    longint    hold_start_us;
+    longint    release_us;
+    longint    sent_us;
+    longint    fire_us;
+    longint    offset;
+    int        taken;
+    bit [31:0] value;
+    bit [31:0] walker;
+    bit [31:0] now_reg;
+
+    config_write(REG_INIT_SRTT, 40000);
+    config_write(REG_INIT_RTTVAR, 10000);
+    for (int i = 0; i < fillers; i++) send_record(SEND_OPEN, first_filler + i, 24'd0);
+    for (int i = 0; i < fillers; i++) send_record(SEND_DATA, first_filler + i, 24'd0);
+    wait_quiet();
+    fast_timers(16);
+    config_write(REG_RETRY_LIMIT, 6);
+    open_conn(filed_conn, 24'd0);
+    open_conn(fresh_conn, 24'd0);
+    wait_quiet();
+
+    // the hold
+    send_now(SEND_DATA, filed_conn, 24'd0);
+    rtx_hold_low = 1;
+    hold_start_us = now_us;
+    late_check = 0;
+    lag_bound_us = hold_us + 100;
+    w_spread_us = hold_us + 100;
+    for (int i = 0; i < fillers; i++) ack_q.push_back(ack_all(first_filler + i, 20));
+    wait_cycles(400);
+    if (ack_q.size() == 0) fail("walker hold: the retransmit queue never filled");
+    wait_until_us(hold_start_us + hold_us - 3);
+    reg_read(REG_LAG_MAX, value);
+    reg_read(REG_WALKER, walker);
+    reg_read(REG_NOW, now_reg);
+    note($sformatf("walker hold: LAG_MAX %0d us, WALKER %0d, NOW %0d", value, walker, now_reg));
+    if (value != LAG_LIMIT) fail($sformatf("walker hold: LAG_MAX %0d us during the hold, expected %0d us", value, LAG_LIMIT));
+    if (14'(now_reg[13:0] - walker[13:0]) < 14'(hold_us - 20)) fail("walker hold: the walker kept moving");
+
+    // first packet at the end of the hold, while ACKs wait at their port
+    send_record(SEND_DATA, fresh_conn, 24'd0);
+    wait_sends();
+    sent_us = last_send_us[fresh_conn];
+    wait_cycles(60);
+    rtx_hold_low = 0;
+    release_us = now_us;
+
+    // the timer filed before the hold
+    while (timeouts_seen[filed_conn] == 0 && now_us < release_us + 200) @(posedge core_clk);
+    if (timeouts_seen[filed_conn] == 0) begin
+      fail($sformatf("walker hold: conn %0d, filed before the hold, did not time out by %0d us after it", filed_conn, now_us - release_us));
+    end else begin
+      fire_us = rtx_seen[filed_conn][$].us;
+      note($sformatf("walker hold: conn %0d timed out %0d us after the hold, %0d us after its send",
+                     filed_conn, fire_us - release_us, fire_us - last_send_us[filed_conn]));
+      if (fire_us > release_us + LAG_LIMIT)
+        fail($sformatf("walker hold: conn %0d timed out %0d us after the hold ended, more than the lag limit", filed_conn, fire_us - release_us));
+    end
+    ack_q.push_back(ack_all(filed_conn, 20));
+    late_check = 1;
+    lag_bound_us = LAG_LIMIT + 2;
+
+    // the connection that started at the end of the hold
+    taken = 0;
+    fire_us = sent_us;
+    while (timeouts_seen[fresh_conn] < 3 && failures_seen[fresh_conn] == 0 && now_us < sent_us + 400) begin
+      @(posedge core_clk);
+      while (taken < rtx_seen[fresh_conn].size()) begin
+        longint shown = rtx_seen[fresh_conn][taken].us;
+        int     rto = rto_backoff(model.conns[fresh_conn], model.cfg, taken);
+        note($sformatf("walker hold: conn %0d timeout %0d at %0d us, %0d us after %s", fresh_conn, taken + 1,
+                       shown - sent_us, shown - fire_us, taken == 0 ? "its send" : "the last"));
+        if (taken == 0 && shown < sent_us + rto - 1)
+          fail($sformatf("walker hold: conn %0d timed out %0d us after its first packet, sent at the end of the hold, before its RTO of %0d us",
+                         fresh_conn, shown - sent_us, rto));
+        if (taken > 0 && shown < fire_us + rto - 2)
+          fail($sformatf("walker hold: conn %0d timed out %0d us after its last timeout, before rto(%0d) of %0d us",
+                         fresh_conn, shown - fire_us, taken, rto));
+        fire_us = shown;
+        taken++;
+      end
+    end
+    if (failures_seen[fresh_conn] > 0) fail($sformatf("walker hold: conn %0d failed after %0d timeouts", fresh_conn, timeouts_seen[fresh_conn]));
+    else if (timeouts_seen[fresh_conn] < 3) fail($sformatf("walker hold: conn %0d timed out %0d times, expected 3", fresh_conn, timeouts_seen[fresh_conn]));
+    if (model.may_time_out(fresh_conn)) ack_q.push_back(ack_all(fresh_conn, 20));
+    wait_quiet();
+
+    // W trails now by the ticks dropped during the hold
+    wait_us(5);
+    measure_wheel_offset(offset);
+    note($sformatf("walker hold: W trails now by %0d us after a hold of %0d us", offset, release_us - hold_start_us));
+    if (offset < release_us - hold_start_us - LAG_LIMIT - 8 || offset > release_us - hold_start_us - LAG_LIMIT + 2)
+      fail($sformatf("walker hold: WALKER trails NOW by %0d us at rest after a hold of %0d us, expected the hold less %0d us",
+                     offset, release_us - hold_start_us, LAG_LIMIT));
+    lag_bound_us = 2;
+    check_conn(filed_conn);
+    check_conn(fresh_conn);
+  endtask
+
+  // RTO FALLING AFTER FILING
+  // A connection starts with an RTO of 1,000 us, so its first packet sets a
+  // deadline far ahead. A request and response exchange then brings rto_base
+  // down to RTO_MIN while the timer stays filed. The next packet is lost and
+  // must time out within the lag and one bucket of its own deadline, not at
+  // the bucket that the first deadline would have chosen.
+  task automatic rto_falls();
+    int        conn = 1340;
+    int        rounds = 0;
+    int        rto;
+    longint    start_us;
+    longint    sent_us;
+    longint    fire_us;
+    bit [23:0] psn;
+
+    fast_timers(16);
+    config_write(REG_INIT_SRTT, 4000);
+    config_write(REG_INIT_RTTVAR, 1000);
+    open_conn(conn, 24'd0);
+    if (rto_base(model.conns[conn], model.cfg) != 1000) fail("RTO falling: the first RTO is not 1,000 us");
+    start_us = now_us;
+    while (rto_base(model.conns[conn], model.cfg) > model.cfg.rto_min && rounds < 200) begin
+      psn = model.conns[conn].una + 24'(model.conns[conn].next_off);
+      send_now(SEND_DATA, conn, psn);
+      wait_cycles(20);
+      ack_now(conn, psn + 24'd1, 64'h0, 8);
+      wait_cycles(20);
+      rounds++;
+    end
+    note($sformatf("RTO falling: %0d exchanges in %0d us brought rto_base to %0d us", rounds,
+                   now_us - start_us, rto_base(model.conns[conn], model.cfg)));
+
+    // the lost packet
+    rto = rto_base(model.conns[conn], model.cfg);
+    psn = model.conns[conn].una + 24'(model.conns[conn].next_off);
+    send_now(SEND_DATA, conn, psn);
+    sent_us = last_send_us[conn];
+    while (timeouts_seen[conn] == 0 && now_us < sent_us + 1500) @(posedge core_clk);
+    if (timeouts_seen[conn] == 0) begin
+      fail($sformatf("RTO falling: no timeout within 1,500 us of the lost packet, RTO %0d us", rto));
+    end else begin
+      fire_us = rtx_seen[conn][$].us;
+      note($sformatf("RTO falling: timeout %0d us after the lost packet, RTO %0d us", fire_us - sent_us, rto));
+      // 17 us of lag and bucket at full load, and the bucket of the send
+      if (fire_us > sent_us + rto + 18)
+        fail($sformatf("RTO falling: timeout %0d us after the lost packet, %0d us after its deadline, beyond the lag and one bucket",
+                       fire_us - sent_us, fire_us - sent_us - rto));
+    end
+    if (model.may_time_out(conn)) ack_q.push_back(ack_all(conn, 8));
+    wait_quiet();
+    check_conn(conn);
+  endtask
+
+  // BACKED-OFF DEADLINES ACROSS THE 14-BIT WRAP
+  // RTO_MIN 4,096 and RTO_MAX 8,191 give timeouts 4,096 us after the send and
+  // then 8,191 us apart, one short of half the deadline range, so the
+  // deadlines wrap three times before the seventh pop fails the connection.
+  task automatic backoff_wrap();
+    int        conn = 1350;
+    int        taken = 0;
+    int        expected;
+    longint    last_us;
+    longint    shown;
+    longint    limit_us;
+
+    fast_timers(64);
+    config_write(REG_RTO_MAX, 8191);
+    config_write(REG_RTO_MIN, 4096);
+    config_write(REG_RETRY_LIMIT, 6);
+    open_conn(conn, 24'd0);
+    send_now(SEND_DATA, conn, 24'd0);
+    last_us = last_send_us[conn];
+    limit_us = last_us + 4096 + 6 * 8191 + 100;
+    while (failures_seen[conn] == 0 && now_us < limit_us) begin
+      @(posedge core_clk);
+      if (taken < rtx_seen[conn].size() || failures_seen[conn] > 0) begin
+        string what = (failures_seen[conn] > 0) ? "failure" : "timeout";
+        string since = (taken == 0) ? "send" : "last timeout";
+        shown = (failures_seen[conn] > 0) ? now_us : rtx_seen[conn][taken].us;
+        expected = (taken == 0) ? 4096 : 8191;
+        note($sformatf("backoff wrap: %s %0d us after the %s", what, shown - last_us, since));
+        if (shown - last_us < expected - 2 || shown - last_us > expected + lag_bound_us + 3)
+          fail($sformatf("backoff wrap: pop %0d of conn %0d came %0d us after the one before, expected %0d us",
+                         taken + 1, conn, shown - last_us, expected));
+        last_us = shown;
+        taken++;
+      end
+    end
+    if (timeouts_seen[conn] != 6 || failures_seen[conn] != 1)
+      fail($sformatf("backoff wrap: %0d timeouts and %0d failures, expected 6 and 1", timeouts_seen[conn], failures_seen[conn]));
+    wait_quiet();
+    check_conn(conn);
+    config_write(REG_RTO_MIN, 20);
+    config_write(REG_RTO_MAX, 8000);
+  endtask
+
+  // TIMEOUTS UNDER BACKPRESSURE
+  // 64 connections lose their only packet while rtx_ready is high one cycle
+  // in five, so the retransmit queue stays full and walker steps wait for
+  // room at random points, between a head read and its first pop too. Every
+  // connection must still time out, once its timeout record gets through.
+  task automatic timeouts_under_backpressure();
+    int     first = 1400;
+    int     count = 64;
+    int     missing;
+    bit     acked[];
+    longint start_us;
+    acked = new[count];
+    fast_timers(16);
+    for (int i = 0; i < count; i++) send_record(SEND_OPEN, first + i, 24'd0);
+    wait_quiet();
+    rtx_ready_percent = 20;
+    lag_bound_us = 200;
+    w_spread_us = 200;
+    for (int i = 0; i < count; i++) send_record(SEND_DATA, first + i, 24'd0);
+    start_us = now_us;
+    missing = count;
+    while (missing > 0 && now_us < start_us + 400) begin
+      for (int i = 0; i < count; i++) begin
+        if (!acked[i] && timeouts_seen[first + i] > 0) begin
+          ack_q.push_back(ack_all(first + i, 20));
+          acked[i] = 1;
+          missing--;
+        end
+      end
+      @(posedge core_clk);
+    end
+    rtx_ready_percent = 100;
+    if (missing > 0) fail($sformatf("timeouts under backpressure: %0d of %0d connections never timed out", missing, count));
+    wait_quiet();
+    wait_us(5);
+    measure_wheel_offset(start_us);
+    lag_bound_us = 2;
+  endtask
+
+  task automatic test_wheel();
+    watchdog_cycles = 2000000;
+    timeouts_under_backpressure();
+    walker_hold();
+    rto_falls();
+    backoff_wrap();
   endtask
 
   // RANDOM
@@ -2504,12 +3058,13 @@ module kinghorn_rte_tb;
     end
     note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, core_period));
     power_on();
+    crossing_check_on = 1;
     -> tests_start;
   end
 
   initial begin
     @(tests_start);
-    if (!(test_name inside {"workload", "idle", "core_reset", "fabric_reset", "sack_credit", "timers", "same_conn", "backpressure", "registers", "random"})) fail($sformatf("unknown test %s", test_name));
+    if (!(test_name inside {"workload", "idle", "core_reset", "fabric_reset", "sack_credit", "timers", "same_conn", "backpressure", "registers", "random", "wheel"})) fail($sformatf("unknown test %s", test_name));
   end
 
   initial begin
@@ -2588,6 +3143,14 @@ module kinghorn_rte_tb;
     @(tests_start);
     if (test_name == "random") begin
       test_random();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "wheel") begin
+      test_wheel();
       finish_test();
     end
   end

@@ -208,6 +208,11 @@ package rte_ref_pkg;
     return int'(value);
   endfunction
 
+  // Filing floor, the furthest a connection is filed ahead of the walker
+  function automatic int rto_floor(cfg_t cfg);
+    return max_int(min_int(cfg.rto_min, cfg.rto_max), 1);
+  endfunction
+
   function automatic int credit(conn_t c);
     int value = min_int(c.cwnd - popcount64(c.bitmap), 64 - c.next_off);
     return max_int(value, 0);
@@ -420,15 +425,20 @@ package rte_ref_pkg;
 
   // ENGINE MODEL
   // Holds every connection, the configuration and the counters. Timer bounds
-  // are in absolute microseconds of the time base: the engine's deadline lies
-  // in [deadline_lo, deadline_hi] and its wheel bucket at or below filed_hi.
+  // are in absolute microseconds. The engine's deadline field lies in
+  // [deadline_lo, deadline_hi], counted like W. In time of the time base, a
+  // timeout comes no earlier than early_us, the event's now plus the RTO less
+  // one bucket, and is due by due_us plus the walker's lag, or by floor_hi if
+  // a lowered filing floor left the connection in a later bucket.
   class rte_ref_model;
     int      capacity;
     cfg_t    cfg;
     conn_t   conns[MAX_CONNS];
     longint  deadline_lo[MAX_CONNS];
     longint  deadline_hi[MAX_CONNS];
-    longint  filed_hi[MAX_CONNS];
+    longint  early_us[MAX_CONNS];
+    longint  due_us[MAX_CONNS];
+    longint  floor_hi[MAX_CONNS];
     bit [31:0] counters[NUM_COUNTERS];
 
     function new(int capacity_value);
@@ -443,7 +453,9 @@ package rte_ref_pkg;
         conns[i] = '{default: 0};
         deadline_lo[i] = 0;
         deadline_hi[i] = 0;
-        filed_hi[i] = 0;
+        early_us[i] = 0;
+        due_us[i] = 0;
+        floor_hi[i] = 0;
       end
     endfunction
 
@@ -452,17 +464,28 @@ package rte_ref_pkg;
       if (r.fast) counters[RTX_FAST]++;
     endfunction
 
-    // Deadline = W + rto with W in [w_lo, w_hi]. The bucket it was filed in
-    // before still bounds the next pop while that bucket lies ahead.
-    function void set_deadline(int conn, int rto_us, longint w_lo, longint w_hi, longint now_us, longint lag_us);
-      longint pending = filed_hi[conn];
+    // Deadline = W + rto with W in [w_lo, w_hi], set by an event applied
+    // while now lay in [now_lo, now_hi].
+    function void set_deadline(int conn, int rto_us, longint w_lo, longint w_hi, longint now_lo, longint now_hi);
       deadline_lo[conn] = w_lo + rto_us;
       deadline_hi[conn] = w_hi + rto_us;
-      if (pending + lag_us + 2 < now_us || pending < deadline_hi[conn])
-        filed_hi[conn] = deadline_hi[conn];
+      early_us[conn] = now_lo + rto_us - 1;
+      due_us[conn] = now_hi + rto_us;
     endfunction
 
-    function result_t send(bit [63:0] rec, longint w_lo, longint w_hi, longint now_us, longint lag_us);
+    // A write that lowers the filing floor leaves connections filed up to the
+    // old floor ahead, so each may pop that late once.
+    function void write_config(bit [11:0] addr, bit [31:0] data, longint now_us, longint lag_us);
+      int old_floor = rto_floor(cfg);
+      cfg_write(cfg, addr, data);
+      if (rto_floor(cfg) < old_floor) begin
+        for (int i = 0; i < MAX_CONNS; i++) begin
+          if (floor_hi[i] < now_us + old_floor + lag_us + 1) floor_hi[i] = now_us + old_floor + lag_us + 1;
+        end
+      end
+    endfunction
+
+    function result_t send(bit [63:0] rec, longint w_lo, longint w_hi, longint now_lo, longint now_hi);
       result_t r;
       int conn = int'(rec[58:48]);
       if (conn >= capacity) begin
@@ -473,11 +496,11 @@ package rte_ref_pkg;
       end
       r = apply_send(conns[conn], rec, cfg);
       count(r);
-      if (r.set_deadline) set_deadline(conn, r.rto_us, w_lo, w_hi, now_us, lag_us);
+      if (r.set_deadline) set_deadline(conn, r.rto_us, w_lo, w_hi, now_lo, now_hi);
       return r;
     endfunction
 
-    function result_t ack(bit [127:0] rec, bit [23:0] t_acc, longint w_lo, longint w_hi, longint now_us, longint lag_us);
+    function result_t ack(bit [127:0] rec, bit [23:0] t_acc, longint w_lo, longint w_hi, longint now_lo, longint now_hi);
       result_t r;
       int conn = int'(rec[58:48]);
       if (conn >= capacity) begin
@@ -488,28 +511,23 @@ package rte_ref_pkg;
       end
       r = apply_ack(conns[conn], rec, t_acc, cfg);
       count(r);
-      if (r.set_deadline) set_deadline(conn, r.rto_us, w_lo, w_hi, now_us, lag_us);
+      if (r.set_deadline) set_deadline(conn, r.rto_us, w_lo, w_hi, now_lo, now_hi);
       return r;
     endfunction
 
     // A timeout retransmit or a failure seen at the ports. Returns the record
     // the engine must have produced; the caller checks legality first.
-    function result_t timeout(int conn, longint w_lo, longint w_hi, longint now_us, longint lag_us);
+    function result_t timeout(int conn, longint w_lo, longint w_hi, longint now_lo, longint now_hi);
       result_t r;
-      int base = rto_base(conns[conn], cfg);
       r = apply_timeout(conns[conn], conn, cfg);
       count(r);
-      if (r.set_deadline) begin
-        deadline_lo[conn] = w_lo + r.rto_us;
-        deadline_hi[conn] = w_hi + r.rto_us;
-        filed_hi[conn] = w_hi + base;
-      end
+      if (r.set_deadline) set_deadline(conn, r.rto_us, w_lo, w_hi, now_lo, now_hi);
       return r;
     endfunction
 
     // Latest time at which the next pop of the connection is due.
     function longint due_hi(int conn);
-      return (filed_hi[conn] > deadline_hi[conn]) ? filed_hi[conn] : deadline_hi[conn];
+      return (floor_hi[conn] > due_us[conn]) ? floor_hi[conn] : due_us[conn];
     endfunction
 
     function bit may_time_out(int conn);

@@ -28,6 +28,7 @@ test=backpressure
 test=registers
 test=random,seed=1
 test=random,seed=2
+test=wheel
 banks7"
 fi
 
