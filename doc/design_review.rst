@@ -68,7 +68,8 @@ sign-off runs them (``test=NAME``); the scripts are make targets.
      - A long ``cpl_ready`` stall stops the walker and then all sends;
        deadlines taken from the time base alias after a 2 ms lag.
      - A blocked walker gives its timer slot to filings and debug reads;
-       deadlines come from the walker's bucket time.
+       deadlines come from the walker's bucket time (from the wheel time
+       since R12).
      - ``test=backpressure``
    * - R8
      - medium
@@ -96,3 +97,81 @@ sign-off runs them (``test=NAME``); the scripts are make targets.
      - ``runs/clock_tree.rst`` and ``make check-clock`` (skew over all
        ``core_clk`` sinks with the macro pins, macro pin slew); sign-off
        ``clocks`` and hold at the fast corner
+
+Second review
+-------------
+
+A second review of the plan, by reading only, brought six cases. Each was run
+against the design as it stood before any change: a directed bench case for
+five and a timing check for the reset. The first and third were already
+handled and their new tests passed there. The other four failed and were fixed
+at the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11
+     - high
+     - A relative credit, returned again by an event that does not see the
+       DATA records still on their way, is spent twice; PSNs at una + 64 and
+       beyond are rejected, and a lost one is never retransmitted.
+     - Already handled: every retransmit record carries the send limit, the
+       first PSN not to send, since the protocol model's counterexample (R1).
+     - ``test=sack_credit`` (two fast retransmits while DATA records wait;
+       passed before and after)
+   * - R12
+     - high
+     - A walker held for 1 ms leaves deadlines counted from its old bucket.
+       A packet sent at the end of the hold times out 4 us later, then again
+       after 5 and 9 us, with backoff.
+     - Deadlines count from a wheel time that follows ``now`` within 32 us
+       of the walker; ticks beyond that are dropped. A timer never expires
+       before its RTO less one bucket.
+     - ``test=wheel`` (first timeout 22 us after the send, 4 us before the
+       fix)
+   * - R13
+     - high
+     - Backed-off deadlines of more than 16,384 us wrap in 14 bits, equal
+       ``now``, and use up the retries within microseconds.
+     - Already handled: every RTO, backoff included, is capped at
+       ``RTO_MAX`` (at most 8,191 us), and a deadline has passed by the
+       signed 14-bit compare.
+     - ``test=wheel`` (base 4,096 us: timeouts 4,097 us, then 8,190 to
+       8,192 us apart; passed before and after)
+   * - R14
+     - high
+     - The reset synchronisers assert asynchronously into synchronous
+       resets, so a word can be half cleared, flops can go metastable, and
+       a closing clock gate can leave flops unreset.
+     - The synchroniser's output passes two plain flops before it is
+       distributed; both edges are clocked, and the gates of every register
+       with a reset open under it.
+     - ``make check-reset`` (983 registers followed a reset pin within a
+       cycle before the fix, none after) and ``make check-reset-detects``
+   * - R15
+     - medium
+     - A fabric reset under a standing write clears the crossing's payload
+       while the core may be taking it, so a live configuration register
+       can be written with a mixed word.
+     - Address, write flag and write data have no reset and load only as a
+       request starts; a cut write takes effect whole or not at all.
+     - ``test=fabric_reset`` (30 cut writes; the payload assertion of
+       ``tb/bench.f`` fired 15 times before the fix)
+   * - R16
+     - high
+     - A connection filed 1,000 us ahead whose RTO falls to 20 us keeps its
+       far bucket, and a lost packet times out hundreds of buckets late.
+     - No connection is filed more than the floor ``max(min(RTO_MIN,
+       RTO_MAX), 1)`` ahead, so every later deadline lies at or beyond its
+       bucket.
+     - ``test=wheel`` (timeout 20 us after the loss; 169 us before the fix)
+
+The payload assertion reaches inside the block, which the sign-off bench does
+not allow, so it runs in ``tests/run_bench.sh`` and the simulator's runs and
+not in sign-off's bench, coverage or mutant runs.
