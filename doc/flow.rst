@@ -33,8 +33,8 @@ Stages
      - Global route (it stops on any overflow), setup and hold repair on
        global-route wires, detailed route, router DRC and antenna counts.
    * - ``final``
-     - ECO repair on extracted wires, fill, markers counted, database saved,
-       then extraction to ``final.spef``.
+     - ECO repair on extracted wires, leakage recovery, fill, markers
+       counted, database saved, then extraction to ``final.spef``.
    * - ``gds``
      - KLayout merges the kit's cell layouts into the final DEF.
    * - ``handoff``
@@ -163,6 +163,23 @@ inputs go in while the tree stage still reads their cost.
      - 10 ps
      - 5 ps
 
+Leakage recovery
+----------------
+
+At the slow corner over a third of the idle cell power is leakage. After the
+ECO's route, the wires are extracted again and every cell whose outputs keep
+more than 75 ps of setup slack moves to the next slower threshold voltage
+(SLVT to LVT, LVT to RVT), largest slack first. Each cell's slack is read
+again just before its move, so the moves already made on its paths count. A
+path then loses at most the step of its last move below 75 ps; in r18 the worst
+slack ended at 43.8 ps, above the 40 ps margin. Two rounds are run, so a cell
+can move twice. The flavours share footprint and pins, so
+no wire changes. If the worst slack ended under the margin, every move would
+be undone. The flow's own power recovery was tried first and works on all
+paths at once, kept or taken back whole, which left either 10 ps or nothing.
+The procedure is ``recover_leakage`` in ``flow/lib/leakage.tcl``; the block's
+setup file gives the margin, the threshold, the rounds and the flavour order.
+
 GDS and hand-off views
 ----------------------
 
@@ -212,6 +229,13 @@ run against a limit that it must miss, and each fails when it cannot run.
      - The 500 worst endpoints of placement and of the tree stage, less
        each stage's margin, against the routed block at the slow corner.
      - ``MARGIN_LIMIT_PS=30`` (requirements, flow demonstrations)
+   * - ``check-reset``
+     - Every pin that a reset pin reaches within a cycle, timed with the
+       preset and clear arcs enabled: only the synchronisers' own pins and
+       the masked handshake outputs may be among them.
+     - none may be outside (specification, resets);
+       ``check-reset-detects`` plants a reset joined straight to its
+       synchroniser
 
 Each check writes its report to ``build/kinghorn_rte/reports``. The checks
 were each seen to fail once against a limit they must miss (for example

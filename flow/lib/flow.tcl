@@ -1,6 +1,6 @@
 source $::env(BLOCK_SETUP)
 source $::env(CELL_LISTS)
-foreach library_file {kit.tcl floorplan.tcl pins.tcl power.tcl scan.tcl clock.tcl report.tcl} {
+foreach library_file {kit.tcl floorplan.tcl pins.tcl power.tcl scan.tcl clock.tcl report.tcl leakage.tcl} {
   source [file join [file dirname [info script]] $library_file]
 }
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {

@@ -87,3 +87,11 @@ set timing(setup_margin,eco) 10
 set timing(hold_margin,cts) 25
 set timing(hold_margin,route) 5
 set timing(hold_margin,eco) 5
+
+# LEAKAGE
+# Slack that the threshold-voltage recovery after the ECO must leave, the
+# slack a cell needs to move, its rounds, and the flavour each may move to.
+set timing(leakage_margin) 40
+set timing(leakage_threshold) 75
+set timing(leakage_rounds) 2
+set design(vt_slower) {SL L L R}
