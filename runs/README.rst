@@ -194,12 +194,33 @@ area without taps.
      - 0
      - 54.6%, 3,410 um²
      - ``signoff_fifth.rst``
+   * - r17
+     - 50dca34
+     - final
+     - +254.0 / +33.8 / +54.6
+     - 0
+     - +18.6
+     - 3
+     - 0
+     - 54.6%, 3,438 um²
+     - ``review_fixes.rst``
+   * - r18
+     - working tree
+     - final
+     - +254.0 / +33.8 / +43.4
+     - 0
+     - +18.6
+     - 3
+     - 0
+     - 54.6%, 3,438 um²
+     - ``review_fixes.rst``
 
 r7 and r8 include a top-level RTL in which the fabric reset reaches two AHB
 outputs through logic. Without those two endpoints r8 has +44.8 ps at the
 end. From r9 the reset synchroniser's bypass is built from kit cells. The RTL
 changed between runs as well: 18,009 cells after synthesis in r7 and r8,
-20,761 in r9 to r11, 20,986 in r12 and 18,293 from r13 on. From r13 the
+20,761 in r9 to r11, 20,986 in r12, 18,293 in r13 to r16 and 18,450 from
+r17 on, after the fixes of the second review. From r13 the
 scan outputs sit behind gates that hold them low outside scan mode, and
 from r16 behind a buffer too. A second build of the r16 files gave the same
 DEF, byte for byte.
@@ -253,10 +274,22 @@ Sign-off runs
      - the whole run again with ``--record``, which writes
        ``runs/signoff.csv``: SIGNOFF PASS, 28 checks passed
      - ``signoff_whole.rst``
+   * - S8
+     - r17 (commit 50dca34)
+     - the whole run after the fixes of the second review, with
+       ``--record``: SIGNOFF PASS, 28 checks; setup +81.8 ps, hold
+       +18.8 ps (FF)
+     - ``review_fixes.rst``
+   * - S9
+     - r18
+     - the whole run after the leakage recovery, with ``--record``:
+       SIGNOFF PASS, 28 checks; setup +57.0 ps, shift +69.7 ps, hold
+       +18.8 ps (FF), IR 2.11%
+     - ``review_fixes.rst``
 
-``signoff.csv`` holds the main figures of S7 and is written by
+``signoff.csv`` holds the main figures of S9 and is written by
 ``signoff run signoff/kinghorn_rte.toml --record``; later sign-off runs are
 held within 2% of it.
 
-The layout picture (``kinghorn_rte.png``) is of r16, made by
+The layout picture (``kinghorn_rte.png``) is of r18, made by
 ``make runs/kinghorn_rte.png``.
