@@ -21,3 +21,10 @@ planned size and no function was cut.
 
 The outline at 52% starting utilisation is a core of 239.652 x 159.57 um in a
 die of 243.972 x 163.89 um, 52.2% on the floorplan. It is frozen with the RTL.
+
+After the fixes of the second review (commit a53725f) synthesis gives 18,450
+cells, 4,620 registers and 19,443.9 um² with the macros
+(``build/kinghorn_rte/reports/synth_results.txt``). The 45 new registers are
+the two reset assertion stages of each domain, the wheel time (14), the
+filing floor (14) and the held address phase of the AHB slave (13). The
+outline stayed as frozen, at 52.2% on the floorplan.
