@@ -365,9 +365,11 @@ We set the floor at 20 us, and ``RTO_MIN`` stores any smaller value as 20. At
 20 us there are 20 x 297.6 = 5,952 timer slots per minimum RTO, of which the
 4,096 steps use 68.8%.
 
-A connection whose ``rto_base`` is 256 us or more is filed in the coarse wheel
-and costs three steps (filing, cascade, pop) per ``rto_base``. That is less than
-0.3 steps per 20 us, well inside its share.
+The filing floor files every connection within the minimum RTO, so each costs
+at most one pop per minimum RTO however long its RTO, which the budget above
+already counts. The coarse wheel serves only a floor of 256 us or more (both
+``RTO_MIN`` and ``RTO_MAX`` set that high). A connection there costs three
+steps (filing, cascade, pop) per floor, less than 0.3 steps per 20 us.
 
 Walker lateness
 ~~~~~~~~~~~~~~~
