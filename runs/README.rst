@@ -287,6 +287,13 @@ Sign-off runs
        +18.8 ps (FF), IR 2.11%
      - ``review_fixes.rst``
 
+   * - S10
+     - r18 (clean checkout of commit bc3ed53)
+     - ``make signoff`` as one command: the flow from synthesis, SIGNOFF
+       PASS with ``record`` passing against S9's figures, the own checks
+       and the hand-off views; the final DEF equals r18's byte for byte
+     - ``review_fixes.rst``
+
 ``signoff.csv`` holds the main figures of S9 and is written by
 ``signoff run signoff/kinghorn_rte.toml --record``; later sign-off runs are
 held within 2% of it.

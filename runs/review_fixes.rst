@@ -139,3 +139,18 @@ Not run here: antenna rules (the kit has none), frozen and rebuilt views (none
 configured), hierarchy levels (the block is flat) and project faults (none
 listed). The DRC deck ran on 85 of the die's 425 windows, as it does by
 default.
+
+Clean checkout (S10)
+--------------------
+
+``make signoff`` ran as one command on a fresh clone of commit bc3ed53, with
+an empty build folder, in 22 minutes. It rebuilt the block from synthesis
+(the final DEF equals r18's byte for byte), ran the whole sign-off, the own
+checks and the hand-off views, and exited 0::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS kinghorn_rte: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare there, since the clone has no copy of
+the locked limits beside it; the runs in the working checkout passed it.

@@ -52,9 +52,11 @@ second design review (R12, R14, R15 and R16 in `doc/design_review.rst`).
 
 The sign-off command gives **SIGNOFF PASS** (28 checks passed; frozen, antenna,
 rebuilt, levels and faults not applicable) on layout r18, in the recording run
-S9, whose figures stand in `runs/signoff.csv`. The own checks listed above
-pass on the same layout, and the reset check shows that no register follows
-a reset pin within a cycle.
+S9, whose figures stand in `runs/signoff.csv`. `make signoff`, run as one
+command on a clean checkout of commit bc3ed53, rebuilt that layout byte for
+byte, gave SIGNOFF PASS again with every figure within the record, passed the
+own checks listed above and wrote the hand-off views, in 22 minutes (S10).
+The reset check shows that no register follows a reset pin within a cycle.
 
 Closed:
 
