@@ -541,6 +541,12 @@ Where requests meet:
      - never the same bucket; both take effect
    * - Configuration write and events in flight
      - each event uses the old or the new value; the order is free
+   * - A write that lowers ``F`` and timers already filed
+     - each such timer fires at most once late, by up to the old ``F`` less
+       the new one (see `Timing wheel`_)
+   * - Fabric reset and a core-domain write waiting on the crossing
+     - the write takes effect whole or not at all; which is free (see
+       `Resets`_)
    * - Counter increment and a counter read
      - the read returns the value before or after the increment
    * - Debug read and events of the same connection
