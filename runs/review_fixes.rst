@@ -154,3 +154,15 @@ checks and the hand-off views, and exited 0::
 
 The lock check had nothing to compare there, since the clone has no copy of
 the locked limits beside it; the runs in the working checkout passed it.
+
+Hold margin after the tree (tried, not kept)
+--------------------------------------------
+
+r18 inserts 3,601 hold buffers, 3,126 of them after the tree with its 25 ps
+hold margin. A run from r18's placement with a 10 ps margin after the tree
+inserted 631 there, 1,161 at global route and 84 in the ECO (1,876 in all),
+for 3.2% less cell area (3,328.8 against 3,437.8 um²) and about the same
+setup (+42.2 against +43.4 ps). Its final hold on the flow's extraction fell
+from +18.6 to +8.5 ps at the fast corner. We keep the 25 ps margin, so that
+the block keeps its hold margin for timing at the chip's top level. The run
+was not signed off.
