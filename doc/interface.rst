@@ -722,8 +722,11 @@ access to a core-domain register meanwhile ends with ERROR, including one that
 was waiting when the reset fell.
 
 ``fab_rst_n`` low resets the AHB slave only: from the moment it falls
-``hreadyout`` is high, ``hresp`` is OKAY, and no transfer is taken. The core, its
-configuration and its counters run on. Its release is synchronised inside: the
+``hreadyout`` is high and ``hresp`` is OKAY, and from the third rising edge of
+``fab_clk`` after the fall no transfer is taken. The fabric's master is reset by
+the same reset and presents no transfer while it is low; one presented on the
+first two edges after the fall may still be taken and carried out in the core.
+The core, its configuration and its counters run on. Its release is synchronised inside: the
 fabric reset ends on the fourth rising edge of ``fab_clk`` after ``fab_rst_n``
 rises, and the fabric must start no transfer before that edge. The first
 transfer after it is served normally; it is held with wait states until the
