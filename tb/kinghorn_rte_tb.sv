@@ -1673,6 +1673,195 @@ module kinghorn_rte_tb;
     end
   endtask
 
+  // LATE ANSWER AFTER A FABRIC RESET
+  // A core-domain access to INIT_RTTVAR is cut by a short fabric reset, and
+  // the next access has its address phase in the first cycle after the reset
+  // ends. The pulse falls from 0.05 ns to 14.8 ns after the cut access's
+  // address phase, which spans the request being raised, answered and seen,
+  // at four pulse lengths and eight phases of core_clk against fab_clk. In
+  // half of the trials the cut access follows a read at once and waits for
+  // the crossing, so that its request can rise on the last edge before the
+  // reset reaches the slave and its answer comes as late as it can. The
+  // answer to the cut access must never be taken for the next one, so a read
+  // of INIT_SRTT returns INIT_SRTT, a write to it reads back, and a cut write
+  // to INIT_RTTVAR takes effect whole or not at all.
+  // Every offset lies 0.05 ns past a multiple of 0.25 ns and no length is
+  // 0.2 ns past one, so neither edge of the pulse lands on a fab_clk edge.
+  // Where fab_rst_n rose on a falling fab_clk edge, the simulator was seen
+  // to wake the master's data phase a cycle late, with hwdata still stale.
+  realtime core_rise_time = 0.0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  function automatic longint core_phase_ps(realtime at);
+    longint period_ps = longint'(core_period * 1000.0);
+    longint offset_ps = longint'((at - core_rise_time) * 1000.0);
+    return ((offset_ps % period_ps) + period_ps) % period_ps;
+  endfunction
+
+  function automatic int core_phase_bin(realtime at, int slices);
+    return int'((core_phase_ps(at) * slices) / longint'(core_period * 1000.0));
+  endfunction
+
+  function automatic bit [31:0] fresh_value(bit [31:0] old_value, bit [15:0] base, int trial);
+    bit [31:0] value = 32'(base) | 32'(trial % 256);
+    if (value == old_value) value ^= 32'h0100;
+    return value;
+  endfunction
+
+  function automatic string response_text(bit error, bit aborted = 0);
+    if (aborted) return "no response";
+    if (error) return "ERROR";
+    return "OKAY";
+  endfunction
+
+  task automatic late_answer_trial(int trial, real fall_ns, real low_ns, int phase_bin, int phase_bins,
+                                   bit cut_write, bit next_write, bit behind_read,
+                                   output bit trial_failed, output bit cut);
+    bit [31:0] rttvar_old = cfg_read(model.cfg, REG_INIT_RTTVAR);
+    bit [31:0] rttvar_new = fresh_value(rttvar_old, 16'h7E00, trial);
+    bit [31:0] srtt_old = cfg_read(model.cfg, REG_INIT_SRTT);
+    bit [31:0] srtt_new = fresh_value(srtt_old, 16'h2C00, trial);
+    bit [31:0] value;
+    bit [31:0] cut_data = '0;
+    bit        cut_resp = 0;
+    bit        error;
+    int        waits;
+    bit        aborted;
+    bit        fell = 0;
+    bit        ready;
+    int        edges = 0;
+    string     where;
+    string     arrangement;
+    trial_failed = 0;
+    cut = 0;
+
+    // Address phase at the chosen core_clk phase
+    // Some phases never come with a core_clk period other than 1.12 ns, so
+    // the search stops after a full beat of the two clocks.
+    ahb.acquire();
+    repeat (4) @(posedge fab_clk);
+    while (core_phase_bin($realtime + 2.5, phase_bins) != phase_bin && edges < 60) begin
+      @(posedge fab_clk);
+      edges++;
+    end
+    if (behind_read) begin
+      ahb.transfer(1'b0, REG_INIT_SRTT, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+      if (error || aborted || value !== srtt_old) begin
+        fail($sformatf("late answer trial %0d: the read of INIT_SRTT before the cut access gave 0x%08h, expected 0x%08h",
+                       trial, value, srtt_old));
+        trial_failed = 1;
+      end
+    end
+    ahb.begin_transfer(cut_write, REG_INIT_RTTVAR, rttvar_new, 3'd2, 3'd0);
+    if (cut_write) arrangement = "cut write";
+    else arrangement = "cut read";
+    if (behind_read) arrangement = {arrangement, " behind a read"};
+    where = $sformatf("trial %0d (%s, fab_rst_n low %0.2f ns after its address phase for %0.2f ns, core_clk rose %0.2f ns before that phase)",
+                      trial, arrangement, fall_ns, low_ns, real'(core_phase_ps($realtime)) / 1000.0);
+
+    // The master shares the fabric reset, so the access counts as cut once
+    // fab_rst_n has fallen, even where the slave's masked hreadyout would
+    // end the data phase on the next edge.
+    fork
+      begin
+        #(fall_ns);
+        fab_rst_n = 1'b0;
+        fell = 1;
+        #(low_ns);
+        fab_rst_n = 1'b1;
+        repeat (FAB_RELEASE_EDGES) @(posedge fab_clk);
+      end
+      begin
+        ahb.data_phase(0);
+        forever begin
+          #0.625;
+          if (fell) break;
+          ready = ahb_hreadyout;
+          cut_resp = ahb_hresp;
+          cut_data = ahb_hrdata;
+          @(posedge fab_clk);
+          if (fell || ready) break;
+          @(negedge fab_clk);
+        end
+        cut = fell;
+      end
+    join
+
+    if (!cut && (cut_resp || (!cut_write && cut_data !== rttvar_old))) begin
+      fail($sformatf("late answer %s: the access ended before the reset with %s and data 0x%08h, expected OKAY and 0x%08h",
+                     where, response_text(cut_resp), cut_data, rttvar_old));
+      trial_failed = 1;
+    end
+
+    // First access after the reset
+    if (next_write) begin
+      ahb.transfer(1'b1, REG_INIT_SRTT, srtt_new, 3'd2, 3'd0, value, error, waits, aborted);
+      if (error || aborted) begin
+        fail($sformatf("late answer %s: the write of INIT_SRTT in the first cycle after the reset answered %s",
+                       where, response_text(error, aborted)));
+        trial_failed = 1;
+      end
+      ahb.transfer(1'b0, REG_INIT_SRTT, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+      if (error || aborted || value !== srtt_new) begin
+        fail($sformatf("late answer %s: INIT_SRTT reads 0x%08h (%s) after the write of 0x%08h in the first cycle after the reset, old value 0x%08h",
+                       where, value, response_text(error, aborted), srtt_new, srtt_old));
+        trial_failed = 1;
+      end
+      if (value === srtt_new || value === srtt_old) cfg_write(model.cfg, REG_INIT_SRTT, value);
+    end else begin
+      ahb.transfer(1'b0, REG_INIT_SRTT, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+      if (error || aborted || value !== srtt_old) begin
+        fail($sformatf("late answer %s: the read of INIT_SRTT in the first cycle after the reset gave 0x%08h (%s), expected 0x%08h",
+                       where, value, response_text(error, aborted), srtt_old));
+        trial_failed = 1;
+      end
+    end
+
+    // Cut access whole or not at all
+    ahb.transfer(1'b0, REG_INIT_RTTVAR, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+    ahb.release_bus();
+    if (cut_write && cut) begin
+      if (error || (value !== rttvar_old && value !== rttvar_new)) begin
+        fail($sformatf("late answer %s: INIT_RTTVAR reads 0x%08h after the cut write of 0x%08h, expected it or 0x%08h",
+                       where, value, rttvar_new, rttvar_old));
+        trial_failed = 1;
+      end
+    end else begin
+      if (error || value !== (cut_write ? rttvar_new : rttvar_old)) begin
+        fail($sformatf("late answer %s: INIT_RTTVAR reads 0x%08h, expected 0x%08h",
+                       where, value, cut_write ? rttvar_new : rttvar_old));
+        trial_failed = 1;
+      end
+    end
+    if (value === rttvar_new || value === rttvar_old) cfg_write(model.cfg, REG_INIT_RTTVAR, value);
+  endtask
+
+  task automatic late_answer_after_reset();
+    real lengths[4] = '{0.4, 1.3, 2.9, 6.1};
+    int  phase_bins = 8;
+    int  trial = 0;
+    int  failed = 0;
+    int  cuts = 0;
+    bit  trial_failed;
+    bit  cut;
+    config_write(REG_INIT_SRTT, 32'h2C00);
+    config_write(REG_INIT_RTTVAR, 32'h7E00);
+    for (int phase = 0; phase < phase_bins; phase++) begin
+      foreach (lengths[l]) begin
+        for (int step = 0; step < 60; step++) begin
+          int kind = (step + l + phase) % 8;
+          late_answer_trial(trial, 0.05 + 0.25 * step, lengths[l], phase, phase_bins, kind[0], kind[1], kind[2],
+                            trial_failed, cut);
+          if (trial_failed) failed++;
+          if (cut) cuts++;
+          trial++;
+        end
+      end
+    end
+    note($sformatf("late answer after a fabric reset: %0d trials, %0d accesses cut, %0d trials failed", trial, cuts, failed));
+  endtask
+
   // FABRIC RESET
   // A debug read is under way when fab_rst_n falls; the write in the first
   // cycle after it rises must take effect. Traffic runs throughout.
@@ -1759,6 +1948,7 @@ module kinghorn_rte_tb;
     write_cut_by_reset();
     check_counters("after the fabric resets");
     traffic_drain(60000);
+    late_answer_after_reset();
     open_conn(spare, 24'd9);
     wait_quiet();
     check_conn(spare);
