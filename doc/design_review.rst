@@ -79,8 +79,10 @@ sign-off runs them (``test=NAME``); the scripts are make targets.
        busy; the fabric side starts no request until ack and busy are low
        and, since a cut request can still be answered late, for seven
        fabric cycles after its reset.
-     - ``test=fabric_reset`` (the late answer that the seven-cycle hold
-       guards against is not produced by the bench's timings)
+     - ``test=fabric_reset`` (1,920 cut accesses swept across the reset;
+       at the 1.12 ns core clock the core's answer is always visible before
+       the first new request, so the seven-cycle hold is not exercised; a
+       copy without it fails the sweep from a 2.0 ns core clock on)
    * - R9
      - medium
      - The outline's utilisation measure was not named, and 12 to 15 um

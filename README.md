@@ -83,8 +83,15 @@ Open, and noticed:
 - One mutant survives (29 of 30 caught): a stuck clock-gate enable in the
   completion queue, which only costs power.
 - The AHB slave holds new requests for seven fabric cycles after a fabric
-  reset, against a late answer to a request cut by the reset. The bench's
-  timings never produce that late answer, so this guard is untested.
+  reset, against a late answer to a request cut by the reset. At the
+  specified 1.12 ns core clock the answer is always visible 1.64 ns before the
+  first new request, so the guard never acts: a bench sweep of 1,920 cut
+  accesses passes on a copy without it, which fails from a 2.0 ns core clock
+  on. The guard is kept for a slower core clock.
+- A transfer that a master presents on the first two fabric edges after
+  `fab_rst_n` falls can still be taken, because the slave's registers see the
+  reset through the two assertion stages. The specification says so; the
+  fabric's master is reset by the same reset and presents none.
 - The crossing payload assertion reaches inside the block, which the sign-off
   bench does not allow. It runs in `make bench` and the simulator's runs only.
 - The bench checks timer firing within the lag bounds, not to the cycle, and
