@@ -719,7 +719,10 @@ rises, the core leaves reset on the fourth rising edge of ``core_clk``, and an
 initialisation sweep writes zero to every row of every macro (256 cycles). The
 ports stay closed through the sweep, and ``STATUS`` bit 0 rises after it. An AHB
 access to a core-domain register meanwhile ends with ERROR, including one that
-was waiting when the reset fell.
+was waiting when the reset fell, unless the core took it on one of the first two
+``core_clk`` edges after the fall, before its registers entered reset. Such an
+access ends OKAY: a read returns the value from before the reset, and the reset
+then undoes a write.
 
 ``fab_rst_n`` low resets the AHB slave only: from the moment it falls
 ``hreadyout`` is high and ``hresp`` is OKAY, and from the third rising edge of
