@@ -153,7 +153,9 @@ at the cause.
        a closing clock gate can leave flops unreset.
      - The synchroniser's output passes two plain flops before it is
        distributed; both edges are clocked, and the gates of every register
-       with a reset open under it.
+       with a reset open under it. The domain then enters reset on the third
+       edge after the pin falls; the specification states what an access
+       reaching it on the first two edges does.
      - ``make check-reset`` (983 registers followed a reset pin within a
        cycle before the fix, none after) and ``make check-reset-detects``
    * - R15
