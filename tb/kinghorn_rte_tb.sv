@@ -1300,6 +1300,86 @@ module kinghorn_rte_tb;
     if (waits != 0) fail($sformatf("read of 0x%03h took %0d wait states", addr, waits));
   endtask
 
+  // BACK-TO-BACK ACCESSES
+  // Every address phase after the first is taken on the edge that ends the
+  // data phase before it, so each core-domain request must wait for the
+  // crossing to drop the last one. Reads follow writes of the same register
+  // and of others, and an ID read follows a core-domain write.
+  typedef struct {
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] data;
+  } access_t;
+
+  int back_to_back_waits = 0;
+
+  task automatic back_to_back_round(int round);
+    bit        write[17];
+    bit [11:0] addr[17];
+    bit [31:0] wdata[17];
+    bit [31:0] rdata[];
+    bit        error[];
+    int        waits[];
+    bit [31:0] srtt_new = cfg_read(model.cfg, REG_INIT_SRTT) ^ 32'(16'h5A00 + 16'(round));
+    bit [31:0] rttvar_new = cfg_read(model.cfg, REG_INIT_RTTVAR) ^ 32'(16'h0C30 + 16'(round));
+    bit [31:0] rto_min_new = 32'(rand_range(21, 16000));
+    bit [31:0] rto_max_new = 32'(rand_range(100, 8190));
+    bit [31:0] cwnd_new = 32'(rand_range(2, 63));
+    bit [31:0] retry_new = 32'(cfg_read(model.cfg, REG_RETRY_LIMIT) + 1 + round % 6) % 8;
+    bit [31:0] expected;
+    access_t   steps[17];
+    if (cwnd_new == cfg_read(model.cfg, REG_INIT_CWND)) cwnd_new++;
+    if (rto_min_new == cfg_read(model.cfg, REG_RTO_MIN)) rto_min_new++;
+    if (rto_max_new == cfg_read(model.cfg, REG_RTO_MAX)) rto_max_new++;
+    steps = '{'{1, REG_INIT_SRTT, srtt_new},
+              '{1, REG_INIT_RTTVAR, rttvar_new},
+              '{0, REG_INIT_SRTT, 0},
+              '{0, REG_INIT_RTTVAR, 0},
+              '{1, REG_RTO_MIN, rto_min_new},
+              '{0, REG_RTO_MIN, 0},
+              '{1, REG_INIT_CWND, cwnd_new},
+              '{0, REG_ID, 0},
+              '{0, REG_INIT_CWND, 0},
+              '{0, REG_RETRY_LIMIT, 0},
+              '{1, REG_RETRY_LIMIT, retry_new},
+              '{1, REG_RTO_MAX, rto_max_new},
+              '{0, REG_RTO_MAX, 0},
+              '{0, REG_RETRY_LIMIT, 0},
+              '{0, REG_INIT_SRTT, 0},
+              '{1, REG_INIT_SRTT, ~srtt_new},
+              '{0, REG_ID, 0}};
+    foreach (steps[n]) begin
+      write[n] = steps[n].write;
+      addr[n] = steps[n].addr;
+      wdata[n] = steps[n].data;
+    end
+    ahb.back_to_back(write, addr, wdata, rdata, error, waits);
+    foreach (addr[n]) begin
+      back_to_back_waits += waits[n];
+      if (write[n]) model.write_config(addr[n], wdata[n], now_us, lag_bound_us);
+      expected = (addr[n] == REG_ID) ? ID_VALUE : cfg_read(model.cfg, addr[n]);
+      if (error[n])
+        fail($sformatf("back-to-back round %0d: %s of 0x%03h (transfer %0d) answered ERROR",
+                       round, write[n] ? "write" : "read", addr[n], n));
+      else if (!write[n] && rdata[n] !== expected)
+        fail($sformatf("back-to-back round %0d: read of 0x%03h (transfer %0d) gave 0x%08h, expected 0x%08h",
+                       round, addr[n], n, rdata[n], expected));
+      if (addr[n] == REG_ID && waits[n] != 0)
+        fail($sformatf("back-to-back round %0d: ID read (transfer %0d) took %0d wait states", round, n, waits[n]));
+    end
+  endtask
+
+  task automatic back_to_back_accesses();
+    bit [31:0] saved[7];
+    for (int i = 0; i < 7; i++) saved[i] = cfg_read(model.cfg, REG_TIME_INC + 12'(4 * i));
+    for (int round = 0; round < 16; round++) begin
+      back_to_back_round(round);
+      repeat (rand_range(0, 5)) @(posedge fab_clk);
+    end
+    note($sformatf("back-to-back accesses: 16 rounds of 17 transfers, %0d wait states in all", back_to_back_waits));
+    for (int i = 1; i < 7; i++) config_write(REG_TIME_INC + 12'(4 * i), saved[i]);
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] first_read;
@@ -1440,6 +1520,8 @@ module kinghorn_rte_tb;
       cfg_write(model.cfg, REG_INIT_SRTT, 321);
       if (error || value !== 32'd321) fail($sformatf("burst-typed transfers read INIT_SRTT as %0d", value));
     end
+
+    back_to_back_accesses();
 
     // traffic for every counter
     config_write(REG_RTO_MIN, 20);
@@ -1862,6 +1944,56 @@ module kinghorn_rte_tb;
     note($sformatf("late answer after a fabric reset: %0d trials, %0d accesses cut, %0d trials failed", trial, cuts, failed));
   endtask
 
+  // TRANSFERS PRESENTED IN A FABRIC RESET
+  // With the crossing idle, fab_rst_n falls 0.4 ns after a rising or a falling
+  // fab_clk edge and stays low for five rising edges. A write to INIT_CWND is
+  // presented on one of them. From the third edge on it must not be taken. On
+  // the first two it may be, and the slave then carries it out whole.
+  task automatic present_with_crossing_idle();
+    bit [31:0] value;
+    bit        error;
+    int        waits;
+    bit        aborted;
+    int        taken = 0;
+    for (int k = 0; k < 10; k++) begin
+      int        present_edge = 1 + k % 5;
+      bit [31:0] cwnd_old = cfg_read(model.cfg, REG_INIT_CWND);
+      bit [31:0] cwnd_new = (cwnd_old == 32'd20 + 32'(k)) ? 32'd60 : 32'd20 + 32'(k);
+      ahb.acquire();
+      repeat (12) @(posedge fab_clk);
+      #((k < 5) ? 0.4 : 1.65);
+      fab_rst_n = 1'b0;
+      for (int i = 1; i <= 5; i++) begin
+        if (i == present_edge) begin
+          ahb.present_in_reset(1'b1, REG_INIT_CWND, cwnd_new);
+        end else begin
+          @(negedge fab_clk);
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail($sformatf("idle fabric reset %0d: hreadyout %b hresp %b on edge %0d", k, ahb_hreadyout, ahb_hresp, i));
+          @(posedge fab_clk);
+        end
+      end
+      #0.3;
+      fab_rst_n = 1'b1;
+      repeat (FAB_RELEASE_EDGES) @(posedge fab_clk);
+      ahb.transfer(1'b0, REG_INIT_CWND, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+      ahb.release_bus();
+      if (error || aborted) begin
+        fail($sformatf("idle fabric reset %0d: the read of INIT_CWND after the reset answered %s",
+                       k, response_text(error, aborted)));
+      end else if (present_edge >= 3 && value !== cwnd_old) begin
+        fail($sformatf("idle fabric reset %0d: INIT_CWND reads %0d after a write of %0d presented on edge %0d after the fall, expected %0d",
+                       k, value, cwnd_new, present_edge, cwnd_old));
+      end else if (value !== cwnd_old && value !== cwnd_new) begin
+        fail($sformatf("idle fabric reset %0d: INIT_CWND reads %0d after a write of %0d presented on edge %0d after the fall, expected it or %0d",
+                       k, value, cwnd_new, present_edge, cwnd_old));
+      end
+      if (value === cwnd_new) taken++;
+      if (value === cwnd_new || value === cwnd_old) model.write_config(REG_INIT_CWND, value, now_us, lag_bound_us);
+    end
+    note($sformatf("transfers presented in a fabric reset with the crossing idle: %0d of 10 taken", taken));
+  endtask
+
   // FABRIC RESET
   // A debug read is under way when fab_rst_n falls; the write in the first
   // cycle after it rises must take effect. Traffic runs throughout.
@@ -1890,7 +2022,16 @@ module kinghorn_rte_tb;
     for (int k = 0; k < 12; k++) begin
       int delay = k % 4;
       int low = 1 + (k % 3);
+      int present_edge = 0;
+      bit [31:0] cwnd_new = 32'd40 + 32'(k);
       srtt_value = 32'd1000 + 32'(k);
+
+      // A write to INIT_CWND that the slave must refuse, on the third or
+      // fourth edge after the fall with the crossing still busy.
+      if (k % 3 == 2) begin
+        low = 4;
+        present_edge = 3 + (k / 3) % 2;
+      end
       ahb.acquire();
       ahb.transfer(1'b1, REG_DBG_CONN, 32'(traffic_members[k]), 3'd2, 3'd0, value, error, waits, aborted);
       if (k % 4 == 3) ahb.begin_transfer(1'b1, REG_INIT_RTTVAR, 32'd77, 3'd2, 3'd0);
@@ -1903,8 +2044,8 @@ module kinghorn_rte_tb;
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail($sformatf("fabric reset %0d: hreadyout %b hresp %b right after fab_rst_n fell", k, ahb_hreadyout, ahb_hresp));
       for (int i = 0; i < low; i++) begin
-        if (k % 3 == 2 && i == 0) begin
-          ahb.present_in_reset(1'b1, REG_INIT_CWND, 32'd50);
+        if (i + 1 == present_edge) begin
+          ahb.present_in_reset(1'b1, REG_INIT_CWND, cwnd_new);
         end else begin
           @(negedge fab_clk);
           if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -1929,14 +2070,21 @@ module kinghorn_rte_tb;
       ahb.transfer(1'b1, REG_INIT_SRTT, srtt_value, 3'd2, 3'd0, value, error, waits, aborted);
       if (error || aborted) fail("the write after the fabric reset failed");
       ahb.transfer(1'b0, REG_INIT_SRTT, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
-      ahb.release_bus();
       cfg_write(model.cfg, REG_INIT_SRTT, srtt_value);
       if (error || value !== srtt_value)
         fail($sformatf("INIT_SRTT reads %0d after the write %0d cycles after the end of fabric reset %0d, expected %0d",
                        value, gaps[k] - FAB_RELEASE_EDGES, k, srtt_value));
+      if (present_edge != 0) begin
+        ahb.transfer(1'b0, REG_INIT_CWND, 32'h0, 3'd2, 3'd0, value, error, waits, aborted);
+        if (error || value !== cfg_read(model.cfg, REG_INIT_CWND))
+          fail($sformatf("fabric reset %0d: INIT_CWND reads %0d after a write of %0d presented on edge %0d after the fall with the crossing busy, expected %0d",
+                         k, value, cwnd_new, present_edge, cfg_read(model.cfg, REG_INIT_CWND)));
+      end
+      ahb.release_bus();
       wait_cycles(rand_range(50, 400));
     end
 
+    present_with_crossing_idle();
     reg_read(REG_INIT_CWND, value);
     if (value !== cfg_read(model.cfg, REG_INIT_CWND)) fail("a write presented during the fabric reset was taken");
     // The writes to INIT_RTTVAR were abandoned; whether the core had already

@@ -132,7 +132,7 @@ module rte_ahb_master (
   endtask
 
   // A transfer presented while the fabric is in reset, as a faulty master
-  // would, for one rising edge and then withdrawn. The slave must not take it.
+  // would, for one rising edge and then withdrawn.
   task automatic present_in_reset(input bit write, input bit [11:0] addr, input bit [31:0] wdata);
     if (fab_rst_n) fail($sformatf("transfer to 0x%03h meant for the fabric reset presented outside it", addr));
     @(negedge fab_clk);
@@ -157,6 +157,63 @@ module rte_ahb_master (
                           output bit aborted);
     begin_transfer(write, addr, wdata, size, burst);
     finish_transfer(addr, rdata, error, waits, aborted);
+  endtask
+
+  // BACK-TO-BACK TRANSFERS
+  // Each address phase after the first is driven from the start of the
+  // previous data phase and held through its wait states, so the slave takes
+  // it on the edge whose HREADY ends that data phase. Word transfers only.
+  task automatic present(input bit write, input bit [11:0] addr);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = addr;
+    hwrite = write;
+    hsize  = 3'd2;
+    hburst = 3'd0;
+  endtask
+
+  task automatic back_to_back(input bit write[], input bit [11:0] addr[], input bit [31:0] wdata[],
+                              output bit [31:0] rdata[], output bit error[], output int waits[]);
+    int  count = addr.size();
+    bit  ready;
+    bit  resp;
+    rdata = new[count];
+    error = new[count];
+    waits = new[count];
+    acquire();
+    @(negedge fab_clk);
+    present(write[0], addr[0]);
+    @(posedge fab_clk);
+    for (int n = 0; n < count; n++) begin
+      @(negedge fab_clk);
+      hwdata = write[n] ? wdata[n] : 32'h0;
+      if (n + 1 < count) begin
+        present(write[n + 1], addr[n + 1]);
+      end else begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+      end
+      waits[n] = 0;
+      forever begin
+        #(QUARTER);
+        ready = hreadyout;
+        resp  = hresp;
+        rdata[n] = hrdata;
+        @(posedge fab_clk);
+        if (ready) break;
+        waits[n]++;
+        if (waits[n] > 2000) begin
+          fail($sformatf("back-to-back transfer %0d to 0x%03h never completes", n, addr[n]));
+          break;
+        end
+        @(negedge fab_clk);
+      end
+      error[n] = resp;
+      transfers++;
+      if (waits[n] > max_waits) max_waits = waits[n];
+    end
+    release_bus();
   endtask
 
   // REGISTER ACCESS
