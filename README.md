@@ -92,6 +92,10 @@ Open, and noticed:
   `fab_rst_n` falls can still be taken, because the slave's registers see the
   reset through the two assertion stages. The specification says so; the
   fabric's master is reset by the same reset and presents none.
+- At the specified clocks the slave's ack, busy and settle terms cover one
+  another: copies of the slave without busy, without ack, or without busy and
+  settle pass every bench run, and only a slower core clock (2.5 ns) or a
+  synchroniser that resolves a cycle late would tell them apart.
 - The crossing payload assertion reaches inside the block, which the sign-off
   bench does not allow. It runs in `make bench` and the simulator's runs only.
 - The bench checks timer firing within the lag bounds, not to the cycle, and
