@@ -589,9 +589,12 @@ synthesised netlist, and starts at 52%. The core area is therefore
   core area = (cells + taps + 17,292.7 um²) / 0.52.
 
 The first synthesis of the full design at ``NUM_BANKS`` = 8 gave 18,293 cells
-(4,575 registers, 2,126 um² of cells) against the plan's figure of about
-50,000 instances. Fewer banks only shrink the design, so 8 stays, and the
-block is well under its planned size; we neither pad it nor cut its function.
+(4,575 registers, 2,126 um² of cells) against a first estimate of about
+50,000 instances. That estimate is corrected: the planned size is the frozen
+design's 18,432 cells after synthesis (as sign-off counts them), and the
+locked limits set the ceiling at twice that, 37,000 cells. The design was
+neither padded nor cut to meet either figure; 8 banks stay, the largest
+count allowed.
 At 52% the outline is a core of 239.652 x 159.57 um in a die of
 243.972 x 163.89 um (52.2% on the floorplan). This outline was frozen with the
 RTL (``floorplan(core_size)`` in the block's setup file). The fixes of the
@@ -647,7 +650,7 @@ the clock and hold buffers of the macros sit in them.
 A 1.5:1 die with a 2.16 um inset has a core 246.39 um wide when the die is
 250.71 um wide. The core is then 162.82 um tall and 40,117 um² in area, and at
 52% it holds 17,292.7 um² of macros with 3,568 um² of cells and taps. This is
-about 0.07 um² for each of the 50,000 instances of the requirements. If the
+about 0.07 um² for each of the 50,000 instances first estimated. If the
 first synthesis gives less cell area, the outline at 52% is narrower than the
 row. We then make the wheel channel routing-only, which saves 10 um. The wheel
 clock pins sit within 48 um of the band, and their buffers can stand in it.

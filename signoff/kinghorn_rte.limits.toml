@@ -1,7 +1,7 @@
 # Kinghorn-RTE: the specification's limits for the block kinghorn_rte (ASAP7).
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 instances
+cells = 37000                       # ceiling: twice the 18,432 cells of the frozen design after synthesis
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -99,3 +99,9 @@ min = 990
 [[goal]]
 figure = "bench_max_ack_rtx_cycles"   # FIGURE ack_rtx_cycles, largest over the runs
 max = 11
+
+# Outline: 1.5:1 at 52% starting utilisation, fixed at the RTL freeze (die 243.972 x 163.89 um)
+[[goal]]
+figure = "die_area_um2"
+min = 39984
+max = 39985

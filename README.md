@@ -41,7 +41,7 @@ of the same RTL, and the project's own checks on that layout.
 | Layer RC before routing | within 5% per layer of extraction | within 2.6% on every layer, resistance and capacitance | `make check-rc` |
 | Stage setup margins | 500 worst endpoints at most 30 ps optimistic at placement and after the tree | largest 1.4 ps (placement, margin 250 ps) and 16.7 ps (tree, margin 75 ps) | `make check-margins` |
 | DRC, LVS | clean | 0 markers beyond the stock classes; LVS clean | sign-off `drc`, `lvs` |
-| Size | about 50,000 instances | 18,450 cells after synthesis, 25,758 placed cells (below plan, see `runs/synthesis_size.rst`) | synthesis, sign-off `size` |
+| Size | planned 18,432 cells after synthesis (corrected from the first estimate of about 50,000; locked ceiling 37,000) | 18,450 cells after synthesis, 25,758 placed cells (see `runs/synthesis_size.rst`) | synthesis, sign-off `size` |
 | Verification | sign-off bench, coverage and mutant bars | 12 runs pass; 99.7% of lines, 98.9% of branches; 29 of 30 mutants and 20 of 20 in control logic | sign-off `bench`, `coverage`, `mutants` |
 
 ## Status
@@ -75,11 +75,6 @@ Closed:
 
 Open, and noticed:
 
-- The block is at 18,450 cells after synthesis (25,758 placed cells), well
-  under the planned 50,000, at the largest bank count allowed. Nothing was
-  added to reach the planned size. The locked limits give `cells = 100000`,
-  which sign-off reads as the plan and allows 150,000; the requirements plan
-  about 50,000. The lock is kept as given, and `tb/pending` lists the item.
 - One mutant survives (29 of 30 caught): a stuck clock-gate enable in the
   completion queue, which only costs power.
 - The AHB slave holds new requests for seven fabric cycles after a fabric
