@@ -40,43 +40,47 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fab_outside [at_mean_arrival fab_clk]
 
+# The chip's top level may clock its side of a port up to 25 ps away from the block's mean arrival, so every
+# port minimum is -25 ps. This is the only hold margin the block keeps for the chip.
+set hold_outside -25
+
 # WEST: ACKNOWLEDGMENTS
 set ack_inputs [get_ports {ack_valid ack_data[*]}]
 set_input_delay {*}$core_outside -max 560 $ack_inputs
-set_input_delay {*}$core_outside -min 0 $ack_inputs
+set_input_delay {*}$core_outside -min $hold_outside $ack_inputs
 set_output_delay {*}$core_outside -max 560 [get_ports ack_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports ack_ready]
+set_output_delay {*}$core_outside -min $hold_outside [get_ports ack_ready]
 
 # EAST: SEND RECORDS AND TIME BASE
 set send_inputs [get_ports {send_valid send_data[*]}]
 set send_outputs [get_ports {send_ready send_time[*]}]
 set_input_delay {*}$core_outside -max 450 $send_inputs
-set_input_delay {*}$core_outside -min 0 $send_inputs
+set_input_delay {*}$core_outside -min $hold_outside $send_inputs
 set_output_delay {*}$core_outside -max 450 $send_outputs
-set_output_delay {*}$core_outside -min 0 $send_outputs
+set_output_delay {*}$core_outside -min $hold_outside $send_outputs
 
 # EAST: RETRANSMIT REQUESTS
 set rtx_outputs [get_ports {rtx_valid rtx_data[*]}]
 set_input_delay {*}$core_outside -max 450 [get_ports rtx_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports rtx_ready]
+set_input_delay {*}$core_outside -min $hold_outside [get_ports rtx_ready]
 set_output_delay {*}$core_outside -max 450 $rtx_outputs
-set_output_delay {*}$core_outside -min 0 $rtx_outputs
+set_output_delay {*}$core_outside -min $hold_outside $rtx_outputs
 
 # SOUTH: COMPLETIONS
 set cpl_outputs [get_ports {cpl_valid cpl_data[*]}]
 set_input_delay {*}$core_outside -max 500 [get_ports cpl_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports cpl_ready]
+set_input_delay {*}$core_outside -min $hold_outside [get_ports cpl_ready]
 set_output_delay {*}$core_outside -max 500 $cpl_outputs
-set_output_delay {*}$core_outside -min 0 $cpl_outputs
+set_output_delay {*}$core_outside -min $hold_outside $cpl_outputs
 
 # SOUTH: AHB ON THE FABRIC CLOCK
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
     ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$fab_outside -max 1250 $ahb_inputs
-set_input_delay {*}$fab_outside -min 0 $ahb_inputs
+set_input_delay {*}$fab_outside -min $hold_outside $ahb_inputs
 set_output_delay {*}$fab_outside -max 1250 $ahb_outputs
-set_output_delay {*}$fab_outside -min 0 $ahb_outputs
+set_output_delay {*}$fab_outside -min $hold_outside $ahb_outputs
 
 # SCAN PORTS
 # Chain 7 is the fabric chain and takes fab_clk. The others and the two enables take core_clk.
@@ -84,13 +88,13 @@ set core_scan_inputs [get_ports {scan_en scan_mode
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 560 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $hold_outside $core_scan_inputs
 set_output_delay {*}$core_outside -max 560 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$core_outside -min $hold_outside $core_scan_outputs
 set_input_delay {*}$fab_outside -max 1250 [get_ports {scan_in[7]}]
-set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fab_outside -min $hold_outside [get_ports {scan_in[7]}]
 set_output_delay {*}$fab_outside -max 1250 [get_ports {scan_out[7]}]
-set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fab_outside -min $hold_outside [get_ports {scan_out[7]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through their own synchronisers, so neither has a clock
