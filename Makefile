@@ -27,7 +27,7 @@ export BUILD_DIR REPORT_DIR CELL_LISTS SYNTH_NETLIST
 
 .PHONY: all cells synth floorplan global_place place cts route final picture
 .PHONY: ci-flow check-floorplan check-detects clean FORCE
-.PHONY: gds handoff checks check-clock check-cells check-rc check-margins check-reset check-reset-detects
+.PHONY: gds handoff checks check-clock check-cells check-rc check-margins check-hold-cells check-reset check-reset-detects
 
 all: final
 
@@ -201,7 +201,18 @@ check-margins: $(BUILD_DIR)/final.odb
 	$(call logged,CHECK_STAGE=place $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_place)
 	$(call logged,CHECK_STAGE=cts $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_cts)
 	$(call logged,CHECK_STAGE=final $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_final)
+	$(call logged,CHECK_STAGE=cts SLACK_SIDE=hold $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_hold_cts)
+	$(call logged,CHECK_STAGE=final SLACK_SIDE=hold $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_hold_final)
 	@MARGIN_LIMIT_PS=$(MARGIN_LIMIT_PS) tclsh scripts/stage_margin.tcl
+
+# HOLD CELLS
+# Hold cells of the routed block by the class of their worst hold path.
+HOLD_CELL_LIMIT ?= 1800
+
+check-hold-cells: $(BUILD_DIR)/final.odb
+	@mkdir -p $(LOG_DIR)
+	@CHECK_STAGE=final HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(PNR_CMD) scripts/hold_cells.tcl > $(LOG_DIR)/hold_cells.log 2>&1; \
+	  status=$$?; grep -h -E "^(hold_cells|class|PASS|FAIL|Error)" $(LOG_DIR)/hold_cells.log; exit $$status
 
 # RESET ASSERTION
 # No pin but the synchronisers' own may follow a reset pin within a cycle.
@@ -220,7 +231,7 @@ check-reset-detects: $(BUILD_DIR)/$(RESET_STAGE).odb
 	@grep -q "^FAIL reset assertion" $(LOG_DIR)/reset_planted.log || { echo "the reset check did not run"; exit 1; }
 	@echo "detected"
 
-checks: check-clock check-cells check-rc check-margins check-reset check-reset-detects
+checks: check-clock check-cells check-rc check-margins check-hold-cells check-reset check-reset-detects
 
 ci-flow: check-floorplan check-detects
 	$(MAKE) check-reset check-reset-detects RESET_STAGE=global_place

@@ -38,6 +38,7 @@ set signoff [read_slacks [file join $report_dir endpoints_final.txt]]
 # of the routed block. A stage reads its slack less its own setup margin,
 # and may read at most the limit more optimistic than sign-off.
 set rows {}
+set spreads {}
 set csv [list "stage,endpoint,stage_slack_ps,signoff_slack_ps,optimism_ps,optimism_after_margin_ps"]
 set failures 0
 foreach stage {place cts} {
@@ -56,12 +57,14 @@ foreach stage {place cts} {
   set largest -1e9
   set largest_pin ""
   set sum 0.0
+  set squares 0.0
   set over 0
   foreach entry $worst {
     lassign $entry pin slack
     set optimism [expr {$slack - [dict get $signoff $pin]}]
     set after [expr {$optimism - $margin}]
     set sum [expr {$sum + $optimism}]
+    set squares [expr {$squares + $optimism * $optimism}]
     if {$after > $largest} {
       set largest $after
       set largest_pin $pin
@@ -75,9 +78,48 @@ foreach stage {place cts} {
   if {$over} {
     incr failures
   }
+  set mean [expr {$sum / [llength $worst]}]
+  set deviation [expr {sqrt(max(0.0, $squares / [llength $worst] - $mean * $mean))}]
   lappend rows [format "%-5s %-6s margin %5.1f ps  mean optimism %6.1f ps  largest after margin %6.1f ps (%s)  %d of %d over %s ps" \
-    $verdict $stage $margin [expr {$sum / [llength $worst]}] $largest $largest_pin $over [llength $worst] $limit]
+    $verdict $stage $margin $mean $largest $largest_pin $over [llength $worst] $limit]
+  lappend spreads [format "%-6s optimism mean %6.1f ps  deviation %5.1f ps  mean plus three deviations %6.1f ps" \
+    $stage $mean $deviation [expr {$mean + 3 * $deviation}]]
 }
+
+# DERIVATION
+# A stage's setup margin is the mean optimism of its 500 worst endpoints
+# against sign-off plus three deviations. The losses between stages, before
+# the next stage repairs, show where the optimism arises. The hold margin
+# after the tree covers the largest optimism of the tree stage's 500 worst
+# hold endpoints against sign-off.
+proc spread {label base later count order} {
+  set common {}
+  dict for {pin slack} $base {
+    if {[dict exists $later $pin]} {
+      lappend common [list $pin $slack [expr {$slack - [dict get $later $pin]}]]
+    }
+  }
+  set worst [lrange [lsort -real -index 1 $common] 0 [expr {$count - 1}]]
+  if {[llength $worst] < $count} {
+    fail "$label shares only [llength $worst] endpoints"
+  }
+  set losses [lmap entry $worst {lindex $entry 2}]
+  set mean [expr {[tcl::mathop::+ {*}$losses] / [llength $losses]}]
+  set deviation [expr {sqrt([tcl::mathop::+ {*}[lmap loss $losses {expr {($loss - $mean) ** 2}}]] / [llength $losses])}]
+  set largest [lindex [lsort -real -decreasing -index 2 $worst] 0]
+  return [format "%-22s mean %6.1f ps  deviation %5.1f ps  largest %6.1f ps (%s)" $label $mean $deviation [lindex $largest 2] [lindex $largest 0]]
+}
+lappend rows {*}$spreads
+set derivation {}
+foreach {label base later} {
+  "place to tree" endpoints_place.txt endpoints_cts_tree.txt
+  "tree to global route" endpoints_cts.txt endpoints_route_global.txt
+  "hold, tree to sign-off" endpoints_hold_cts.txt endpoints_hold_final.txt
+} {
+  lappend derivation [spread $label [read_slacks [file join $report_dir $base]] \
+    [read_slacks [file join $report_dir $later]] $count increasing]
+}
+lappend rows {*}$derivation
 
 set channel [open [file join $report_dir stage_margin.csv] w]
 puts $channel [join $csv \n]

@@ -31,6 +31,14 @@ proc save_stage {name} {
   write_verilog [build_path $name.v]
 }
 
+# Options of the hold and late repair that only some tools take, by stage;
+# a tool's hook replaces this.
+if {[info commands repair_tool_options] eq ""} {
+  proc repair_tool_options {stage} {
+    return {}
+  }
+}
+
 # Options of the tree builder that only some tools take; a tool's hook
 # replaces this.
 if {[info commands clock_tree_tool_options] eq ""} {

@@ -35,6 +35,9 @@ proc read_constraints {{clock_tree_built 0}} {
   # hold repair with the functional ones.
   set ::flow_leave_scan_free 1
   set ::clock_tree_built $clock_tree_built
+  if {$clock_tree_built} {
+    remove_clock_estimate
+  }
   sta::redirect_string_begin
   set failed [catch {read_sdc $::env(SDC)} error]
   set ::sdc_messages [sta::redirect_string_end]
@@ -43,6 +46,16 @@ proc read_constraints {{clock_tree_built 0}} {
     error $error
   }
   set_dont_use $cells(dont_use)
+
+  # The scan enable is free here for hold alone. It switches only in shift
+  # mode, whose own constraints time its setup at the shift period.
+  global scan
+  if {[info exists scan(enable)]} {
+    set_false_path -setup -from [get_ports $scan(enable)]
+  }
+  if {!$clock_tree_built} {
+    apply_clock_estimate
+  }
 
   source [file join $::env(KIT_DIR) setRC.tcl]
   # The kit gives the power layers no resistance, which stops drop analysis.

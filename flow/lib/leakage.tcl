@@ -2,8 +2,10 @@
 # Cells whose outputs have slack to spare move to the next slower threshold
 # voltage, from the largest slack down. The flavours of a cell share footprint
 # and pins, so no wire changes. A round may move a cell once more. If the worst
-# slack ends under the margin, every move is undone. Clock cells and
-# unconstrained outputs have no finite slack and are left alone.
+# slack ends under the margin and under where it started, the last moves are
+# undone. A cell moves only if its paths keep the threshold less one step.
+# Clock cells and unconstrained outputs have no finite slack and are left
+# alone.
 proc slower_cell {name} {
   global design
   foreach {faster slower} $design(vt_slower) {
@@ -31,9 +33,10 @@ proc cell_slack {cell} {
   return $worst
 }
 
-proc recover_leakage {margin threshold rounds} {
+proc recover_leakage {margin threshold rounds {step 10}} {
   global cells
   set moved {}
+  set floor [expr {min($margin, [worst_slack -max])}]
   for {set round 1} {$round <= $rounds} {incr round} {
     set candidates {}
     foreach cell [get_cells *] {
@@ -56,8 +59,15 @@ proc recover_leakage {margin threshold rounds} {
       if {$slack eq "" || $slack <= $threshold} {
         continue
       }
+      # A move that takes the cell's paths far under the threshold is taken
+      # back, so that no path ends much below it.
       set master [get_property $cell ref_name]
       replace_cell $cell [slower_cell $master]
+      set after [cell_slack $cell]
+      if {$after eq "" || $after < $threshold - $step} {
+        replace_cell $cell $master
+        continue
+      }
       lappend moved [list $cell $master]
       incr count
     }
@@ -68,13 +78,17 @@ proc recover_leakage {margin threshold rounds} {
     }
   }
 
-  if {[worst_slack -max] < $margin} {
-    foreach move [lreverse $moved] {
+  # Moves are undone from the last, a hundred at a time, until the worst
+  # slack is back over the floor. A move can cost a path that does not pass
+  # the cell, through the load that the cell puts on its driver.
+  set undone 0
+  while {[worst_slack -max] < $floor && [llength $moved]} {
+    foreach move [lreverse [lrange $moved end-99 end]] {
       lassign $move cell master
       replace_cell $cell $master
+      incr undone
     }
-    puts [format "leakage: every move undone, worst slack back to %.1f ps" [worst_slack -max]]
-    return
+    set moved [lrange $moved 0 end-100]
   }
-  puts "leakage: [llength $moved] moves kept"
+  puts [format "leakage: %d moves kept, %d undone, worst slack %.1f ps" [llength $moved] $undone [worst_slack -max]]
 }

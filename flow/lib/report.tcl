@@ -168,3 +168,53 @@ proc report_markers {name drc_report antennas} {
   close $channel
   puts "markers: $markers router DRC markers, $antennas antenna violations"
 }
+
+# ENDPOINT SLACK
+# Setup slack of every timed endpoint, as the stage sees it, for the margin
+# derivation in scripts/stage_margin.tcl.
+proc write_endpoint_slacks {name {side setup}} {
+  set property [dict get {setup slack_max hold slack_min} $side]
+  report_worst_slack -max
+  set lines [list "# [string totitle $side] slack in ps of $name, written by the flow."]
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend lines [format "%s %.2f" [get_full_name $pin] $slack]
+    }
+  }
+  set channel [open [build_path reports/endpoints[dict get {setup "" hold _hold} $side]_$name.txt] w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
+# Latency of each class of clock sink on the built tree, against the
+# estimate that placement used.
+proc report_clock_classes {name} {
+  global clock
+  if {![info exists clock(estimate)]} {
+    return
+  }
+  report_worst_slack -max
+  set lines [list "# Clock latency in ps by class of sink at $name, slow corner, against clock(estimate)."]
+  dict for {port latencies} $clock(estimate) {
+    dict for {class pins} [clock_sink_classes $port] {
+      set arrivals {}
+      foreach pin [get_pins $pins] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set estimate [expr {[dict exists $latencies $class] ? [dict get $latencies $class] : "none"}]
+      lappend lines [format "%-9s %-12s %5d  mean %6.1f  min %6.1f  max %6.1f  estimate %s" $port $class \
+        [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $estimate]
+      if {[string match *_gates $class]} {
+        foreach pin $pins arrival $arrivals {
+          lappend lines [format "  %-50s %6.1f" $pin $arrival]
+        }
+      }
+    }
+  }
+  set channel [open [build_path reports/$name.clock_classes.rpt] w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}

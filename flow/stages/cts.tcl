@@ -14,8 +14,10 @@ clock_tree_synthesis -buf_list $clock(buffers) -root_buf $clock(root_buffer) \
 # take from the built tree, so they are read again before repair.
 read_constraints 1
 estimate_parasitics -placement
+report_clock_classes cts
+write_endpoint_slacks cts_tree
 repair_timing -setup -setup_margin $timing(setup_margin,cts)
-repair_timing -hold -hold_margin $timing(hold_margin,cts)
+repair_timing -hold -hold_margin $timing(hold_margin,cts) {*}[repair_tool_options cts]
 detailed_placement
 check_placement -verbose
 

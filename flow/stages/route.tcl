@@ -4,8 +4,11 @@ load_stage cts 1
 
 global_route -verbose -congestion_report_file [build_path reports/route_congestion.rpt]
 estimate_parasitics -global_routing
+write_endpoint_slacks route_global
+write_endpoint_slacks route_global hold
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $timing(setup_margin,route) -hold_margin $timing(hold_margin,route)
+repair_timing -setup -hold -setup_margin $timing(setup_margin,route) -hold_margin $timing(hold_margin,route) \
+  {*}[repair_tool_options route]
 detailed_placement
 global_route -end_incremental
 

@@ -4,18 +4,14 @@
 # within the port budget, and each macro's own gate sits beside the macro's
 # clock pin. All are fixed before the tree is built, because the tree
 # builder otherwise moves gates toward their loads.
-set clock(root_port) core_clk
-set clock(edge_gates) {u_ack_in.* u_send_in.*}
 set clock(macro_gate_offset) 1.5
 
-set gates [clock_gates]
 set macro_gates {}
 set coarse_gates {}
-foreach gate $gates {
-  if {[llength [macro_clock_pins $gate]]} {
-    lappend macro_gates $gate
-  } elseif {![matches_any [$gate getName] $clock(edge_gates)]} {
-    lappend coarse_gates $gate
+foreach gate [clock_gates] {
+  switch [gate_class $gate] {
+    macro_gates {lappend macro_gates $gate}
+    port_gates {lappend coarse_gates $gate}
   }
 }
 place_gates_at_port $coarse_gates $clock(root_port)

@@ -5,7 +5,8 @@ extract_parasitics -ext_model_file [file join $::env(KIT_DIR) rcx_patterns.rules
 write_spef [build_path eco.spef]
 read_spef [build_path eco.spef]
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $timing(setup_margin,eco) -hold_margin $timing(hold_margin,eco)
+repair_timing -setup -hold -setup_margin $timing(setup_margin,eco) -hold_margin $timing(hold_margin,eco) \
+  {*}[repair_tool_options eco]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [build_path reports/eco_drc.rpt]

@@ -78,20 +78,45 @@ set parasitics(clock_layer) M5
 # PLACEMENT
 set placement(density) 0.60
 
+# CLOCK MODEL BEFORE THE TREE
+# Latency in ps at the slow corner by class of sink, from the built tree of
+# the previous run (reports/cts.clock_classes.rpt). The coarse gates stand
+# at the core_clk port, each at its own depth, and the skid-buffer gates at
+# their port edges.
+set clock(root_port) core_clk
+set clock(edge_gates) {u_ack_in.* u_send_in.*}
+set clock(estimate) {
+  core_clk {
+    registers 329.9
+    macros 333.1
+    macro_gates 244.4
+    edge_gates {u_ack_in.* 211.6 u_send_in.* 270.6}
+    port_gates {u_pipe_gate.* 65.0 u_rtx_out.u_array_cg.* 100.0 u_cpl_out.u_array_cg.* 137.0 u_rtx_out.u_control_cg.* 131.0 * 166.0}
+  }
+  fab_clk {registers 77.9}
+}
+set clock(estimate_derate) {0.95 1.05}
+
 # REPAIR
-# Setup and hold margins by stage, in ps, from the stage margin table.
-set timing(setup_margin,place) 250
-set timing(setup_margin,cts) 75
+# Setup and hold margins by stage, in ps, derived in doc/flow.rst.
+set timing(setup_margin,place) 94
+set timing(setup_margin,cts) 59
 set timing(setup_margin,route) 25
 set timing(setup_margin,eco) 10
-set timing(hold_margin,cts) 25
-set timing(hold_margin,route) 5
-set timing(hold_margin,eco) 5
+set timing(hold_margin,cts) 21
+set timing(hold_margin,route) 7
+set timing(hold_margin,eco) 2
+
+# HOLD CELL CLASSES
+set hold_classes(macro_pins) {sram_address addr_in* sram_write_word wd_in* sram_enable {we_in* ce_in*}}
+set hold_classes(scan_in_pins) {SI}
+set hold_classes(scan_enable_pins) {SE}
+set hold_classes(scan_ports) {scan_en scan_mode scan_in*}
 
 # LEAKAGE
 # Slack that the threshold-voltage recovery after the ECO must leave, the
 # slack a cell needs to move, its rounds, and the flavour each may move to.
 set timing(leakage_margin) 40
-set timing(leakage_threshold) 75
+set timing(leakage_threshold) 110
 set timing(leakage_rounds) 2
 set design(vt_slower) {SL L L R}
