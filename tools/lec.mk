@@ -6,10 +6,6 @@ lec_default_goal := $(.DEFAULT_GOAL)
 LEC_DIR := build/lec
 LEC_PREPARE := $(TOOLS_DIR)/lec/prepare.tcl
 LEC_WALL ?= 900
-LEC_CLOCKS := core_clk fab_clk
-LEC_CONSTANTS := scan_en=0 scan_mode=0
-LEC_REMOVED_PORTS := scan_out
-LEC_FAULT_REGISTER := u_host.hrdata_q[0]
 LEC_FAULT_INVERTER := INVx1_ASAP7_75t_R
 
 # The RTL is hashed when make starts. A check fails if the RTL changes while
