@@ -1,21 +1,28 @@
-DESIGN ?= kinghorn_rte
+# BLOCK
+# DESIGN on the command line picks the block. Without it, the block is the
+# top that the design description names.
+ifndef DESIGN
+DESIGN := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
+endif
+BLOCK_DIR := flow/blocks/$(DESIGN)
+BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
+ifeq ($(wildcard $(BLOCK_DIR)/block.mk),)
+$(error no block '$(DESIGN)': $(BLOCK_DIR)/block.mk is missing)
+endif
+include $(BLOCK_DIR)/block.mk
+
 THREADS ?= 8
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_LIST ?= rtl/files.f
-SDC ?= constraints/kinghorn_rte.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
 TOOLS_DIR := tools
 FLOW_LIB := flow/lib
 STAGES := flow/stages
-BLOCK_DIR := flow/blocks/$(DESIGN)
-BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
-FLOW_BUILD := build/flow
 BUILD_DIR := build/$(DESIGN)
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
 STAMP_DIR := $(BUILD_DIR)/stamps
-CELL_LISTS := $(FLOW_BUILD)/cells.tcl
+CELL_LISTS := $(BUILD_DIR)/cells.tcl
 SYNTH_NETLIST := $(BUILD_DIR)/synth.v
 
 include $(TOOLS_DIR)/tools.mk
@@ -26,7 +33,7 @@ export DESIGN THREADS KIT_DIR RTL_LIST SDC SDC_HELPER_DIR FLOW_LIB BLOCK_DIR BLO
 export BUILD_DIR REPORT_DIR CELL_LISTS SYNTH_NETLIST
 
 .PHONY: all cells synth floorplan global_place place cts route final picture
-.PHONY: ci-flow check-floorplan check-detects clean FORCE
+.PHONY: ci-flow check-floorplan check-detects check-library check-library-detects clean FORCE
 .PHONY: gds handoff checks check-clock check-cells check-rc check-margins check-reset check-reset-detects
 
 all: final
@@ -152,28 +159,46 @@ check-floorplan: $(BUILD_DIR)/global_place.odb
 # Each check must be seen to fail on a bad input.
 check-detects: $(BUILD_DIR)/global_place.odb
 	@echo "== cell lists from a missing kit"
-	@if tclsh $(FLOW_LIB)/cell_lists.tcl /nonexistent/asap7 $(BLOCK_SETUP) $(FLOW_BUILD)/cells_bad.tcl; then \
+	@if tclsh $(FLOW_LIB)/cell_lists.tcl /nonexistent/asap7 $(BLOCK_SETUP) $(BUILD_DIR)/cells_bad.tcl; then \
 	  echo "cell lists were made from a missing kit"; exit 1; else echo "detected"; fi
-	@echo "== floorplan check on tests/cases/floorplan_faults.tcl"
+	@echo "== floorplan check on $(FLOORPLAN_FAULTS)"
 	@mkdir -p $(LOG_DIR)
-	@if CHECK_STAGE=global_place CHECK_FAULTS=tests/cases/floorplan_faults.tcl $(CHECK) > $(LOG_DIR)/check_faults.log 2>&1; then \
+	@if CHECK_STAGE=global_place CHECK_FAULTS=$(FLOORPLAN_FAULTS) $(CHECK) > $(LOG_DIR)/check_faults.log 2>&1; then \
 	  echo "the floorplan check passed a faulty floorplan"; exit 1; fi
 	@grep -h "^FAIL" $(LOG_DIR)/check_faults.log
-	@for item in utilisation pin_side macro_orientation routing_layers scan_chains; do \
+	@for item in $(FLOORPLAN_FAULT_ITEMS); do \
 	  grep -q "^FAIL $$item" $(LOG_DIR)/check_faults.log || { echo "the fault in $$item was missed"; exit 1; }; done
 	@echo "detected"
 
+# LIBRARY
+# Every file outside the folders that belong to the blocks (the flow's
+# library and stages, the scripts, the tools and this file) must name no
+# module, instance, port, macro, file or figure of the block.
+BLOCK_OWNED := flow/blocks rtl constraints tb signoff doc runs models formal tests README.md design.json
+BLOCK_FILES = $(RTL_LIST) $(SDC) $(SIGNOFF_CONFIG) $(BENCH_SCRIPT) $(BENCH_LIST) $(MACRO_MODELS) \
+  $(FLOORPLAN_FAULTS) $(SCAN_BENCH) $(XCHECK_BENCH) $(XCHECK_FAULT_FILE)
+LIBRARY_CHECK = python3 -B scripts/check_library.py --design $(DESIGN) --rtl-list $(RTL_LIST) --sdc $(SDC) \
+  --setup $(BLOCK_SETUP) --block-files $(BLOCK_FILES) --owned $(BLOCK_OWNED)
+
+check-library:
+	@$(LIBRARY_CHECK)
+
+check-library-detects:
+	@mkdir -p $(LOG_DIR)
+	@echo "== library check with one name of each kind planted in a copy"
+	@if $(LIBRARY_CHECK) --plant $(BUILD_DIR)/library_plant > $(LOG_DIR)/library_planted.log 2>&1; then \
+	  cat $(LOG_DIR)/library_planted.log; echo "the library check passed planted names"; exit 1; fi
+	@grep -h -E "^(planted|FAIL)" $(LOG_DIR)/library_planted.log
+	@for kind in $$(sed -n 's/^planted: .* (\(.*\)) in .*/\1/p' $(LOG_DIR)/library_planted.log); do \
+	  grep -q "^FAIL library: .* ($$kind)$$" $(LOG_DIR)/library_planted.log || { echo "the planted $$kind was missed"; exit 1; }; done
+	@echo "detected"
+
 # OWN CHECKS
-# Each takes its limits from the command line, so that it can be run
-# against a limit that it must miss, and fails when it cannot run.
+# Each takes its limits from the block's fragment or the command line, so
+# that it can be run against a limit that it must miss, and fails when it
+# cannot run.
 CHECK_STAGE ?= final
 SKEW_CORNERS := slow typical fast
-SKEW_LIMIT_PS ?= 80
-CLOCK_SLEW_LIMIT_PS ?= 60
-SLVT_LIMIT_PCT ?= 35
-UTILISATION_PCT ?= 52
-RC_LIMIT_PCT ?= 5
-MARGIN_LIMIT_PS ?= 30
 SHARE_STAGES := floorplan place cts route final
 
 check-clock: $(BUILD_DIR)/$(CHECK_STAGE).odb
@@ -201,7 +226,7 @@ check-margins: $(BUILD_DIR)/final.odb
 	$(call logged,CHECK_STAGE=place $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_place)
 	$(call logged,CHECK_STAGE=cts $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_cts)
 	$(call logged,CHECK_STAGE=final $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_final)
-	@MARGIN_LIMIT_PS=$(MARGIN_LIMIT_PS) tclsh scripts/stage_margin.tcl
+	@MARGIN_LIMIT_PS=$(MARGIN_LIMIT_PS) MARGIN_ENDPOINTS=$(MARGIN_ENDPOINTS) tclsh scripts/stage_margin.tcl
 
 # RESET ASSERTION
 # No pin but the synchronisers' own may follow a reset pin within a cycle.
@@ -213,8 +238,8 @@ check-reset: $(BUILD_DIR)/$(RESET_STAGE).odb
 	@grep -h -E "^(reset endpoints|PASS|FAIL)" $(LOG_DIR)/reset_$(RESET_STAGE).log
 
 check-reset-detects: $(BUILD_DIR)/$(RESET_STAGE).odb
-	@echo "== reset check with the core reset joined straight to its synchroniser"
-	@if RESET_PLANT=u_core_reset $(RESET_CHECK) > $(LOG_DIR)/reset_planted.log 2>&1; then \
+	@echo "== reset check with the assertion stages of $(RESET_PLANT_SYNC) bypassed"
+	@if RESET_PLANT=$(RESET_PLANT_SYNC) $(RESET_CHECK) > $(LOG_DIR)/reset_planted.log 2>&1; then \
 	  echo "the reset check passed a reset that asserts asynchronously"; exit 1; fi
 	@grep -h -E "^(planted|FAIL)" $(LOG_DIR)/reset_planted.log
 	@grep -q "^FAIL reset assertion" $(LOG_DIR)/reset_planted.log || { echo "the reset check did not run"; exit 1; }
@@ -226,16 +251,15 @@ ci-flow: check-floorplan check-detects
 	$(MAKE) check-reset check-reset-detects RESET_STAGE=global_place
 
 # VERIFICATION AND SIGN-OFF
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_DIR := build/signoff
 
 .PHONY: bench model ci ci-function ci-early signoff signoff-run own-checks
 
 bench:
-	tests/run_bench.sh
+	$(BENCH_SCRIPT)
 
 model:
-	$(MAKE) -C formal model
+	$(MAKE) -C $(MODEL_DIR) model
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function
@@ -251,13 +275,13 @@ signoff-run: $(BUILD_DIR)/final.odb $(GDS)
 	signoff run $(SIGNOFF_CONFIG)
 
 own-checks: $(BUILD_DIR)/final.odb
-	tests/run_bench.sh banks7
+	$(if $(OWN_BENCH_RUNS),$(BENCH_SCRIPT) $(OWN_BENCH_RUNS))
 	$(MAKE) scan-sim xcheck power-ratio checks check-floorplan
 
 signoff:
 	$(MAKE) -k signoff-run own-checks handoff
 
 clean:
-	rm -rf $(BUILD_DIR) $(FLOW_BUILD)/cells.tcl $(FLOW_BUILD)/cells_bad.tcl
+	rm -rf $(BUILD_DIR)
 
 FORCE:

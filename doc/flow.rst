@@ -236,9 +236,131 @@ run against a limit that it must miss, and each fails when it cannot run.
      - none may be outside (specification, resets);
        ``check-reset-detects`` plants a reset joined straight to its
        synchroniser
+   * - ``check-library``
+     - Every file outside the blocks' folders (``flow/blocks``, ``rtl``,
+       ``constraints``, ``tb``, ``tests``, ``models``, ``formal``,
+       ``signoff``, ``doc``, ``runs``, ``README.md``, ``design.json``) is
+       searched for the block's names: design, modules, instances and
+       generate labels, top ports, macros, its own files, clock periods and
+       the frozen outline.
+     - none may be found; ``check-library-detects`` plants one name of
+       each kind in a copy of a library file
 
 Each check writes its report to ``build/kinghorn_rte/reports``. The checks
 were each seen to fail once against a limit they must miss (for example
 ``make check-clock SKEW_LIMIT_PS=1``). ``check-margins`` reads the flow's own
 extraction of the routed block, or sign-off's when ``SIGNOFF_SPEF`` names
 its slow-corner SPEF.
+
+Starting a new block
+--------------------
+
+The library, the stages, the scripts and ``tools/`` name nothing of a
+block. A block NAME is laid out by adding its own files, and make is
+pointed at it with ``DESIGN=NAME`` (for example
+``make global_place DESIGN=NAME``). Without ``DESIGN``, make takes the top
+named in ``design.json``. Each block's layout builds in ``build/NAME``,
+cell lists included. The folders of the simulation and equivalence checks
+(``build/checks``, ``build/lec``) are shared, so the checks of two blocks
+must not run at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``flow/blocks/NAME/setup.tcl``
+     - Settings by stage, as variables only, because cell lists, synthesis,
+       every stage and every check source it.
+   * - ``flow/blocks/NAME/floorplan.tcl``
+     - Sourced by the floorplan stage after the netlist and constraints are
+       read. It sets the outline (``initialize_floorplan``), makes the kit's
+       tracks, calls ``set_layers``, places the macros with
+       ``place_macro_fixed``, the pins with ``place_pins_by_side`` (one
+       stretch of edge per side in ``pins``), the taps with ``place_taps``
+       and the grid with ``build_power_grid $design(macros)``.
+   * - ``flow/blocks/NAME/clock.tcl``
+     - Sourced by the tree stage on the placed design. It places and fixes
+       any clock gates and sets ``clock(buffers)``, ``clock(root_buffer)``,
+       ``clock(sink_cluster_size)``, ``clock(sink_cluster_diameter)`` and
+       ``clock(buffer_distance)``, and ``clock(max_skew)`` if the skew is to
+       be bounded.
+   * - ``flow/blocks/NAME/eco.tcl``
+     - Sourced by the final stage on the routed database: repair on
+       extracted wires, routing of the changed nets, and any recovery. The
+       stage then adds fill, counts markers and saves.
+   * - ``flow/blocks/NAME/block.mk``
+     - Make variables of the block (below). It holds no rule, because it
+       is read before the default goal is set.
+   * - RTL, constraints, bench
+     - The RTL and its list, the constraints, the bench and its script,
+       the scan and four-state benches, the floorplan fault file and
+       ``signoff/NAME.toml``. The constraints must set propagated clocks
+       when ``clock_tree_built`` is set and leave the scan enable free when
+       ``flow_leave_scan_free`` is set. The scan ports are buses with one
+       bit per chain. The bench must have runs ``idle`` and ``workload``
+       that print ``FIGURE <run>_start_ns`` and ``FIGURE <run>_end_ns``.
+
+The setup must give the arrays below. Every name is read by the library
+or a check, and a missing one stops the stage that reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Array
+     - Entries
+   * - ``design``
+     - ``top``, ``macros`` (may be empty), ``vts`` (the first gives flops
+       and clock cells), ``synth_vts``, ``slvt_share_max``,
+       ``clock_buffers``, ``port_buffer``, ``tap``, ``scan_map``,
+       ``vt_slower``
+   * - ``floorplan``
+     - ``site``, ``utilisation``, ``aspect``, ``tap_distance``,
+       ``macro_halo``, and ``core_size`` once the outline is frozen
+   * - ``pins``
+     - one or more of ``west``, ``east``, ``south`` and ``north`` (port
+       patterns, which must give every port a side), ``horizontal_layer``,
+       ``vertical_layer``
+   * - ``power``
+     - ``rail_width``, ``M5`` to ``M9`` (width, spacing, pitch, offset,
+       which must fit the core), ``cut_pitch``, and ``macro_M5`` when there
+       are macros
+   * - ``layers``
+     - ``signal_min``, ``signal_max``, ``clock_min``, ``power``,
+       ``supply_pins``
+   * - ``scan``
+     - ``enable``, ``in``, ``out``, ``mode``, ``out_gate``, ``out_buffer``,
+       ``chains`` (clock port and chain count, per domain), ``never_last``,
+       ``balance_tolerance``
+   * - ``parasitics``
+     - optional: ``layer,M2`` and up, ``signal``, ``clock_layer``; the
+       kit's values are used where none is given
+   * - ``placement``
+     - ``density``
+   * - ``timing``
+     - ``setup_margin,place``, ``setup_margin,cts``,
+       ``setup_margin,route``, ``hold_margin,cts``, ``hold_margin,route``,
+       and whatever the block's ECO file reads
+   * - ``target``
+     - floorplan check: ``utilisation``, ``utilisation_tolerance``,
+       ``growth_after_floorplan``, ``aspect``, ``sides``, ``signal_max``,
+       ``power_layers``, ``chains``, ``channel_min``,
+       ``macro_orientations`` (master and its allowed orientations); skew
+       check: ``skew_clock``
+   * - ``reset``
+     - ``ports``, ``synchronisers``, ``masked_outputs``, and ``plant_pin``
+       and ``plant_source`` inside a synchroniser for the planted fault
+
+The make fragment gives ``RTL_LIST`` and ``SDC``, which every stage needs,
+and the values of the checks: ``SIGNOFF_CONFIG``, ``MODEL_DIR``,
+``BENCH_SCRIPT``, ``BENCH_TOP``, ``BENCH_LIST``, ``BENCH_FILES``,
+``MACRO_MODELS``, ``OWN_BENCH_RUNS``, the limits of the own checks,
+``FLOORPLAN_FAULTS`` and ``FLOORPLAN_FAULT_ITEMS``, ``RESET_PLANT_SYNC``,
+``SCAN_BENCH`` and ``SCAN_BENCH_TOP``, the ``XCHECK_`` bench and planted
+fault, ``POWER_SCOPE`` and ``POWER_FOREIGN_SCOPE``, and the ``LEC_``
+clocks, constants, removed ports and fault register.
+``flow/blocks/kinghorn_rte`` is the full example. A block of a few hundred
+cells without macros was taken through global placement on a scratch copy
+(``runs/new_block_trial.rst``).

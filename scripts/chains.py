@@ -36,11 +36,12 @@ def read_netlist(path):
 
 
 # Walks from a scan output back to its scan input. Only scan flops (entered
-# at QN, left at SI), buffers, inverters and the output gate that scan_mode
+# at QN, left at SI), buffers, inverters and the output gate that the scan mode
 # opens may stand on the way.
-def trace(index, instances, drivers, aliases):
-    net = f"scan_out[{index}]"
-    target = f"scan_in[{index}]"
+def trace(index, ports, instances, drivers, aliases):
+    in_port, out_port = ports
+    net = f"{out_port}[{index}]"
+    target = f"{in_port}[{index}]"
     flops = []
     inversions = 0
     seen = set()
@@ -85,7 +86,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--flow-log", required=True)
-    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--scan-in", dest="in_port", required=True)
+    parser.add_argument("--scan-out", dest="out_port", required=True)
     parser.add_argument("--plusargs", required=True)
     options = parser.parse_args()
 
@@ -104,7 +107,7 @@ def main():
     print(f"{'chain':>5} {'clock':<8} {'flow':>6} {'netlist':>8} {'inverts':>8}  trace")
     for index in range(options.chains):
         clock, length = expected[index]
-        flops, inversions, fault = trace(index, instances, drivers, aliases)
+        flops, inversions, fault = trace(index, (options.in_port, options.out_port), instances, drivers, aliases)
         if not fault:
             on_chains += len(flops)
         # A broken chain keeps the flops' own parity, so that the simulation

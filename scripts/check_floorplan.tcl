@@ -1,22 +1,5 @@
 source [file join $::env(FLOW_LIB) flow.tcl]
 
-# TARGETS
-# The specification's figures. The block's settings are held to these too,
-# so that an edit of the settings cannot move a target.
-set target(utilisation) 0.52
-set target(utilisation_tolerance) 0.02
-set target(growth_after_floorplan) 0.05
-set target(aspect) 1.5
-set target(sides) {
-  west {ack_*}
-  east {send_* rtx_*}
-  south {cpl_* ahb_* core_clk core_rst_n fab_clk fab_rst_n scan_*}
-}
-set target(signal_max) M7
-set target(power_layers) {M8 M9}
-set target(chains) {core_clk 7 fab_clk 1}
-set target(channel_min) 18.0
-
 # CHAIN TRACE
 # Each chain is traced from its scan input through SI and QN to the scan
 # output of the same index. The output may sit behind the gate that holds
@@ -139,13 +122,34 @@ proc box_microns {box} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# The macros' pins are all on the left edge of the master, so the pin edge
-# is west unless the macro is mirrored about the y axis.
-proc pin_edge {inst} {
-  if {[$inst getOrient] in {MY R180}} {
-    return east
+# The pin edge is the side of the master that holds most of its signal pin
+# shapes, mirrored with the macro about the y axis.
+proc master_pin_edge {master} {
+  set west 0
+  set east 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMin] + [$box xMax] < [$master getWidth]} {
+          incr west
+        } else {
+          incr east
+        }
+      }
+    }
   }
-  return west
+  return [expr {$west >= $east ? "west" : "east"}]
+}
+
+proc pin_edge {inst} {
+  set edge [master_pin_edge [$inst getMaster]]
+  if {[$inst getOrient] in {MY R180}} {
+    return [expr {$edge eq "west" ? "east" : "west"}]
+  }
+  return $edge
 }
 
 # Free width in front of a macro's pin edge, up to the next macro or the core.
@@ -179,17 +183,19 @@ foreach inst $macros {
     lappend orientation_faults "$name is turned ($orientation)"
     continue
   }
-  # The state macros' read data lies in the lower half of the pin edge, so
-  # it faces the logic band only when the macro is not flipped.
-  if {[[$inst getMaster] getName] eq "fakeram_256x128" && $orientation ni {R0 MY}} {
-    lappend orientation_faults "$name has its read data away from the logic band ($orientation)"
+  set master [[$inst getMaster] getName]
+  if {[dict exists $target(macro_orientations) $master]} {
+    set allowed [dict get $target(macro_orientations) $master]
+    if {$orientation ni $allowed} {
+      lappend orientation_faults "$name is placed $orientation, where $master allows only [join $allowed {, }]"
+    }
   }
   set channel [channel_in_front $inst]
   if {$channel < $target(channel_min)} {
     lappend orientation_faults [format "%s faces a channel of %.2f um" $name $channel]
   }
 }
-verdict macro_orientation [expr {[llength $orientation_faults] == 0 && [llength $macros] > 0}] \
+verdict macro_orientation [expr {[llength $orientation_faults] == 0 && [llength $macros] >= [llength $design(macros)]}] \
   "[llength $macros] macros[expr {[llength $orientation_faults] ? ": [join $orientation_faults {; }]" : ""}]"
 
 set keepout_faults {}

@@ -7,7 +7,7 @@ set stage $::env(CHECK_STAGE)
 set corner $::env(SKEW_CORNER)
 set skew_limit $::env(SKEW_LIMIT_PS)
 set slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
-set clock_name core_clk
+set clock_name $target(skew_clock)
 
 # ONE CORNER
 # Each corner is timed in a session of its own, as sign-off does, so that

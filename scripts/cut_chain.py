@@ -13,11 +13,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chain", type=int, required=True)
+    parser.add_argument("--scan-in", dest="in_port", required=True)
+    parser.add_argument("--scan-out", dest="out_port", required=True)
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
     instances, drivers, aliases = read_netlist(options.netlist)
-    flops, _, fault = trace(options.chain, instances, drivers, aliases)
+    flops, _, fault = trace(options.chain, (options.in_port, options.out_port), instances, drivers, aliases)
     if fault or len(flops) < 3:
         sys.exit(f"cut_chain: chain {options.chain} cannot be traced ({fault or 'too short'})")
     victim = flops[len(flops) // 2]
@@ -36,7 +38,7 @@ def main():
               f"with chain {options.chain} cut at {victim}.\n")
     Path(options.output).write_text(header + text[:start.end()] + body + text[end:])
     print(f"cut_chain: chain {options.chain} cut at the scan input of {victim}, "
-          f"flop {len(flops) - len(flops) // 2} of {len(flops)} from scan_in")
+          f"flop {len(flops) - len(flops) // 2} of {len(flops)} from {options.in_port}")
 
 
 if __name__ == "__main__":

@@ -13,8 +13,15 @@ source [file join $::env(FLOW_LIB) kit.tcl]
 set def_file [file join $::env(BUILD_DIR) final.def]
 set spef_file [file join $::env(BUILD_DIR) final.spef]
 set limit $::env(RC_LIMIT_PCT)
-set metal_layers {M2 M3 M4 M5 M6 M7}
-set cut_layers {V1 V2 V3 V4 V5 V6}
+
+# The block's signal layers, each with the vias from the layer below.
+set metal_layers {}
+set cut_layers {}
+for {set level [string range $layers(signal_min) 1 end]} {$level <= [string range $layers(signal_max) 1 end]} {incr level} {
+  lappend metal_layers M$level
+  lappend cut_layers V[expr {$level - 1}]
+}
+
 foreach path [list $def_file $spef_file] {
   if {![file readable $path]} {
     fail "cannot read $path"

@@ -3,15 +3,9 @@ source [file join $::env(FLOW_LIB) flow.tcl]
 # SETTINGS
 # The netlist and an optional planted fault come from the command line (make
 # variables). The fault joins the distributed reset of one domain straight to
-# its asynchronous synchroniser, as the reset was built before the assertion
-# stages.
+# its asynchronous synchroniser, at the pin that the block's setup names.
 set netlist $::env(RESET_NETLIST)
 set plant [expr {[info exists ::env(RESET_PLANT)] ? $::env(RESET_PLANT) : ""}]
-set reset_ports {core_rst_n fab_rst_n}
-set synchronisers {u_core_reset u_fab_reset}
-
-# Handshake outputs that the synchroniser masks at once, by design.
-set masked_outputs {ack_ready send_ready rtx_valid cpl_valid ahb_hreadyout ahb_hresp}
 
 # NETLIST
 if {![file exists $netlist]} {
@@ -23,16 +17,19 @@ link_design $design(top)
 read_sdc $::env(SDC)
 
 if {$plant ne ""} {
-  set bypass [get_cells $plant.u_bypass]
-  set pin [get_pins $plant.u_bypass/B2]
+  set pin [get_pins -quiet $plant.$reset(plant_pin)]
+  set source_pin [get_pins -quiet $plant.$reset(plant_source)]
+  if {[llength $pin] != 1 || [llength $source_pin] != 1} {
+    error "planted fault: $plant has no $reset(plant_pin) or no $reset(plant_source)"
+  }
   set stage_net [get_nets -of_objects $pin]
-  set sync_net [get_nets -of_objects [get_pins $plant.sync_q*/QN]]
-  if {[llength $bypass] != 1 || [llength $stage_net] != 1 || [llength $sync_net] != 1} {
-    error "planted fault: $plant has no bypass or no synchroniser output"
+  set sync_net [get_nets -of_objects $source_pin]
+  if {[llength $stage_net] != 1 || [llength $sync_net] != 1} {
+    error "planted fault: a pin of $plant is on no net"
   }
   disconnect_pin $stage_net $pin
   connect_pin $sync_net $pin
-  puts "planted: $plant.u_bypass/B2 moved from [get_full_name $stage_net] to [get_full_name $sync_net]"
+  puts "planted: $plant.$reset(plant_pin) moved from [get_full_name $stage_net] to [get_full_name $sync_net]"
 }
 
 # ASSERTION PATHS
@@ -43,7 +40,7 @@ set sta_preset_clear_arcs_enabled 1
 set sta_recovery_removal_checks_enabled 1
 
 set endpoints {}
-foreach port $reset_ports {
+foreach port $reset(ports) {
   set paths [find_timing_paths -from [get_ports $port] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1 -unconstrained]
   if {[llength $paths] == 0} {
@@ -60,12 +57,12 @@ set bad {}
 foreach item $endpoints {
   lassign $item port name
   set inside 0
-  foreach sync $synchronisers {
+  foreach sync $reset(synchronisers) {
     if {[string match "$sync.*" $name] || [string match "$sync/*" $name]} {
       set inside 1
     }
   }
-  if {$inside || [lsearch -exact $masked_outputs $name] >= 0} {
+  if {$inside || [lsearch -exact $reset(masked_outputs) $name] >= 0} {
     incr allowed
   } else {
     lappend bad "$port -> $name"

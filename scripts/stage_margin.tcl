@@ -22,7 +22,7 @@ proc read_slacks {path} {
 }
 
 # ARGUMENTS
-foreach name {BLOCK_SETUP REPORT_DIR MARGIN_LIMIT_PS} {
+foreach name {BLOCK_SETUP REPORT_DIR MARGIN_LIMIT_PS MARGIN_ENDPOINTS} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -30,11 +30,11 @@ foreach name {BLOCK_SETUP REPORT_DIR MARGIN_LIMIT_PS} {
 source $::env(BLOCK_SETUP)
 set report_dir $::env(REPORT_DIR)
 set limit $::env(MARGIN_LIMIT_PS)
-set count 500
+set count $::env(MARGIN_ENDPOINTS)
 set signoff [read_slacks [file join $report_dir endpoints_final.txt]]
 
 # TABLE
-# The 500 worst endpoints of each stage against extracted sign-off timing
+# The worst endpoints of each stage against extracted sign-off timing
 # of the routed block. A stage reads its slack less its own setup margin,
 # and may read at most the limit more optimistic than sign-off.
 set rows {}

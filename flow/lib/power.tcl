@@ -41,11 +41,13 @@ proc build_power_grid {macro_masters} {
   # MACRO GRID
   # The macros' supply pins are M4 bars across their width, reached by
   # denser M5 straps that the core grid's M6 then picks up.
-  define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-    -halo [lrepeat 4 1.0]
-  add_straps macros M5 $power(macro_M5)
-  connect_layers macros M4 M5
-  connect_layers macros M5 M6
+  if {[llength $macro_masters]} {
+    define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+      -halo [lrepeat 4 1.0]
+    add_straps macros M5 $power(macro_M5)
+    connect_layers macros M4 M5
+    connect_layers macros M5 M6
+  }
 
   pdngen
 }

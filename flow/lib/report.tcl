@@ -46,8 +46,8 @@ proc report_vt_share {name} {
 
 # CI GATES
 # The flow stops on a constraint that matches nothing, an unconstrained
-# endpoint or unclocked register, a macro that is not legally placed, and a
-# supply pin or grid part that is not connected.
+# endpoint or unclocked register, a listed macro that is missing or not
+# legally placed, and a supply pin or grid part that is not connected.
 proc constraint_faults {} {
   set faults {}
   foreach line [split $::sdc_messages \n] {
@@ -75,13 +75,16 @@ proc timing_setup_faults {} {
 }
 
 proc macro_faults {} {
+  global design
   set core [[block] getCoreArea]
   set macros {}
+  set masters {}
   set faults {}
   foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    lappend masters [[$inst getMaster] getName]
     set name [$inst getName]
     if {![$inst isFixed]} {
       lappend faults "macro: $name is not fixed in place"
@@ -100,8 +103,10 @@ proc macro_faults {} {
     }
     lappend macros $inst
   }
-  if {[llength $macros] == 0} {
-    lappend faults "macro: the design has no macro"
+  foreach master $design(macros) {
+    if {$master ni $masters} {
+      lappend faults "macro: the design has no $master"
+    }
   }
   return $faults
 }

@@ -95,3 +95,38 @@ set timing(leakage_margin) 40
 set timing(leakage_threshold) 75
 set timing(leakage_rounds) 2
 set design(vt_slower) {SL L L R}
+
+# OWN CHECKS
+# Targets of the floorplan check, from the specification. They stand apart
+# from the settings above, and the check holds those settings to them, so
+# that an edit of a setting cannot move a target.
+set target(utilisation) 0.52
+set target(utilisation_tolerance) 0.02
+set target(growth_after_floorplan) 0.05
+set target(aspect) 1.5
+set target(sides) {
+  west {ack_*}
+  east {send_* rtx_*}
+  south {cpl_* ahb_* core_clk core_rst_n fab_clk fab_rst_n scan_*}
+}
+set target(signal_max) M7
+set target(power_layers) {M8 M9}
+set target(chains) {core_clk 7 fab_clk 1}
+set target(channel_min) 18.0
+
+# The state macros' read data lies in the lower half of the pin edge, so it
+# faces the logic band only when the macro is not flipped.
+set target(macro_orientations) {fakeram_256x128 {R0 MY}}
+
+set target(skew_clock) core_clk
+
+# Reset pins and their synchronisers. The handshake outputs are masked by
+# the synchroniser at once, by design, so they may follow a reset pin.
+set reset(ports) {core_rst_n fab_rst_n}
+set reset(synchronisers) {u_core_reset u_fab_reset}
+set reset(masked_outputs) {ack_ready send_ready rtx_valid cpl_valid ahb_hreadyout ahb_hresp}
+
+# The planted fault joins the distributed reset straight to the
+# synchroniser's output, as the reset was built before the assertion stages.
+set reset(plant_pin) u_bypass/B2
+set reset(plant_source) sync_q*/QN

@@ -1,0 +1,59 @@
+# SOURCES
+RTL_LIST ?= rtl/files.f
+SDC ?= constraints/kinghorn_rte.sdc
+SIGNOFF_CONFIG := signoff/kinghorn_rte.toml
+MODEL_DIR := formal
+
+# BENCH
+BENCH_SCRIPT := tests/run_bench.sh
+BENCH_TOP ?= kinghorn_rte_tb
+BENCH_LIST ?= tb/bench.f
+# The bench's own files, without the RTL, for runs on a netlist.
+BENCH_FILES = $(shell grep -E '^tb/' $(BENCH_LIST))
+MACRO_MODELS := $(wildcard models/*.v)
+OWN_BENCH_RUNS := banks7
+
+# LIMITS OF THE OWN CHECKS
+# Requirements and sign-off limits, each of which make can override.
+SKEW_LIMIT_PS ?= 80
+CLOCK_SLEW_LIMIT_PS ?= 60
+SLVT_LIMIT_PCT ?= 35
+UTILISATION_PCT ?= 52
+RC_LIMIT_PCT ?= 5
+MARGIN_LIMIT_PS ?= 30
+MARGIN_ENDPOINTS ?= 500
+POWER_LIMIT_PCT ?= 15
+
+# FLOORPLAN CHECK
+FLOORPLAN_FAULTS := tests/cases/floorplan_faults.tcl
+FLOORPLAN_FAULT_ITEMS := utilisation pin_side macro_orientation routing_layers scan_chains
+
+# RESET ASSERTION
+RESET_PLANT_SYNC := u_core_reset
+
+# SCAN SHIFT
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+SCAN_BENCH_TOP := scan_shift_tb
+SCAN_CUT_CHAIN ?= 3
+
+# FOUR-STATE RESET CHECK
+# The planted fault takes the reset of the retransmit queue's head valid
+# flag out of a copy of the RTL, which leaves rtx_valid unknown.
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+XCHECK_BENCH_TOP := xcheck_tb
+XCHECK_FAULT_FILE := rtl/rte_rtx_out.sv
+XCHECK_FAULT_EDIT := /if (rst) begin/,/end else begin/{/head_valid_q <= 1.b0;/d}
+XCHECK_FAULT_REGISTER := u_rtx_out.head_valid_q
+XCHECK_FAULT_OUTPUT := rtx_valid
+
+# IDLE POWER RATIO
+POWER_SCOPE := kinghorn_rte_tb/dut
+POWER_FOREIGN_SCOPE := kinghorn_rte_tb/ahb
+
+# EQUIVALENCE
+# The scan outputs are left out, and the planted fault inverts one bit of
+# the AHB read data.
+LEC_CLOCKS := core_clk fab_clk
+LEC_CONSTANTS := scan_en=0 scan_mode=0
+LEC_REMOVED_PORTS := scan_out
+LEC_FAULT_REGISTER := u_host.hrdata_q[0]

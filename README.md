@@ -121,6 +121,7 @@ Other targets:
 | `make gds`, `make handoff` | GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/kinghorn_rte/handoff/` |
 | `make signoff` | the whole sign-off from a clean checkout, with the project's own checks and the hand-off views |
 | `make own-checks` | scan shift through every chain, four-state reset check, idle power ratio, clock skew, SLVT share, layer RC correlation, stage margins, reset assertion, floorplan check, the seven-bank run |
+| `make check-library` | searches the flow, scripts and tools for any name of the block (see `doc/flow.rst`, Starting a new block) |
 | `make bench` | every bench run in the simulator of `tests/run_bench.sh` |
 | `make model` | the two Murphi models (outside CI; needs the Debian package `rumur`) |
 
