@@ -21,6 +21,7 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth.v
 include $(TOOLS_DIR)/tools.mk
 include tools/lec.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 export DESIGN THREADS KIT_DIR RTL_LIST SDC SDC_HELPER_DIR FLOW_LIB BLOCK_DIR BLOCK_SETUP
 export BUILD_DIR REPORT_DIR CELL_LISTS SYNTH_NETLIST
