@@ -192,9 +192,10 @@ boxes.
 
 ``make handoff`` writes the views for integration. Each corner's Liberty is
 written in a session with that corner alone, from the constraints less
-their ``set_driving_cell`` lines, because a driving cell at the clock port
-would count into every arc and several corners in one session would give
-every view the slow clock-to-output.
+their ``set_driving_cell`` lines. Several corners in one session gave the
+fast view the slow minimum periods (``runs/handoff_views.rst``), and a
+driving cell at the clock port counts into every figure of the block timed
+with it.
 
 Own checks
 ----------
@@ -236,6 +237,14 @@ run against a limit that it must miss, and each fails when it cannot run.
      - none may be outside (specification, resets);
        ``check-reset-detects`` plants a reset joined straight to its
        synchroniser
+   * - ``check-handoff``
+     - The hand-off views read as the chip reads them: the Liberty of each
+       corner as one instance in a wrapper made from the LEF's pins, against
+       the netlist with its SPEF and the kit's libraries, at 25 ports and
+       for the minimum periods; the GDS outline against the LEF.
+     - ``HANDOFF_TOLERANCE_PS=2``, ``HANDOFF_TOLERANCE_PCT=1`` (derived in
+       ``runs/handoff_views.rst``); ``check-handoff-detects`` plants five
+       faults
 
 Each check writes its report to ``build/kinghorn_rte/reports``. The checks
 were each seen to fail once against a limit they must miss (for example

@@ -13,6 +13,11 @@ interface specification. How the block is built is described in the Kinghorn-RTE
 design specification. These notes cover what the chip must provide and may
 assume.
 
+Every figure below names the run it comes from. The sign-off figures are
+those of S9 on layout r18. The figures of the hand-off views come from the
+hand-off check on a build of commit 6da2d41 whose flow figures equal r18's
+(``runs/handoff_views.rst``).
+
 Placement of the two copies
 ---------------------------
 
@@ -25,15 +30,21 @@ The two copies are identical and share no signal. Each is placed with:
   queues, the fabric and the port's clock.
 
 The ACK input budget already assumes that the parser is across the die (see
-`Pins`_). The block's LEF allows mirroring about either axis, and the second
-copy can be mirrored to face its port. The block must not be rotated by 90
-degrees, because its pins sit on M4 on the west and east edges and on M5 on the
-south edge, in the preferred direction of each layer.
+`Pins`_). The block must not be rotated by 90 degrees, because its pins sit on
+M4 on the west and east edges and on M5 on the south edge, in the preferred
+direction of each layer. The abstract gives no ``SYMMETRY`` statement, so a
+tool that honours it places the block only as drawn. A second copy mirrored
+to face its port needs the statement in the chip's copy of the LEF. No
+mirrored instance has been timed or checked.
 
 The block uses M1 to M7 for its signals and M8 and M9 for its grid over its
-whole area. Chip signals cannot cross it and are routed around it. Room for
-them must be left between a copy and its neighbours, most of all along the west
-and east edges, where 130 and 156 pins arrive.
+whole area. Its abstract obstructs each layer only where the block has metal,
+which covers about 92% of the outline on M1 and M2, 62% on M3 and M6, 72% on
+M4, 30% on M5, 23% on M7 and 18% on M8 and M9 (hand-off check). The block was
+extracted and timed with nothing above it, so the chip places a routing
+blockage over the outline on M1 to M7 and routes its signals around the
+block. Room for them must be left between a copy and its neighbours, most of
+all along the west and east edges, where 130 and 156 pins arrive.
 
 Pins
 ----
@@ -96,18 +107,18 @@ interface specification.
      - see `Scan`_
      - 
    * - All
-     - 
+     - 269 in, 198 out
      - 467
      - 
      - 
      - 
 
 The external delays are the chip's share of each cycle. They count from the
-mean clock arrival at the block's registers, and the block closes its part
-against them. The minimum external delay is 0 for all ports. The block's hold
-checks assume that an input changes no earlier than the clock edge at its
-registers, and the chip must keep to that. Data inputs land on a flop near
-their edge, and outputs leave a flop.
+mean clock arrival at the block's registers (see `Clocks`_), and the block
+closes its part against them. The minimum external delay is 0 for all ports.
+The block's hold checks assume that an input changes no earlier than the clock
+edge at its registers, and the chip must keep to that. Data inputs land on a
+flop near their edge, and outputs leave a flop.
 
 All event ports are valid/ready. During a core reset and the initialisation
 sweep that follows it, ``ack_ready``, ``send_ready``, ``rtx_valid`` and
@@ -136,9 +147,49 @@ Clocks
 
 Both clocks enter on the south edge. The root of the ``core_clk`` tree sits
 there, under the logic band, and the block buffers and gates its tree from
-the pin. The insertion delay from each clock pin to the registers is given in
-the Liberty view, and the chip's clock tree is balanced to the block's
-registers, taking that delay as part of the chip's tree.
+the pin. The chip balances its tree to the block's registers, not to the
+pin: the pin is a sink whose insertion delay is the block's own tree, and a
+chip register that exchanges data with the block must see its clock when the
+block's registers see theirs. The core skew inside the block is 31.9 ps at SS
+over all 4,529 ``core_clk`` sinks (r18, ``make check-clock``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 40 32
+
+   * - Clock
+     - Corner
+     - Clock tree path in the Liberty, min / max (ps)
+     - Mean arrival at the registers (ps)
+   * - ``core_clk``
+     - SS
+     - 257.9 / 301.0
+     - 319.5
+   * - ``core_clk``
+     - TT
+     - 181.2 / 216.1
+     - 223.1
+   * - ``core_clk``
+     - FF
+     - 136.7 / 168.9
+     - 169.4
+   * - ``fab_clk``
+     - SS
+     - 62.6 / 70.2
+     - not measured
+   * - ``fab_clk``
+     - TT
+     - 44.6 / 49.9
+     - not measured
+   * - ``fab_clk``
+     - FF
+     - 34.5 / 38.8
+     - not measured
+
+Both columns are of the hand-off check's build. The Liberty's figures are
+for a rising edge at the pin with no slew. The mean arrival is the late
+arrival with the 5% derate over all sinks, macro clock pins included
+(``make check-clock``).
 
 The block's setup uncertainty is 35 ps and its hold uncertainty 8 ps. The
 jitter of the port clock at the pin must fit within that setup uncertainty. A
@@ -149,16 +200,94 @@ If the port clock is not exactly 1.12 ns, software sets ``TIME_INC`` to
 unit. The block's timing is closed at 1.12 ns and is not valid for a faster
 clock.
 
+Port timing
+-----------
+
+The Liberty views give a setup and hold figure at every input and a
+clock-to-output delay at every output, all counted from the block's clock
+pin. They must be read as follows, or the figures are wrong:
+
+- The clocks are propagated to the block's pins. With an ideal clock the
+  timer takes the clock to arrive at the block's registers and starts every
+  arc one clock tree path before the pin (about 258 to 301 ps at SS).
+- The block's instance is derated like the chip's own cells, 5% each way.
+  The clock-to-output arcs are written at the nominal delay, while the setup
+  and hold figures already hold the block's derates and the timer derates no
+  check. Without the derate the clock-to-output is 5% optimistic both ways,
+  up to 35 ps at SS.
+
+Read that way, the views agree with the block's netlist and extraction
+within 0.82 ps at every sampled port, and the minimum periods within 0.44 ps
+(hand-off check). The sampled ports give, in ps, for the worse transition,
+with a sharp clock edge and a 4 fF load:
+
+==============  ==========  ==============  =============  =================  =================
+Port            Clock       Setup, SS       Hold, FF       Output, SS late    Output, FF early
+==============  ==========  ==============  =============  =================  =================
+ack_valid       core_clk    148.4           72.5
+ack_data[0]     core_clk    -68.3           95.3
+ack_data[64]    core_clk    40.7            80.7
+ack_ready       core_clk                                   628.6              267.3
+send_valid      core_clk    230.4           61.6
+send_data[58]   core_clk    44.4            68.7
+send_ready      core_clk                                   747.1              261.9
+send_time[23]   core_clk                                   567.5              250.5
+rtx_ready       core_clk    269.1           78.9
+rtx_valid       core_clk                                   717.5              237.1
+rtx_data[0]     core_clk                                   540.5              226.6
+cpl_ready       core_clk    218.3           93.5
+cpl_valid       core_clk                                   586.9              223.2
+cpl_data[0]     core_clk                                   506.1              213.0
+ahb_hsel        fab_clk     518.8           -18.8
+ahb_hwdata[31]  fab_clk     85.3            0.8
+ahb_hreadyout   fab_clk                                    308.6              102.2
+ahb_hrdata[0]   fab_clk                                    255.9              103.8
+==============  ==========  ==============  =============  =================  =================
+
+At SS the late clock-to-output of ``ack_ready`` comes from the core reset
+synchroniser, which masks the handshake outputs. When ``core_rst_n`` falls,
+``ack_ready``, ``send_ready``, ``rtx_valid`` and ``cpl_valid`` fall at once
+through the synchroniser's clear, a path that no view times. A neighbour
+that is not reset with the block takes that fall as asynchronous.
+
 Resets and start-up
 -------------------
 
 ``core_rst_n`` resets the core domain and ``fab_rst_n`` the AHB slave. Each acts
-alone, and they may be asserted and released in any order. Both are active low
-and assert asynchronously at their synchronisers, which close the ports' handshakes
-at once. The registers inside reset synchronously from the third edge of the
-domain's clock after the pin falls, and the block leaves reset on the fourth edge
-after it rises, so the clock of that domain must run through both edges of a
-reset.
+alone, and they may be asserted and released in any order. Both are active
+low. Each asserts asynchronously at its synchroniser, which closes the domain's
+handshake outputs at once, and the domain's registers see the reset through two
+more flops of its clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 20 20
+
+   * - Pin
+     - Domain
+     - At once when the pin falls
+     - Registers in reset from
+     - Registers out of reset on
+   * - ``core_rst_n``
+     - core, ``core_clk``
+     - ``ack_ready``, ``send_ready``, ``rtx_valid``, ``cpl_valid`` low
+     - the third rising edge after the fall
+     - the fourth rising edge after the rise, then the sweep
+   * - ``fab_rst_n``
+     - AHB slave, ``fab_clk``
+     - ``hreadyout`` high, ``hresp`` OKAY
+     - the third rising edge after the fall
+     - the fourth rising edge after the rise
+
+The clock of a domain must therefore run through both edges of its reset.
+What the first two edges after a fall still do is stated in the "Resets"
+section of the interface specification: the core can still take an AHB
+access waiting on the crossing, and the slave a transfer that the fabric
+presents. In the Liberty each reset pin has only a setup arc to its clock,
+which is the recovery check of the synchroniser's first stage. The release is
+synchronised inside, so that check means nothing to the chip (see "Resets"
+in the timing constraints), and the chip times both pins as asynchronous
+inputs.
 
 Start-up:
 
@@ -180,8 +309,9 @@ A core reset alone (for example a port reset) clears all connections and
 returns the configuration and the counters to their reset values. Software must
 wait for ``STATUS`` bit 0 again, rewrite the configuration and reopen the
 connections. A fabric reset alone leaves the core, its configuration and its
-counters running. After ``fab_rst_n`` rises, the first AHB transfer may be held
-with wait states until the crossing is idle.
+counters running. The fabric starts no transfer before the fourth
+``fab_clk`` edge after ``fab_rst_n`` rises, and the first transfer after it
+may be held with wait states until the crossing is idle.
 
 Registers
 ---------
@@ -196,6 +326,41 @@ The register map is in the "Registers" section of the interface specification.
 - ``ID`` and ``STATUS`` answer without wait states. The other registers sit in
   the core domain and answer after a few ``fab_clk`` cycles of wait states.
 - Bursts are served as single transfers.
+
+Timing wheel seen from software
+-------------------------------
+
+The timers have bucket resolution and fire late, never early. Software that
+reads the wheel's registers or changes the RTO limits must allow for the
+following rules of the "Timing wheel" section of the interface
+specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register or setting
+     - Rule
+   * - ``LAG_MAX`` (0x120)
+     - The largest walker lag ``W - B`` seen. The lag never exceeds 32 us,
+       because a tick that would take it further is dropped, so ``LAG_MAX``
+       reads at most 32. With the output queues accepting and the timers of a
+       bucket spread over the banks, it stays within 16 us at the 20 us
+       minimum RTO.
+   * - ``WALKER`` (0x128) and ``NOW`` (0x124)
+     - The wheel time ``W`` follows ``NOW`` one step a tick and cannot be
+       read. Every dropped tick leaves it a step further behind ``NOW``. After
+       the walker has been held, by a full output queue for example,
+       ``WALKER`` can therefore trail ``NOW`` by more than 32 us, and
+       ``NOW - WALKER`` is no measure of the lag. ``LAG_MAX`` is.
+   * - ``RTO_MIN`` (0x014) and ``RTO_MAX`` (0x018)
+     - The filing floor is ``F = max(min(RTO_MIN, RTO_MAX), 1)``. The coarse
+       wheel serves only a floor of 256 us or more, that is with both
+       registers set to 256 or more. At the reset values ``F`` is 20 us and
+       every timer sits in the fine wheel.
+   * - Lowering ``RTO_MIN`` or ``RTO_MAX``
+     - Lowers ``F`` for later filings only. A timer filed before the write
+       can fire late once, by up to the old ``F`` less the new one.
 
 Time base for the transmit path
 -------------------------------
@@ -221,10 +386,26 @@ The supply pins (VDD, VSS) are on M9 across the block. The block's grid runs
 M1 and M2 rails, M5 straps and a main grid on M8 and M9. The chip's grid lands
 on the M9 pins.
 
-For IR analysis the requirements give SRAM power estimates of 3 mW per
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Figure
+     - Value
+     - Run
+   * - Power in the bench's workload run, typical corner
+     - 58.69 mW, of which 42 mW are the SRAM estimates
+     - S9
+   * - Standard-cell power, idle and full load, typical corner
+     - 0.702 and 6.679 mW (10.5%)
+     - r18, ``make power-ratio``
+   * - Static IR drop with bump feeds and the SRAM estimates
+     - 2.11% on VDD, 1.58% on VSS (14.7 mV)
+     - S9
+
+The requirements give SRAM power estimates for IR analysis of 3 mW per
 256x128, 2 mW per 256x64 and 1 mW per wheel macro, 42 mW for the 18 macros of
-one copy. The standard-cell power follows from the power analysis of the
-routed block.
+one copy.
 
 The specification's limit on static IR drop is 3% per rail, counted from the
 chip's supply to the cells. Drops in the chip grid and in the block's grid add,
@@ -245,10 +426,9 @@ so the limit is shared between the two levels:
      - 5.6 mV
 
 The block's sign-off analysis feeds each rail at bump points on a 40 um pitch
-on its M9 straps, with the SRAM estimates above, and reads 2.11% on VDD and
-1.58% on VSS (the recorded sign-off run). The block therefore takes 2.2% of the
-3%, and the chip's analysis must show that its own drop to the bumps stays
-within the remaining 0.8%.
+on its M9 straps. It reads 2.11% on VDD (S9), which the block's 2.2% covers.
+The chip's analysis must show that its own drop to the bumps stays within the
+remaining 0.8%.
 
 Scan
 ----
@@ -258,19 +438,26 @@ in one clock domain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 25 20 15 40
 
    * - Chains
      - Clock
+     - Flops
      - Contents
    * - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
      - ``core_clk``
-     - core domain, balanced to within one flop
+     - 644 each, 645 in chain 6
+     - core domain
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``fab_clk``
+     - 107
      - AHB slave and fabric-side synchronisers
 
+The lengths are those of the hand-off check's build, as the flow logged them
+when it stitched the chains.
+
 - In functional operation the chip ties ``scan_en`` and ``scan_mode`` low.
+  ``scan_out`` is then held low, and the Liberty gives it no arc.
 - In shift mode both clocks run at 100 MHz from the tester, with ``scan_en`` and
   ``scan_mode`` high. ``scan_en`` opens all clock gates of the block, and
   ``scan_mode`` takes the block's internal resets straight from the reset pins.
@@ -280,6 +467,19 @@ in one clock domain.
   ``scan_in`` and ``scan_out``. The order of each chain and its parity are
   read from the routed netlist.
 - The SRAM macros are outside the chains.
+
+No Liberty view is written for shift mode, so the chip times shift from the
+netlist, its SPEF and ``kinghorn_rte_shift.sdc``. The block's own figures at
+the chain ports in shift mode, in ps from the clock pin (hand-off check):
+
+==============  ==============  =============  =================  =================
+Port            Setup, SS       Hold, FF       Output, SS late    Output, FF early
+==============  ==============  =============  =================  =================
+scan_in[0]      -12.1           84.9
+scan_in[7]      35.8            8.1
+scan_out[0]                                    652.3              285.3
+scan_out[7]                                    235.0              99.7
+==============  ==============  =============  =================  =================
 
 The two copies give the chip's test controller 16 chains.
 
@@ -299,27 +499,64 @@ the constraints in ``constraints/`` and the flow in ``flow/``.
      - Content
    * - GDS
      - ``kinghorn_rte.gds``
-     - the routed block merged with the kit's cell and macro layouts
+     - the routed block merged with the kit's cell layouts. The SRAM macros
+       have no layout in the kit and stay black boxes
    * - LEF
      - ``kinghorn_rte.lef``
-     - outline, signal pins on M4 and M5, supply pins on M9, obstructions on
-       M1 to M8 over the block
+     - outline (243.972 x 163.89 um), signal pins on M4 and M5, supply pins
+       on M9, obstructions by shape on M1 to M9 (see `Placement of the two
+       copies`_)
    * - Liberty
-     - ``kinghorn_rte_ss.lib``, ``kinghorn_rte_ff.lib``
-     - timing models of the routed block at the slow corner (SS, 0.63 V, 100 C)
-       and the fast corner (FF), with clock insertion delays
+     - ``kinghorn_rte_slow.lib``, ``kinghorn_rte_typical.lib``,
+       ``kinghorn_rte_fast.lib``
+     - timing models of the routed block at SS (0.63 V, 100 C), TT and FF,
+       in ps and fF, with clock tree paths, minimum periods and pulse widths
    * - Netlist
      - ``kinghorn_rte.v``
-     - the routed netlist with the scan chains stitched, without taps and fill
+     - the routed netlist with the scan chains stitched. It holds the taps,
+       fill and decap cells as well (78,550 instances in the hand-off check's
+       build), which have no timing view
    * - SPEF
      - ``kinghorn_rte.spef``
-     - parasitics of the routed block as extracted for sign-off
+     - the flow's extraction of the routed block (``final.spef``)
    * - SDC
      - ``kinghorn_rte.sdc``, ``kinghorn_rte_shift.sdc``
-     - the constraints of the functional and scan shift modes
+     - the constraints of the functional and scan shift modes, which source
+       ``/opt/signoff/sdc.tcl`` for the mean clock arrival
+   * - SDC
+     - ``kinghorn_rte.model.sdc``
+     - the functional constraints without their driving cells, from which
+       the Liberty is written
 
-The SRAM macros in the netlist are the kit's ``fakeram_256x128``,
-``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram7_64x28``. Their Liberty is
-typical only, so the block's timing derates them by 10%. The hand-off is made
-from the best routed database, and the README of the repository states whether
-the block is signed off.
+Each corner's Liberty is written in a session with that corner alone. A view
+of the fast corner written with the slow corner loaded as well carried the
+slow minimum periods (1,077.0 ps for ``core_clk`` against 632.7 ps), while
+its other figures stayed right (hand-off check). The views are written from
+the constraints without their driving cells, and a flat timing of the
+block's netlist at the chip must leave them out too, because a driving cell
+at the clock port counts into every figure: read with them, the block's
+clock-to-output at ``ack_ready`` came out 18 ps later at SS. The writer leaves out exceptions that name an
+end point, such as the crossing bounds and the hold cuts, so the model can
+be tighter than the block.
+
+``make check-handoff`` reads the views as the chip does and compares them
+with the block's own timing at 25 ports and at the three corners, within
+2 ps or 1% (``runs/handoff_views.rst``). It reads whatever the hand-off
+folder holds and should be run on every hand-off. The hand-off is made from
+the best routed database, and the README of the repository states whether the
+block is signed off.
+
+What rests on estimates
+-----------------------
+
+- The SRAM macros have typical-only Liberty views. The block's constraints
+  derate them by 10% each way, in place of the 5% used for cells, at every
+  corner. Every path through a macro is therefore an estimate, and so is
+  every figure of the views that such a path sets.
+- The SRAM power is the requirements' estimate of 42 mW. The IR drop and the
+  total power above rest on it, and the chip's own analysis does as well
+  until the macros have power views.
+- The views and the SPEF come from the flow's own extraction of the routed
+  block, on which the final setup slack at SS is +43.4 ps (r18). Sign-off
+  extracts on its own and read +57.0 ps (S9); its figures sign the block
+  off.

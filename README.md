@@ -119,6 +119,7 @@ Other targets:
 |---|---|
 | `make final` | synthesis through routing and the ECO stage (`build/kinghorn_rte/final.*`) |
 | `make gds`, `make handoff` | GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/kinghorn_rte/handoff/` |
+| `make check-handoff` | the hand-off views read as the chip reads them and compared with the block's own timing (`runs/handoff_views.rst`) |
 | `make signoff` | the whole sign-off from a clean checkout, with the project's own checks and the hand-off views |
 | `make own-checks` | scan shift through every chain, four-state reset check, idle power ratio, clock skew, SLVT share, layer RC correlation, stage margins, reset assertion, floorplan check, the seven-bank run |
 | `make bench` | every bench run in the simulator of `tests/run_bench.sh` |
