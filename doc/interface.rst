@@ -435,8 +435,7 @@ the current time in us, ``now``, is ``send_time[16:3]``. The reset value of
 A connection whose timer is filed sits on the singly linked list of one bucket.
 The fine wheel has 256 buckets of 1 us (a 256x32 macro) and the coarse wheel 64
 buckets of 256 us (a 64x28 macro). A bucket word holds the list head: bit 11
-valid, bits 10:0 the connection id, the rest 0. Filing prepends, so the order in
-which the connections of one bucket are popped is free.
+valid, bits 10:0 the connection id, the rest 0. Filing prepends to the list.
 
 Two times drive the wheel. The walker's bucket ``B`` is the bucket that the
 walker is emptying or has last emptied. The wheel time ``W`` is the time from
@@ -467,13 +466,36 @@ walked, and no connection is filed more than ``F`` ahead of ``B``. A deadline
 that a later event sets lies at least ``F`` ahead of the wheel time, which is
 never behind ``B``, so a connection always sits in a bucket at or before its
 deadline, and a longer deadline is reached by being filed again. A timer fires
-at the walk of the first bucket at or after its deadline.
+at the first pop that finds its deadline passed. With the walker in step (``B =
+W`` at the walk) that is the walk of the first bucket at or after its deadline.
+When the walker lags, it can be the walk of an earlier bucket, once ``W`` has
+reached the deadline.
+
+Walk of a bucket. The walk of bucket ``B`` pops every connection filed in fine
+bucket ``B[7:0]`` since that bucket's last walk, and at a cascade also those of
+coarse bucket ``B[13:8]``, each once. Each pop takes the outcome that
+`Timer pop`_ gives for its own connection, with ``W`` as it stands at that pop.
+Which connections of the walk time out, fail, are filed again or go idle, their
+``backoff`` and the records they emit are therefore fixed. Only the order of
+the pops is free, and with it the order of their records in the retransmit and
+completion queues. The one exception is a walk that a tick falls inside: a
+connection whose deadline the tick reaches times out in this walk if it is
+popped after the tick, and is otherwise filed again and times out at a later
+walk.
 
 A deadline counts from ``W``, which never runs ahead of ``now`` and then moves
 at most one step a tick. A timer therefore expires no earlier than its RTO less
-one bucket after the event that set it: timers have bucket resolution. Lowering
-``RTO_MIN`` or ``RTO_MAX`` lowers ``F`` for later filings only, so a timer filed
-before the write can fire late once, by up to the old ``F`` less the new one.
+one bucket after the event that set it: timers have bucket resolution.
+
+Lowered floor. A write to ``RTO_MIN`` or ``RTO_MAX`` that lowers ``F`` acts on
+later filings only. A timer filed before the write stays where that filing put
+it, at target ``T`` from the filing rule with ``B`` and the old ``F`` of that
+filing. It is popped there at the walk of ``T`` if ``T`` is a fine bucket, and
+at the cascade of its coarse bucket (the walk of ``T`` with bits 7:0 cleared)
+otherwise. A later event that sets a deadline before this walk cannot bring the
+timer forward, so it fires at this walk, late by at most the old ``F`` less the
+new one. The timeout files it with the new ``F``, so its next firing is on time.
+A deadline at or after the walk fires as usual.
 
 Queued connections (start queue, 16 entries) are filed by the timer slot: a
 connection whose ``tstate`` is queued is filed by the filing rule and its
@@ -536,14 +558,15 @@ Where requests meet:
    * - Send and ACK of one connection in one frame
      - the send first (slot 0), then the ACK (slot 1)
    * - Several connections due in one bucket
-     - popped in an order that is free
+     - popped in a free order; which of them time out, fail, are filed again
+       or go idle, and their records, are fixed (see `Timing wheel`_)
    * - A filing and the walker on one wheel macro
      - never the same bucket; both take effect
    * - Configuration write and events in flight
      - each event uses the old or the new value; the order is free
    * - A write that lowers ``F`` and timers already filed
-     - each such timer fires at most once late, by up to the old ``F`` less
-       the new one (see `Timing wheel`_)
+     - each such timer keeps its bucket; a later deadline before that bucket's
+       walk fires at the walk, once late (see `Timing wheel`_)
    * - Fabric reset and a core-domain write waiting on the crossing
      - the write takes effect whole or not at all; which is free (see
        `Resets`_)

@@ -216,6 +216,25 @@ module kinghorn_rte_tb;
   early_check_t early_checks[$];
   bit       hold[CONNS];
 
+  // EXACT WHEEL TIME
+  // The directed wheel cases keep the walker in step and have every event
+  // applied, and every timer filed, in the microsecond in which it was
+  // accepted. W is then now less the measured offset at each event and at
+  // each pop, and the model places every timer to the bucket. Each timer
+  // record is logged with the bucket it came from, for the walks to be
+  // compared with the model as sets.
+  bit wheel_exact = 0;
+  bit walk_log = 0;
+
+  typedef struct {
+    longint bucket;
+    int     conn;
+    bit     failed;
+  } walk_t;
+
+  walk_t walks_seen[$];
+  walk_t walks_expected[$];
+
   // BOUNDS OF THE WHEEL TIME
   // W follows now a tick at a time and never runs ahead of it. It falls behind
   // only by dropped ticks, which the tests that hold the walker allow for in
@@ -229,15 +248,18 @@ module kinghorn_rte_tb;
   endfunction
 
   function automatic longint w_lo();
+    if (wheel_exact) return now_us - w_offset_us;
     if (w_tracker_on && w_last >= 0) return w_last;
     return now_us - w_offset_us - w_spread_us;
   endfunction
 
   function automatic longint w_hi();
+    if (wheel_exact) return now_us - w_offset_us;
     return now_us - w_offset_us + 1 + apply_slack_us();
   endfunction
 
   function automatic longint now_hi();
+    if (wheel_exact) return now_us;
     return now_us + 1 + apply_slack_us();
   endfunction
 
@@ -365,6 +387,8 @@ module kinghorn_rte_tb;
   longint   last_unready = -100;
   longint   last_timer_record = -100;
   int       timeout_records = 0;
+  int       placed_pops = 0;       // timer records checked against the walk of their bucket
+  int       stranded_pops = 0;     // of those, records whose walk lay beyond the deadline
   int       failure_records = 0;
   int       fast_records = 0;
 
@@ -525,9 +549,16 @@ module kinghorn_rte_tb;
 
   // OUTPUT EVENTS
   // A timeout comes no earlier than the RTO less one bucket after the event
-  // that set its deadline, judged at the record's first presentation.
-  function automatic void check_timer_pop(int conn, string what, longint shown_us);
+  // that set its deadline, judged at the record's first presentation. Where
+  // the model follows the timer, W at the pop must also have reached the
+  // later of the deadline and the walk of the timer's bucket, and in the
+  // exact cases it must be that walk.
+  function automatic void check_timer_pop(int conn, string what, bit failed, longint shown_us);
     longint lateness;
+    longint fire_lo;
+    longint fire_hi;
+    longint shown_w = shown_us - w_offset_us;
+    bit     placed;
     if (!model.may_time_out(conn)) begin
       fail($sformatf("%s of conn %0d, which is closed or has nothing outstanding (%s)",
                      what, conn, conn_text(model.conns[conn])));
@@ -538,6 +569,18 @@ module kinghorn_rte_tb;
     if (shown_us < model.early_us[conn])
       fail($sformatf("%s of conn %0d at %0d us, before its deadline (earliest %0d us)",
                      what, conn, shown_us, model.early_us[conn]));
+    placed = model.fire_range(conn, fire_lo, fire_hi);
+    if (placed) placed_pops++;
+    if (placed && model.walk_lo[conn] > model.deadline_hi[conn]) stranded_pops++;
+    if (placed && shown_w < fire_lo)
+      fail($sformatf("%s of conn %0d at W %0d, before the walk of its bucket or its deadline (W %0d at the earliest)",
+                     what, conn, shown_w, fire_lo));
+    if (wheel_exact && !(placed && fire_lo == fire_hi))
+      fail($sformatf("%s of conn %0d at W %0d, for which the model has no exact walk (place %0d, W %0d to %0d)",
+                     what, conn, shown_w, model.place[conn], fire_lo, fire_hi));
+    else if (wheel_exact && shown_w != fire_lo)
+      fail($sformatf("%s of conn %0d at the walk of bucket %0d, expected %0d", what, conn, shown_w, fire_lo));
+    if (walk_log) walks_seen.push_back('{shown_w, conn, failed});
     if (w_tracker_on) early_checks.push_back('{conn, cycle, model.deadline_lo[conn]});
     if (late_check && now_us > model.due_hi(conn) + lag_bound_us + 2)
       fail($sformatf("%s of conn %0d at %0d us, later than its bound %0d us",
@@ -564,9 +607,10 @@ module kinghorn_rte_tb;
       timeout_records++;
       timeouts_seen[conn]++;
       last_timer_record = cycle;
-      check_timer_pop(conn, "timeout retransmit", rtx_first_us);
+      check_timer_pop(conn, "timeout retransmit", 0, rtx_first_us);
       if (!model.may_time_out(conn)) return;
-      r = model.timeout(conn, rtx_pop_lo_us - w_offset_us - w_spread_us, now_us - w_offset_us + 1, rtx_pop_lo_us, now_us + 1);
+      if (wheel_exact) r = model.timeout(conn, rtx_first_us - w_offset_us, rtx_first_us - w_offset_us, rtx_first_us, rtx_first_us);
+      else r = model.timeout(conn, rtx_pop_lo_us - w_offset_us - w_spread_us, now_us - w_offset_us + 1, rtx_pop_lo_us, now_us + 1);
       deadline_nominal[conn] = now_us + r.rto_us;
       missing_reported[conn] = 0;
       if (!r.has_rtx) fail($sformatf("conn %0d: expected a failure completion, saw %s", conn, rtx_text(rec)));
@@ -609,7 +653,7 @@ module kinghorn_rte_tb;
       failure_records++;
       failures_seen[conn]++;
       last_timer_record = cycle;
-      check_timer_pop(conn, "failure completion", cpl_first_us);
+      check_timer_pop(conn, "failure completion", 1, cpl_first_us);
       if (!model.may_time_out(conn)) return;
       r = model.timeout(conn, w_lo(), w_hi(), now_us, now_hi());
       if (!r.has_cpl) fail($sformatf("conn %0d: expected a timeout retransmit, saw %s", conn, cpl_text(rec)));
@@ -961,7 +1005,7 @@ module kinghorn_rte_tb;
   task automatic config_write(bit [11:0] addr, bit [31:0] value);
     bit [31:0] back;
     ahb.write_ok(addr, value);
-    model.write_config(addr, value, now_us, lag_bound_us);
+    model.write_config(addr, value, w_lo(), w_hi(), now_us, lag_bound_us);
     ahb.read_ok(addr, back);
     if (back !== cfg_read(model.cfg, addr))
       fail($sformatf("register 0x%03h reads 0x%08h after writing 0x%08h, expected 0x%08h",
@@ -1135,6 +1179,9 @@ module kinghorn_rte_tb;
     if (ack_rtx_count > 0) $display("FIGURE ack_rtx_cycles %0d", ack_rtx_max);
     note($sformatf("%0d sends and %0d ACKs accepted, %0d fast, %0d timeout, %0d failure records, %0d ACK latencies measured",
                    sends_accepted, acks_accepted, fast_records, timeout_records, failure_records, ack_rtx_count));
+    if (placed_pops > 0)
+      note($sformatf("%0d timer records checked against the walk of their bucket, %0d of them from a bucket beyond the deadline",
+                     placed_pops, stranded_pops));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -1356,7 +1403,7 @@ module kinghorn_rte_tb;
     ahb.back_to_back(write, addr, wdata, rdata, error, waits);
     foreach (addr[n]) begin
       back_to_back_waits += waits[n];
-      if (write[n]) model.write_config(addr[n], wdata[n], now_us, lag_bound_us);
+      if (write[n]) model.write_config(addr[n], wdata[n], w_lo(), w_hi(), now_us, lag_bound_us);
       expected = (addr[n] == REG_ID) ? ID_VALUE : cfg_read(model.cfg, addr[n]);
       if (error[n])
         fail($sformatf("back-to-back round %0d: %s of 0x%03h (transfer %0d) answered ERROR",
@@ -1743,7 +1790,7 @@ module kinghorn_rte_tb;
                        k, value, new_value, edges, old_value, new_value));
       end
       if (value === new_value) taken++;
-      model.write_config(REG_RTO_MIN, value, now_us, lag_bound_us);
+      model.write_config(REG_RTO_MIN, value, w_lo(), w_hi(), now_us, lag_bound_us);
       wait_cycles(rand_range(20, 200));
     end
     note($sformatf("write cut by the fabric reset: %0d of %0d writes took effect", taken, cuts));
@@ -1989,7 +2036,7 @@ module kinghorn_rte_tb;
                        k, value, cwnd_new, present_edge, cwnd_old));
       end
       if (value === cwnd_new) taken++;
-      if (value === cwnd_new || value === cwnd_old) model.write_config(REG_INIT_CWND, value, now_us, lag_bound_us);
+      if (value === cwnd_new || value === cwnd_old) model.write_config(REG_INIT_CWND, value, w_lo(), w_hi(), now_us, lag_bound_us);
     end
     note($sformatf("transfers presented in a fabric reset with the crossing idle: %0d of 10 taken", taken));
   endtask
@@ -2706,6 +2753,7 @@ module kinghorn_rte_tb;
       cand_state = start;
     end
     model.conns[conn] = cand_state;
+    model.forget_place(conn);
     foreach (cand_counts[i]) model.counters[i] += cand_counts[i];
     deadline_known[conn] = 0;
     manual[conn] = 0;
@@ -3064,6 +3112,316 @@ module kinghorn_rte_tb;
   // cycles or 18 timer slots, and at 64 times about 14 cycles or 4 slots,
   // against the walker's 2 for an empty bucket.
 
+  // EXACT CASES
+  // W = now - offset exactly: NOW, WALKER and NOW again are read until no
+  // tick falls between the two NOW reads. The walker must be at rest.
+  task automatic measure_exact_offset();
+    bit [31:0] now_first;
+    bit [31:0] walker;
+    bit [31:0] now_second;
+    int        tries = 0;
+    do begin
+      reg_read(REG_NOW, now_first);
+      reg_read(REG_WALKER, walker);
+      reg_read(REG_NOW, now_second);
+      tries++;
+    end while (now_first != now_second && tries < 8);
+    if (now_first != now_second) fail("no NOW, WALKER, NOW reads without a tick between them");
+    w_offset_us = longint'(14'(now_first[13:0] - walker[13:0]));
+    w_spread_us = 0;
+  endtask
+
+  task automatic exact_wheel(bit on);
+    if (on) measure_exact_offset();
+    else w_spread_us = 1;
+    wheel_exact = on;
+    model.exact = on;
+    walk_log = on;
+  endtask
+
+  // Waits for now to step, so that events queued next apply in that microsecond.
+  task automatic next_tick();
+    longint start = now_us;
+    while (now_us == start) @(posedge core_clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic tick_at(longint us);
+    wait_until_us(us - 1);
+    next_tick();
+    if (now_us != us) fail($sformatf("exact case: now is %0d us, expected %0d us", now_us, us));
+  endtask
+
+  // The events queued since the tick, and the filings they start, must be
+  // done before the next one, or W at them is not known.
+  task automatic end_of_tick(longint us, string what);
+    wait_inputs();
+    wait_cycles(APPLY_CYCLES + 60);
+    if (now_us != us) fail($sformatf("%s: the events of %0d us applied after the next tick", what, us));
+  endtask
+
+  task automatic wait_timeouts(int conn, int count, longint until_us, string what);
+    while (timeouts_seen[conn] < count && now_us < until_us) @(posedge core_clk);
+    if (timeouts_seen[conn] < count)
+      fail($sformatf("%s: conn %0d timed out %0d times by %0d us, expected %0d", what, conn, timeouts_seen[conn], now_us, count));
+  endtask
+
+  // The walk at which the model has the next pop of the connection fire,
+  // and whether it fails the connection.
+  function automatic void expect_walk(int conn);
+    longint lo;
+    longint hi;
+    int     backoff = model.conns[conn].backoff;
+    bit     failed = ((backoff == 7) ? 7 : backoff + 1) > model.cfg.retry_limit;
+    if (!model.fire_range(conn, lo, hi) || lo != hi)
+      fail($sformatf("conn %0d: the model has no exact walk (place %0d, W %0d to %0d)", conn, model.place[conn], lo, hi));
+    walks_expected.push_back('{lo, conn, failed});
+  endfunction
+
+  function automatic longint walk_key(walk_t walk);
+    return walk.bucket * 4096 + longint'(walk.conn) * 2 + longint'(walk.failed);
+  endfunction
+
+  function automatic string walk_text(longint key, longint origin);
+    return $sformatf("%s of conn %0d at bucket %0d (%0d us into the case)", key[0] ? "failure" : "timeout",
+                     (key / 2) % 2048, key / 4096, key / 4096 - origin);
+  endfunction
+
+  // Compares the timer records of each walk with the model's as sets, so
+  // the order of pops within a bucket is free.
+  function automatic void check_walks(string what, longint origin);
+    longint seen[$];
+    longint expected[$];
+    int     i = 0;
+    int     j = 0;
+    foreach (walks_seen[n]) seen.push_back(walk_key(walks_seen[n]));
+    foreach (walks_expected[n]) expected.push_back(walk_key(walks_expected[n]));
+    seen.sort();
+    expected.sort();
+    if (expected.size() == 0) fail($sformatf("%s: no walk expected", what));
+    while (i < seen.size() || j < expected.size()) begin
+      if (j >= expected.size() || (i < seen.size() && seen[i] < expected[j])) begin
+        fail($sformatf("%s: %s, which the model does not expect", what, walk_text(seen[i], origin)));
+        i++;
+      end else if (i >= seen.size() || expected[j] < seen[i]) begin
+        fail($sformatf("%s: no %s", what, walk_text(expected[j], origin)));
+        j++;
+      end else begin
+        i++;
+        j++;
+      end
+    end
+    for (int k = 0; k < expected.size(); ) begin
+      longint bucket = expected[k] / 4096;
+      int     pops = 0;
+      int     failures = 0;
+      while (k < expected.size() && expected[k] / 4096 == bucket) begin
+        pops++;
+        failures += int'(expected[k][0]);
+        k++;
+      end
+      note($sformatf("%s: walk of the bucket %0d us into the case, expected timeout records %0d, failure records %0d",
+                     what, bucket - origin, pops - failures, failures));
+    end
+    walks_seen.delete();
+    walks_expected.delete();
+  endfunction
+
+  // SEVERAL CONNECTIONS IN ONE BUCKET
+  // Fourteen connections are filed in the bucket 60 us after the start, four
+  // of them in bank 0, so the walk takes bank waits. Ten time out, one at the
+  // retry limit fails, one whose deadline an ACK moved 5 us later is filed
+  // again and times out at that bucket, one emptied and one closed go idle.
+  // The timer records of each walk must be the model's, in any order.
+  task automatic one_bucket();
+    int     failing = 1500;
+    int     moved = 1512;
+    int     emptied = 1513;
+    int     closed = 1514;
+    int     fresh[$] = '{1504, 1505, 1506, 1507, 1508, 1509, 1510, 1511, 1520, 1528};
+    longint start;
+
+    fast_timers(4);
+    config_write(REG_RETRY_LIMIT, 1);
+    open_conn(failing, 24'd0);
+    open_conn(moved, 24'd0);
+    open_conn(emptied, 24'd0);
+    open_conn(closed, 24'd0);
+    foreach (fresh[i]) open_conn(fresh[i], 24'd0);
+    wait_quiet();
+    exact_wheel(1);
+
+    // the failing connection times out at 20 us and fails at 60 us
+    next_tick();
+    start = now_us;
+    send_record(SEND_DATA, failing, 24'd0);
+    end_of_tick(start, "one bucket");
+    expect_walk(failing);
+    wait_timeouts(failing, 1, start + 30, "one bucket");
+    expect_walk(failing);
+
+    // the rest of the bucket
+    tick_at(start + 40);
+    foreach (fresh[i]) send_record(SEND_DATA, fresh[i], 24'd0);
+    send_record(SEND_DATA, moved, 24'd0);
+    send_record(SEND_DATA, moved, 24'd1);
+    send_record(SEND_DATA, emptied, 24'd0);
+    send_record(SEND_DATA, closed, 24'd0);
+    end_of_tick(start + 40, "one bucket");
+    tick_at(start + 45);
+    ack_record(moved, 24'd1, 64'h0, 8);
+    ack_record(emptied, 24'd1, 64'h0, 8);
+    send_record(SEND_CLOSE, closed, 24'd0);
+    end_of_tick(start + 45, "one bucket");
+    foreach (fresh[i]) expect_walk(fresh[i]);
+    expect_walk(moved);
+
+    // stop the second timeouts
+    foreach (fresh[i]) wait_timeouts(fresh[i], 1, start + 62, "one bucket");
+    foreach (fresh[i]) ack_q.push_back(ack_all(fresh[i], 20));
+    wait_timeouts(moved, 1, start + 67, "one bucket");
+    ack_q.push_back(ack_all(moved, 20));
+    wait_quiet();
+    if (failures_seen[failing] != 1) fail($sformatf("one bucket: conn %0d failed %0d times, expected once", failing, failures_seen[failing]));
+    check_walks("one bucket", start - w_offset_us);
+    check_tstate(failing, 0, "after it failed");
+    check_tstate(emptied, 0, "after the walk");
+    check_tstate(closed, 0, "after the walk");
+    check_tstate(moved, 2, "after its timeout");
+    exact_wheel(0);
+  endtask
+
+  // LOWERED FILING FLOOR
+  // With RTO_MIN at 200 us, three connections send at the start and are
+  // filed 200 buckets ahead, one of them for a deadline 350 us ahead. RTO_MIN
+  // then falls to 20 us, and ACKs at 30 and 100 us set deadlines of 50 and
+  // 120 us. Both timers stay in the bucket of 200 us and fire there, late,
+  // and once only: their next timeouts are filed with the new floor and come
+  // at their deadlines. The 350 us timer is filed again with the new floor
+  // and fires at its deadline, and a timer started after the write fires
+  // 20 us after it. A floor of 300 us then files a timer in a coarse bucket,
+  // which fires at the cascade once the floor is back at 20 us. Last, RTO_MAX
+  // lowers the floor from 200 to 60 us.
+  task automatic floor_falls();
+    int     late_first = 1536;
+    int     late_second = 1537;
+    int     far = 1538;
+    int     after_write = 1539;
+    int     late_max = 1544;
+    int     after_max = 1545;
+    int     late_coarse = 1552;
+    longint start;
+    longint cascade;
+
+    fast_timers(4);
+    config_write(REG_RETRY_LIMIT, 3);
+    config_write(REG_RTO_MIN, 200);
+    config_write(REG_INIT_SRTT, 2000);
+    config_write(REG_INIT_RTTVAR, 200);
+    open_conn(far, 24'd0);
+    fast_timers(4);
+    open_conn(late_first, 24'd0);
+    open_conn(late_second, 24'd0);
+    open_conn(after_write, 24'd0);
+    open_conn(late_max, 24'd0);
+    open_conn(after_max, 24'd0);
+    open_conn(late_coarse, 24'd0);
+    wait_quiet();
+    if (rto_base(model.conns[far], model.cfg) != 350) fail("lowered floor: the far connection's RTO is not 350 us");
+    exact_wheel(1);
+
+    // RTO_MIN
+    next_tick();
+    start = now_us;
+    send_record(SEND_DATA, late_first, 24'd0);
+    send_record(SEND_DATA, late_first, 24'd1);
+    send_record(SEND_DATA, late_second, 24'd0);
+    send_record(SEND_DATA, late_second, 24'd1);
+    send_record(SEND_DATA, far, 24'd0);
+    end_of_tick(start, "lowered RTO_MIN");
+    wait_until_us(start + 10);
+    config_write(REG_RTO_MIN, 20);
+    tick_at(start + 30);
+    ack_record(late_first, 24'd1, 64'h0, 8);
+    send_record(SEND_DATA, after_write, 24'd0);
+    end_of_tick(start + 30, "lowered RTO_MIN");
+    expect_walk(late_first);
+    expect_walk(after_write);
+    wait_timeouts(after_write, 1, start + 55, "lowered RTO_MIN");
+    ack_q.push_back(ack_all(after_write, 20));
+    tick_at(start + 100);
+    ack_record(late_second, 24'd1, 64'h0, 8);
+    end_of_tick(start + 100, "lowered RTO_MIN");
+    expect_walk(late_second);
+    expect_walk(far);
+    wait_timeouts(late_first, 1, start + 205, "lowered RTO_MIN");
+    wait_timeouts(late_second, 1, start + 205, "lowered RTO_MIN");
+    expect_walk(late_first);
+    expect_walk(late_second);
+    wait_timeouts(late_first, 2, start + 260, "lowered RTO_MIN");
+    wait_timeouts(late_second, 2, start + 260, "lowered RTO_MIN");
+    ack_q.push_back(ack_all(late_first, 20));
+    ack_q.push_back(ack_all(late_second, 20));
+    wait_timeouts(far, 1, start + 355, "lowered RTO_MIN");
+    ack_q.push_back(ack_all(far, 20));
+    wait_quiet();
+    check_walks("lowered RTO_MIN", start - w_offset_us);
+    check_conn(late_first);
+    check_conn(far);
+
+    // coarse bucket
+    config_write(REG_RTO_MIN, 300);
+    next_tick();
+    start = now_us;
+    send_record(SEND_DATA, late_coarse, 24'd0);
+    send_record(SEND_DATA, late_coarse, 24'd1);
+    end_of_tick(start, "coarse bucket");
+    cascade = start - w_offset_us + 300;
+    cascade = cascade - cascade % 256 + w_offset_us;
+    note($sformatf("coarse bucket: filed 300 us ahead, the cascade of its coarse bucket comes %0d us into the case", cascade - start));
+    wait_until_us(start + 5);
+    config_write(REG_RTO_MIN, 20);
+    tick_at(start + 10);
+    ack_record(late_coarse, 24'd1, 64'h0, 8);
+    end_of_tick(start + 10, "coarse bucket");
+    expect_walk(late_coarse);
+    wait_timeouts(late_coarse, 1, cascade + 5, "coarse bucket");
+    expect_walk(late_coarse);
+    wait_timeouts(late_coarse, 2, cascade + 60, "coarse bucket");
+    ack_q.push_back(ack_all(late_coarse, 20));
+    wait_quiet();
+    check_walks("coarse bucket", start - w_offset_us);
+
+    // RTO_MAX
+    config_write(REG_RTO_MIN, 200);
+    next_tick();
+    start = now_us;
+    send_record(SEND_DATA, late_max, 24'd0);
+    send_record(SEND_DATA, late_max, 24'd1);
+    end_of_tick(start, "lowered RTO_MAX");
+    wait_until_us(start + 10);
+    config_write(REG_RTO_MAX, 60);
+    tick_at(start + 20);
+    ack_record(late_max, 24'd1, 64'h0, 8);
+    send_record(SEND_DATA, after_max, 24'd0);
+    end_of_tick(start + 20, "lowered RTO_MAX");
+    expect_walk(late_max);
+    expect_walk(after_max);
+    wait_timeouts(after_max, 1, start + 85, "lowered RTO_MAX");
+    ack_q.push_back(ack_all(after_max, 20));
+    wait_timeouts(late_max, 1, start + 205, "lowered RTO_MAX");
+    expect_walk(late_max);
+    wait_timeouts(late_max, 2, start + 265, "lowered RTO_MAX");
+    ack_q.push_back(ack_all(late_max, 20));
+    wait_quiet();
+    check_walks("lowered RTO_MAX", start - w_offset_us);
+    check_conn(late_max);
+    exact_wheel(0);
+    config_write(REG_RTO_MIN, 20);
+    config_write(REG_RTO_MAX, 8000);
+    config_write(REG_RETRY_LIMIT, 6);
+  endtask
+
   // WALKER HELD
   // rtx_ready stays low for 1 ms, so credit records fill the retransmit queue
   // and the walker stops. A connection filed just before the hold fires once
@@ -3315,6 +3673,8 @@ module kinghorn_rte_tb;
 
   task automatic test_wheel();
     watchdog_cycles = 2000000;
+    one_bucket();
+    floor_falls();
     timeouts_under_backpressure();
     walker_hold();
     rto_falls();

@@ -423,6 +423,13 @@ package rte_ref_pkg;
     return diff;
   endfunction
 
+  // TIMER PLACE
+  localparam int PLACE_IDLE    = 0;
+  localparam int PLACE_FILED   = 1;
+  localparam int PLACE_UNKNOWN = 2;
+  localparam int LAG_LIMIT_US  = 32;
+  localparam longint NEVER      = 64'd1 << 40;
+
   // ENGINE MODEL
   // Holds every connection, the configuration and the counters. Timer bounds
   // are in absolute microseconds. The engine's deadline field lies in
@@ -430,6 +437,13 @@ package rte_ref_pkg;
   // timeout comes no earlier than early_us, the event's now plus the RTO less
   // one bucket, and is due by due_us plus the walker's lag, or by floor_hi if
   // a lowered filing floor left the connection in a later bucket.
+  //
+  // A filed timer is also followed to the walk that will pop it, [walk_lo,
+  // walk_hi] in W time. It fires at the first pop that finds its deadline
+  // passed, so at W no earlier than the later of its deadline and that walk.
+  // The walk lies beyond the deadline only when the filing floor fell after
+  // the filing. Where the model cannot follow the timer its place is unknown
+  // and only the deadline bounds apply.
   class rte_ref_model;
     int      capacity;
     cfg_t    cfg;
@@ -439,7 +453,16 @@ package rte_ref_pkg;
     longint  early_us[MAX_CONNS];
     longint  due_us[MAX_CONNS];
     longint  floor_hi[MAX_CONNS];
+    int      place[MAX_CONNS];
+    longint  walk_lo[MAX_CONNS];
+    longint  walk_hi[MAX_CONNS];
+    longint  filed_by[MAX_CONNS];      // W by which a start-queue filing is surely done
+    longint  empty_since[MAX_CONNS];   // W bound of the event that emptied the bitmap, or -1
     bit [31:0] counters[NUM_COUNTERS];
+
+    // Set by a bench that keeps W exact at every event, the walker in step
+    // (B = W) and each start-queue filing in the microsecond of its event.
+    bit      exact = 0;
 
     function new(int capacity_value);
       capacity = capacity_value;
@@ -456,6 +479,11 @@ package rte_ref_pkg;
         early_us[i] = 0;
         due_us[i] = 0;
         floor_hi[i] = 0;
+        place[i] = PLACE_IDLE;
+        walk_lo[i] = 0;
+        walk_hi[i] = 0;
+        filed_by[i] = 0;
+        empty_since[i] = 0;
       end
     endfunction
 
@@ -473,55 +501,166 @@ package rte_ref_pkg;
       due_us[conn] = now_hi + rto_us;
     endfunction
 
-    // A write that lowers the filing floor leaves connections filed up to the
-    // old floor ahead, so each may pop that late once.
-    function void write_config(bit [11:0] addr, bit [31:0] data, longint now_us, longint lag_us);
-      int old_floor = rto_floor(cfg);
-      cfg_write(cfg, addr, data);
-      if (rto_floor(cfg) < old_floor) begin
-        for (int i = 0; i < MAX_CONNS; i++) begin
-          if (floor_hi[i] < now_us + old_floor + lag_us + 1) floor_hi[i] = now_us + old_floor + lag_us + 1;
+    // WALKER BOUNDS
+    function longint walker_lo(longint w_lo);
+      return exact ? w_lo : w_lo - LAG_LIMIT_US;
+    endfunction
+
+    // FILING
+    // Files the timer by the filing rule with the walker in [b_lo, b_hi]. A
+    // target 256 or more ahead goes to a coarse bucket, which is popped at
+    // its cascade, the walk of the target with bits 7:0 cleared. A deadline
+    // that has passed is not expected here.
+    function void file_timer(int conn, longint b_lo, longint b_hi);
+      int     floor = rto_floor(cfg);
+      longint target_lo = (deadline_lo[conn] < b_lo + floor) ? deadline_lo[conn] : b_lo + floor;
+      longint target_hi = (deadline_hi[conn] < b_hi + floor) ? deadline_hi[conn] : b_hi + floor;
+      place[conn] = PLACE_FILED;
+      walk_lo[conn] = (target_hi - b_lo >= 256) ? target_lo - (target_lo % 256) : target_lo;
+      walk_hi[conn] = (target_lo - b_hi >= 256) ? target_hi - (target_hi % 256) : target_hi;
+    endfunction
+
+    // Plays the pops that the walker, now in [b_lo, b_hi], has surely made
+    // since the model last looked. A pop that finds the bitmap empty idles
+    // the timer, and one before the deadline files it again. A pop that may
+    // have been a timeout, or may not have happened yet, leaves the place
+    // unknown.
+    function void advance(int conn, longint b_lo, longint b_hi);
+      conn_t c = conns[conn];
+      while (place[conn] == PLACE_FILED && walk_lo[conn] <= b_hi) begin
+        if (walk_hi[conn] >= b_lo) begin
+          place[conn] = PLACE_UNKNOWN;
+          return;
         end
+        if (!c.open || c.bitmap == 0) begin
+          place[conn] = (empty_since[conn] >= 0 && empty_since[conn] < walk_lo[conn]) ? PLACE_IDLE : PLACE_UNKNOWN;
+          return;
+        end
+        if (walk_hi[conn] + (exact ? 0 : LAG_LIMIT_US) >= deadline_lo[conn]) begin
+          place[conn] = PLACE_UNKNOWN;
+          return;
+        end
+        file_timer(conn, walk_lo[conn], walk_hi[conn]);
       end
+    endfunction
+
+    // Earliest and latest W at which the next timeout can fire: the later of
+    // the deadline and the walk of the timer's bucket. Returns 0 where the
+    // place is unknown.
+    function bit fire_range(int conn, output longint lo, output longint hi);
+      lo = deadline_lo[conn];
+      hi = deadline_hi[conn];
+      if (place[conn] != PLACE_FILED) return 0;
+      if (walk_lo[conn] > lo) lo = walk_lo[conn];
+      if (walk_hi[conn] > hi) hi = walk_hi[conn];
+      return 1;
+    endfunction
+
+    // For a connection whose events the bench resolves itself.
+    function void forget_place(int conn);
+      place[conn] = PLACE_UNKNOWN;
+    endfunction
+
+    // CONFIGURATION WRITE
+    // A write that lowers the filing floor leaves each filed timer in its
+    // bucket, which may lie beyond a deadline set later. A timer whose place
+    // is followed fires there; for any other the old floor bounds it. A timer
+    // still in the start queue may be filed with either floor.
+    function void write_config(bit [11:0] addr, bit [31:0] data, longint w_lo, longint w_hi, longint now_us, longint lag_us);
+      int     old_floor = rto_floor(cfg);
+      longint b_lo = walker_lo(w_lo);
+      longint late;
+      for (int i = 0; i < MAX_CONNS; i++) advance(i, b_lo, w_hi);
+      cfg_write(cfg, addr, data);
+      if (rto_floor(cfg) >= old_floor) return;
+      for (int i = 0; i < MAX_CONNS; i++) begin
+        if (place[i] == PLACE_FILED) begin
+          if (filed_by[i] >= b_lo) begin
+            longint target = (deadline_lo[i] < b_lo + rto_floor(cfg)) ? deadline_lo[i] : b_lo + rto_floor(cfg);
+            if (target - (target % 256) < walk_lo[i]) walk_lo[i] = target - (target % 256);
+          end
+          late = walk_hi[i] + (now_us - w_lo) + lag_us + 1;
+        end else begin
+          late = now_us + old_floor + lag_us + 1;
+        end
+        if (floor_hi[i] < late) floor_hi[i] = late;
+      end
+    endfunction
+
+    // EVENTS
+    // Timer bookkeeping around one event of a connection, applied with W in
+    // [w_lo, w_hi]. A DATA record that restarts an idle timer queues it for
+    // filing; one that finds it filed leaves it in its bucket.
+    function void before_event(int conn, longint w_lo, longint w_hi);
+      advance(conn, walker_lo(w_lo), w_hi);
+    endfunction
+
+    function void after_event(int conn, bit was_empty, bit restart, longint w_lo, longint w_hi);
+      bit now_empty = !conns[conn].open || conns[conn].bitmap == 0;
+      // Without exact, the start queue can wait behind a busy walker for
+      // any time, so the filing gives no bound but the deadline.
+      if (restart && place[conn] == PLACE_IDLE) begin
+        filed_by[conn] = exact ? w_hi : NEVER;
+        file_timer(conn, walker_lo(w_lo), filed_by[conn]);
+      end
+      if (now_empty && !was_empty) empty_since[conn] = w_hi;
+      else if (!now_empty) empty_since[conn] = -1;
     endfunction
 
     function result_t send(bit [63:0] rec, longint w_lo, longint w_hi, longint now_lo, longint now_hi);
       result_t r;
       int conn = int'(rec[58:48]);
+      bit was_empty;
       if (conn >= capacity) begin
         r = '{default: 0};
         r.counter = ID_REJECTED;
         count(r);
         return r;
       end
+      before_event(conn, w_lo, w_hi);
+      was_empty = !conns[conn].open || conns[conn].bitmap == 0;
       r = apply_send(conns[conn], rec, cfg);
       count(r);
       if (r.set_deadline) set_deadline(conn, r.rto_us, w_lo, w_hi, now_lo, now_hi);
+      after_event(conn, was_empty, r.set_deadline, w_lo, w_hi);
       return r;
     endfunction
 
     function result_t ack(bit [127:0] rec, bit [23:0] t_acc, longint w_lo, longint w_hi, longint now_lo, longint now_hi);
       result_t r;
       int conn = int'(rec[58:48]);
+      bit was_empty;
       if (conn >= capacity) begin
         r = '{default: 0};
         r.counter = ID_REJECTED;
         count(r);
         return r;
       end
+      before_event(conn, w_lo, w_hi);
+      was_empty = !conns[conn].open || conns[conn].bitmap == 0;
       r = apply_ack(conns[conn], rec, t_acc, cfg);
       count(r);
       if (r.set_deadline) set_deadline(conn, r.rto_us, w_lo, w_hi, now_lo, now_hi);
+      after_event(conn, was_empty, 0, w_lo, w_hi);
       return r;
     endfunction
 
-    // A timeout retransmit or a failure seen at the ports. Returns the record
-    // the engine must have produced; the caller checks legality first.
+    // A timeout retransmit or a failure seen at the ports, popped with W in
+    // [w_lo, w_hi]. Returns the record the engine must have produced; the
+    // caller checks legality first. A timeout files the timer again from the
+    // walk that popped it, a failure leaves it idle.
     function result_t timeout(int conn, longint w_lo, longint w_hi, longint now_lo, longint now_hi);
       result_t r;
       r = apply_timeout(conns[conn], conn, cfg);
       count(r);
-      if (r.set_deadline) set_deadline(conn, r.rto_us, w_lo, w_hi, now_lo, now_hi);
+      if (r.set_deadline) begin
+        set_deadline(conn, r.rto_us, w_lo, w_hi, now_lo, now_hi);
+        file_timer(conn, walker_lo(w_lo), w_hi);
+        filed_by[conn] = w_lo - 1;
+      end else begin
+        place[conn] = PLACE_IDLE;
+        empty_since[conn] = w_hi;
+      end
       return r;
     endfunction
 

@@ -93,10 +93,15 @@ Open, and noticed:
   synchroniser that resolves a cycle late would tell them apart.
 - The crossing payload assertion reaches inside the block, which the sign-off
   bench does not allow. It runs in `make bench` and the simulator's runs only.
-- The bench checks timer firing within the lag bounds, not to the cycle, and
-  does not check the `link` field, the order of pops within a bucket, or the
-  exact late firing after the filing floor is lowered. The wheel time cannot
-  be read, so the bench bounds it from `NOW` and `WALKER`.
+- Under load the bench checks timer firing within the lag bounds, not to the
+  bucket. The wheel time cannot be read there, so the bench bounds it from
+  `NOW` and `WALKER`, and turns the late checks off while the walker is held.
+  Two directed cases of `test=wheel` keep the walker in step and check each
+  firing to the bucket against the model: one walk of fourteen connections
+  (timeouts, a failure, a refiling and two idle timers), compared as a set
+  because the pop order is free, and timers left in their fine or coarse
+  bucket when `RTO_MIN` or `RTO_MAX` lowers the filing floor. The `link` field
+  and the order of pops within a bucket are not checked.
 - The layer RC values are fitted to the routed block and must be fitted
   again after a netlist change.
 - The SRAM macros have typical-only timing views, so paths through them are
