@@ -10,18 +10,11 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 HANDOFF_CHECK_DIR := build/checks/handoff
 HANDOFF_CHECK_CORNERS ?= slow typical fast
 HANDOFF_SHIFT_CORNERS ?= slow fast
-HANDOFF_CHECK_PORTS ?= ack_valid ack_data[0] ack_data[64] ack_ready \
-  send_valid send_data[58] send_ready send_time[0] send_time[23] \
-  rtx_ready rtx_valid rtx_data[0] cpl_ready cpl_valid cpl_data[0] \
-  ahb_hsel ahb_haddr[2] ahb_hwdata[31] ahb_hreadyout ahb_hrdata[0] ahb_hresp \
-  scan_in[0] scan_in[7] scan_out[0] scan_out[7]
-HANDOFF_SHIFT_PORTS ?= scan_in[0] scan_in[7] scan_out[0] scan_out[7]
 HANDOFF_TOLERANCE_PS ?= 2
 HANDOFF_TOLERANCE_PCT ?= 1
-HANDOFF_WRAPPER_SDC ?= tests/handoff/chip_top.sdc
 
 HANDOFF_TIME_LIMIT ?= 600
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WRAPPER_SDC=$(HANDOFF_WRAPPER_SDC)
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WRAPPER_SDC=$(HANDOFF_WRAPPER_SDC) HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)"
 HANDOFF_TIMING = timeout $(HANDOFF_TIME_LIMIT) $(PNR_CMD) scripts/handoff_timing.tcl
 HANDOFF_COMPARE = HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) HANDOFF_TOLERANCE_PCT=$(HANDOFF_TOLERANCE_PCT) \
   tclsh scripts/handoff_compare.tcl
@@ -60,7 +53,7 @@ check-handoff:
 
 # PLANTED FAULTS
 # Each case is compared with the block's figures of the last check-handoff:
-# the slow view with the setup of ack_valid moved by 10 ps; a fast view
+# the slow view with the setup of one input moved by 10 ps; a fast view
 # written with the slow corner loaded as well, which needs the routed
 # database; the slow view in place of the fast one; a missing fast view; and
 # a block report with a line that the parser does not know.
@@ -85,14 +78,14 @@ check-handoff-detects:
 	@for corner in slow fast; do test -s $(HANDOFF_CHECK_DIR)/views/netlist_$$corner.rpt \
 	  -a -s $(HANDOFF_CHECK_DIR)/views/model_$$corner.rpt || { echo "run check-handoff first"; exit 1; }; done
 	@rm -rf $(HANDOFF_DETECT_DIR) && mkdir -p $(addprefix $(HANDOFF_DETECT_DIR)/,arc two_corners corners missing line)
-	@echo "== slow view with the setup of ack_valid moved by 10 ps"
-	@python3 -B tests/handoff/edit_arc.py --liberty $(HANDOFF_DIR)/$(DESIGN)_slow.lib --pin ack_valid \
+	@echo "== slow view with the setup of $(HANDOFF_FAULT_INPUT) moved by 10 ps"
+	@python3 -B tests/handoff/edit_arc.py --liberty $(HANDOFF_DIR)/$(DESIGN)_slow.lib --pin $(HANDOFF_FAULT_INPUT) \
 	  --timing-type setup_rising --shift 10 --output $(HANDOFF_DETECT_DIR)/arc/$(DESIGN)_slow.lib
 	@folder=$(HANDOFF_DETECT_DIR)/arc; \
 	$(call handoff_session,model,slow,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$$folder/$(DESIGN)_slow.lib); \
 	cp $(HANDOFF_CHECK_DIR)/views/netlist_slow.rpt $$folder/; \
 	$(call handoff_detect_compare,$$folder,slow)
-	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/arc,an edited arc,^FAIL slow ack_valid setup rise)
+	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/arc,an edited arc,^FAIL slow $(HANDOFF_FAULT_INPUT) setup rise)
 	@test $$(grep -c "^FAIL" $(HANDOFF_DETECT_DIR)/arc/compare.log) = 1 || { echo "the edited arc failed other figures too"; exit 1; }
 	@echo "== fast view written with both corners loaded"
 	@test -f $(BUILD_DIR)/final.odb || { echo "no $(BUILD_DIR)/final.odb to write a view from"; exit 1; }
@@ -103,14 +96,14 @@ check-handoff-detects:
 	cp $(HANDOFF_CHECK_DIR)/views/netlist_slow.rpt $(HANDOFF_CHECK_DIR)/views/netlist_fast.rpt \
 	  $(HANDOFF_CHECK_DIR)/views/model_slow.rpt $$folder/; \
 	$(call handoff_detect_compare,$$folder,slow fast)
-	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/two_corners,a view written with both corners loaded,^FAIL fast view's minimum period at core_clk)
+	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/two_corners,a view written with both corners loaded,^FAIL fast view's minimum period at $(firstword $(HANDOFF_CLOCKS)))
 	@echo "== slow view read as the fast one"
 	@folder=$(HANDOFF_DETECT_DIR)/corners; \
 	$(call handoff_session,model,fast,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_slow.lib); \
 	cp $(HANDOFF_CHECK_DIR)/views/netlist_slow.rpt $(HANDOFF_CHECK_DIR)/views/netlist_fast.rpt \
 	  $(HANDOFF_CHECK_DIR)/views/model_slow.rpt $$folder/; \
 	$(call handoff_detect_compare,$$folder,slow fast)
-	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/corners,a slow clock-to-output in the fast view,^FAIL fast view's clock-to-output at ack_ready)
+	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/corners,a slow clock-to-output in the fast view,^FAIL fast view's clock-to-output at $(HANDOFF_FAULT_OUTPUT))
 	@echo "== fast view missing"
 	@folder=$(HANDOFF_DETECT_DIR)/missing; \
 	$(call handoff_session,model,fast,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$$folder/$(DESIGN)_fast.lib); \
