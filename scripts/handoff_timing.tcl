@@ -156,8 +156,12 @@ if {$view eq "model"} {
 }
 
 # The clocks must be those of the mode that the constraints name.
-set mode_periods [dict get {model {1120 2500} netlist {1120 2500} shift {10000 10000}} $view]
-foreach clock {core_clk fab_clk} period $mode_periods {
+set clocks {}
+foreach {clock functional shift} $::env(HANDOFF_CLOCKS) {
+  lappend clocks $clock
+  dict set mode_periods $clock [expr {$view eq "shift" ? $shift : $functional}]
+}
+dict for {clock period} $mode_periods {
   set found [get_clocks -quiet $clock]
   if {[llength $found] != 1 || abs([get_property $found period] - $period) > 0.01} {
     error "$view at $corner: $clock is not a clock of $period ps"
@@ -171,7 +175,7 @@ foreach line $loaded {
 
 # MINIMUM PERIODS
 if {$view eq "model"} {
-  set periods [liberty_periods $liberty {core_clk fab_clk}]
+  set periods [liberty_periods $liberty $clocks]
 } elseif {$view eq "netlist"} {
   with_output_to_variable text {report_clock_min_period}
   set periods {}
@@ -184,7 +188,7 @@ if {$view eq "model"} {
   }
 }
 if {$view in {model netlist}} {
-  foreach clock {core_clk fab_clk} {
+  foreach clock $clocks {
     if {![dict exists $periods $clock]} {
       error "$view at $corner: no minimum period of $clock"
     }

@@ -58,3 +58,17 @@ LEC_CLOCKS := core_clk fab_clk
 LEC_CONSTANTS := scan_en=0 scan_mode=0
 LEC_REMOVED_PORTS := scan_out
 LEC_FAULT_REGISTER := u_host.hrdata_q[0]
+
+# HAND-OFF VIEWS
+# Ports compared per interface, the clocks with their periods in the
+# functional and shift modes, and the pins of the planted faults.
+HANDOFF_CHECK_PORTS ?= ack_valid ack_data[0] ack_data[64] ack_ready \
+  send_valid send_data[58] send_ready send_time[0] send_time[23] \
+  rtx_ready rtx_valid rtx_data[0] cpl_ready cpl_valid cpl_data[0] \
+  ahb_hsel ahb_haddr[2] ahb_hwdata[31] ahb_hreadyout ahb_hrdata[0] ahb_hresp \
+  scan_in[0] scan_in[7] scan_out[0] scan_out[7]
+HANDOFF_SHIFT_PORTS ?= scan_in[0] scan_in[7] scan_out[0] scan_out[7]
+HANDOFF_WRAPPER_SDC ?= tests/handoff/chip_top.sdc
+HANDOFF_CLOCKS := core_clk 1120 10000 fab_clk 2500 10000
+HANDOFF_FAULT_INPUT := ack_valid
+HANDOFF_FAULT_OUTPUT := ack_ready
