@@ -61,18 +61,18 @@ set scan(balance_tolerance) 1
 
 # WIRE RC BEFORE ROUTING
 # Resistance and capacitance per micron (kohm, fF) of each layer, fitted to
-# the extraction of the routed block by scripts/rc_correlation.tcl. The
-# capacitance moves by up to 7% on M4 and M7 with the netlist, so it is
-# fitted again after each change of the RTL. The signal value for placement
+# the extraction of the routed block by scripts/rc_correlation.tcl, last on
+# r22. The capacitance moves by up to 7% on M4 and M7 with the netlist, so it
+# is fitted again after each change of the netlist. The signal value for placement
 # is the mean of the layers weighted by routed length. Clock nets are routed
 # from M4 up and estimated on M5.
-set parasitics(layer,M2) {0.02971 0.2023}
-set parasitics(layer,M3) {0.03127 0.1648}
-set parasitics(layer,M4) {0.01803 0.1634}
-set parasitics(layer,M5) {0.01899 0.1865}
-set parasitics(layer,M6) {0.01187 0.1572}
-set parasitics(layer,M7) {0.01251 0.1473}
-set parasitics(signal) {0.01933 0.1678}
+set parasitics(layer,M2) {0.02969 0.2083}
+set parasitics(layer,M3) {0.03125 0.1647}
+set parasitics(layer,M4) {0.01802 0.1744}
+set parasitics(layer,M5) {0.01899 0.1848}
+set parasitics(layer,M6) {0.01187 0.1573}
+set parasitics(layer,M7) {0.01251 0.1507}
+set parasitics(signal) {0.01945 0.1708}
 set parasitics(clock_layer) M5
 
 # PLACEMENT
@@ -98,9 +98,10 @@ set clock(estimate) {
 set clock(estimate_derate) {0.95 1.05}
 
 # REPAIR
-# Setup and hold margins by stage, in ps, derived in doc/flow.rst.
-set timing(setup_margin,place) 94
-set timing(setup_margin,cts) 59
+# Setup and hold margins by stage, in ps, derived in doc/flow.rst from runs
+# r21 to r23.
+set timing(setup_margin,place) 99
+set timing(setup_margin,cts) 67
 set timing(setup_margin,route) 25
 set timing(setup_margin,eco) 10
 set timing(hold_margin,cts) 21
