@@ -278,7 +278,7 @@ ci-early: $(BUILD_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.def
 
 # What CI runs on every landing.
-ci: ci-function ci-flow lec lec-detects ci-early
+ci: check-library check-library-detects ci-function ci-flow lec lec-detects ci-early
 
 # The whole sign-off from a clean checkout, and the project's own checks beside it.
 signoff-run: $(BUILD_DIR)/final.odb $(GDS)
@@ -289,7 +289,7 @@ own-checks: $(BUILD_DIR)/final.odb
 	$(MAKE) scan-sim xcheck power-ratio checks check-floorplan
 
 signoff:
-	$(MAKE) -k signoff-run own-checks handoff
+	$(MAKE) -k signoff-run own-checks handoff check-handoff check-handoff-detects
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -106,7 +106,7 @@ set timing(setup_margin,route) 25
 set timing(setup_margin,eco) 10
 set timing(hold_margin,cts) 21
 set timing(hold_margin,route) 7
-set timing(hold_margin,eco) 2
+set timing(hold_margin,eco) 5
 
 # HOLD CELL CLASSES
 set hold_classes(macro_pins) {sram_address addr_in* sram_write_word wd_in* sram_enable {we_in* ce_in*}}
