@@ -351,28 +351,28 @@ if {$stage eq "floorplan"} {
 set on_chains 0
 set index 0
 set lengths [dict create]
-dict for {clock count} $target(chains) {
+dict for {chain_clock count} $target(chains) {
   for {set chain 0} {$chain < $count} {incr chain} {
     lassign [trace_chain $index] flops complete
     if {!$complete} {
       lappend scan_faults "chain $index does not reach $scan(out)\[$index\]"
     }
     set clocks [lsort -unique [lmap flop $flops {clock_port_of $flop}]]
-    if {$clocks ne [list $clock]} {
-      lappend scan_faults "chain $index is clocked by [join $clocks {, }], wanted $clock"
+    if {$clocks ne [list $chain_clock]} {
+      lappend scan_faults "chain $index is clocked by [join $clocks {, }], wanted $chain_clock"
     }
     if {[llength $flops] && [matches_any [[lindex $flops end] getName] $scan(never_last)]} {
       lappend scan_faults "chain $index ends on [[lindex $flops end] getName]"
     }
-    dict lappend lengths $clock [llength $flops]
+    dict lappend lengths $chain_clock [llength $flops]
     incr on_chains [llength $flops]
     incr index
   }
 }
-dict for {clock counts} $lengths {
+dict for {chain_clock counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   if {$spread > $scan(balance_tolerance)} {
-    lappend scan_faults "$clock chains differ by $spread flops ([join $counts {, }])"
+    lappend scan_faults "$chain_clock chains differ by $spread flops ([join $counts {, }])"
   }
 }
 set total [llength [scan_flops]]
@@ -382,7 +382,7 @@ if {$on_chains != $total} {
 if {$scan(chains) ne $target(chains)} {
   lappend scan_faults "chains set to $scan(chains)"
 }
-set chain_summary [join [lmap {clock counts} $lengths {format "%s %s" $clock [join $counts /]}] {; }]
+set chain_summary [join [lmap {chain_clock counts} $lengths {format "%s %s" $chain_clock [join $counts /]}] {; }]
 verdict scan_chains [expr {[llength $scan_faults] == 0}] \
   "$chain_summary[expr {[llength $scan_faults] ? ": [join [lrange $scan_faults 0 9] {; }]" : ""}]"
 

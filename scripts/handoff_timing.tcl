@@ -157,14 +157,14 @@ if {$view eq "model"} {
 
 # The clocks must be those of the mode that the constraints name.
 set clocks {}
-foreach {clock functional shift} $::env(HANDOFF_CLOCKS) {
-  lappend clocks $clock
-  dict set mode_periods $clock [expr {$view eq "shift" ? $shift : $functional}]
+foreach {clock_name functional shift} $::env(HANDOFF_CLOCKS) {
+  lappend clocks $clock_name
+  dict set mode_periods $clock_name [expr {$view eq "shift" ? $shift : $functional}]
 }
-dict for {clock period} $mode_periods {
-  set found [get_clocks -quiet $clock]
+dict for {clock_name period} $mode_periods {
+  set found [get_clocks -quiet $clock_name]
   if {[llength $found] != 1 || abs([get_property $found period] - $period) > 0.01} {
-    error "$view at $corner: $clock is not a clock of $period ps"
+    error "$view at $corner: $clock_name is not a clock of $period ps"
   }
 }
 
@@ -180,19 +180,19 @@ if {$view eq "model"} {
   with_output_to_variable text {report_clock_min_period}
   set periods {}
   foreach line [split [string trim $text] \n] {
-    if {[regexp {^(\S+) period_min = (-?[0-9.]+) fmax = \S+$} $line -> clock value]} {
-      lappend periods $clock $value
+    if {[regexp {^(\S+) period_min = (-?[0-9.]+) fmax = \S+$} $line -> clock_name value]} {
+      lappend periods $clock_name $value
     } elseif {![regexp {^\[INFO } $line]} {
       error "$view at $corner: minimum period line not understood: $line"
     }
   }
 }
 if {$view in {model netlist}} {
-  foreach clock $clocks {
-    if {![dict exists $periods $clock]} {
-      error "$view at $corner: no minimum period of $clock"
+  foreach clock_name $clocks {
+    if {![dict exists $periods $clock_name]} {
+      error "$view at $corner: no minimum period of $clock_name"
     }
-    lappend lines "period $clock [dict get $periods $clock]"
+    lappend lines "period $clock_name [dict get $periods $clock_name]"
   }
 }
 
