@@ -46,8 +46,12 @@ flow must source the SDC again after clock tree synthesis to pick it up. Note
 that synthesis must be allowed to read ``/opt/signoff``. Otherwise the helper
 is missing, and every port delay is dropped with only a warning.
 
-Every port delay has a minimum of 0 ps in both modes. Every input is driven by
-``BUFx4_ASAP7_75t_R``, the clock ports included, and every output drives 4 fF.
+Every port delay has a minimum of -25 ps in both modes. The chip's top level
+may clock its side of a port up to 25 ps away from the block's mean arrival,
+and this is the only hold margin that the block keeps for the chip; the flow
+repairs internal paths with its own, smaller margin (``doc/flow.rst``, Hold
+repair). Every input is driven by ``BUFx4_ASAP7_75t_R``, the clock ports
+included, and every output drives 4 fF.
 
 ==============================  =======  =====  ===========  ===========  ===========
 Ports                           Way      Clock  ``func``     ``shift``    Inside

@@ -24,14 +24,17 @@ Stages
      - Scan flops swapped in, timing-driven global placement, chains stitched
        by location, flow gates (constraints, endpoints, macros, supplies).
    * - ``place``
-     - Port buffers, design repair, setup repair with the placement margin,
-       legalization.
+     - Port buffers, design repair, hold repair of the port paths, setup
+       repair with the placement margin, legalization. Ideal clocks carry
+       the clock model.
    * - ``cts``
      - Clock gates placed, clock tree, constraints read again with the built
-       tree, setup and hold repair with the tree's margins.
+       tree, latency by class of sink reported, setup and hold repair with
+       the tree's margins.
    * - ``route``
      - Global route (it stops on any overflow), setup and hold repair on
-       global-route wires, detailed route, router DRC and antenna counts.
+       global-route wires that changes only the cells of failing paths,
+       detailed route, router DRC and antenna counts.
    * - ``final``
      - ECO repair on extracted wires, leakage recovery, fill, markers
        counted, database saved, then extraction to ``final.spef``.
@@ -103,7 +106,10 @@ Routing
 
 Signals use M2 to M7 (M1 holds only the cells' pins), and M8 and M9 carry
 only the power grid. Global routing must end without overflow, or the
-stage stops. The router's DRC markers and the antenna violations are counted
+stage stops. The router's log also gives the overflow after its main rounds
+and before its extra rounds (up to 19 tracks in r19 to r24), which the first
+extra round has always cleared; the final congestion report, from which
+detailed routing starts, has read zero in every run. The router's DRC markers and the antenna violations are counted
 after detailed routing and again after the ECO, in
 ``reports/route.markers.rpt`` and ``reports/final.markers.rpt``. ASAP7 has no
 antenna rules, so that count is zero by construction.
@@ -121,61 +127,225 @@ fit). The signal value is the mean of the layers weighted by routed length.
 The fitted values are entered in the block's setup, and the check holds the
 values in use to the next extraction within 5% on every layer.
 
-The resistance fit returns the extraction rules exactly. Capacitance depends
+On r24, with the values fitted on r22:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Layer
+     - Routed length
+     - R in use (ohm/um)
+     - R extracted
+     - C in use (fF/um)
+     - C extracted
+   * - M2
+     - 30,770 um
+     - 0.02969
+     - 0.02969
+     - 0.2083
+     - 0.2090 (-0.3%)
+   * - M3
+     - 54,781 um
+     - 0.03125
+     - 0.03125
+     - 0.1647
+     - 0.1664 (-1.0%)
+   * - M4
+     - 54,758 um
+     - 0.01802
+     - 0.01803
+     - 0.1744
+     - 0.1745 (0.0%)
+   * - M5
+     - 46,373 um
+     - 0.01899
+     - 0.01899
+     - 0.1848
+     - 0.1871 (-1.2%)
+   * - M6
+     - 94,231 um
+     - 0.01187
+     - 0.01188
+     - 0.1573
+     - 0.1589 (-1.0%)
+   * - M7
+     - 20,104 um
+     - 0.01251
+     - 0.01251
+     - 0.1507
+     - 0.1466 (+2.8%)
+   * - Signal
+     - 301,017 um
+     - 0.01945
+     - 0.01948
+     - 0.1708
+     - 0.1717 (-0.5%)
+
+The fit of r18 read M4's capacitance 6.3% low on r22, after the flow's
+changes moved the netlist, so it was fitted again. The resistance fit returns the extraction rules exactly. Capacitance depends
 on the neighbours. It moves by up to 4% between layouts of one netlist, and
 by up to 7% on M4 and M7 when the netlist changes, so the capacitance is
 fitted again after each change of the RTL (``runs/wire_rc.rst``). The kit's
 values were up to 56% off on resistance (M2) and up to 48% on capacitance
 (M7).
 
-Setup margins by stage
-----------------------
+Clock model at placement
+------------------------
 
-Placement times ideal clocks. After it, the tree adds insertion delay with
-5% derates on branches that part at the root, the hold buffers at the macro
-inputs go in, and each later repair gives away slack above its own margin
-for area. Each stage therefore repairs to a setup margin of its own, and
-reads its slack less that margin. ``make check-margins`` compares the 500
-worst setup endpoints of placement and of the clock tree stage with extracted
-timing of the routed block, and requires that no endpoint reads more than
-30 ps more optimistic than there. The margins below were chosen from that
-table over the runs in ``runs/stage_margins.rst``. The hold margin is larger
-after the tree than at global route, so that the hold cells at the macro
-inputs go in while the tree stage still reads their cost.
+Placement times ideal clocks, and the tree then adds 300 to 380 ps of
+insertion at the slow corner. The coarse gates stand at the ``core_clk``
+port, so their clock pins are reached 60 to 190 ps after the root, and the
+registers behind them over 300 ps after it. With every sink at zero, the
+paths into the gates' enables, the port paths and the paths between branches
+read at placement what they do not read after the tree. Before the tree the
+flow therefore gives each sink the latency that the tree builds for its
+class (``clock(estimate)`` in the block's setup):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 20 25 25
+
+   * - Class of sink
+     - Sinks
+     - Estimate (ps)
+     - Built in r24 (ps)
+   * - Registers
+     - 4,511
+     - 329.9
+     - 331.0 to 354.1
+   * - Macro clock pins
+     - 18
+     - 333.1
+     - 337.2 to 353.6
+   * - Macro gates
+     - 18
+     - 244.4
+     - 245.5 to 261.7
+   * - Port gates
+     - 9
+     - 65 to 166, by gate
+     - 93.3 to 191.9
+   * - Edge gates
+     - 2
+     - 211.6 and 270.6
+     - 199.4 and 286.3
+   * - ``fab_clk`` registers
+     - 109
+     - 77.9
+     - 78.3 to 78.9
+
+Each sink pin gets its own latency, because an ideal latency set on a gate's
+clock pin would otherwise pass to the registers behind it. The clock's own
+latency is that of its registers, so the port delays count from it, as they
+count from the mean arrival once the tree stands. Early and late values take
+the constraints' 5% clock derates, with no credit for a common path. The
+estimate is taken off once the tree is built, since a latency on a pin would
+override the tree's arrival there. The tree stage writes the built latency
+by class to ``reports/cts.clock_classes.rpt``, from which the estimate was
+taken (r19); the port gates get one value each, since their depth in the
+tree follows their fan-out.
+
+Margins by stage
+----------------
+
+Each stage repairs to a setup margin of its own and reads its slack less
+that margin. ``make check-margins`` compares the 500 worst setup endpoints
+of placement and of the tree stage with extracted timing of the routed block
+and requires that none reads more than 30 ps more optimistic there. A
+stage's setup margin is the mean optimism of its 500 worst endpoints against
+sign-off plus three deviations, pooled over r21 to r23 (1,500 endpoints a
+stage):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
 
    * - Stage
-     - Setup margin
-     - Hold margin
+     - r21 mean + 3 dev.
+     - r22 mean + 3 dev.
+     - r23 mean + 3 dev.
+     - Pooled, margin
    * - Placement
-     - 250 ps
-     - none
+     - 46.6 + 48.0 ps
+     - 50.3 + 39.9 ps
+     - 47.1 + 63.0 ps
+     - 48.0 + 51.3 = 99 ps
    * - Clock tree
-     - 75 ps
-     - 25 ps
-   * - Global route
-     - 25 ps
-     - 5 ps
-   * - ECO on extracted wires
-     - 10 ps
-     - 5 ps
+     - 28.7 + 30.9 ps
+     - 11.9 + 48.0 ps
+     - -6.0 + 20.4 ps
+     - 11.5 + 54.9 = 67 ps
+
+The margins after the tree are kept from the earlier table
+(``runs/stage_margins.rst``): 25 ps at global route and 10 ps in the ECO,
+which times sign-off's own extraction. On r24, built with the margins above,
+the check reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 18 34
+
+   * - Stage
+     - Margin
+     - Mean optimism
+     - Mean + 3 dev.
+     - Largest after margin
+   * - Placement
+     - 99 ps
+     - 40.2 ps
+     - 92.8 ps
+     - -25.6 ps, 0 of 500 over 30 ps
+   * - Clock tree
+     - 67 ps
+     - 18.0 ps
+     - 89.1 ps
+     - -8.7 ps, 0 of 500 over 30 ps
+
+The losses between stages show where the optimism arises. On r24 the 500
+worst endpoints of placement lose 9.2 ps on average (deviation 6.9 ps) when
+the tree is built; the largest loss, 98.5 ps, is at the enable of a port gate
+whose depth the estimate misses. From the tree to global route they lose
+6.5 ps (deviation 19.7 ps). The rest of the optimism is slack that later
+repairs and the leakage recovery give away.
+
+Hold repair
+-----------
+
+Hold is repaired where each class of path can be judged:
+
+- Port paths carry the chip's hold margin in the constraints (every port
+  minimum is -25 ps). They are repaired at placement, with paths between
+  registers set aside, so that setup repair sees the cost of their cells.
+- Paths between registers are repaired after the tree, with a margin of
+  21 ps. The largest optimism of the tree stage's 500 worst hold endpoints
+  against sign-off was 20.2 ps (r19c, built with a 4 ps margin), and
+  21.2 ps on r24; the mean is under 1 ps.
+- At global route the margin is 7 ps, the largest optimism measured there
+  (6.6 ps), and in the ECO 2 ps, on sign-off's extraction.
+
+The repair changes only the ends that miss their margin: the router's repair
+otherwise pads ends that meet it narrowly. After the tree only the cells of
+failing paths change, since a repair that resizes every cell for area took
+the hold slack of the tree stage. ``make check-hold-cells`` counts the hold
+cells by the class of the worst hold path through each
+(``runs/closure_rework.rst``).
 
 Leakage recovery
 ----------------
 
 At the slow corner over a third of the idle cell power is leakage. After the
 ECO's route, the wires are extracted again and every cell whose outputs keep
-more than 75 ps of setup slack moves to the next slower threshold voltage
+more than 110 ps of setup slack moves to the next slower threshold voltage
 (SLVT to LVT, LVT to RVT), largest slack first. Each cell's slack is read
-again just before its move, so the moves already made on its paths count. A
-path then loses at most the step of its last move below 75 ps; in r18 the worst
-slack ended at 43.8 ps, above the 40 ps margin. Two rounds are run, so a cell
-can move twice. The flavours share footprint and pins, so
-no wire changes. If the worst slack ended under the margin, every move would
-be undone. The flow's own power recovery was tried first and works on all
+again just before its move, so the moves already made on its paths count,
+and a move that leaves the cell's paths more than 10 ps under the threshold
+is taken back. Two rounds are run, so a cell can move twice. The flavours
+share footprint and pins, so no wire changes. If the worst slack ends under
+both the 40 ps margin and where it started, the last moves are undone, a
+hundred at a time. The threshold was 75 ps until r18. At 75 ps the recovery
+took paths that placement had read at 200 ps down to 45 ps, more than the
+margin check allows; at 110 ps it keeps them within it. The flow's own power recovery was tried first and works on all
 paths at once, kept or taken back whole, which left either 10 ps or nothing.
 The procedure is ``recover_leakage`` in ``flow/lib/leakage.tcl``; the block's
 setup file gives the margin, the threshold, the rounds and the flavour order.
@@ -230,6 +400,12 @@ run against a limit that it must miss, and each fails when it cannot run.
      - The 500 worst endpoints of placement and of the tree stage, less
        each stage's margin, against the routed block at the slow corner.
      - ``MARGIN_LIMIT_PS=30`` (requirements, flow demonstrations)
+   * - ``check-hold-cells``
+     - Hold cells of the routed block by the class of the worst hold path
+       through each (SRAM address, write word and enables, scan shift and
+       enable, port inputs and outputs, crossings, other), at the fast
+       corner with the scan enable free.
+     - ``HOLD_CELL_LIMIT=1800``, half of r18's hold cells
    * - ``check-reset``
      - Every pin that a reset pin reaches within a cycle, timed with the
        preset and clear arcs enabled: only the synchronisers' own pins and

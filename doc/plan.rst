@@ -917,7 +917,7 @@ Sizes and margins
    * - North row width
      - 246.39 um
    * - Die size and cell count
-     - 243.972 x 163.89 um (frozen with the RTL); 18,450 cells after synthesis
+     - 243.972 x 163.89 um (frozen with the RTL); 18,432 cells after synthesis as sign-off counts them (planned size; ceiling 37,000)
    * - Starting utilisation, outline
      - 52%, 1.5:1
    * - RD stage
@@ -932,3 +932,7 @@ Sizes and margins
      - at most 15% of full load
    * - SLVT share
      - at most 35% of cells
+   * - Setup margins, placement and tree
+     - 99 ps and 67 ps, from the measured spread (``flow.rst``)
+   * - Hold margins, ports and after the tree
+     - 25 ps at the ports (constraints), 21 ps inside

@@ -200,7 +200,7 @@ area without taps.
      - +254.0 / +33.8 / +54.6
      - 0
      - +18.6
-     - 3
+     - 0 (3)
      - 0
      - 54.6%, 3,438 um²
      - ``review_fixes.rst``
@@ -210,10 +210,126 @@ area without taps.
      - +254.0 / +33.8 / +43.4
      - 0
      - +18.6
-     - 3
+     - 0 (3)
      - 0
      - 54.6%, 3,438 um²
      - ``review_fixes.rst``
+   * - r19a
+     - working tree
+     - final
+     - +86.4 / +10.4 / +40.8
+     - 0
+     - +8.6
+     - 0
+     - -
+     - -
+     - ``closure_rework.rst``
+   * - r19b
+     - working tree
+     - final
+     - +106.3 / +6.3 / +39.1
+     - 0
+     - +6.4
+     - 0
+     - -
+     - -
+     - ``closure_rework.rst``
+   * - r19c
+     - working tree
+     - final
+     - +97.3 / +20.5 / +43.7
+     - 0
+     - +3.0
+     - 0
+     - -
+     - -
+     - ``closure_rework.rst``
+   * - r19d
+     - working tree
+     - final
+     - +88.9 / +9.7 / +39.8
+     - 0
+     - +4.4
+     - 0
+     - -
+     - -
+     - ``closure_rework.rst``
+   * - r19e
+     - working tree
+     - final
+     - +94.5 / +23.2 / +36.7
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 54.1%, 3,246 um²
+     - ``closure_rework.rst``
+   * - r20
+     - working tree
+     - final
+     - +107.4 / +38.3 / +75.1
+     - 0
+     - +6.2
+     - 0
+     - -
+     - -
+     - ``closure_rework.rst``
+   * - r21
+     - working tree
+     - final
+     - +109.8 / +78.6 / +80.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 54.2%, 3,255 um²
+     - ``closure_rework.rst``
+   * - r22
+     - db511da
+     - final
+     - +105.7 / +66.3 / +77.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 54.1%, 3,247 um²
+     - ``closure_rework.rst``
+   * - r23
+     - working tree
+     - final
+     - +100.1 / +32.0 / +51.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 54.2%, 3,253 um²
+     - ``closure_rework.rst``
+   * - r24
+     - 350bb12
+     - final
+     - +110.1 / +32.2 / +82.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 54.2%, 3,258 um²
+     - ``closure_rework.rst``
+   * - r25
+     - 014325b
+     - final
+     - +110.1 / +32.2 / +82.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 54.2%, 3,258 um²
+     - ``closure_rework.rst``
+
+Overflow is that of the router's final congestion report. For r17 and r18
+the count after the router's main rounds is given in brackets; the record
+first read it as the final one. From r19 the hold figure is the flow's own,
+both corners in one session; r19a to r20 kept no database, so their area is
+not given, nor their router markers. r19a to r24 are described in ``closure_rework.rst``.
 
 r7 and r8 include a top-level RTL in which the fabric reset reaches two AHB
 outputs through logic. Without those two endpoints r8 has +44.8 ps at the
@@ -294,9 +410,26 @@ Sign-off runs
        and the hand-off views; the final DEF equals r18's byte for byte
      - ``review_fixes.rst``
 
-``signoff.csv`` holds the main figures of S9 and is written by
+   * - S11
+     - r22 (commit db511da)
+     - the whole run after the closure rework: every check passes but
+       ``record``, since the cell area fell 5.6% from S9's (3,246.7 um²
+       against 3,437.8); setup +73.1 ps, hold +2.8 ps (FF)
+     - ``closure_rework.rst``
+   * - S12
+     - r24 (commit 350bb12)
+     - the whole run with ``--record``: SIGNOFF PASS, 28 checks; setup
+       +87.9 ps, shift +99.1 ps, hold +0.05 ps (FF), which led to r25
+     - ``closure_rework.rst``
+   * - S13
+     - r25 (commit 014325b)
+     - the whole run with ``--record``: SIGNOFF PASS, 28 checks; setup
+       +87.9 ps, shift +99.1 ps, hold +4.8 ps (FF), IR 2.11%
+     - ``closure_rework.rst``
+
+``signoff.csv`` holds the main figures of S13 and is written by
 ``signoff run signoff/kinghorn_rte.toml --record``; later sign-off runs are
 held within 2% of it.
 
-The layout picture (``kinghorn_rte.png``) is of r18, made by
+The layout picture (``kinghorn_rte.png``) is of r25, made by
 ``make runs/kinghorn_rte.png``.

@@ -1,7 +1,8 @@
 Setup margins by stage
 ======================
 
-Runs r1 to r16 (working tree).
+Runs r1 to r16 (working tree). The margins chosen here held until r18; from
+r19 on they are derived from the measured spread (``closure_rework.rst``).
 
 Cause
 -----

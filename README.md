@@ -18,30 +18,30 @@ rules and resets), `integration.rst`, `design_review.rst`, `constraints.rst`,
 
 ## Targets and results
 
-Figures come from layout r18, built by commit e802991 from a clean checkout,
-its sign-off run S9 (`runs/review_fixes.rst`), the bench and function checks
-of the same RTL, and the project's own checks on that layout.
+Figures come from layout r25, built by commit 014325b, its sign-off run S13
+(`runs/closure_rework.rst`), the bench and function checks of the same RTL,
+and the project's own checks on that layout.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, functional | 1.12 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +57.0 ps (SS), +215.1 ps (TT), +286.6 ps (FF) | sign-off `slack` |
-| Hold | 8 ps uncertainty, every corner, FF included | +18.8 ps (FF), +25.2 ps (TT), +36.1 ps (SS) | sign-off `slack` |
+| Core clock, functional | 1.12 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +87.9 ps (SS), +233.5 ps (TT), +301.7 ps (FF) | sign-off `slack` |
+| Hold | 8 ps uncertainty, every corner, FF included | +4.8 ps (FF), +17.9 ps (TT), +32.5 ps (SS); 1,495 hold cells, under half of r18's 3,608 (`make check-hold-cells`) | sign-off `slack` |
 | Fabric clock | 2.5 ns, asynchronous to the core | met in the same runs; crossings bounded at 1.12 ns | sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz | setup +69.7 ps (SS), hold +18.8 ps (FF) | sign-off `slack` (shift) |
-| Port budgets and edges | ACK 560 ps in, send 450, retransmit 450, completions 500, AHB 1.25 ns; ACK west, send and retransmit east, the rest south | budgets as limited, port skew 15.8 ps at SS; pins on their edges | sign-off `sdc`, `clocks`; `make check-floorplan` |
-| Core skew | within 80 ps over all `core_clk` sinks | 31.9 ps at SS, 23.0 ps at typical, with the 18 macro clock pins | `make check-clock` |
-| Macro clock-pin slew | 60 ps at typical | 19.3 ps | `make check-clock` |
-| Outline and utilisation | 1.5:1, 52% at the start | core 239.652 x 159.57 um, die 243.972 x 163.89 um; 52.2% at the floorplan, 54.6% routed | `make check-floorplan`; sign-off `placement` |
+| Scan shift | 100 MHz | setup +99.1 ps (SS), hold +4.8 ps (FF) | sign-off `slack` (shift) |
+| Port budgets and edges | ACK 560 ps in, send 450, retransmit 450, completions 500, AHB 1.25 ns; ACK west, send and retransmit east, the rest south | budgets as limited, minimum delays of -25 ps for the chip's hold margin, port skew 12.3 ps at SS; pins on their edges | sign-off `sdc`, `clocks`; `make check-floorplan` |
+| Core skew | within 80 ps over all `core_clk` sinks | 33.4 ps at SS, 21.6 ps at typical, 17.9 ps at FF, with the 18 macro clock pins | `make check-clock` |
+| Macro clock-pin slew | 60 ps at typical | 19.1 ps | `make check-clock` |
+| Outline and utilisation | 1.5:1, 52% at the start | core 239.652 x 159.57 um, die 243.972 x 163.89 um; 52.2% at the floorplan, 54.2% routed | `make check-floorplan`; sign-off `placement` |
 | Layers | signals M1 to M7, power M8 and M9 | as required | sign-off `routing`; `make check-floorplan` |
 | Static IR drop | within 3% per rail | 2.11% on VDD, 1.58% on VSS (14.7 mV at 0.7 V), fed at bumps with the SRAM estimates | sign-off `ir` (bump feeds, SRAM power estimates) |
-| SLVT share | at most 35% of cells | 1.7% at the end (19.6% at placement) | `make check-cells` |
-| Idle standard-cell power | at most 15% of full load | 10.5% at typical (0.702 of 6.679 mW); 11.8% at SS, reported only | `make power-ratio` |
+| SLVT share | at most 35% of cells | 2.8% at the end (12.6% at placement, 21 to 24% with the old 250 ps margin) | `make check-cells` |
+| Idle standard-cell power | at most 15% of full load | 10.85% at typical; 12.28% at SS, reported only | `make power-ratio` |
 | Line rate | one send record and one ACK a frame (goal 990 permille) | 1000 permille | bench `test=workload` |
 | ACK to retransmit request | within 11 cycles | 10 cycles | bench, largest over the runs |
-| Layer RC before routing | within 5% per layer of extraction | within 2.6% on every layer, resistance and capacitance | `make check-rc` |
-| Stage setup margins | 500 worst endpoints at most 30 ps optimistic at placement and after the tree | largest 1.4 ps (placement, margin 250 ps) and 16.7 ps (tree, margin 75 ps) | `make check-margins` |
+| Layer RC before routing | within 5% per layer of extraction | within 2.8% on every layer, resistance and capacitance (fitted on r22) | `make check-rc` |
+| Stage setup margins | 500 worst endpoints at most 30 ps optimistic at placement and after the tree | largest -25.6 ps (placement, margin 99 ps) and -8.7 ps (tree, margin 67 ps), margins from the measured spread (`doc/flow.rst`) | `make check-margins` |
 | DRC, LVS | clean | 0 markers beyond the stock classes; LVS clean | sign-off `drc`, `lvs` |
-| Size | planned 18,432 cells after synthesis (corrected from the first estimate of about 50,000; locked ceiling 37,000) | 18,450 cells after synthesis, 25,758 placed cells (see `runs/synthesis_size.rst`) | synthesis, sign-off `size` |
+| Size | planned 18,432 cells after synthesis (corrected from the first estimate of about 50,000; locked ceiling 37,000) | 18,432 cells after synthesis as sign-off counts them, 23,000 placed cells (see `runs/synthesis_size.rst`) | synthesis, sign-off `size` |
 | Verification | sign-off bench, coverage and mutant bars | 12 runs pass; 99.7% of lines, 98.9% of branches; 29 of 30 mutants and 20 of 20 in control logic | sign-off `bench`, `coverage`, `mutants` |
 
 ## Status
@@ -51,12 +51,14 @@ The RTL was frozen with it and changed once since, for four faults of the
 second design review (R12, R14, R15 and R16 in `doc/design_review.rst`).
 
 The sign-off command gives **SIGNOFF PASS** (28 checks passed; frozen, antenna,
-rebuilt, levels and faults not applicable) on layout r18, in the recording run
-S9, whose figures stand in `runs/signoff.csv`. `make signoff`, run as one
-command on a clean checkout of commit bc3ed53, rebuilt that layout byte for
-byte, gave SIGNOFF PASS again with every figure within the record, passed the
-own checks listed above and wrote the hand-off views, in 22 minutes (S10).
-The reset check shows that no register follows a reset pin within a cycle.
+rebuilt, levels and faults not applicable) on layout r25, in the recording run
+S13, whose figures stand in `runs/signoff.csv`. Placement now times the clock
+as the tree builds it, each stage's setup margin is the measured spread of its
+500 worst endpoints against sign-off (99 ps at placement, was 250), and hold
+is repaired by class where it arises: 1,495 hold cells against r18's 3,608.
+Global routing ends with no overflow (`runs/closure_rework.rst`).
+
+RELEASE_STATUS
 
 Closed:
 
@@ -70,8 +72,13 @@ Closed:
   recovery after the ECO;
 - the project's own checks: scan shift through every chain, four-state reset
   check, reset assertion check, idle power ratio, clock skew with the macro
-  pins, SLVT share, layer RC correlation, stage margin table, floorplan and
-  scan targets, equivalence of the placed netlist with the RTL.
+  pins, SLVT share, layer RC correlation, stage margin table, hold cells by
+  class, floorplan and scan targets, equivalence of the placed netlist with
+  the RTL, the hand-off views read as the chip reads them, and the library
+  check that the flow names nothing of the block;
+- a flow library that a new block starts from with its own setup,
+  floorplan, clock and ECO files (`doc/flow.rst`, Starting a new block; a
+  trial block in `runs/new_block_trial.rst`).
 
 Open, and noticed:
 
@@ -104,6 +111,13 @@ Open, and noticed:
   and the order of pops within a bucket are not checked.
 - The layer RC values are fitted to the routed block and must be fitted
   again after a netlist change.
+- The hold margins at global route and in the ECO are derived; the setup
+  margins at global route (25 ps) and in the ECO (10 ps) are kept from the
+  earlier table and were not derived again.
+- The clock estimate at placement misses single port gates by up to 26 ps,
+  and the enable of one of them loses 98.5 ps when the tree is built; the
+  tree stage repairs it. Its cause was not traced.
+- Sign-off hold is +4.8 ps at FF, on a scan input path from `scan_in`.
 - The SRAM macros have typical-only timing views, so paths through them are
   estimates (10% derate).
 
@@ -113,10 +127,11 @@ The test command, which CI runs on every landing:
 
     $ make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), the flow through global placement with the floorplan and scan check
-and the reset assertion check, the equivalence proof of that netlist against
-the RTL, and the sign-off command's early run on the placed design.
+It runs the library check, the sign-off command's function checks (lock,
+design, bench, coverage, mutants), the flow through global placement with the
+floorplan and scan check and the reset assertion check, the equivalence proof
+of that netlist against the RTL, and the sign-off command's early run on the
+placed design.
 
 Other targets:
 
@@ -125,8 +140,8 @@ Other targets:
 | `make final` | synthesis through routing and the ECO stage (`build/kinghorn_rte/final.*`) |
 | `make gds`, `make handoff` | GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/kinghorn_rte/handoff/` |
 | `make check-handoff` | the hand-off views read as the chip reads them and compared with the block's own timing (`runs/handoff_views.rst`) |
-| `make signoff` | the whole sign-off from a clean checkout, with the project's own checks and the hand-off views |
-| `make own-checks` | scan shift through every chain, four-state reset check, idle power ratio, clock skew, SLVT share, layer RC correlation, stage margins, reset assertion, floorplan check, the seven-bank run |
+| `make signoff` | the whole sign-off from a clean checkout, with the project's own checks, the hand-off views and their check |
+| `make own-checks` | scan shift through every chain, four-state reset check, idle power ratio, clock skew, SLVT share, layer RC correlation, stage margins, hold cells by class, reset assertion, floorplan check, the seven-bank run |
 | `make check-library` | searches the flow, scripts and tools for any name of the block (see `doc/flow.rst`, Starting a new block) |
 | `make bench` | every bench run in the simulator of `tests/run_bench.sh` |
 | `make model` | the two Murphi models (outside CI; needs the Debian package `rumur`) |
