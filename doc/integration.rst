@@ -13,10 +13,10 @@ interface specification. How the block is built is described in the Kinghorn-RTE
 design specification. These notes cover what the chip must provide and may
 assume.
 
-Every figure below names the run it comes from. The sign-off figures are
-those of S9 on layout r18. The figures of the hand-off views come from the
-hand-off check on a build of commit 6da2d41 whose flow figures equal r18's
-(``runs/handoff_views.rst``).
+Every figure below names the run it comes from. The layout is r25 (commit
+014325b), and the sign-off figures are those of S13 on it. The block's own
+figures come from the own checks on r25, and those of the hand-off views from
+the hand-off check on r25 (``runs/handoff_views.rst``).
 
 Placement of the two copies
 ---------------------------
@@ -39,8 +39,8 @@ mirrored instance has been timed or checked.
 
 The block uses M1 to M7 for its signals and M8 and M9 for its grid over its
 whole area. Its abstract obstructs each layer only where the block has metal,
-which covers about 92% of the outline on M1 and M2, 62% on M3 and M6, 72% on
-M4, 30% on M5, 23% on M7 and 18% on M8 and M9 (hand-off check). The block was
+which covers about 92% of the outline on M1 and M2, 61% on M3, 70% on M4, 31%
+on M5, 64% on M6, 23% on M7 and 18% on M8 and M9 (r25's LEF). The block was
 extracted and timed with nothing above it, so the chip places a routing
 blockage over the outline on M1 to M7 and routes its signals around the
 block. Room for them must be left between a copy and its neighbours, most of
@@ -51,8 +51,8 @@ Pins
 
 On the west and east edges the pins sit beside the logic band, in the lowest
 35 um or so of each edge (about 25 um of pins on the west and 30 um on the
-east). The meaning of each port is given in the "Ports" section of the
-interface specification.
+east, r25's LEF). The meaning of each port is given in the "Ports" section of
+the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +115,15 @@ interface specification.
 
 The external delays are the chip's share of each cycle. They count from the
 mean clock arrival at the block's registers (see `Clocks`_), and the block
-closes its part against them. The minimum external delay is 0 for all ports.
-The block's hold checks assume that an input changes no earlier than the clock
-edge at its registers, and the chip must keep to that. Data inputs land on a
-flop near their edge, and outputs leave a flop.
+closes its part against them. The minimum external delay is -25 ps for all
+ports, in the functional and the shift constraints alike. This is the chip's
+hold margin at the ports. The block meets hold at every port while the chip
+clocks its side of the port up to 25 ps away from the block's mean arrival,
+earlier or later. An input may therefore change up to 25 ps before that
+arrival, and an output holds its value until 25 ps after it. S13 met hold
+with these minimums at every corner, closest at +4.8 ps from ``scan_in[2]``
+at FF. A chip register clocked further away needs hold repair on the chip's
+side. Data inputs land on a flop near their edge, and outputs leave a flop.
 
 All event ports are valid/ready. During a core reset and the initialisation
 sweep that follows it, ``ack_ready``, ``send_ready``, ``rtx_valid`` and
@@ -149,9 +154,10 @@ Both clocks enter on the south edge. The root of the ``core_clk`` tree sits
 there, under the logic band, and the block buffers and gates its tree from
 the pin. The chip balances its tree to the block's registers, not to the
 pin: the pin is a sink whose insertion delay is the block's own tree, and a
-chip register that exchanges data with the block must see its clock when the
-block's registers see theirs. The core skew inside the block is 31.9 ps at SS
-over all 4,529 ``core_clk`` sinks (r18, ``make check-clock``).
+chip register that exchanges data with the block must see its clock within
+25 ps of the block's mean arrival (see `Pins`_). The core skew inside the
+block is 33.4 ps at SS over all 4,529 ``core_clk`` sinks (own checks on r25,
+``make check-clock``).
 
 .. list-table::
    :header-rows: 1
@@ -163,33 +169,41 @@ over all 4,529 ``core_clk`` sinks (r18, ``make check-clock``).
      - Mean arrival at the registers (ps)
    * - ``core_clk``
      - SS
-     - 257.9 / 301.0
-     - 319.5
+     - 259.9 / 309.0
+     - 327.7
    * - ``core_clk``
      - TT
-     - 181.2 / 216.1
-     - 223.1
+     - 183.5 / 217.9
+     - 228.6
    * - ``core_clk``
      - FF
-     - 136.7 / 168.9
-     - 169.4
+     - 139.6 / 167.2
+     - 173.6
    * - ``fab_clk``
      - SS
-     - 62.6 / 70.2
-     - not measured
+     - 54.7 / 61.1
+     - not measured on r25
    * - ``fab_clk``
      - TT
-     - 44.6 / 49.9
-     - not measured
+     - 39.3 / 44.2
+     - not measured on r25
    * - ``fab_clk``
      - FF
-     - 34.5 / 38.8
-     - not measured
+     - 30.8 / 34.7
+     - not measured on r25
 
-Both columns are of the hand-off check's build. The Liberty's figures are
-for a rising edge at the pin with no slew. The mean arrival is the late
-arrival with the 5% derate over all sinks, macro clock pins included
-(``make check-clock``).
+The Liberty's figures are those of r25's hand-off views, for a rising edge at
+the pin with no slew. The mean arrival is the late arrival with the 5% derate
+over all sinks, macro clock pins included (own checks on r25,
+``make check-clock``).
+
+The port delays and their 25 ps hold margin count from the register nearest
+another mean, which the constraints find through ``at_mean_arrival``. It is
+taken over the registers alone, midway between their early and late arrival.
+S13 read it as 303.0, 212.2 and 161.7 ps for ``core_clk`` and 69.7, 49.2 and
+38.0 ps for ``fab_clk`` at SS, TT and FF. At SS it lies about 25 ps before
+the table's mean, as much as the whole hold margin, so the chip balances its
+side of the ports to this figure.
 
 The block's setup uncertainty is 35 ps and its hold uncertainty 8 ps. The
 jitter of the port clock at the pin must fit within that setup uncertainty. A
@@ -209,39 +223,40 @@ pin. They must be read as follows, or the figures are wrong:
 
 - The clocks are propagated to the block's pins. With an ideal clock the
   timer takes the clock to arrive at the block's registers and starts every
-  arc one clock tree path before the pin (about 258 to 301 ps at SS).
+  arc one clock tree path before the pin (about 260 to 309 ps at SS, r25).
 - The block's instance is derated like the chip's own cells, 5% each way.
   The clock-to-output arcs are written at the nominal delay, while the setup
   and hold figures already hold the block's derates and the timer derates no
   check. Without the derate the clock-to-output is 5% optimistic both ways,
-  up to 35 ps at SS.
+  up to 33 ps at SS (r25).
 
 Read that way, the views agree with the block's netlist and extraction
-within 0.82 ps at every sampled port, and the minimum periods within 0.44 ps
-(hand-off check). The sampled ports give, in ps, for the worse transition,
-with a sharp clock edge and a 4 fF load:
+within 3.13 ps at every sampled port, and within 0.80 ps at SS and FF. The
+minimum periods agree within 0.18 ps (hand-off check on r25). The sampled
+ports give, in ps, for the worse transition, with a sharp clock edge and a
+4 fF load:
 
 ==============  ==========  ==============  =============  =================  =================
 Port            Clock       Setup, SS       Hold, FF       Output, SS late    Output, FF early
 ==============  ==========  ==============  =============  =================  =================
-ack_valid       core_clk    148.4           72.5
-ack_data[0]     core_clk    -68.3           95.3
-ack_data[64]    core_clk    40.7            80.7
-ack_ready       core_clk                                   628.6              267.3
-send_valid      core_clk    230.4           61.6
-send_data[58]   core_clk    44.4            68.7
-send_ready      core_clk                                   747.1              261.9
-send_time[23]   core_clk                                   567.5              250.5
-rtx_ready       core_clk    269.1           78.9
-rtx_valid       core_clk                                   717.5              237.1
-rtx_data[0]     core_clk                                   540.5              226.6
-cpl_ready       core_clk    218.3           93.5
-cpl_valid       core_clk                                   586.9              223.2
-cpl_data[0]     core_clk                                   506.1              213.0
-ahb_hsel        fab_clk     518.8           -18.8
-ahb_hwdata[31]  fab_clk     85.3            0.8
-ahb_hreadyout   fab_clk                                    308.6              102.2
-ahb_hrdata[0]   fab_clk                                    255.9              103.8
+ack_valid       core_clk    115.0           82.6
+ack_data[0]     core_clk    25.2            70.8
+ack_data[64]    core_clk    89.3            71.8
+ack_ready       core_clk                                   676.8              242.2
+send_valid      core_clk    213.0           68.3
+send_data[58]   core_clk    18.6            78.7
+send_ready      core_clk                                   709.5              259.4
+send_time[23]   core_clk                                   688.0              292.8
+rtx_ready       core_clk    219.6           79.4
+rtx_valid       core_clk                                   659.3              235.6
+rtx_data[0]     core_clk                                   574.9              240.0
+cpl_ready       core_clk    171.1           74.4
+cpl_valid       core_clk                                   601.5              252.3
+cpl_data[0]     core_clk                                   560.6              238.7
+ahb_hsel        fab_clk     543.4           -25.9
+ahb_hwdata[31]  fab_clk     159.8           -31.1
+ahb_hreadyout   fab_clk                                    282.4              104.8
+ahb_hrdata[0]   fab_clk                                    274.8              112.2
 ==============  ==========  ==============  =============  =================  =================
 
 At SS the late clock-to-output of ``ack_ready`` comes from the core reset
@@ -394,14 +409,14 @@ on the M9 pins.
      - Value
      - Run
    * - Power in the bench's workload run, typical corner
-     - 58.69 mW, of which 42 mW are the SRAM estimates
-     - S9
+     - 58.79 mW, of which 42 mW are the SRAM estimates
+     - S13
    * - Standard-cell power, idle and full load, typical corner
-     - 0.702 and 6.679 mW (10.5%)
-     - r18, ``make power-ratio``
+     - 0.734 and 6.767 mW (10.85%)
+     - own checks on r25, ``make power-ratio``
    * - Static IR drop with bump feeds and the SRAM estimates
-     - 2.11% on VDD, 1.58% on VSS (14.7 mV)
-     - S9
+     - 2.11% on VDD (14.7 mV), 1.58% on VSS (11.1 mV)
+     - S13
 
 The requirements give SRAM power estimates for IR analysis of 3 mW per
 256x128, 2 mW per 256x64 and 1 mW per wheel macro, 42 mW for the 18 macros of
@@ -426,7 +441,7 @@ so the limit is shared between the two levels:
      - 5.6 mV
 
 The block's sign-off analysis feeds each rail at bump points on a 40 um pitch
-on its M9 straps. It reads 2.11% on VDD (S9), which the block's 2.2% covers.
+on its M9 straps. It reads 2.11% on VDD (S13), which the block's 2.2% covers.
 The chip's analysis must show that its own drop to the bumps stays within the
 remaining 0.8%.
 
@@ -453,8 +468,8 @@ in one clock domain.
      - 107
      - AHB slave and fabric-side synchronisers
 
-The lengths are those of the hand-off check's build, as the flow logged them
-when it stitched the chains.
+The lengths are those of r25, as the flow logged them when it stitched the
+chains.
 
 - In functional operation the chip ties ``scan_en`` and ``scan_mode`` low.
   ``scan_out`` is then held low, and the Liberty gives it no arc.
@@ -470,15 +485,16 @@ when it stitched the chains.
 
 No Liberty view is written for shift mode, so the chip times shift from the
 netlist, its SPEF and ``kinghorn_rte_shift.sdc``. The block's own figures at
-the chain ports in shift mode, in ps from the clock pin (hand-off check):
+the chain ports in shift mode, in ps from the clock pin (hand-off check on
+r25):
 
 ==============  ==============  =============  =================  =================
 Port            Setup, SS       Hold, FF       Output, SS late    Output, FF early
 ==============  ==============  =============  =================  =================
-scan_in[0]      -12.1           84.9
-scan_in[7]      35.8            8.1
-scan_out[0]                                    652.3              285.3
-scan_out[7]                                    235.0              99.7
+scan_in[0]      -59.4           96.8
+scan_in[7]      116.4           -17.5
+scan_out[0]                                    679.4              295.7
+scan_out[7]                                    257.5              106.9
 ==============  ==============  =============  =================  =================
 
 The two copies give the chip's test controller 16 chains.
@@ -503,9 +519,9 @@ the constraints in ``constraints/`` and the flow in ``flow/``.
        have no layout in the kit and stay black boxes
    * - LEF
      - ``kinghorn_rte.lef``
-     - outline (243.972 x 163.89 um), signal pins on M4 and M5, supply pins
-       on M9, obstructions by shape on M1 to M9 (see `Placement of the two
-       copies`_)
+     - outline (243.972 x 163.89 um in r25), signal pins on M4 and M5,
+       supply pins on M9, obstructions by shape on M1 to M9 (see `Placement
+       of the two copies`_)
    * - Liberty
      - ``kinghorn_rte_slow.lib``, ``kinghorn_rte_typical.lib``,
        ``kinghorn_rte_fast.lib``
@@ -514,15 +530,16 @@ the constraints in ``constraints/`` and the flow in ``flow/``.
    * - Netlist
      - ``kinghorn_rte.v``
      - the routed netlist with the scan chains stitched. It holds the taps,
-       fill and decap cells as well (78,550 instances in the hand-off check's
-       build), which have no timing view
+       fill and decap cells as well (78,175 instances in r25), which have no
+       timing view
    * - SPEF
      - ``kinghorn_rte.spef``
      - the flow's extraction of the routed block (``final.spef``)
    * - SDC
      - ``kinghorn_rte.sdc``, ``kinghorn_rte_shift.sdc``
      - the constraints of the functional and scan shift modes, which source
-       ``/opt/signoff/sdc.tcl`` for the mean clock arrival
+       ``/opt/signoff/sdc.tcl`` for the mean clock arrival and give every
+       port a minimum delay of -25 ps
    * - SDC
      - ``kinghorn_rte.model.sdc``
      - the functional constraints without their driving cells, from which
@@ -530,14 +547,14 @@ the constraints in ``constraints/`` and the flow in ``flow/``.
 
 Each corner's Liberty is written in a session with that corner alone. A view
 of the fast corner written with the slow corner loaded as well carried the
-slow minimum periods (1,077.0 ps for ``core_clk`` against 632.7 ps), while
-its other figures stayed right (hand-off check). The views are written from
-the constraints without their driving cells, and a flat timing of the
+slow minimum periods (1,021.5 ps for ``core_clk`` against 614.2 ps), while
+its other figures stayed right (hand-off check on r25). The views are written
+from the constraints without their driving cells, and a flat timing of the
 block's netlist at the chip must leave them out too, because a driving cell
 at the clock port counts into every figure: read with them, the block's
-clock-to-output at ``ack_ready`` came out 18 ps later at SS. The writer leaves out exceptions that name an
-end point, such as the crossing bounds and the hold cuts, so the model can
-be tighter than the block.
+clock-to-output at ``ack_ready`` came out 23 ps later at SS (r25). The writer
+leaves out exceptions that name an end point, such as the crossing bounds and
+the hold cuts, so the model can be tighter than the block.
 
 ``make check-handoff`` reads the views as the chip does and compares them
 with the block's own timing at 25 ports and at the three corners, within
@@ -557,6 +574,6 @@ What rests on estimates
   total power above rest on it, and the chip's own analysis does as well
   until the macros have power views.
 - The views and the SPEF come from the flow's own extraction of the routed
-  block, on which the final setup slack at SS is +43.4 ps (r18). Sign-off
-  extracts on its own and read +57.0 ps (S9); its figures sign the block
+  block, on which the final setup slack at SS is +82.8 ps (r25). Sign-off
+  extracts on its own and read +87.9 ps (S13); its figures sign the block
   off.

@@ -283,7 +283,8 @@ check-handoff``): skew 33.4 / 21.6 / 17.9 ps at SS / TT / FF with the macro
 pins, macro clock slew 19.1 ps, idle ratio 10.85% (TT) and 12.28% (SS), SLVT
 2.8%, layer RC within 2.8%, stage margins as above, 1,495 hold cells, reset
 assertion 16 endpoints, scan shift through 8 chains, four-state reset check,
-floorplan and scan targets, hand-off views within tolerance (largest
+floorplan and scan targets (run again after commit be31be2, which mended the
+check's clash with the setup's clock array), hand-off views within tolerance (largest
 difference 3.13 ps).
 
 Not done
