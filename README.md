@@ -58,8 +58,6 @@ as the tree builds it, each stage's setup margin is the measured spread of its
 is repaired by class where it arises: 1,495 hold cells against r18's 3,608.
 Global routing ends with no overflow (`runs/closure_rework.rst`).
 
-RELEASE_STATUS
-
 Closed:
 
 - specification, design review table (`doc/design_review.rst`, R1 to R16
@@ -120,6 +118,18 @@ Open, and noticed:
 - Sign-off hold is +4.8 ps at FF, on a scan input path from `scan_in`.
 - The SRAM macros have typical-only timing views, so paths through them are
   estimates (10% derate).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, with layout r25. From a clean clone
+of commit 1288116, whose flow inputs, RTL, constraints, bench and sign-off
+configuration are those of the tag, `make signoff` rebuilt r25 byte for byte
+and gave SIGNOFF PASS (29 checks, `record` within S13's figures), with every
+own check and the hand-off views passing, in 29 minutes; `signoff run
+signoff/kinghorn_rte.toml --release` then gave SIGNOFF PASS with nothing open
+(`runs/release_1.0.rst`). The targets table shows S13 and the own checks on
+r25. Signed off: everything in that table that names a sign-off check. The
+own checks stand beside it, and the items below stay listed.
 
 ## Building and testing
 
