@@ -114,7 +114,9 @@ Open, and noticed:
   earlier table and were not derived again.
 - The clock estimate at placement misses single port gates by up to 26 ps,
   and the enable of one of them loses 98.5 ps when the tree is built; the
-  tree stage repairs it. Its cause was not traced.
+  tree stage repairs it. Its cause was not traced. The estimate comes from an
+  earlier tree, and the registers' built latency moved between 303 and
+  383 ps over r19 to r25.
 - Sign-off hold is +4.8 ps at FF, on a scan input path from `scan_in`.
 - The SRAM macros have typical-only timing views, so paths through them are
   estimates (10% derate).
@@ -129,7 +131,7 @@ own check and the hand-off views passing, in 29 minutes; `signoff run
 signoff/kinghorn_rte.toml --release` then gave SIGNOFF PASS with nothing open
 (`runs/release_1.0.rst`). The targets table shows S13 and the own checks on
 r25. Signed off: everything in that table that names a sign-off check. The
-own checks stand beside it, and the items below stay listed.
+own checks stand beside it, and the open items above stay listed.
 
 ## Building and testing
 
