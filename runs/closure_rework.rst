@@ -1,5 +1,5 @@
 Closure at the cause: clock model, margins, hold repair, global routing
-=====================================================================
+=======================================================================
 
 Runs r19 to r25 (commits e6b5fe0 to 014325b). r18 is the layout before,
 r25 the layout kept. Figures at the slow corner unless named.
