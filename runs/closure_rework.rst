@@ -9,7 +9,8 @@ Clock model at placement
 
 Cause. Placement timed ideal clocks, with every sink at zero. The built tree
 of r18 reached the coarse gates at the ``core_clk`` port 75 to 149 ps after
-the root and the registers 313 ps after it (``reports/cts.clock_classes.rpt``).
+the root and the registers 313 ps after it (read on r18's tree-stage
+database with the classes that ``reports/cts.clock_classes.rpt`` now gives).
 A path into a gate's enable therefore lost up to 240 ps when the tree was
 built, and port paths and paths between branches lost the 5% derates on an
 uncommon 300 ps. The 250 ps placement margin covered it, and placement repair
