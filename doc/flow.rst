@@ -279,7 +279,10 @@ stage):
 
 The margins after the tree are kept from the earlier table
 (``runs/stage_margins.rst``): 25 ps at global route and 10 ps in the ECO,
-which times sign-off's own extraction. On r24, built with the margins above,
+which times the flow's own extraction. Measured on r25 after each stage's
+repair, the rule above would give 65 ps at global route and 67 ps in the
+ECO, where the optimism is the leakage recovery's, so it was not applied
+(``runs/closure_rework.rst``). On r24, built with the margins above,
 the check reads:
 
 .. list-table::

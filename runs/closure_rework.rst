@@ -291,7 +291,15 @@ difference 3.13 ps).
 Not done
 --------
 
-- The margins at global route (25 ps) and in the ECO (10 ps) were not derived
-  again.
+- The setup margins at global route (25 ps) and in the ECO (10 ps) were
+  measured but not derived again. A scratch run of r25's route and final
+  stages (same final DEF, byte for byte) wrote each stage's endpoint slack
+  after its repair. Against sign-off, the 500 worst endpoints of global route
+  read a mean optimism of -1.2 ps (deviation 21.9 ps, largest 36.6 ps, 11.6 ps
+  over the margin), and those of the ECO 25.3 ps (deviation 14.0 ps, largest
+  59.5 ps). The ECO's optimism is the leakage recovery, which takes slack
+  above 110 ps by design. The rule of the earlier stages would give 65 and
+  67 ps; it was not applied, since it would keep slack from the leakage
+  recovery for no timing gain.
 - The clock schedule for the SRAM inputs was not tried, since those classes
   hold 52 cells.

@@ -111,7 +111,9 @@ Open, and noticed:
   again after a netlist change.
 - The hold margins at global route and in the ECO are derived; the setup
   margins at global route (25 ps) and in the ECO (10 ps) are kept from the
-  earlier table and were not derived again.
+  earlier table. Measured on r25, mean optimism plus three deviations is
+  65 ps at global route and 67 ps in the ECO, the latter from the leakage
+  recovery; neither was applied (`runs/closure_rework.rst`, Not done).
 - The clock estimate at placement misses single port gates by up to 26 ps,
   and the enable of one of them loses 98.5 ps when the tree is built; the
   tree stage repairs it. Its cause was not traced. The estimate comes from an
