@@ -323,9 +323,12 @@ Hold is repaired where each class of path can be judged:
 - Paths between registers are repaired after the tree, with a margin of
   21 ps. The largest optimism of the tree stage's 500 worst hold endpoints
   against sign-off was 20.2 ps (r19c, built with a 4 ps margin), and
-  21.2 ps on r24; the mean is under 1 ps.
+  21.2 ps on r24, 0.2 ps over the margin, which the later stages' hold
+  repair covers; the mean is under 1 ps.
 - At global route the margin is 7 ps, the largest optimism measured there
-  (6.6 ps), and in the ECO 2 ps, on sign-off's extraction.
+  (6.6 ps), and in the ECO 5 ps. The ECO times the flow's own extraction,
+  which on r24 read hold 2.6 ps better than sign-off at FF; with a 2 ps
+  margin sign-off read +0.05 ps there, with 5 ps +4.8 ps (r25).
 
 The repair changes only the ends that miss their margin: the router's repair
 otherwise pads ends that meet it narrowly. After the tree only the cells of
