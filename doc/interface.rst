@@ -682,9 +682,12 @@ domain and is reached through the crossing, with wait states.
      - connections failed after the retry limit
    * - 0x120
      - ``LAG_MAX``
-     - RO
+     - RO (1.0), RW (1.1)
      - 0
-     - largest walker lag ``W - B`` seen, in us, bits 13:0 (at most 32)
+     - largest walker lag ``W - B`` seen, in us, bits 13:0 (at most 32).
+       Release 1.0: only ever rises; a write is ignored (OKAY). Release 1.1:
+       a write of any value clears it, and it then holds the largest lag seen
+       since that write (see `LAG_MAX in release 1.1`_)
    * - 0x124
      - ``NOW``
      - RO
@@ -724,6 +727,55 @@ IDLE and BUSY transfers answer OKAY with no wait. Bursts are served as single
 transfers; ``hburst`` and ``hprot`` are ignored. Writes to read-only registers
 are ignored (OKAY).
 
+LAG_MAX in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is the layout as first signed off; release 1.1 is the same layout
+changed by its first ECO, which changes this register alone. Every other port,
+register and timing is the same in both.
+
+The core samples the lag ``W - B`` in every ``core_clk`` cycle. In 1.0,
+``LAG_MAX`` is the largest sample since the core reset. In 1.1, a write of any
+value to ``LAG_MAX`` that the core takes restarts it: ``LAG_MAX`` then holds
+the largest sample from the core cycle that takes the write on, that cycle's own
+sample included. The written data are not used. Reads never change it. Where the
+write meets something else on the same register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - A write in the same core cycle as a lag larger than the stored value
+     - ignored; the larger lag is stored
+     - the lag of that cycle is stored: the write's own cycle belongs to the
+       new interval, so the value is neither 0 nor the old one
+   * - A write in a cycle in which the walker does not lag
+     - ignored
+     - 0 is stored
+   * - A write while the core is in reset or sweeping
+     - ERROR, ignored
+     - ERROR, as for every core-domain access then; nothing is cleared
+   * - A write that the core takes on one of the first two ``core_clk`` edges
+       after ``core_rst_n`` falls
+     - OKAY, ignored
+     - OKAY; it restarts the value, and the reset then clears it to 0
+   * - A read right after the write (the next access)
+     - the value as before, or larger
+     - the largest lag from the write's core cycle to the read's: the lag at
+       the write or more, and 0 only if the walker did not lag in between
+   * - A write while the walker lags
+     - ignored
+     - the current lag is stored, and the value rises again with the lag
+       (at most 32)
+   * - After a core reset
+     - 0
+     - 0
+   * - A write that is waiting when the fabric reset falls
+     - never answered; ignored
+     - never answered; it restarts the value or not, whole or not at all
+
 Resets
 ------
 
@@ -735,7 +787,8 @@ rising edge after the pin falls, and the clock gate of every register that has
 a reset value is open while the reset stands.
 
 ``core_rst_n`` low drops every event in flight and every queue entry, returns the
-configuration registers and counters to their reset values, and holds
+configuration registers, the counters and ``LAG_MAX`` to their reset values
+(``LAG_MAX`` to 0 in both releases), and holds
 ``ack_ready``, ``send_ready``, ``rtx_valid`` and ``cpl_valid`` low from the
 moment it falls, so no transfer is taken on the next edge. After it
 rises, the core leaves reset on the fourth rising edge of ``core_clk``, and an
@@ -745,7 +798,8 @@ access to a core-domain register meanwhile ends with ERROR, including one that
 was waiting when the reset fell, unless the core took it on one of the first two
 ``core_clk`` edges after the fall, before its registers entered reset. Such an
 access ends OKAY: a read returns the value from before the reset, and the reset
-then undoes a write.
+then undoes a write. In release 1.1 this holds for a write to ``LAG_MAX`` too: it
+ends OKAY and ``LAG_MAX`` is 0 after the reset.
 
 ``fab_rst_n`` low resets the AHB slave only: from the moment it falls
 ``hreadyout`` is high and ``hresp`` is OKAY, and from the third rising edge of

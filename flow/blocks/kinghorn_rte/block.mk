@@ -72,3 +72,8 @@ HANDOFF_WRAPPER_SDC ?= tests/handoff/chip_top.sdc
 HANDOFF_CLOCKS := core_clk 1120 10000 fab_clk 2500 10000
 HANDOFF_FAULT_INPUT := ack_valid
 HANDOFF_FAULT_OUTPUT := ack_ready
+
+# ECO LEVELS
+# Functional changes made on the released layout; each has its patch,
+# layout script and sign-off configuration under its level's name.
+ECO_LEVELS := eco1
