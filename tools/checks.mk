@@ -3,7 +3,7 @@
 checks_default_goal := $(.DEFAULT_GOAL)
 
 # SIMULATION CHECKS
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 SIM_RUN = $(SIM_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 NETLIST_SIM_RUN = $(SIM_RUN) -nospecify
@@ -22,7 +22,7 @@ setup_value = $(shell echo 'source $(BLOCK_SETUP); puts [$(1)]' | tclsh)
 # chains, and the inversions are traced in the netlist itself.
 SCAN_STAGE ?= global_place
 SCAN_DIR := $(CHECKS_DIR)/scan
-SCAN_FLOW_LOG := $(LOG_DIR)/global_place.log
+SCAN_FLOW_LOG ?= $(LOG_DIR)/global_place.log
 SCAN_PORTS = --scan-in $(call setup_value,set scan(in)) --scan-out $(call setup_value,set scan(out))
 SCAN_CHAINS = $(call setup_value,tcl::mathop::+ {*}[dict values [set scan(chains)]])
 

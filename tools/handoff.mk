@@ -7,7 +7,7 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 # HAND-OFF VIEWS AS THE CHIP READS THEM
 # The check reads whatever the hand-off folder holds and builds nothing, so
 # a missing view fails it instead of starting the flow.
-HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_CHECK_DIR := $(BUILD_DIR)/checks/handoff
 HANDOFF_CHECK_CORNERS ?= slow typical fast
 HANDOFF_SHIFT_CORNERS ?= slow fast
 HANDOFF_TOLERANCE_PS ?= 2

@@ -3,14 +3,15 @@
 lec_default_goal := $(.DEFAULT_GOAL)
 
 # EQUIVALENCE CHECK
-LEC_DIR := build/lec
+LEC_DIR := $(BUILD_DIR)/lec
+LEC_STAGE ?= global_place
 LEC_PREPARE := $(TOOLS_DIR)/lec/prepare.tcl
 LEC_WALL ?= 900
 LEC_FAULT_INVERTER := INVx1_ASAP7_75t_R
 
 # The RTL is hashed when make starts. A check fails if the RTL changes while
 # its netlist is being built, because the reference would then be newer.
-lec_rtl_hash = cat $(RTL_LIST) $$(sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST)) | sha1sum
+lec_rtl_hash = cat $(RTL_LIST) $$(sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST) 2>/dev/null) 2>/dev/null | sha1sum
 LEC_RTL_AT_START := $(shell $(lec_rtl_hash))
 
 LEC_OPTIONS = -clocks "$(LEC_CLOCKS)" -constants "$(LEC_CONSTANTS)" -remove "$(LEC_REMOVED_PORTS)" -wall $(LEC_WALL)
@@ -41,9 +42,9 @@ endef
 
 .PHONY: lec lec-synth lec-detects
 
-lec: $(BUILD_DIR)/global_place.odb
-	$(call lec_prepare,$(BUILD_DIR)/global_place.v,$(LEC_DIR)/global_place)
-	$(call lec_prove,$(LEC_DIR)/global_place)
+lec: $(BUILD_DIR)/$(LEC_STAGE).odb
+	$(call lec_prepare,$(BUILD_DIR)/$(LEC_STAGE).v,$(LEC_DIR)/$(LEC_STAGE))
+	$(call lec_prove,$(LEC_DIR)/$(LEC_STAGE))
 
 lec-synth: $(SYNTH_NETLIST)
 	$(call lec_prepare,$(SYNTH_NETLIST),$(LEC_DIR)/synth)
@@ -52,8 +53,8 @@ lec-synth: $(SYNTH_NETLIST)
 # PLANTED FAULT
 # Only a proven difference (exit 1) counts as detected. No answer (exit 2)
 # or a refused job fails this target as well.
-lec-detects: $(BUILD_DIR)/global_place.odb
-	$(call lec_prepare,$(BUILD_DIR)/global_place.v,$(LEC_DIR)/fault,-fault "$(LEC_FAULT_REGISTER)" -inverter $(LEC_FAULT_INVERTER))
+lec-detects: $(BUILD_DIR)/$(LEC_STAGE).odb
+	$(call lec_prepare,$(BUILD_DIR)/$(LEC_STAGE).v,$(LEC_DIR)/fault,-fault "$(LEC_FAULT_REGISTER)" -inverter $(LEC_FAULT_INVERTER))
 	$(call lec_run,$(LEC_DIR)/fault)
 	@status=$$(cat $(LEC_DIR)/fault/exit_code); \
 	  if [ "$$status" = 0 ]; then echo "the equivalence check passed a netlist with a planted fault"; exit 1; fi; \
