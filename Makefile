@@ -42,6 +42,19 @@ RTL_LIST := $(ECO_SRC)/files.f
 BENCH_LIST := $(ECO_SRC)/bench.f
 BENCH_FILES = $(shell grep -E '^$(ECO_SRC)/tb/' $(BENCH_LIST))
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+
+# The level has only its final layout, so the own checks read that, and the
+# scan chains are those that the released flow stitched.
+CHECK_STAGE := final
+FLOORPLAN_CHECK_STAGES := final
+SHARE_STAGES := final
+SCAN_STAGE := final
+SCAN_FLOW_LOG := $(START_DIR)/logs/global_place.log
+XCHECK_NETLISTS := final
+XCHECK_FAULT_FILE := $(ECO_SRC)/$(XCHECK_FAULT_FILE)
+RESET_STAGE := final
+LEC_STAGE := final
+LEVEL_CHECKS := check-clock check-cells check-hold-cells check-reset check-reset-detects
 else
 LEVEL := $(DESIGN)
 endif
@@ -81,7 +94,7 @@ define logged
 	@( $(1) ) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }
 endef
 
-FLOW_SOURCES := $(wildcard $(FLOW_LIB)/*.tcl) $(BLOCK_SETUP) $(PNR_HOOK)
+FLOW_SOURCES := $(filter-out $(FLOW_LIB)/eco.tcl,$(wildcard $(FLOW_LIB)/*.tcl)) $(BLOCK_SETUP) $(PNR_HOOK)
 RTL_SOURCES = $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST) 2>/dev/null)
 
 # PATCHED SOURCES
@@ -118,6 +131,10 @@ cells: $(CELL_LISTS)
 $(STAMP_DIR)/synth.sum: $(RTL_LIST) $(RTL_SOURCES) $(SDC) $(SYNTH_SCRIPT) $(BLOCK_SETUP) $(CELL_LISTS) FORCE
 	$(stamp)
 
+ifdef ECO
+$(STAMP_DIR)/synth.sum: $(SYNTH_CHOICES)
+endif
+
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	$(call logged,$(SYNTH_CMD),synth)
 	@grep -h -E "^(cells|registers|area|worst slack)" $(REPORT_DIR)/synth_results.txt
@@ -126,6 +143,7 @@ synth: $(SYNTH_NETLIST)
 
 # LAYOUT STAGES
 # Every stage starts from the database that the stage before it saved.
+ifndef ECO
 $(STAMP_DIR)/floorplan.sum: $(SYNTH_NETLIST) $(SDC) $(FLOW_SOURCES) $(CELL_LISTS) $(BLOCK_DIR)/floorplan.tcl $(STAGES)/floorplan.tcl FORCE
 	$(stamp)
 $(STAMP_DIR)/global_place.sum: $(BUILD_DIR)/floorplan.odb $(SDC) $(FLOW_SOURCES) $(STAGES)/global_place.tcl FORCE
@@ -138,6 +156,28 @@ $(STAMP_DIR)/route.sum: $(BUILD_DIR)/cts.odb $(SDC) $(FLOW_SOURCES) $(STAGES)/ro
 	$(stamp)
 $(STAMP_DIR)/final.sum: $(BUILD_DIR)/route.odb $(SDC) $(FLOW_SOURCES) $(BLOCK_DIR)/eco.tcl $(STAGES)/final.tcl FORCE
 	$(stamp)
+else
+
+# FUNCTIONAL ECO
+# The released layout is brought up to date by make at the released level,
+# and the change is a stage of its own on a copy of that routed database.
+.PHONY: released
+released:
+	$(MAKE) final gds ECO= THREADS=$(THREADS) RTL_LIST=$(RELEASED_LIST) BENCH_LIST=$(RELEASED_BENCH_LIST)
+
+# The released files are read again after that make has run.
+$(START_DIR)/synth.v $(START_DIR)/cells.tcl $(START_DIR)/final.def $(START_DIR)/final.spef: released
+	@:
+
+$(STAMP_DIR)/final.sum: $(START_DIR)/final.def $(START_DIR)/final.spef $(ECO_SCRIPT) $(SDC) $(FLOW_SOURCES) $(FLOW_LIB)/eco.tcl \
+  $(STAGES)/functional_eco.tcl $(CELL_LISTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/final.odb: $(STAMP_DIR)/final.sum
+	$(call logged,ECO_START_DB=$(START_DIR)/final.odb ECO_START_SPEF=$(START_DIR)/final.spef ECO_SCRIPT=$(ECO_SCRIPT) \
+	  $(PNR_CMD) $(STAGES)/functional_eco.tcl,final)
+	@grep -h -E "^(cells_added|nets_touched|fill_taken_out)" $(REPORT_DIR)/functional_eco.rpt
+endif
 
 $(BUILD_DIR)/%.odb: $(STAMP_DIR)/%.sum
 	$(call logged,$(PNR_CMD) $(STAGES)/$*.tcl,$*)
@@ -199,10 +239,16 @@ handoff: $(GDS) $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS)
 # CHECKS
 CHECK = $(PNR_CMD) scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD_DIR)/global_place.odb
-	$(call logged,CHECK_STAGE=floorplan $(CHECK),check_floorplan)
-	$(call logged,CHECK_STAGE=global_place $(CHECK),check_global_place)
-	@grep -h -E "^(PASS|FAIL)" $(LOG_DIR)/check_floorplan.log $(LOG_DIR)/check_global_place.log
+FLOORPLAN_CHECK_STAGES ?= floorplan global_place
+
+define floorplan_check
+	$(call logged,CHECK_STAGE=$(1) $(CHECK),check_$(1))
+
+endef
+
+check-floorplan: $(BUILD_DIR)/$(lastword $(FLOORPLAN_CHECK_STAGES)).odb
+	$(foreach stage,$(FLOORPLAN_CHECK_STAGES),$(call floorplan_check,$(stage)))
+	@grep -h -E "^(PASS|FAIL)" $(foreach stage,$(FLOORPLAN_CHECK_STAGES),$(LOG_DIR)/check_$(stage).log)
 
 # Each check must be seen to fail on a bad input.
 check-detects: $(BUILD_DIR)/global_place.odb
@@ -247,7 +293,7 @@ check-library-detects:
 # cannot run.
 CHECK_STAGE ?= final
 SKEW_CORNERS := slow typical fast
-SHARE_STAGES := floorplan place cts route final
+SHARE_STAGES ?= floorplan place cts route final
 
 check-clock: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOG_DIR); status=0; for corner in $(SKEW_CORNERS); do \
@@ -302,7 +348,9 @@ check-reset-detects: $(BUILD_DIR)/$(RESET_STAGE).odb
 	@grep -q "^FAIL reset assertion" $(LOG_DIR)/reset_planted.log || { echo "the reset check did not run"; exit 1; }
 	@echo "detected"
 
-checks: check-clock check-cells check-rc check-margins check-hold-cells check-reset check-reset-detects
+LEVEL_CHECKS ?= check-clock check-cells check-rc check-margins check-hold-cells check-reset check-reset-detects
+
+checks: $(LEVEL_CHECKS)
 
 ci-flow: check-floorplan check-detects
 	$(MAKE) check-reset check-reset-detects RESET_STAGE=global_place
@@ -310,10 +358,10 @@ ci-flow: check-floorplan check-detects
 # VERIFICATION AND SIGN-OFF
 SIGNOFF_DIR := build/signoff
 
-.PHONY: bench model ci ci-function ci-early signoff signoff-run own-checks
+.PHONY: bench model ci ci-function ci-early ci-level ci-eco signoff signoff-level signoff-run own-checks
 
-bench:
-	$(BENCH_SCRIPT)
+bench: $(RTL_LIST)
+	BENCH_LIST=$(BENCH_LIST) BENCH_BUILD=$(BUILD_DIR)/tb $(BENCH_SCRIPT)
 
 model:
 	$(MAKE) -C $(MODEL_DIR) model
@@ -324,19 +372,34 @@ ci-function:
 ci-early: $(BUILD_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.def
 
+# ECO levels: the patched bench, the change on the released layout, its
+# equivalence with the patched RTL and the early sign-off of its layout.
+ci-level: $(RTL_LIST)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)
+	$(MAKE) lec ECO=$(ECO)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/final.def
+
+ci-eco:
+	@for level in $(ECO_LEVELS); do $(MAKE) ci-level ECO=$$level || exit 1; done
+
 # What CI runs on every landing.
-ci: check-library check-library-detects ci-function ci-flow lec lec-detects ci-early
+ci: check-library check-library-detects ci-function ci-flow lec lec-detects ci-early ci-eco
 
 # The whole sign-off from a clean checkout, and the project's own checks beside it.
-signoff-run: $(BUILD_DIR)/final.odb $(GDS)
+signoff-run: $(SYNTH_NETLIST) $(BUILD_DIR)/final.odb $(GDS)
 	signoff run $(SIGNOFF_CONFIG)
 
 own-checks: $(BUILD_DIR)/final.odb
-	$(if $(OWN_BENCH_RUNS),$(BENCH_SCRIPT) $(OWN_BENCH_RUNS))
+	$(if $(OWN_BENCH_RUNS),BENCH_LIST=$(BENCH_LIST) BENCH_BUILD=$(BUILD_DIR)/tb $(BENCH_SCRIPT) $(OWN_BENCH_RUNS))
 	$(MAKE) scan-sim xcheck power-ratio checks check-floorplan
 
-signoff:
+signoff-level:
 	$(MAKE) -k signoff-run own-checks handoff check-handoff check-handoff-detects
+
+# Every level: the released layout, then each ECO on it.
+signoff:
+	@status=0; $(MAKE) signoff-level || status=1; \
+	  for level in $(ECO_LEVELS); do $(MAKE) signoff-level ECO=$$level || status=1; done; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

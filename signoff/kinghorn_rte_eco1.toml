@@ -8,6 +8,14 @@ synth = "build/kinghorn_rte_eco1/synth.v"
 def = "build/kinghorn_rte_eco1/final.def"
 gds = "build/kinghorn_rte_eco1/final.gds"
 
+# FROZEN LAYOUT
+# The change is made on the released routed database: new cells go into free
+# sites, and no released cell, pin or clock-tree part moves.
+[frozen]
+start = "build/kinghorn_rte/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is an ECO on the routed database of release 1.0"
+
 # MODES
 [[mode]]
 name = "func"

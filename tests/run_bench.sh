@@ -9,7 +9,8 @@ if [ "${1:-}" = simulator ] || [ "${1:-}" = verilator ]; then
   mode=$1
   shift
 fi
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
+list=${BENCH_LIST:-tb/bench.f}
 mkdir -p "$build/logs"
 
 # RUNS
@@ -47,9 +48,9 @@ verilate() {
   fi
 }
 
-sed 's#tb/kinghorn_rte_tb.sv#tb/kinghorn_rte_banks7_tb.sv#' tb/bench.f > "$build/banks7.f"
+sed 's#tb/kinghorn_rte_tb.sv#tb/kinghorn_rte_banks7_tb.sv#' "$list" > "$build/banks7.f"
 if [ "$mode" = verilator ]; then
-  verilate kinghorn_rte_tb tb/bench.f
+  verilate kinghorn_rte_tb "$list"
   verilate kinghorn_rte_banks7_tb "$build/banks7.f"
 fi
 
@@ -90,7 +91,7 @@ for name in $runs; do
   if [ "$name" = banks7 ]; then
     run_one banks7 kinghorn_rte_banks7_tb "$build/banks7.f"
   else
-    run_one "$name" kinghorn_rte_tb tb/bench.f
+    run_one "$name" kinghorn_rte_tb "$list"
   fi
 done
 

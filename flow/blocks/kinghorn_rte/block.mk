@@ -77,3 +77,10 @@ HANDOFF_FAULT_OUTPUT := ack_ready
 # Functional changes made on the released layout; each has its patch,
 # layout script and sign-off configuration under its level's name.
 ECO_LEVELS := eco1
+
+# Where each change lies: the module that holds it, that module's files, and
+# the registers whose inputs it changes.
+eco1_MODULE := rte_regs
+eco1_MODULE_FILES := rte_regs.sv rte_sync.sv rte_clock_gate.sv
+eco1_REGISTERS := lag_max_q
+eco1_MODULE_PERIOD := 1120                # ps, the core clock
