@@ -14,7 +14,38 @@ gds = "build/kinghorn_rte_eco1/final.gds"
 [frozen]
 start = "build/kinghorn_rte/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is an ECO on the routed database of release 1.0"
+layers = ["M6", "M7", "M8", "M9"]
+reason = "release 1.1 is an ECO on the routed database of release 1.0, whose new wires stay on M1 to M5"
+
+# GOALS OF THE CHANGE
+# Derived in runs/eco1.rst: the change's cone grows by 21 cells in a synthesis of
+# rte_regs alone (49 to 70 at high effort); the ECO adds cells only, moves and
+# removes none, and reroutes only the 27 nets whose pins it changes.
+[[goal]]
+figure = "cells_added"
+max = 21
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 27
+
+# FAULTS
+# Faults planted in the change, each of which the bench must catch.
+[[fault]]
+patch = "tests/cases/eco1_write_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1_read_clears.patch"
+fails = "bench"
 
 # MODES
 [[mode]]
