@@ -1,3 +1,8 @@
+# ROUTING
+# The change's wires stay on M1 to M5, so that the masks of M6 and above
+# are those of release 1.0.
+set eco(signal_max) M5
+
 # LAG_MAX RESTART
 # u_regs.lag_max_q loads lag_us when its hold select is low. The released
 # netlist makes that select from the comparison lag_us > lag_max_q alone;

@@ -19,3 +19,23 @@ kinghorn_rte,setup_slack_ns,0.087917
 kinghorn_rte,synth_cells,18432
 kinghorn_rte,timed_endpoints,22306
 kinghorn_rte,wire_length_um,308830
+kinghorn_rte_eco1,bench_ack_rtx_cycles,10
+kinghorn_rte_eco1,bench_idle_end_ns,34456
+kinghorn_rte_eco1,bench_idle_start_ns,856
+kinghorn_rte_eco1,bench_line_rate_permille,1000
+kinghorn_rte_eco1,bench_timer_late_us,0
+kinghorn_rte_eco1,bench_workload_end_ns,79552
+kinghorn_rte_eco1,bench_workload_start_ns,7307
+kinghorn_rte_eco1,cell_area_um2,3258.37
+kinghorn_rte_eco1,core_area_um2,38241.3
+kinghorn_rte_eco1,die_area_um2,39984.6
+kinghorn_rte_eco1,excepted_endpoints,3112
+kinghorn_rte_eco1,exceptions,16
+kinghorn_rte_eco1,hold_slack_ns,0.004397
+kinghorn_rte_eco1,max_delays_ns,1.12
+kinghorn_rte_eco1,period_ns,1.12
+kinghorn_rte_eco1,power_mw,58.7853
+kinghorn_rte_eco1,setup_slack_ns,0.087915
+kinghorn_rte_eco1,synth_cells,18320
+kinghorn_rte_eco1,timed_endpoints,22306
+kinghorn_rte_eco1,wire_length_um,308938

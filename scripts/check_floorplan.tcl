@@ -4,6 +4,29 @@ source [file join $::env(FLOW_LIB) flow.tcl]
 # Each chain is traced from its scan input through SI and QN to the scan
 # output of the same index. The output may sit behind the gate that holds
 # it low outside scan mode.
+
+# After placement, repair puts buffers, inverters and hold cells into the
+# chains; the trace passes through cells with one input and one output.
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] ne "NULL"} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
 proc drives_port {net name} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $name} {
@@ -25,14 +48,39 @@ proc reaches_port {net name {depth 2}} {
     if {![$iterm isInputSignal] || [[$inst getMaster] findMTerm SI] ne "NULL"} {
       continue
     }
+    set remaining [expr {[is_repeater $inst] ? $depth : $depth - 1}]
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"
-          && [reaches_port [$output getNet] $name [expr {$depth - 1}]]} {
+          && [reaches_port [$output getNet] $name $remaining]} {
         return 1
       }
     }
   }
   return 0
+}
+
+proc next_scan_flop {net {depth 6}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] || $depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[next_scan_flop [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
 }
 
 proc trace_chain {index} {
@@ -44,13 +92,8 @@ proc trace_chain {index} {
     if {[llength $flops] && [reaches_port $net "$scan(out)\[$index\]"]} {
       return [list $flops 1]
     }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-        break
-      }
-    }
+    set candidates [lsort -unique [next_scan_flop $net]]
+    set next [expr {[llength $candidates] == 1 ? [lindex $candidates 0] : "NULL"}]
     if {$next eq "NULL" || [dict exists $seen $next]} {
       return [list $flops 0]
     }

@@ -16,8 +16,13 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 
 # CHANGE
+# A change may keep its wires below the top signal layers, so that the
+# masks above stay as released.
 source $::env(ECO_SCRIPT)
 connect_supplies
+if {[info exists eco(signal_max)]} {
+  set_routing_layers -signal $layers(signal_min)-$eco(signal_max) -clock $layers(clock_min)-$layers(signal_max)
+}
 
 # PLACEMENT
 set dropped_fill [eco_place_cells $cells(fill)]

@@ -1,5 +1,8 @@
 # SOURCES
-RTL_LIST ?= rtl/files.f
+# The released lists stay fixed: an ECO level builds from patched copies.
+RELEASED_LIST := rtl/files.f
+RELEASED_BENCH_LIST := tb/bench.f
+RTL_LIST ?= $(RELEASED_LIST)
 SDC ?= constraints/kinghorn_rte.sdc
 SIGNOFF_CONFIG := signoff/kinghorn_rte.toml
 MODEL_DIR := formal
@@ -7,7 +10,7 @@ MODEL_DIR := formal
 # BENCH
 BENCH_SCRIPT := tests/run_bench.sh
 BENCH_TOP ?= kinghorn_rte_tb
-BENCH_LIST ?= tb/bench.f
+BENCH_LIST ?= $(RELEASED_BENCH_LIST)
 # The bench's own files, without the RTL, for runs on a netlist.
 BENCH_FILES = $(shell grep -E '^tb/' $(BENCH_LIST))
 MACRO_MODELS := $(wildcard models/*.v)
