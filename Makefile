@@ -234,6 +234,13 @@ handoff: $(GDS) $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS)
 	@cp $(GDS) $(HANDOFF_DIR)/$(DESIGN).gds
 	@ls -l $(HANDOFF_DIR)
 
+# An ECO level's views against the released ones, corner by corner.
+.PHONY: compare-views
+compare-views:
+	@test -n "$(ECO)" || { echo "compare-views compares an ECO level's views with the released ones: give ECO"; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do echo "== $$corner"; \
+	  python3 -B scripts/liberty_diff.py $(START_DIR)/handoff/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib || exit 1; done
+
 # CHECKS
 CHECK = $(PNR_CMD) scripts/check_floorplan.tcl
 

@@ -452,8 +452,7 @@ pointed at it with ``DESIGN=NAME`` (for example
 ``make global_place DESIGN=NAME``). Without ``DESIGN``, make takes the top
 named in ``design.json``. Each block's layout builds in ``build/NAME``,
 cell lists included. The folders of the simulation and equivalence checks
-(``build/checks``, ``build/lec``) are shared, so the checks of two blocks
-must not run at once.
+(``checks`` and ``lec``) are under the level's build folder too.
 
 .. list-table::
    :header-rows: 1
@@ -555,3 +554,55 @@ clocks, constants, removed ports and fault register.
 ``flow/blocks/kinghorn_rte`` is the full example. A block of a few hundred
 cells without macros was taken through global placement on a scratch copy
 (``runs/new_block_trial.rst``).
+
+Functional ECOs
+---------------
+
+A change asked for after release is made on the released routed database,
+whose RTL and scripts stay as they are, so that make still rebuilds it byte
+for byte. Each change is an ECO level ``NAME_ECO`` with these files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``eco/NAME_ECO.patch``
+     - The RTL and bench change, for ``patch -p1`` on a copy of ``rtl/``
+       and ``tb/``. ``make sources ECO=ECO`` writes the patched copy and
+       its file lists to ``build/NAME_ECO/src``.
+   * - ``eco/NAME_ECO.json``
+     - The design description of the level, naming the patched copy.
+   * - ``eco/NAME_ECO.tcl``
+     - The change in the layout, sourced by ``flow/stages/functional_eco.tcl``
+       with the procedures of ``flow/lib/eco.tcl``: ``eco_net`` and
+       ``eco_cell`` add nets and cells, ``eco_move_loads`` and
+       ``eco_reconnect`` move pins, and ``eco_register_output`` and
+       ``eco_driver`` find the registers and gates that the change reads,
+       which keep their names through the flow. ``eco(signal_max)`` keeps
+       the change's wires below the top signal layers.
+   * - ``signoff/NAME_ECO.toml``
+     - The level's sign-off with the locked limits, a ``[frozen]`` table
+       whose start is the released ``final.def``, and the goals of the
+       change.
+   * - ``flow/blocks/NAME/block.mk``
+     - ``ECO_LEVELS``, and for each ECO the module that holds the
+       change, its files, the changed registers and the clock period
+       (``ECO_MODULE``, ``ECO_MODULE_FILES``, ``ECO_REGISTERS``,
+       ``ECO_MODULE_PERIOD``, with ECO for the prefix) for
+       ``make eco-size``.
+
+``make final ECO=ECO`` first brings the released layout up to date, then
+runs the ECO stage on a copy of its final database. The stage places each
+new cell at the centre of the pins that it connects to, legalises it with
+every released cell held, takes out only the fill under it, and removes the
+wires of the nets whose pins changed before the router's incremental run,
+so that no other net is routed again. The level's synthesis builds its
+operators as the released synthesis did (``tools/``), because sign-off's
+``equiv`` compares the ECO netlist with it and found no verdict against a
+synthesis built otherwise. ``make signoff`` runs every level, and
+``make ci`` each ECO level's lock, design and bench, its layout, equivalence
+and early sign-off. ``make compare-views ECO=ECO`` reports how far the
+level's Liberty views moved from the released ones.
+

@@ -563,6 +563,34 @@ folder holds and should be run on every hand-off. The hand-off is made from
 the best routed database, and the README of the repository states whether the
 block is signed off.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout (r25) with its first ECO, ``eco1``
+(run E3, sign-off run S14; ``runs/eco1.rst``). It changes one register: a
+write of any value to ``LAG_MAX`` (0x120) restarts it, and it then holds the
+largest lag seen since that write (interface specification, "LAG_MAX in
+release 1.1"). A driver that wants the worst lag of an interval reads
+``LAG_MAX`` and writes it at the interval's start. In release 1.0 such a
+write is ignored, so a driver that must serve both can tell them apart only
+by the release it was given.
+
+No pin, pin shape, pin order, outline, clock, constraint or port budget
+changes. The views change in their figures only. Between the two releases'
+Liberty views no port arc moves by more than 0.2 ps, and the slow view's
+``minimum_period`` of ``core_clk`` rises from 1021.5 to 1044.1 ps, the
+delay of the gate added on the ``LAG_MAX`` path (hand-off views of r25 and
+of E3). The LEF's obstructions change on M1 to M5 where the new wires run.
+Sign-off figures at the ports are those of release 1.0 (``runs/eco1.rst``).
+
+Release 1.0 has no spare cells, so the change could not be made in metal
+alone. The ECO placed nine new standard cells in sites that held only fill
+and moved, removed or resized no cell of release 1.0; the clock tree is
+unchanged. Only the 27 nets whose pins changed were routed again, on M1 to
+M5. The masks that differ from release 1.0 are therefore the base layers
+under the new cells and M1 to M5 with their vias. M6 to M9 and the vias
+from V5 up are those of release 1.0, as sign-off's frozen check confirms.
+
 What rests on estimates
 -----------------------
 
