@@ -324,6 +324,41 @@ area without taps.
      - 0
      - 54.2%, 3,258 um²
      - ``closure_rework.rst``
+   * - E1
+     - working tree
+     - ECO on r25
+     - final +76.9
+     - 0
+     - +10.6
+     - (incremental)
+     - 0
+     - 7 cells added
+     - ``eco1.rst``
+   * - E2
+     - 556f6d5
+     - ECO on r25
+     - final +76.5
+     - 0
+     - +10.6
+     - (incremental)
+     - 0
+     - 9 cells added, 27 nets on M1 to M7
+     - ``eco1.rst``
+   * - E3
+     - df2f98a
+     - ECO on r25
+     - final +76.4
+     - 0
+     - +10.6
+     - (incremental)
+     - 0
+     - 54.2%, 3,258 um²; 9 cells added, 27 nets on M1 to M5
+     - ``eco1.rst``
+
+E1 to E3 are runs of the functional ECO stage on r25's routed database for
+release 1.1 (``make final ECO=eco1``). Their slack is the flow's own, at SS,
+after the change; r25's was +82.8 ps. The router routed only the changed
+nets, so no global congestion figure applies.
 
 Overflow is that of the router's final congestion report. For r17 and r18
 the count after the router's main rounds is given in brackets; the record
@@ -426,10 +461,17 @@ Sign-off runs
      - the whole run with ``--record``: SIGNOFF PASS, 28 checks; setup
        +87.9 ps, shift +99.1 ps, hold +4.8 ps (FF), IR 2.11%
      - ``closure_rework.rst``
+   * - S14
+     - E3 (commit df2f98a), ``signoff/kinghorn_rte_eco1.toml``
+     - the ECO level's whole run with ``--record``: SIGNOFF PASS, 30
+       checks (frozen, equiv, faults and the ECO's goals included); setup
+       +87.9 ps, shift +99.2 ps, hold +4.4 ps (FF), IR 2.11%; 9 cells
+       added, 0 removed or moved, 27 nets rerouted
+     - ``eco1.rst``
 
-``signoff.csv`` holds the main figures of S13 and is written by
-``signoff run signoff/kinghorn_rte.toml --record``; later sign-off runs are
-held within 2% of it.
+``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``) and
+of S14 (rows ``kinghorn_rte_eco1``), written by each configuration's run with
+``--record``; later sign-off runs of each level are held within 2% of them.
 
 The layout picture (``kinghorn_rte.png``) is of r25, made by
 ``make runs/kinghorn_rte.png``.

@@ -110,7 +110,8 @@ Runs
      - What it showed
      - What followed
    * - E1
-     - Seven cells on the hold select alone. Sign-off ``rtl``: 1 of 4,638
+     - Seven cells on the hold select alone; the select gate in RVT cost the
+       changed endpoints 39 ps, in LVT 29 ps. Sign-off ``rtl``: 1 of 4,638
        registers' next states differ, ``u_regs.lag_max_q[13]``.
      - Bit 13 traced: it has no select (above). Two cells added for it.
    * - E2

@@ -11,12 +11,17 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 ![Routed layout](runs/kinghorn_rte.png)
 
+Two releases stand: 1.0, the block as first signed off, and 1.1, the same
+layout changed by one ECO so that a write clears `LAG_MAX` (`runs/eco1.rst`).
+
 The specification is in `doc/`: `plan.rst` (architecture, floorplan, clocking
 and the derived budgets), `interface.rst` (ports, records, registers, event
 rules and resets), `integration.rst`, `design_review.rst`, `constraints.rst`,
 `models.rst` and `flow.rst`. Runs and their records are in `runs/`.
 
 ## Targets and results
+
+### Release 1.0
 
 Figures come from layout r25, built by commit 014325b, its sign-off run S13
 (`runs/closure_rework.rst`), the bench and function checks of the same RTL,
@@ -44,6 +49,28 @@ and the project's own checks on that layout.
 | Size | planned 18,432 cells after synthesis (corrected from the first estimate of about 50,000; locked ceiling 37,000) | 18,432 cells after synthesis as sign-off counts them, 23,000 placed cells (see `runs/synthesis_size.rst`) | synthesis, sign-off `size` |
 | Verification | sign-off bench, coverage and mutant bars | 12 runs pass; 99.7% of lines, 98.9% of branches; 29 of 30 mutants and 20 of 20 in control logic | sign-off `bench`, `coverage`, `mutants` |
 
+### Release 1.1 (ECO level `kinghorn_rte_eco1`)
+
+Figures come from layout E3, r25 changed by the ECO stage, built by commit
+df2f98a (its ECO files are unchanged since), its sign-off run S14 with
+`signoff/kinghorn_rte_eco1.toml`, and the own checks on E3 (`runs/eco1.rst`).
+Every target of the table above was checked again on E3 with the same limits;
+the rows below are those that moved or are the ECO's own.
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Core clock, functional | as 1.0 | setup +87.9 ps (SS), +233.6 ps (TT), +301.3 ps (FF); the 14 changed endpoints +76.4 ps at SS on the flow's extraction (+105.6 before) | sign-off `slack` |
+| Hold | as 1.0 | +4.4 ps (FF), +18.0 ps (TT), +32.5 ps (SS) | sign-off `slack` |
+| Scan shift | as 1.0 | setup +99.2 ps (SS); 8 chains shift through the ECO netlist | sign-off `slack` (shift), `make scan-sim` |
+| Skew, slew, IR, idle power, SLVT | as 1.0 | skew 33.4 / 21.6 / 17.9 ps, macro slew 19.1 ps, IR 2.11% / 1.58%, idle 10.85% TT (12.28% SS), SLVT 2.8% | own checks, sign-off `ir` |
+| Cells added | at most 21, the growth of the change's cone in a synthesis of `rte_regs` (`make eco-size`) | 9 | sign-off `frozen`, `goals` |
+| Cells removed, moved | 0; the change replaces nothing | 0 and 0 (0 resized) | sign-off `frozen`, `goals` |
+| Nets rerouted | at most 27, the nets whose pins the change touches | 27, on M1 to M5 | sign-off `frozen`, `goals` |
+| Frozen | ports, pins, pin order, outline, placement, clock tree, layers M6 to M9 as in release 1.0 | unchanged | sign-off `frozen` |
+| Equivalence | ECO netlist equal to the patched synthesis and RTL | proved (sign-off `equiv`, `rtl`; own proof in 13 s) | sign-off `equiv`, `rtl`; `make lec ECO=eco1` |
+| Verification | bench, coverage and mutant bars on the patched RTL; faults planted in the change caught | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants; both planted faults fail the bench | sign-off `bench`, `coverage`, `mutants`, `faults` |
+| Hand-off views | the views read as the chip reads them | largest difference 3.14 ps; port arcs within 0.2 ps of 1.0's | `make check-handoff ECO=eco1`, `make compare-views ECO=eco1` |
+
 ## Status
 
 The outline is frozen (core 239.652 x 159.57 um, die 243.972 x 163.89 um).
@@ -57,6 +84,13 @@ as the tree builds it, each stage's setup margin is the measured spread of its
 500 worst endpoints against sign-off (99 ps at placement, was 250), and hold
 is repaired by class where it arises: 1,495 hold cells against r18's 3,608.
 Global routing ends with no overflow (`runs/closure_rework.rst`).
+
+The ECO level `kinghorn_rte_eco1` (release 1.1) gives **SIGNOFF PASS** (30
+checks passed; antenna, rebuilt and levels not applicable) on layout E3 in
+its recording run S14, with `frozen`, `equiv`, `faults` and its goals. Its
+RTL and bench are `rtl/` and `tb/` with `eco/kinghorn_rte_eco1.patch`
+applied by make; `rtl/` itself stays as released, and make still rebuilds
+r25 byte for byte.
 
 Closed:
 
@@ -76,7 +110,12 @@ Closed:
   check that the flow names nothing of the block;
 - a flow library that a new block starts from with its own setup,
   floorplan, clock and ECO files (`doc/flow.rst`, Starting a new block; a
-  trial block in `runs/new_block_trial.rst`).
+  trial block in `runs/new_block_trial.rst`);
+- release 1.1: the `LAG_MAX` clear specified beside 1.0's behaviour, made as
+  a functional ECO of nine cells on the released routed database, with its
+  patched bench and model, planted faults, own sign-off configuration and
+  goals, own checks, hand-off views, and the ECO level in CI
+  (`runs/eco1.rst`, `doc/flow.rst`, Functional ECOs).
 
 Open, and noticed:
 
@@ -119,13 +158,32 @@ Open, and noticed:
   tree stage repairs it. Its cause was not traced. The estimate comes from an
   earlier tree, and the registers' built latency moved between 303 and
   383 ps over r19 to r25.
-- Sign-off hold is +4.8 ps at FF, on a scan input path from `scan_in`.
+- Sign-off hold is +4.8 ps at FF (+4.4 ps in release 1.1), on a scan input
+  path from `scan_in`.
+- Release 1.1: the bench bounds, and does not fix, the value that a write
+  stores in the same cycle as a rising lag (about 1 us wide), and shows that a
+  write refused in reset or sweeping cleared nothing only by its ERROR
+  answer, since the reset clears `LAG_MAX` anyway. A write that the core
+  takes on the first two edges after `core_rst_n` falls (OKAY, then undone
+  by the reset) and a write cut off by a fabric reset are specified but not
+  produced by the bench.
+- Release 1.1: the ECO script names the released netlist's hold select of
+  `LAG_MAX` (`_09992_`) and checks it by its loads; a different released
+  database stops the stage instead of changing it.
+- Release 1.1 has no spare cells to draw on either; a further change will
+  again need free sites and base-layer masks.
 - The SRAM macros have typical-only timing views, so paths through them are
   estimates (10% derate).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`, with layout r25. From a clean clone
+Each release is named by its commit; a tag may stand beside it where tags
+travel with the repository.
+
+### Release 1.0: commit 5a320b2
+
+Release 1.0 is commit 5a320b2, with layout r25 (tagged `v1.0` in the
+working repository, a tag that the landed history does not carry). From a clean clone
 of commit 1288116, whose flow inputs, RTL, constraints, bench and sign-off
 configuration are those of the tag, `make signoff` rebuilt r25 byte for byte
 and gave SIGNOFF PASS (29 checks, `record` within S13's figures), with every
@@ -145,7 +203,10 @@ It runs the library check, the sign-off command's function checks (lock,
 design, bench, coverage, mutants), the flow through global placement with the
 floorplan and scan check and the reset assertion check, the equivalence proof
 of that netlist against the RTL, and the sign-off command's early run on the
-placed design.
+placed design. For each ECO level it then applies the patch, runs the
+sign-off command's lock, design and bench checks on the patched copy, builds
+the released layout and the ECO on it, proves the ECO netlist equal to the
+patched RTL, and runs the early sign-off on the ECO layout.
 
 Other targets:
 
@@ -154,7 +215,10 @@ Other targets:
 | `make final` | synthesis through routing and the ECO stage (`build/kinghorn_rte/final.*`) |
 | `make gds`, `make handoff` | GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/kinghorn_rte/handoff/` |
 | `make check-handoff` | the hand-off views read as the chip reads them and compared with the block's own timing (`runs/handoff_views.rst`) |
-| `make signoff` | the whole sign-off from a clean checkout, with the project's own checks, the hand-off views and their check |
+| `make signoff` | the whole sign-off of every level (1.0, then each ECO) from a clean checkout, with the project's own checks, the hand-off views and their check |
+| `make final ECO=eco1` | the ECO level of release 1.1: the patched copy, its synthesis, and the ECO stage on the released routed database (`build/kinghorn_rte_eco1/`); `ECO=eco1` works with the other targets too |
+| `make eco-size ECO=eco1` | the changed module synthesised from both RTLs, with the cells of the change's cone |
+| `make compare-views ECO=eco1` | the largest change of each timing figure between the released and the ECO level's Liberty views |
 | `make own-checks` | scan shift through every chain, four-state reset check, idle power ratio, clock skew, SLVT share, layer RC correlation, stage margins, hold cells by class, reset assertion, floorplan check, the seven-bank run |
 | `make check-library` | searches the flow, scripts and tools for any name of the block (see `doc/flow.rst`, Starting a new block) |
 | `make bench` | every bench run in the simulator of `tests/run_bench.sh` |
