@@ -474,4 +474,5 @@ of S14 (rows ``kinghorn_rte_eco1``), written by each configuration's run with
 ``--record``; later sign-off runs of each level are held within 2% of them.
 
 The layout picture (``kinghorn_rte.png``) is of r25, made by
-``make runs/kinghorn_rte.png``.
+``make runs/kinghorn_rte.png``. E3 differs from it by nine cells near
+x = 112 um, y = 7 to 18 um, which do not show at that scale.

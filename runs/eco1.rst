@@ -181,7 +181,10 @@ of the final netlist, the four-state check on the patched RTL and the final
 netlist, the floorplan check at final, and the seven-bank run on the patched
 RTL. Every one passed.
 
-The bench runs twelve runs on the patched RTL, with the 1.1 cases in
+Release 1.0's bench, unchanged, passes all twelve runs on the patched RTL
+(sign-off ``bench`` with the level's configuration before the bench change
+was added to the patch). The patched bench runs twelve runs on the patched
+RTL, with the 1.1 cases in
 ``test=registers``, ``test=core_reset`` and ``test=wheel``. Coverage 99.7% of
 lines and 98.9% of branches; mutants 29 of 30 and 20 of 20 in control logic,
 the survivor being mutant 28 of release 1.0. The two faults planted in the
