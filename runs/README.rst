@@ -468,6 +468,17 @@ Sign-off runs
        +87.9 ps, shift +99.2 ps, hold +4.4 ps (FF), IR 2.11%; 9 cells
        added, 0 removed or moved, 27 nets rerouted
      - ``eco1.rst``
+   * - S15
+     - r25 and E3, clean clone of commit ebc8c8a
+     - ``make signoff`` as one command for both levels (59 min 25 s): SIGNOFF
+       PASS on each, ``record`` within S13 and S14, own checks and hand-off
+       views passing; both final DEFs equal r25's and E3's byte for byte
+     - ``release_1.1.rst``
+   * - S16
+     - the same clone
+     - ``signoff run --release`` on each level: SIGNOFF PASS, nothing open
+       (17 min 46 s and 15 min 50 s)
+     - ``release_1.1.rst``
 
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``) and
 of S14 (rows ``kinghorn_rte_eco1``), written by each configuration's run with

@@ -193,6 +193,22 @@ signoff/kinghorn_rte.toml --release` then gave SIGNOFF PASS with nothing open
 r25. Signed off: everything in that table that names a sign-off check. The
 own checks stand beside it, and the open items above stay listed.
 
+### Release 1.1: commit ebc8c8a
+
+Release 1.1 is commit ebc8c8a, with layout E3: r25 changed by the ECO of
+`runs/eco1.rst`. From a clean clone of that commit, `make signoff` as one
+command rebuilt both levels, r25 and E3 byte for byte, and gave SIGNOFF PASS
+on each (29 checks on release 1.0, 31 on the ECO level with `frozen`,
+`faults` and its goals, `record` within S13 and S14), with every own check
+and both levels' hand-off views passing, in 59 minutes. `signoff run
+--release` then gave SIGNOFF PASS with nothing open on each level
+(`runs/release_1.1.rst`). `frozen`: 9 cells added, none removed, resized or
+moved, 27 nets rerouted, and ports, pins, outline, placement, clock tree and
+M6 to M9 as in release 1.0. Later commits change only documents and
+records. The targets table of release 1.1 shows S14 and the own checks on
+E3. Signed off: everything in those tables that names a sign-off check; the
+own checks stand beside it, and the open items above stay listed.
+
 ## Building and testing
 
 The test command, which CI runs on every landing:
