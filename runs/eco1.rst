@@ -116,10 +116,10 @@ Runs
      - Bit 13 traced: it has no select (above). Two cells added for it.
    * - E2
      - Nine cells, wires on M1 to M7. Sign-off ``equiv`` against a plain
-       synthesis of the patched RTL gave no verdict in 15 minutes (a SAT run
-       on differently built operators); against a synthesis built like the
-       released one (``-like``, 54 of 54 operators as released) it passed in
-       30 s. Whole sign-off: every check passed but ``record``, which had no
+       synthesis of the patched RTL had no verdict after 15 minutes, when it
+       was stopped (a SAT run on differently built operators). Against a
+       synthesis that builds all 54 operators as the released run did
+       (``tools/``) it passed in 30 s. Whole sign-off: every check passed but ``record``, which had no
        row yet. One new net, ``eco1_restart``, used M6 and M7 (``VIA56`` and
        ``VIA67``).
      - The change's wires limited to M5; ``frozen`` holds M6 to M9.
