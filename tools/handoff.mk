@@ -32,19 +32,19 @@ endef
 check-handoff:
 	@rm -rf $(HANDOFF_CHECK_DIR)/views && mkdir -p $(HANDOFF_CHECK_DIR)/views
 	@for mode in "" _shift; do \
-	  test -s $(HANDOFF_DIR)/$(DESIGN)$$mode.sdc || { echo "FAIL hand-off views: no $(HANDOFF_DIR)/$(DESIGN)$$mode.sdc"; exit 1; }; \
-	  grep -v "^[[:space:]]*set_driving_cell" $(HANDOFF_DIR)/$(DESIGN)$$mode.sdc > $(HANDOFF_CHECK_DIR)/views/block$$mode.sdc; \
+	  test -s $(HANDOFF_DIR)/$(TOP)$$mode.sdc || { echo "FAIL hand-off views: no $(HANDOFF_DIR)/$(TOP)$$mode.sdc"; exit 1; }; \
+	  grep -v "^[[:space:]]*set_driving_cell" $(HANDOFF_DIR)/$(TOP)$$mode.sdc > $(HANDOFF_CHECK_DIR)/views/block$$mode.sdc; \
 	done
 	@status=0; views=$(HANDOFF_CHECK_DIR)/views; \
 	for corner in $(HANDOFF_CHECK_CORNERS); do \
 	  $(call handoff_session,netlist,$$corner,$$views,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_BLOCK_SDC=$$views/block.sdc); \
 	  $(call handoff_session,model,$$corner,$$views,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" \
-	    HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib); \
+	    HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(TOP)_$$corner.lib); \
 	done; \
 	for corner in $(HANDOFF_SHIFT_CORNERS); do \
 	  $(call handoff_session,shift,$$corner,$$views,HANDOFF_PORTS="$(HANDOFF_SHIFT_PORTS)" HANDOFF_BLOCK_SDC=$$views/block_shift.sdc); \
 	done; \
-	timeout $(HANDOFF_TIME_LIMIT) $(KLAYOUT) -zz -rd gds_file=$(HANDOFF_DIR)/$(DESIGN).gds -rd lef_file=$(HANDOFF_DIR)/$(DESIGN).lef -rd top=$(DESIGN) \
+	timeout $(HANDOFF_TIME_LIMIT) $(KLAYOUT) -zz -rd gds_file=$(HANDOFF_DIR)/$(TOP).gds -rd lef_file=$(HANDOFF_DIR)/$(TOP).lef -rd top=$(TOP) \
 	  -r scripts/handoff_gds.py > $$views/gds.log 2>&1 || status=1; tail -n 3 $$views/gds.log; \
 	HANDOFF_CHECK_DIR=$$views HANDOFF_CORNERS="$(HANDOFF_CHECK_CORNERS)" HANDOFF_SHIFT_CORNERS="$(HANDOFF_SHIFT_CORNERS)" \
 	  HANDOFF_REPORT=$(REPORT_DIR)/handoff_views.rpt $(HANDOFF_COMPARE) > $$views/compare.log 2>&1 || status=1; \
@@ -79,10 +79,10 @@ check-handoff-detects:
 	  -a -s $(HANDOFF_CHECK_DIR)/views/model_$$corner.rpt || { echo "run check-handoff first"; exit 1; }; done
 	@rm -rf $(HANDOFF_DETECT_DIR) && mkdir -p $(addprefix $(HANDOFF_DETECT_DIR)/,arc two_corners corners missing line)
 	@echo "== slow view with the setup of $(HANDOFF_FAULT_INPUT) moved by 10 ps"
-	@python3 -B tests/handoff/edit_arc.py --liberty $(HANDOFF_DIR)/$(DESIGN)_slow.lib --pin $(HANDOFF_FAULT_INPUT) \
-	  --timing-type setup_rising --shift 10 --output $(HANDOFF_DETECT_DIR)/arc/$(DESIGN)_slow.lib
+	@python3 -B tests/handoff/edit_arc.py --liberty $(HANDOFF_DIR)/$(TOP)_slow.lib --pin $(HANDOFF_FAULT_INPUT) \
+	  --timing-type setup_rising --shift 10 --output $(HANDOFF_DETECT_DIR)/arc/$(TOP)_slow.lib
 	@folder=$(HANDOFF_DETECT_DIR)/arc; \
-	$(call handoff_session,model,slow,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$$folder/$(DESIGN)_slow.lib); \
+	$(call handoff_session,model,slow,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$$folder/$(TOP)_slow.lib); \
 	cp $(HANDOFF_CHECK_DIR)/views/netlist_slow.rpt $$folder/; \
 	$(call handoff_detect_compare,$$folder,slow)
 	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/arc,an edited arc,^FAIL slow $(HANDOFF_FAULT_INPUT) setup rise)
@@ -92,21 +92,21 @@ check-handoff-detects:
 	@folder=$(HANDOFF_DETECT_DIR)/two_corners; \
 	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_DETECT_VIEW_DIR=$$folder $(PNR_CMD) tests/handoff/two_corners.tcl \
 	  > $$folder/write.log 2>&1 || { tail -n 5 $$folder/write.log; exit 1; }; \
-	$(call handoff_session,model,fast,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$$folder/$(DESIGN)_fast.lib); \
+	$(call handoff_session,model,fast,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$$folder/$(TOP)_fast.lib); \
 	cp $(HANDOFF_CHECK_DIR)/views/netlist_slow.rpt $(HANDOFF_CHECK_DIR)/views/netlist_fast.rpt \
 	  $(HANDOFF_CHECK_DIR)/views/model_slow.rpt $$folder/; \
 	$(call handoff_detect_compare,$$folder,slow fast)
 	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/two_corners,a view written with both corners loaded,^FAIL fast view's minimum period at $(firstword $(HANDOFF_CLOCKS)))
 	@echo "== slow view read as the fast one"
 	@folder=$(HANDOFF_DETECT_DIR)/corners; \
-	$(call handoff_session,model,fast,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_slow.lib); \
+	$(call handoff_session,model,fast,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(TOP)_slow.lib); \
 	cp $(HANDOFF_CHECK_DIR)/views/netlist_slow.rpt $(HANDOFF_CHECK_DIR)/views/netlist_fast.rpt \
 	  $(HANDOFF_CHECK_DIR)/views/model_slow.rpt $$folder/; \
 	$(call handoff_detect_compare,$$folder,slow fast)
 	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/corners,a slow clock-to-output in the fast view,^FAIL fast view's clock-to-output at $(HANDOFF_FAULT_OUTPUT))
 	@echo "== fast view missing"
 	@folder=$(HANDOFF_DETECT_DIR)/missing; \
-	$(call handoff_session,model,fast,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$$folder/$(DESIGN)_fast.lib); \
+	$(call handoff_session,model,fast,$$folder,HANDOFF_PORTS="$(HANDOFF_CHECK_PORTS)" HANDOFF_LIBERTY=$$folder/$(TOP)_fast.lib); \
 	cp $(HANDOFF_CHECK_DIR)/views/netlist_fast.rpt $$folder/; \
 	$(call handoff_detect_compare,$$folder,fast)
 	$(call handoff_expect,$(HANDOFF_DETECT_DIR)/missing,a missing view,^FAIL fast: no report)
