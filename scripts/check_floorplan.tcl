@@ -372,6 +372,141 @@ verdict routing_layers [expr {[llength $layer_faults] == 0}] \
   "signals up to $signal_max, power on [join $target(power_layers) {, }][expr {[llength $layer_faults] ? ": [join [lrange $layer_faults 0 9] {; }]" : ""}]"
 
 # SCAN CHAINS
+# SPARE CELLS
+# A block that carries spares (spares(cluster) in its setup) is held to its
+# targets: the clusters and the cells in each (target(spare_cluster), the
+# mix apart from the ties), every input on its cluster's tie cells or, for
+# a clock pin, on the clock net, every output free, and every point of the
+# core outside the macros and their halos within target(spare_distance) um
+# of a cluster's middle.
+if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
+  source [file join $::env(FLOW_LIB) variant.tcl]
+  set spare_faults {}
+  set clusters [dict create]
+  foreach inst [spare_cells] {
+    if {![regexp {^spare_([0-9]+)_[0-9]+_(.*)$} [$inst getName] -> index master]} {
+      lappend spare_faults "[$inst getName] is not named as a cluster's cell"
+      continue
+    }
+    dict lappend clusters $index $inst
+  }
+  set wanted [dict create]
+  foreach {master count} $target(spare_cluster) {
+    dict incr wanted $master $count
+  }
+  set clock_net [[[block] findBTerm $spares(clock)] getNet]
+  set centres {}
+  dict for {index members} $clusters {
+    set mix [dict create]
+    set ties {}
+    set x1 1e9
+    set y1 1e9
+    set x2 -1e9
+    set y2 -1e9
+    foreach inst $members {
+      set box [$inst getBBox]
+      set x1 [expr {min($x1, [microns [$box xMin]])}]
+      set y1 [expr {min($y1, [microns [$box yMin]])}]
+      set x2 [expr {max($x2, [microns [$box xMax]])}]
+      set y2 [expr {max($y2, [microns [$box yMax]])}]
+      set name [[$inst getMaster] getName]
+      if {$name in [list [lindex $cells(tie_low) 0] [lindex $cells(tie_high) 0]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend ties [$iterm getNet]
+          }
+        }
+        continue
+      }
+      dict incr mix $name
+    }
+    foreach inst $members {
+      set name [[$inst getMaster] getName]
+      if {$name in [list [lindex $cells(tie_low) 0] [lindex $cells(tie_high) 0]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+          if {[$mterm getName] in $spares(clock_pins)} {
+            set fine [expr {$net ne "NULL" && [clock_port_of $inst] eq $spares(clock)}]
+          } else {
+            set fine [expr {$net ne "NULL" && $net in $ties}]
+          }
+          if {!$fine} {
+            lappend spare_faults "[$inst getName]/[$mterm getName] is not tied in its cluster"
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend spare_faults "[$inst getName]/[$mterm getName] drives a load"
+        }
+      }
+    }
+    set differs [expr {[dict size $mix] != [dict size $wanted]}]
+    dict for {master count} $wanted {
+      if {![dict exists $mix $master] || [dict get $mix $master] != $count} {
+        set differs 1
+      }
+    }
+    if {$differs} {
+      lappend spare_faults "cluster $index holds [join [lmap {m c} $mix {format "%s %d" $m $c}] {, }], not the target's mix"
+    }
+    if {[llength $ties] < 2} {
+      lappend spare_faults "cluster $index has [llength $ties] tie nets"
+    }
+    lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  }
+  if {[dict size $clusters] < $target(spare_clusters_min)} {
+    lappend spare_faults "[dict size $clusters] clusters, under $target(spare_clusters_min)"
+  }
+  # Spread: points on a grid over the core, outside the macros and halos.
+  set macro_boxes {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[microns [$box xMin]] - $floorplan(macro_halo)}] [expr {[microns [$box yMin]] - $floorplan(macro_halo)}] \
+        [expr {[microns [$box xMax]] + $floorplan(macro_halo)}] [expr {[microns [$box yMax]] + $floorplan(macro_halo)}]]
+    }
+  }
+  lassign [core_box] left bottom right top
+  set farthest 0.0
+  set farthest_at ""
+  for {set x [expr {$left + 1.0}]} {$x < $right} {set x [expr {$x + 2.0}]} {
+    for {set y [expr {$bottom + 1.0}]} {$y < $top} {set y [expr {$y + 2.0}]} {
+      set inside 0
+      foreach box $macro_boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      set nearest 1e9
+      foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_at [format "%.0f, %.0f" $x $y]
+      }
+    }
+  }
+  if {$farthest > $target(spare_distance)} {
+    lappend spare_faults [format "the point at %s um is %.1f um from the nearest cluster, over %.1f" $farthest_at $farthest $target(spare_distance)]
+  }
+  set spare_total [llength [spare_cells]]
+  verdict spares [expr {[llength $spare_faults] == 0}] \
+    [format "%d clusters, %d cells, farthest point %.1f um from a cluster (%s)%s" [dict size $clusters] $spare_total $farthest $farthest_at \
+      [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 9] {; }]" : ""}]]
+}
+
 set scan_faults {}
 if {$stage eq "floorplan"} {
   set plain 0

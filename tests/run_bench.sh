@@ -66,10 +66,10 @@ run_one() {
   log="$build/logs/$(echo "$name" | tr ',=' '__').log"
   start=$(date +%s.%N)
   if [ "$mode" = verilator ]; then
-    "$build/$top/$top" $plusargs +period_ns=1.12 > "$log" 2>&1
+    "$build/$top/$top" $plusargs +period_ns=${BENCH_PERIOD_NS:-1.12} > "$log" 2>&1
   else
     make -s -f tools/bench.mk bench-sim BENCH_TOP="$top" BENCH_LIST="$list" \
-      PLUSARGS="$plusargs +period_ns=1.12" > "$log" 2>&1
+      PLUSARGS="$plusargs +period_ns=${BENCH_PERIOD_NS:-1.12}" > "$log" 2>&1
   fi
   end=$(date +%s.%N)
   seconds=$(awk "BEGIN { print $end - $start }")

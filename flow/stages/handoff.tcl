@@ -24,7 +24,12 @@ read_db [build_path final.odb]
 write_abstract_lef [file join $handoff_dir $design(top).lef]
 write_verilog [file join $handoff_dir $design(top).v]
 file copy -force [build_path final.spef] [file join $handoff_dir $design(top).spef]
-foreach sdc [glob -directory [file dirname $::env(SDC)] $design(top)*.sdc] {
-  file copy -force $sdc [file join $handoff_dir [file tail $sdc]]
+# Each mode's constraints, as source:name pairs in HANDOFF_MODE_SDCS.
+foreach pair $::env(HANDOFF_MODE_SDCS) {
+  lassign [split $pair :] source name
+  if {![file readable $source]} {
+    error "handoff: no constraints $source"
+  }
+  file copy -force $source [file join $handoff_dir $name]
 }
 puts "handoff: abstract, netlist, parasitics and constraints"

@@ -9,6 +9,8 @@ write_endpoint_slacks route_global hold
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $timing(setup_margin,route) -hold_margin $timing(hold_margin,route) \
   {*}[repair_tool_options route]
+write_endpoint_slacks route_repaired
+write_endpoint_slacks route_repaired hold
 detailed_placement
 global_route -end_incremental
 

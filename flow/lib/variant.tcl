@@ -1,0 +1,202 @@
+# A NEW LAYOUT OF A RELEASED BLOCK
+# A layout that must drop in for a released one keeps its pins, and carries
+# spare cells for later changes. A block's floorplan sources this file; the
+# released layouts do not use it.
+
+# PINS
+# Each signal pin goes where the list puts it: {name layer x y width height}
+# with the centre and size in microns. A port that the list misses, or a
+# listed pin that the design lacks, is an error.
+proc place_pins_as {placed} {
+  set listed [dict create]
+  foreach {name layer x y width height} $placed {
+    if {[[block] findBTerm $name] eq "NULL"} {
+      error "pins: the list places $name, which the design lacks"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set listed $name 1
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+      error "pins: port [$bterm getName] is not in the list"
+    }
+  }
+  puts "pins: [dict size $listed] pins placed as listed"
+}
+
+# SPARE CELLS
+# A cluster is a run of cells on one row: spares(cluster) gives each master
+# with its count. Every input is tied, to the cluster's tie-low cell or, for
+# pins listed in spares(tie_high_pins), to its tie-high cell; outputs stay
+# free. A flop's clock pin goes on the clock net named by spares(clock), so
+# that the tree reaches it. Clusters are fixed where they are put, and the
+# cells carry dont_touch, so that neither placement nor repair moves or
+# changes them.
+proc spare_free_run {x y width} {
+  # The first free stretch of one row at or after x, of the given width,
+  # clear of placed cells, macros with their halo and placement blockages.
+  global floorplan
+  lassign [site_size $floorplan(site)] site_width row_height
+  lassign [core_box] left bottom right top
+  set y [expr {$bottom + [snap_down [expr {$y - $bottom}] $row_height]}]
+  set x [expr {$left + [snap_up [expr {$x - $left}] $site_width]}]
+  set obstacles {}
+  foreach inst [[block] getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [expr {[[$inst getMaster] isBlock] ? $floorplan(macro_halo) : 0.0}]
+    lappend obstacles [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+      [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+  }
+  foreach blockage [[block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  set y_top [expr {$y + $row_height}]
+  while {$x + $width <= $right + 1e-6} {
+    set blocked ""
+    foreach box $obstacles {
+      lassign $box x1 y1 x2 y2
+      if {$x1 < $x + $width - 1e-6 && $x2 > $x + 1e-6 && $y1 < $y_top - 1e-6 && $y2 > $y + 1e-6} {
+        set blocked $x2
+        break
+      }
+    }
+    if {$blocked eq ""} {
+      return [list $x $y]
+    }
+    set x [expr {$left + [snap_up [expr {$blocked - $left}] $site_width]}]
+  }
+  return ""
+}
+
+proc row_orientation {y} {
+  foreach row [[block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {abs([microns $row_y] - $y) < 1e-3} {
+      return [$row getOrient]
+    }
+  }
+  error "spares: no row at $y"
+}
+
+proc place_spare_clusters {anchors} {
+  global spares cells
+  set clock_net [[[block] findBTerm $spares(clock)] getNet]
+  if {$clock_net eq "NULL"} {
+    error "spares: no clock net at $spares(clock)"
+  }
+  set tie_low [[ord::get_db] findMaster [lindex $cells(tie_low) 0]]
+  set tie_high [[ord::get_db] findMaster [lindex $cells(tie_high) 0]]
+  set masters [list $tie_low $tie_high]
+  foreach {name count} $spares(cluster) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "spares: no master $name"
+    }
+    lappend masters {*}[lrepeat $count $master]
+  }
+  set width 0.0
+  foreach master $masters {
+    set width [expr {$width + [microns [$master getWidth]]}]
+  }
+  set index 0
+  set created 0
+  foreach anchor $anchors {
+    lassign $anchor x y
+    set spot [spare_free_run $x $y $width]
+    if {$spot eq ""} {
+      error "spares: no free run of $width um for the cluster at $x $y"
+    }
+    lassign $spot x y
+    set prefix spare_$index
+    set low_net [odb::dbNet_create [block] ${prefix}_tie_low]
+    set high_net [odb::dbNet_create [block] ${prefix}_tie_high]
+    set cell 0
+    foreach master $masters {
+      set inst [odb::dbInst_create [block] $master ${prefix}_[incr cell]_[$master getName]]
+      # The orientation goes first: the location is then the cell's lower left.
+      $inst setOrient [row_orientation $y]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [microns [$master getWidth]]}]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set pin [$mterm getName]
+        if {$master eq $tie_low || $master eq $tie_high} {
+          continue
+        }
+        if {$pin in $spares(clock_pins)} {
+          $iterm connect $clock_net
+        } elseif {$pin in $spares(tie_high_pins)} {
+          $iterm connect $high_net
+        } else {
+          $iterm connect $low_net
+        }
+      }
+      if {$master eq $tie_low} {
+        [$inst findITerm [lindex $cells(tie_low) 1]] connect $low_net
+      } elseif {$master eq $tie_high} {
+        [$inst findITerm [lindex $cells(tie_high) 1]] connect $high_net
+      }
+      # A flop stays free for the tree builder, which stops on a flop that
+      # may not be touched.
+      if {[$master findMTerm [lindex $spares(clock_pins) 0]] eq "NULL"} {
+        $inst setDoNotTouch 1
+      }
+      incr created
+    }
+    incr index
+  }
+  global_connect
+  puts "spares: $index clusters of [llength $masters] cells, $created cells"
+  return $index
+}
+
+# The spare cells of a layout, found by name.
+proc spare_cells {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The left edges of the gaps between macros above the given height that
+# leave at least floorplan(channel_min) less the two halos: the channels
+# that can hold cells.
+proc macro_channels {y} {
+  global floorplan
+  lassign [core_box] left bottom right top
+  set spans {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[microns [$box yMax]] <= $y} {
+      continue
+    }
+    lappend spans [list [expr {[microns [$box xMin]] - $floorplan(macro_halo)}] [expr {[microns [$box xMax]] + $floorplan(macro_halo)}]]
+  }
+  set channels {}
+  set edge $left
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span x1 x2
+    if {$x1 - $edge >= $floorplan(channel_min) - 2 * $floorplan(macro_halo) - 1e-6} {
+      lappend channels $edge
+    }
+    set edge [expr {max($edge, $x2)}]
+  }
+  if {$right - $edge >= $floorplan(channel_min) - 2 * $floorplan(macro_halo) - 1e-6} {
+    lappend channels $edge
+  }
+  return $channels
+}
