@@ -116,7 +116,8 @@ xcheck-detects:
 # on a copy of the routed netlist, which writes the activity of every net
 # in that window. The bench prints the window rounded to the nanosecond, so
 # the netlist run is stopped 1 ns after its end. A stopped run exits 1, so
-# its log must show the same window and no bench failure instead.
+# its log must show the same window and no bench failure instead. Both run
+# at the level's core period.
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_RUNS := idle workload
 POWER_CORNERS ?= typical slow
@@ -125,7 +126,7 @@ POWER_MIN_ANNOTATED_PCT ?= 95
 
 define power_activity
 	@echo "== activity of the bench's $(1) run"
-	@timeout 900 $(SIM_RUN) -f $(BENCH_LIST) --top $(BENCH_TOP) +test=$(1) > $(POWER_DIR)/$(1)_rtl.log 2>&1 \
+	@timeout 900 $(SIM_RUN) -f $(BENCH_LIST) --top $(BENCH_TOP) +test=$(1) +period_ns=$(BENCH_PERIOD_NS) > $(POWER_DIR)/$(1)_rtl.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/$(1)_rtl.log; echo "FAIL power: the $(1) run fails on the RTL"; exit 1; }
 	@grep -h "^FIGURE $(1)_" $(POWER_DIR)/$(1)_rtl.log > $(POWER_DIR)/$(1)_window.txt
 	@start=$$(awk '/_start_ns/ {print $$3}' $(POWER_DIR)/$(1)_window.txt); \
@@ -133,7 +134,7 @@ define power_activity
 	  [ -n "$$start" ] && [ -n "$$end" ] || { echo "FAIL power: the $(1) run printed no window"; exit 1; }; \
 	  echo "$(1) window $$start to $$end ns"; began=$$(date +%s); \
 	  timeout 1500 $(NETLIST_SIM_RUN) $(BENCH_FILES) $(POWER_DIR)/final.v $(POWER_DIR)/cells.v $(MACRO_MODELS) \
-	    --top $(BENCH_TOP) +test=$(1) --activity $(POWER_DIR)/$(1).saif --activity-scope $(subst /,.,$(POWER_SCOPE)) \
+	    --top $(BENCH_TOP) +test=$(1) +period_ns=$(BENCH_PERIOD_NS) --activity $(POWER_DIR)/$(1).saif --activity-scope $(subst /,.,$(POWER_SCOPE)) \
 	    --activity-from $$((start * 1000)) -timeout $$(((end + 1) * 1000)) > $(POWER_DIR)/$(1)_netlist.log 2>&1; \
 	  echo "netlist simulation: exit $$? after $$(( $$(date +%s) - began )) s"; \
 	  grep -h "^FIGURE $(1)_" $(POWER_DIR)/$(1)_netlist.log | cmp -s - $(POWER_DIR)/$(1)_window.txt \
