@@ -350,10 +350,24 @@ check-margins: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOG_DIR)
 	$(call logged,CHECK_STAGE=place $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_place)
 	$(call logged,CHECK_STAGE=cts $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_cts)
-	$(call logged,CHECK_STAGE=final $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_final)
+	$(call logged,CHECK_STAGE=final $(if $(MARGIN_SIGNOFF_DIR),SIGNOFF_SPEF=$(MARGIN_SIGNOFF_DIR)/SS.spef) $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_final)
 	$(call logged,CHECK_STAGE=cts SLACK_SIDE=hold $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_hold_cts)
-	$(call logged,CHECK_STAGE=final SLACK_SIDE=hold $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_hold_final)
+	$(call logged,CHECK_STAGE=final SLACK_SIDE=hold $(if $(MARGIN_SIGNOFF_DIR),SIGNOFF_SPEF=$(MARGIN_SIGNOFF_DIR)/FF.spef) $(PNR_CMD) scripts/endpoint_slack.tcl,endpoints_hold_final)
+ifdef MARGIN_RULE_STAGES
+	@python3 -B scripts/margin_rule.py --reports $(REPORT_DIR) --block-setup $(BLOCK_SETUP) --setup-file endpoints_final.txt \
+	  --hold-file endpoints_hold_final.txt --stages $(MARGIN_RULE_STAGES) --count $(MARGIN_ENDPOINTS) --limit $(MARGIN_LIMIT_PS) \
+	  --csv $(REPORT_DIR)/margin_rule.csv
+else
 	@MARGIN_LIMIT_PS=$(MARGIN_LIMIT_PS) MARGIN_ENDPOINTS=$(MARGIN_ENDPOINTS) tclsh scripts/stage_margin.tcl
+endif
+
+# SETUP BUDGET BY PATH CLASS
+# The worst path of each of the setup's path classes at the slow corner,
+# split into clock, cells, wire and margins (scripts/path_classes.tcl).
+.PHONY: path-classes
+path-classes: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	$(call logged,CHECK_STAGE=$(CHECK_STAGE) $(PNR_CMD) scripts/path_classes.tcl,path_classes_$(CHECK_STAGE))
+	@grep -v "^#" $(REPORT_DIR)/path_classes.rpt | cut -c1-120
 
 # HOLD CELLS
 # Hold cells of the routed block by the class of their worst hold path.
@@ -443,24 +457,39 @@ ci-level: $(RTL_LIST)
 ci-eco:
 	@for level in $(ECO_LEVELS); do $(MAKE) ci-level ECO=$$level || exit 1; done
 
+# Speed grades: the lock, the flow through global placement with its
+# floorplan, scan and pin checks, the equivalence proof of that netlist
+# against the patched RTL, and the early sign-off of the placed design.
+.PHONY: ci-grade ci-grades
+ci-grade: $(RTL_LIST)
+	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_DIR)/ci_lock_$(LEVEL)
+	$(MAKE) ci-flow check-pins check-pins-detects PIN_STAGE=global_place
+	$(MAKE) lec
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.def
+
+ci-grades:
+	@for grade in $(SPEED_GRADES); do $(MAKE) ci-grade DESIGN=$$grade || exit 1; done
+
 # What CI runs on every landing.
-ci: check-library check-library-detects ci-function ci-flow lec lec-detects ci-early ci-eco
+ci: check-library check-library-detects ci-function ci-flow lec lec-detects ci-early ci-eco ci-grades
 
 # The whole sign-off from a clean checkout, and the project's own checks beside it.
-signoff-run: $(SYNTH_NETLIST) $(BUILD_DIR)/final.odb $(GDS)
+signoff-run: $(SYNTH_NETLIST) $(BUILD_DIR)/final.odb $(GDS) $(if $(START_DESIGN),start-layout)
 	signoff run $(SIGNOFF_CONFIG)
 
 own-checks: $(BUILD_DIR)/final.odb
 	$(if $(OWN_BENCH_RUNS),BENCH_LIST=$(BENCH_LIST) BENCH_BUILD=$(BUILD_DIR)/tb $(BENCH_SCRIPT) $(OWN_BENCH_RUNS))
-	$(MAKE) scan-sim xcheck power-ratio checks check-floorplan
+	$(MAKE) scan-sim xcheck power-ratio checks check-floorplan $(if $(START_DESIGN),check-pins check-pins-detects path-classes)
 
 signoff-level:
 	$(MAKE) -k signoff-run own-checks handoff check-handoff check-handoff-detects
 
-# Every level: the released layout, then each ECO on it.
+# Every level: the released layout, then each ECO on it, then each speed
+# grade.
 signoff:
 	@status=0; $(MAKE) signoff-level || status=1; \
-	  for level in $(ECO_LEVELS); do $(MAKE) signoff-level ECO=$$level || status=1; done; exit $$status
+	  for level in $(ECO_LEVELS); do $(MAKE) signoff-level ECO=$$level || status=1; done; \
+	  for grade in $(SPEED_GRADES); do $(MAKE) signoff-level DESIGN=$$grade || status=1; done; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -106,7 +106,7 @@ proc place_spare_clusters {anchors} {
   set created 0
   foreach anchor $anchors {
     lassign $anchor x y
-    set spot [spare_free_run $x $y $width]
+    set spot [spare_free_run [expr {$x - $width / 2}] $y $width]
     if {$spot eq ""} {
       error "spares: no free run of $width um for the cluster at $x $y"
     }
@@ -169,10 +169,10 @@ proc spare_cells {} {
   return $found
 }
 
-# The left edges of the gaps between macros above the given height that
-# leave at least floorplan(channel_min) less the two halos: the channels
-# that can hold cells.
-proc macro_channels {y} {
+# The free stretches {left right} across the core at height y, between the
+# macros (with their halos) that the height crosses, that leave at least
+# floorplan(channel_min) less the two halos: where a row can hold cells.
+proc free_stretches {y} {
   global floorplan
   lassign [core_box] left bottom right top
   set spans {}
@@ -181,22 +181,25 @@ proc macro_channels {y} {
       continue
     }
     set box [$inst getBBox]
-    if {[microns [$box yMax]] <= $y} {
+    set y1 [expr {[microns [$box yMin]] - $floorplan(macro_halo)}]
+    set y2 [expr {[microns [$box yMax]] + $floorplan(macro_halo)}]
+    if {$y < $y1 || $y > $y2} {
       continue
     }
     lappend spans [list [expr {[microns [$box xMin]] - $floorplan(macro_halo)}] [expr {[microns [$box xMax]] + $floorplan(macro_halo)}]]
   }
-  set channels {}
+  set least [expr {$floorplan(channel_min) - 2 * $floorplan(macro_halo) - 1e-6}]
+  set stretches {}
   set edge $left
   foreach span [lsort -real -index 0 $spans] {
     lassign $span x1 x2
-    if {$x1 - $edge >= $floorplan(channel_min) - 2 * $floorplan(macro_halo) - 1e-6} {
-      lappend channels $edge
+    if {$x1 - $edge >= $least} {
+      lappend stretches [list $edge $x1]
     }
     set edge [expr {max($edge, $x2)}]
   }
-  if {$right - $edge >= $floorplan(channel_min) - 2 * $floorplan(macro_halo) - 1e-6} {
-    lappend channels $edge
+  if {$right - $edge >= $least} {
+    lappend stretches [list $edge $right]
   }
-  return $channels
+  return $stretches
 }

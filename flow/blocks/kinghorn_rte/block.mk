@@ -87,3 +87,8 @@ eco1_MODULE := rte_regs
 eco1_MODULE_FILES := rte_regs.sv rte_sync.sv rte_clock_gate.sv
 eco1_REGISTERS := lag_max_q
 eco1_MODULE_PERIOD := 1120                # ps, the core clock
+
+# SPEED GRADES
+# New layouts of a release at another core clock, each a block folder of
+# its own; make signoff and CI run them after the released levels.
+SPEED_GRADES := kinghorn_rte_1ghz
