@@ -40,7 +40,8 @@ if {[dict get $options -wall] eq "" || [dict get $options -clocks] eq ""} {
   fail $usage
 }
 
-set top $::env(DESIGN)
+# The top module is TOP where the level names one apart from its design.
+set top [expr {[info exists ::env(TOP)] && $::env(TOP) ne "" ? $::env(TOP) : $::env(DESIGN)}]
 set threads $::env(THREADS)
 set synth_exe gatesyn
 if {[info exists ::env(SYNTH_EXE)]} {
