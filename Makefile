@@ -87,7 +87,7 @@ include tools/lec.mk
 include tools/checks.mk
 include tools/handoff.mk
 
-export DESIGN THREADS KIT_DIR RTL_LIST SDC SDC_HELPER_DIR FLOW_LIB BLOCK_DIR BLOCK_SETUP
+export DESIGN TOP THREADS KIT_DIR RTL_LIST SDC SDC_HELPER_DIR FLOW_LIB BLOCK_DIR BLOCK_SETUP
 export BUILD_DIR REPORT_DIR CELL_LISTS SYNTH_NETLIST
 
 .PHONY: all cells synth floorplan global_place place cts route final picture
