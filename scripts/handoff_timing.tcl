@@ -214,11 +214,22 @@ foreach name $ports {
     } else {
       error "$view at $corner: port $name has direction $direction"
     }
+    # At an output the figure is the latest or earliest arrival. The block
+    # credits path pessimism removal against the output's reference clock
+    # pin, which differs from path to path, so its worst-slack path need not
+    # be the latest or earliest; the view has no such credit. The credit is
+    # therefore left out at outputs, where every path then has the same
+    # required time and the worst path is the extreme arrival.
+    set crpr [sta::crpr_enabled]
+    if {$direction eq "output"} {
+      sta::set_crpr_enabled 0
+    }
     foreach {kind options} $runs {
       with_output_to_variable text {report_checks {*}$options -format full_clock_expanded -digits 2}
       lappend lines "== $name $kind $transition"
       lappend lines [string trimright $text]
     }
+    sta::set_crpr_enabled $crpr
   }
 }
 
