@@ -606,3 +606,64 @@ synthesis built otherwise. ``make signoff`` runs every level, and
 and early sign-off. ``make compare-views ECO=ECO`` reports how far the
 level's Liberty views moved from the released ones.
 
+
+Speed grades
+------------
+
+A new layout of a released block at another core clock is a block folder of
+its own, ``flow/blocks/NAME_GRADE`` (``kinghorn_rte_1ghz`` for release 1.2),
+listed in the released block's ``SPEED_GRADES``. Its ``block.mk`` sets every
+value with ``:=``, so that what a calling make exports for another level
+does not reach it, and names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Setting
+     - Use
+   * - ``BLOCK_TOP``
+     - The top module, which differs from the folder's name. Views, GDS and
+       constraints go under the top's name.
+   * - ``RELEASED_LIST``, ``RELEASED_BENCH_LIST``, ``SOURCE_PATCH``
+     - The RTL and bench are patched copies, made as for an ECO level
+       (``build/NAME_GRADE/src``); the speed grade of release 1.1 takes the
+       first ECO's patch.
+   * - ``SDC``, ``SIGNOFF_CONFIG``
+     - The level's constraints (``constraints/NAME_GRADE.sdc`` and its
+       ``_shift`` twin) and sign-off configuration.
+   * - ``START_DESIGN``, ``START_MAKE_ARGS``
+     - The released layout that this one replaces: ``make start-layout``
+       brings it up to date with the released sources, sign-off's
+       ``[frozen]`` table compares ports, pins, pin order and outline with
+       its DEF, and ``make check-pins`` compares them too.
+   * - ``LEVEL_FLOW_SOURCES``
+     - The library parts that only this level uses (``flow/lib/variant.tcl``
+       and the pin list), which stamp its stages and no other level's.
+   * - ``BENCH_PERIOD_NS``
+     - The core period for the bench and the power activity.
+   * - ``MARGIN_RULE_STAGES``, ``MARGIN_SIGNOFF_DIR``
+     - The stages whose margins ``make check-margins`` judges by the
+       flow's rule, against the whole sign-off run's extraction.
+
+``flow/lib/variant.tcl`` holds what a drop-in layout adds to the library:
+``place_pins_as`` puts every signal pin where a list says (the list is
+generated from the released DEF by ``scripts/pins_from_def.py``, and a port
+that it misses is an error), and ``place_spare_clusters`` builds spare
+clusters at anchor points: each cluster is a run of cells on one row, fixed,
+inputs tied to the cluster's own tie cells, flop clocks on the named clock,
+outputs free, and every gate ``dont_touch`` (flops stay free for the tree
+builder). The floorplan check counts the clusters and their mix, ties, free
+outputs and spread against the block's ``target(spare_*)`` values.
+
+``make path-classes`` (``scripts/path_classes.tcl``) reads a stage with a
+built tree and reports the worst path of each of the setup's
+``path_classes``, split into the launch and capture latency, the part of the
+tree both share, the uncommon parts and what the derates cost on them, the
+clock's part, cells, wire, setup and uncertainty.
+
+``make signoff`` builds and signs off every level: the released layout, each
+ECO level, then each speed grade. ``make ci`` runs, for each speed grade, the
+lock, the flow through global placement with the floorplan, scan and pin
+checks, the equivalence proof of the placed netlist against the patched RTL,
+and the early sign-off of the placed design.

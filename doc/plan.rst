@@ -936,3 +936,452 @@ Sizes and margins
      - 99 ps and 67 ps, from the measured spread (``flow.rst``)
    * - Hold margins, ports and after the tree
      - 25 ps at the ports (constraints), 21 ps inside
+
+The 1.00 ns speed grade
+-----------------------
+
+Release 1.2 is release 1.1's function laid out anew for ``core_clk`` at
+1.00 ns (level ``kinghorn_rte_1ghz``, block folder
+``flow/blocks/kinghorn_rte_1ghz``, constraints
+``constraints/kinghorn_rte_1ghz.sdc``). An 84-byte packet then fits three
+1.00 ns slots, 224 Gb/s. The layout drops in for release 1.0's: the same
+outline, ports, pin shapes, pin order and power feed points, so that the
+chip's floorplan and bumps stay as they are. The pins are placed from a list
+that ``scripts/pins_from_def.py`` wrote from r25's DEF, and
+``make check-pins`` compares each layout with r25's. The RTL and bench are
+release 1.1's, from the patch that make applies to copies. The port budgets
+stay absolute, since the parser and the scheduler are no nearer at 1 GHz: the
+ACK input path inside the block falls from 560 to 440 ps before uncertainty.
+
+Everything below was derived from r25 read at 1.00 ns, then measured on the
+runs of this level (G1-A to G1-G in ``runs/speed_grade_1ghz.rst``).
+``scripts/path_classes.tcl`` (``make path-classes``) gives the budget of the
+worst path of each class; it reads the clock from the built tree, so it runs
+on the tree stage and after.
+
+r25 at 1.00 ns
+~~~~~~~~~~~~~~
+
+r25's slow view has a minimum period of 1021.5 ps. Read with the 1.00 ns
+constraints at SS on its own extraction, every class of path misses by 15 to
+25 ps, because the repair and the leakage recovery leave most paths with
+about the same slack at 1.12 ns. All figures in ps; the clock columns are
+latencies at the start and end registers, the part of the tree they share,
+and what the 5% derates cost on the parts they do not share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 10 10 12 10 10 10
+
+   * - Class
+     - Slack
+     - Launch
+     - Capture
+     - Shared
+     - Uncommon (launch / capture)
+     - Derates
+     - Cells
+     - Wire
+   * - ACK in
+     - -25.2
+     - port
+     - 158.8
+     - -
+     - - / 167.2
+     - 8.4
+     - 178.8
+     - 4.8
+   * - Retransmit ready in
+     - -20.3
+     - port
+     - 269.4
+     - -
+     - - / 283.5
+     - 14.2
+     - 433.9
+     - 13.6
+   * - Completion ready in
+     - -19.9
+     - port
+     - 276.5
+     - -
+     - - / 291.0
+     - 14.6
+     - 406.5
+     - 7.3
+   * - Forwarding to merge
+     - -21.3
+     - 340.7
+     - 286.4
+     - 268.2
+     - 56.3 / 52.6
+     - 5.4
+     - 914.2
+     - 23.8
+   * - Merge loop
+     - -19.9
+     - 339.7
+     - 284.1
+     - 268.2
+     - 55.3 / 50.1
+     - 5.3
+     - 928.2
+     - 5.8
+   * - Macro write (address, data)
+     - -20.3
+     - 337.3
+     - 277.5
+     - 50.1
+     - 271.1 / 244.5
+     - 25.8
+     - 832.8
+     - 50.1
+   * - Writeback
+     - -20.6
+     - 334.2
+     - 269.0
+     - 82.4
+     - 235.9 / 205.4
+     - 22.1
+     - 862.4
+     - 36.8
+   * - Wheel (to a gate enable)
+     - -21.5
+     - 340.9
+     - 140.6
+     - 158.6
+     - 166.1 / 0.1
+     - 8.3
+     - 739.1
+     - 8.7
+   * - Macro read
+     - +131.2
+     - 334.0
+     - 288.9
+     - 50.1
+     - 268.0 / 256.6
+     - 26.2
+     - 746.3
+     - 29.2
+
+Cells include the clock-to-output of the start (a macro's access on the macro
+read). Wire is small everywhere: repair buffered the long nets, and the
+buffers count as cells. What the clock takes from each path (the launch
+latency less the capture latency less the pessimism credit) is where the
+classes differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Class
+     - Clock's part (ps)
+     - Why
+   * - Forwarding to merge, merge loop
+     - 9 to 11
+     - both ends in the pipeline gate's branch
+   * - Read stage, macro read
+     - 21 to 38
+     - the macro gates part from the registers at the root
+   * - Macro write, writeback
+     - 52 to 53
+     - as above, and 22 to 26 ps of derates on 205 to 271 ps of uncommon tree
+   * - Paths into a gate's enable (wheel, start gate, reset to the queue gates)
+     - 124 to 215
+     - the gate sits 140 to 230 ps above the registers it drives
+   * - ACK in, to the skid gate's enable
+     - 172 (before the mean)
+     - the port budget counts from the registers' mean arrival
+   * - Ready inputs into the queues
+     - 54 to 61 (before the mean)
+     - as above
+
+Three things stand out:
+
+- The tree is deep. Registers sit 330 ps below the port, and every gate that
+  a path ends on sits far above them, so that a path into a gate's enable
+  loses the gate's height in the tree.
+- The derates cost 22 to 26 ps where the launch and capture clocks part at
+  the root; inside the pipeline gate's branch they cost 5 ps.
+- The port input paths spend 180 to 440 ps in cells, much of it the hold
+  cells that the -25 ps port minimums need: at the fast corner a cell is
+  about 2.5 times quicker, so the 40 to 50 ps of hold delay that a port needs
+  costs 100 to 150 ps at SS.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS each class has 1,000 ps less 35 ps of uncertainty, its setup time
+(20 to 40 ps at a flop, 50 ps at a macro pin, 75 ps at a gate's enable) and,
+for an input, its external delay. The clock's part is set as an aim for the
+tree below, and what is left is the budget for cells and wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - Clock's part, r25 (ps)
+     - Clock's part, aim (ps)
+     - Cells and wire, r25 (ps)
+     - Budget, cells and wire (ps)
+   * - ACK in, to the skid gate (440 inside)
+     - 172
+     - 100
+     - 184
+     - 230
+   * - Ready inputs (500 and 550 inside)
+     - 54 to 61
+     - 40
+     - 414 to 447
+     - 400 to 450
+   * - Into a gate's enable
+     - 124 to 215
+     - 120
+     - 694 to 785
+     - 770
+   * - Macro write, writeback
+     - 52 to 53
+     - 40
+     - 883 to 899
+     - 875
+   * - Forwarding to merge, merge loop
+     - 9 to 11
+     - 10
+     - 934 to 938
+     - 915
+   * - Read stage
+     - 21
+     - 20
+     - 910
+     - 894
+   * - Macro read
+     - 38
+     - 40
+     - 776
+     - 904
+
+The aims for the clock's part follow from the tree below. With them, the
+ports and the gate enables fit the cells that r25 spends; the macro write,
+writeback, forwarding and merge paths must spend 10 to 25 ps less than r25
+does at 1.12 ns, which repair at the new period and the new floorplan have to
+find. No class needs a change of the RTL.
+
+Floorplan
+~~~~~~~~~
+
+The pins stay where r25 put them: the ACK port on the west edge, send and
+retransmit on the east edge, both within the lowest 33 um, and the rest along
+the south edge, with ``core_clk`` in its middle. Every data flow of the block
+starts or ends at those pins, so the logic band stays along the south edge,
+and the macros stay in one row above it, one column a bank.
+
+What changes is the order in each column. r25 put the state macro (128 bits)
+against the band and the bitmap macro (64 bits) above it, so that the bitmap's
+read data came down 90 to 126 um over the state macro, and the clock and
+control pins of both met at the joint 84 um above the band. The speed grade
+puts the bitmap macro against the band (``floorplan(stack)``):
+
+- The bitmap's read data lies at 0 to 18 um and its write data at 19 to 37 um
+  above the band, and the joint with the clock, address and enables of both
+  macros drops to 42 um above the band. The 18 macro gates sit there, 42 um
+  nearer the root, and the macros' clock branch shortens by as much.
+- The state macro's read data now comes down 89 to 126 um, and its write data
+  50 to 87 um. The read lands on the RD stage's flops in the band, so the
+  wire sits in the macro read class, whose budget has the most room (r25
+  spends 776 of 904 ps).
+
+Judged at placement with the same netlist, flow and clock model (runs G1-A
+against G1-B, the clock tree as in r25; G1-A2 against G1-F, the tree of this
+level):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - At placement and after the tree
+     - r25's order (G1-A)
+     - Bitmap down (G1-B)
+     - r25's order (G1-A2)
+     - Bitmap down (G1-F)
+   * - Global placement WNS, TNS
+     - -142 ps, -6.0 ns
+     - -165 ps, -10.7 ns
+     - -145 ps, -26.7 ns
+     - -63 ps, -1.0 ns
+   * - Placement repair WNS, SLVT
+     - +72 ps, 18.4%
+     - +94 ps, 23.8%
+     - +78 ps, 17.6%
+     - +83 ps, 17.6%
+   * - Register latency after the tree (SS)
+     - 381 ps
+     - 343 ps
+     - 267 ps
+     - 269 ps
+   * - Macro gate latency after the tree
+     - 305 ps
+     - 250 ps
+     - 181 ps
+     - 177 ps
+   * - WNS after the tree's repair
+     - +2.1 ps
+     - +0.2 ps
+     - +4.9 ps
+     - +31.3 ps
+   * - Global route wire length
+     - 
+     - 
+     - 363 mm
+     - 386 mm
+
+With r25's tree settings the bitmap-down order took 38 ps off the register
+latency and 55 ps off the macro gates; with this level's tree, whose leaf
+clusters are larger, the two orders build the same latency, and the gain is in
+the data: at global placement the worst path improves by 82 ps and the total
+negative slack from -26.7 to -1.0 ns, and after the tree's repair the worst
+path has 31 ps against 5. The price is 6% more wire, from the state macros'
+read buses. Both orders meet timing after routing, where the flow's own
+repair evens them out (G1-A2 ends 16 ps better in setup and fails hold by
+5.9 ps at sign-off on a scan input, runs/speed_grade_1ghz.rst); the floorplan
+is chosen at placement, as the flow's rule says.
+
+Clock tree
+~~~~~~~~~~
+
+The aims, from the budget above:
+
+- Insertion delay at most 280 ps at SS (r25: 330 ps, 30% of 1.12 ns; 28% of
+  1.00 ns). The gates stand at the root or at their macros, so a shorter tree
+  below them brings the gates and the registers closer: with the coarse gates
+  at 40 to 140 ps, registers at 280 ps keep the paths into a gate's enable
+  within the aim of 120 ps, and the skid gate within 100 ps of the mean.
+- Uncommon latency of the worst classes at most 200 ps a side where the clocks
+  part at the root (macro write, writeback), so that the derates cost at most
+  20 ps; and at most 100 ps a side inside the pipeline gate's branch
+  (forwarding, merge, read stage), 10 ps.
+- Skew within 80 ps over every ``core_clk`` sink with the macro pins, aiming
+  at 50 in the tree builder as before.
+- The idle target (15% of full load) keeps the coarse gates at the root.
+
+The design that meets them, in ``flow/blocks/kinghorn_rte_1ghz/clock.tcl``:
+
+- Root at the ``core_clk`` pin in the middle of the south edge. The nine
+  coarse gates stand at the pin, the two skid-buffer gates at their edges and
+  each macro's gate beside its clock pin, all fixed before the tree is built,
+  as in release 1.0.
+- Tree cells are the LVT versions of the clock buffers (BUFx4 to BUFx16f). In
+  RVT the tree of run G1-B placed registers at 343 ps; the same settings in
+  LVT (G1-C) gave 329 ps.
+- Leaf buffers drive 32 sinks within 50 um, and trunk buffers stand up to
+  120 um apart (r25: 24 sinks, 40 um, 80 um). On G1-C's placement this took
+  the registers from 329 to 272 ps, with 272 clock buffers instead of 349,
+  and the worst path after the tree from -2.9 to +20.8 ps. Larger clusters
+  (40 within 60 um) or longer trunks (160 um) gave 295 to 315 ps, and SLVT
+  tree cells with 40-sink clusters 297 ps; those tries, and their reasons,
+  are in ``runs/speed_grade_1ghz.rst``.
+
+Measured on the layout of release 1.2 (run G1-H, ``make check-clock`` and
+``make path-classes`` on its final database):
+
+- Insertion: 249.5 ps mean at SS over the 4,593 ``core_clk`` sinks with the
+  18 macro clock pins (223.3 to 269.6 ps), against the aim of 280 ps and
+  r25's 330 ps. Skew 46.2 ps at SS, 33.4 ps typical, 29.7 ps fast; macro
+  clock-pin slew 18.2 ps typical.
+- Paths into a gate's enable: the clock takes 2 to 37 ps (aim 120; r25 124
+  to 215).
+- Where the clocks part at the root (macro write, writeback, registers,
+  wheel macros): 167 to 205 ps uncommon a side, the derates 17 to 20 ps
+  (aims 200 and 20; ``registers`` is 4.6 ps over on its launch side).
+- Inside the pipeline gate's branch (forwarding, read stage): 93 to 104 ps a
+  side, derates 10 ps (aims 100 and 10).
+- The clock's part stays above its aim on the macro write (51 ps against 40)
+  and on forwarding (20 against 10); there the repair found the cells
+  instead, 788 and 840 ps of cells and wire against budgets of 875 and 915.
+
+Spare cells
+~~~~~~~~~~~
+
+Releases 1.0 and 1.1 carry no spares, so release 1.1's change of nine cells
+needed new base layers. The speed grade carries clusters of spares,
+created with the floorplan (``flow/lib/variant.tcl``), fixed in place, with
+``dont_touch`` on every gate, inputs tied to the cluster's own tie cells and
+outputs free.
+
+One cluster holds what release 1.1's change took, NOR2, NOR3, two AND5, two
+AND3, INV, AND2 and OR2, so that a change of that size fits in one cluster,
+and what common changes take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - For
+   * - NOR2xp33, NOR3xp33, AND2x2, OR2x2
+     - 1 each
+     - release 1.1's change
+   * - AND3x1, AND5x1
+     - 2 each
+     - release 1.1's change (decodes)
+   * - INVx2
+     - 2
+     - release 1.1's change, and an inverted enable or select
+   * - NAND2xp5, XOR2xp5
+     - 1 each
+     - a gate term, a compare or parity bit
+   * - AO22x1
+     - 1
+     - a 2:1 mux with its select and inverse
+   * - BUFx4
+     - 1
+     - driving a moved or longer net
+   * - DFFASRHQNx1
+     - 2
+     - a register bit, or a bit with its shadow; set and reset tied inactive
+   * - TIELO, TIEHI
+     - 1 each
+     - the cluster's ties
+
+That is 16 cells and two ties a cluster. The flops are the kit's flop with
+asynchronous set and reset, which scan does not swap, so they stay off the
+chains; their clock pins are on ``core_clk``, so that the tree reaches them
+and a change needs no clock wiring. Clusters stand in a grid: two rows of six
+over the logic band (40 um apart, 16.5 um between rows), and at four heights
+32 um apart above it, one in each channel between macro columns and along the
+free corner below the wheel macros. Every point of the core outside the macros
+then lies within 35 um of a cluster's middle (Manhattan), which costs an ECO's
+new net at most about 5 ps at SS on M2 and M3. The floorplan check counts the
+clusters (at least 32), each cluster's mix, its ties, the free outputs and the
+spread, and fails on a planted untied input and a removed cluster
+(``tests/cases/floorplan_faults_1ghz.tcl``).
+
+The 32 clusters hold 576 cells (about 2% of the placed cells). They are in
+every count that the targets read: the SLVT share (they are RVT), idle power
+(the 64 spare flops are clocked, as the always-clocked set of about 110 flops
+is), and IR drop.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Every stage's margin on this level comes from the flow's rule, measured on
+this level against its sign-off extraction (``doc/flow.rst``, Margins by
+stage), global route and the ECO included: setup 113, 87, 6 and 17 ps at
+placement, after the tree, at global route and in the ECO, and hold 8, 15
+and 9 ps after the tree, at global route and in the ECO. The setup values
+are the rule's on run G1-G, the hold values the largest optimism measured on
+G1-E to G1-G; on G1-H itself every stage passes the flow's check
+(``runs/speed_grade_1ghz.rst`` gives each measurement and how the margins
+and the clock model moved between runs). Release 1.0 kept 25 and 10 ps at
+global route and in the ECO.
+
+Other targets
+~~~~~~~~~~~~~
+
+The other targets hold at 1.00 ns as before: hold at every corner with the
+-25 ps port minimums, SLVT at most 35% of cells, static IR drop within 3% per
+rail with the SRAM estimates, scan shift at 100 MHz through every chain, the
+four-state reset check, line rate and ACK to retransmit in cycles (the bench
+runs at ``+period_ns=1.00``). ``TIME_INC`` is software's: at 1.00 ns it is
+2^32 x 1.00 / 125 = 34,359,738 (``doc/integration.rst``).

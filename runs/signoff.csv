@@ -19,6 +19,26 @@ kinghorn_rte,setup_slack_ns,0.087917
 kinghorn_rte,synth_cells,18432
 kinghorn_rte,timed_endpoints,22306
 kinghorn_rte,wire_length_um,308830
+kinghorn_rte_1ghz,bench_ack_rtx_cycles,10
+kinghorn_rte_1ghz,bench_idle_end_ns,30779
+kinghorn_rte_1ghz,bench_idle_start_ns,779
+kinghorn_rte_1ghz,bench_line_rate_permille,1000
+kinghorn_rte_1ghz,bench_timer_late_us,1
+kinghorn_rte_1ghz,bench_workload_end_ns,71043
+kinghorn_rte_1ghz,bench_workload_start_ns,6539
+kinghorn_rte_1ghz,cell_area_um2,3346.23
+kinghorn_rte_1ghz,core_area_um2,38241.3
+kinghorn_rte_1ghz,die_area_um2,39984.6
+kinghorn_rte_1ghz,excepted_endpoints,3112
+kinghorn_rte_1ghz,exceptions,16
+kinghorn_rte_1ghz,hold_slack_ns,0.007104
+kinghorn_rte_1ghz,max_delays_ns,1
+kinghorn_rte_1ghz,period_ns,1
+kinghorn_rte_1ghz,power_mw,60.8761
+kinghorn_rte_1ghz,setup_slack_ns,0.009275
+kinghorn_rte_1ghz,synth_cells,19246
+kinghorn_rte_1ghz,timed_endpoints,22306
+kinghorn_rte_1ghz,wire_length_um,330323
 kinghorn_rte_eco1,bench_ack_rtx_cycles,10
 kinghorn_rte_eco1,bench_idle_end_ns,34456
 kinghorn_rte_eco1,bench_idle_start_ns,856
