@@ -463,7 +463,7 @@ ci-eco:
 .PHONY: ci-grade ci-grades
 ci-grade: $(RTL_LIST)
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_DIR)/ci_lock_$(LEVEL)
-	$(MAKE) ci-flow check-pins check-pins-detects PIN_STAGE=global_place
+	$(MAKE) ci-flow check-pins check-pins-detects PIN_STAGE=global_place FLOORPLAN_CHECK_STAGES="floorplan global_place"
 	$(MAKE) lec
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.def
 
