@@ -396,7 +396,7 @@ check-reset-detects: $(BUILD_DIR)/$(RESET_STAGE).odb
 # PINS OF A DROP-IN LAYOUT
 # A layout that replaces a released one (START_DESIGN) keeps its outline,
 # pins and pin order; the comparison is seen to fail on a copy with one pin
-# moved. The released layout is brought up to date by make at its level.
+# (PIN_FAULT_PORT) moved. The released layout is brought up to date by make at its level.
 ifdef START_DESIGN
 START_DEF := build/$(START_DESIGN)/final.def
 PIN_STAGE ?= final
@@ -410,13 +410,13 @@ check-pins: $(BUILD_DIR)/$(PIN_STAGE).odb start-layout
 
 check-pins-detects: $(BUILD_DIR)/$(PIN_STAGE).odb start-layout
 	@mkdir -p $(BUILD_DIR)/pins_fault
-	@echo "== pin comparison with ack_valid moved 100 um up the west edge in a copy"
-	@sed '/^ *- ack_valid + NET/,/ N ;/s/\(PLACED\|FIXED\) ( \([0-9-]*\) \([0-9-]*\) )/\1 ( \2 1\3 )/' \
+	@echo "== pin comparison with $(PIN_FAULT_PORT) moved 100 um along its edge in a copy"
+	@sed '/^ *- $(PIN_FAULT_PORT) + NET/,/ N ;/s/\(PLACED\|FIXED\) ( \([0-9-]*\) \([0-9-]*\) )/\1 ( \2 1\3 )/' \
 	  $(BUILD_DIR)/$(PIN_STAGE).def > $(BUILD_DIR)/pins_fault/moved.def
 	@if python3 -B scripts/compare_pins.py $(START_DEF) $(BUILD_DIR)/pins_fault/moved.def > $(BUILD_DIR)/pins_fault/compare.log; then \
 	  cat $(BUILD_DIR)/pins_fault/compare.log; echo "the pin comparison passed a moved pin"; exit 1; fi
-	@grep -q "^FAIL pins: pin ack_valid " $(BUILD_DIR)/pins_fault/compare.log || { cat $(BUILD_DIR)/pins_fault/compare.log; echo "the moved pin was missed"; exit 1; }
-	@grep "^FAIL pins: pin ack_valid" $(BUILD_DIR)/pins_fault/compare.log
+	@grep -q "^FAIL pins: pin $(PIN_FAULT_PORT) " $(BUILD_DIR)/pins_fault/compare.log || { cat $(BUILD_DIR)/pins_fault/compare.log; echo "the moved pin was missed"; exit 1; }
+	@grep "^FAIL pins: pin $(PIN_FAULT_PORT)" $(BUILD_DIR)/pins_fault/compare.log
 	@echo "detected"
 endif
 
@@ -432,7 +432,7 @@ SIGNOFF_DIR := build/signoff
 
 .PHONY: bench model ci ci-function ci-early ci-level ci-eco signoff signoff-level signoff-run own-checks
 
-BENCH_PERIOD_NS ?= 1.12
+# The bench's core period comes from the level's block fragment.
 export BENCH_PERIOD_NS
 
 bench: $(RTL_LIST)

@@ -8,12 +8,13 @@ source [file join $::env(FLOW_LIB) flow.tcl]
 # delay of a port, the setup time and the uncertainty. The classes come from
 # the block's setup (path_classes: name, start patterns, end patterns; the
 # first class that matches takes the path). The database is CHECK_DB, or the
-# CHECK_STAGE database of the build folder; the constraints are SDC.
+# CHECK_STAGE database of the build folder; the constraints are SDC. The
+# paths are those of the clock path_class_clock.
 set db [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne "" ? $::env(CHECK_DB) : [build_path $::env(CHECK_STAGE).odb]}]
 set output [expr {[info exists ::env(CLASS_REPORT)] && $::env(CLASS_REPORT) ne "" ? $::env(CLASS_REPORT) : [build_path reports/path_classes.rpt]}]
 set paths_wanted [expr {[info exists ::env(CLASS_PATHS)] ? $::env(CLASS_PATHS) : 30000}]
-if {![info exists path_classes] || [llength $path_classes] == 0} {
-  error "the block's setup gives no path_classes"
+if {![info exists path_classes] || [llength $path_classes] == 0 || ![info exists path_class_clock]} {
+  error "the block's setup gives no path_classes or path_class_clock"
 }
 if {![file readable $db]} {
   error "no database $db"
@@ -194,9 +195,9 @@ proc clock_pin_of {pin} {
 }
 
 set ends [find_timing_paths -path_delay max -group_path_count $paths_wanted -endpoint_path_count 1 \
-  -sort_by_slack -path_group core_clk]
+  -sort_by_slack -path_group $path_class_clock]
 if {[llength $ends] == 0} {
-  error "no core_clk path is timed"
+  error "no $path_class_clock path is timed"
 }
 set period ""
 foreach {name starts ends_patterns} $path_classes {
@@ -241,8 +242,8 @@ foreach {name starts ends_patterns} [concat $path_classes [list other * *]] {
   if {![dict exists $worst $name] && $name ne "other"} {
     set from_pins [get_pins -quiet [lsearch -all -inline $starts */*]]
     if {[llength $from_pins]} {
-      foreach path_end [find_timing_paths -from $from_pins -path_delay max -group_path_count 1000 \
-          -endpoint_path_count 1 -sort_by_slack -path_group core_clk] {
+      foreach path_end [find_timing_paths -from $from_pins -path_delay max -group_path_count 500 \
+          -endpoint_path_count 1 -sort_by_slack -path_group $path_class_clock] {
         set points [$path_end points]
         set start [plain [get_full_name [[lindex $points 0] pin]]]
         set end [plain [get_full_name [[lindex $points end] pin]]]

@@ -92,3 +92,6 @@ eco1_MODULE_PERIOD := 1120                # ps, the core clock
 # New layouts of a release at another core clock, each a block folder of
 # its own; make signoff and CI run them after the released levels.
 SPEED_GRADES := kinghorn_rte_1ghz
+
+# The bench's core period, in ns.
+BENCH_PERIOD_NS ?= 1.12

@@ -21,6 +21,7 @@ START_MAKE_ARGS := DESIGN=kinghorn_rte ECO= RTL_LIST=rtl/files.f BENCH_LIST=tb/b
 BENCH_SCRIPT := tests/run_bench.sh
 BENCH_TOP := kinghorn_rte_tb
 BENCH_PERIOD_NS := 1.00
+PIN_FAULT_PORT := ack_valid
 MACRO_MODELS := $(wildcard models/*.v)
 OWN_BENCH_RUNS := banks7
 

@@ -195,8 +195,10 @@ set reset(plant_pin) u_bypass/B2
 set reset(plant_source) sync_q*/QN
 
 # PATH CLASSES
-# For scripts/path_classes.tcl: name, start patterns, end patterns; the
-# first class that matches a path takes it.
+# For scripts/path_classes.tcl: the clock whose paths are classed, and
+# name, start patterns, end patterns; the first class that matches a path
+# takes it.
+set path_class_clock core_clk
 set path_classes {
   ack_in          {ack_*}                          {*}
   send_in         {send_*}                         {*}
