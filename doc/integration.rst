@@ -211,8 +211,9 @@ source with more jitter needs the block's budgets reopened.
 
 If the port clock is not exactly 1.12 ns, software sets ``TIME_INC`` to
 2^32 x (clock period) / 125 ns, rounded, so that ``send_time`` keeps its 125 ns
-unit. The block's timing is closed at 1.12 ns and is not valid for a faster
-clock.
+unit. Releases 1.0 and 1.1 are closed at 1.12 ns and are not valid for a
+faster clock; release 1.2 is closed at 1.00 ns (`Release 1.2: the 1.00 ns
+speed grade`_), where ``TIME_INC`` is 34,359,738.
 
 Port timing
 -----------
@@ -590,6 +591,56 @@ unchanged. Only the 27 nets whose pins changed were routed again, on M1 to
 M5. The masks that differ from release 1.0 are therefore the base layers
 under the new cells and M1 to M5 with their vias. M6 to M9 and the vias
 from V5 up are those of release 1.0, as sign-off's frozen check confirms.
+
+Release 1.2: the 1.00 ns speed grade
+------------------------------------
+
+Release 1.2 is release 1.1's function laid out anew for ``core_clk`` at
+1.00 ns (1 GHz), so that a port carries 224 Gb/s: level
+``kinghorn_rte_1ghz``, layout G1-H, sign-off run S17
+(``runs/speed_grade_1ghz.rst``). It drops in for release 1.0 and 1.1: the
+outline (die 243.972 x 163.89 um), ports, pin shapes, pin order, layers and
+power feed points are those of release 1.0 (sign-off's ``frozen`` check on
+ports, pins, pin order and outline, and ``make check-pins``), so the chip's
+floorplan and bumps do not change. The register interface and every event
+rule are release 1.1's.
+
+What the chip sees change:
+
+- The clock: ``core_clk`` at 1.00 ns, with the same 35 ps setup and 8 ps hold
+  uncertainty; ``fab_clk`` stays at 2.5 ns, and crossings are bounded at
+  1.00 ns. The port budgets are absolute and unchanged (ACK 560 ps, send and
+  retransmit 450, completions 500, AHB 1.25 ns at 2.5 ns); inside the block
+  the ACK input path therefore has 440 ps before uncertainty, against 560 at
+  1.12 ns.
+- The tree: the block's own tree is shorter. The Liberty's clock tree path
+  of ``core_clk`` at the pin (no slew) is 184.4 / 242.3 ps at SS,
+  137.1 / 178.1 ps at TT and 110.6 / 145.6 ps at FF (release 1.0: 259.9 /
+  309.0, 183.5 / 217.9, 139.6 / 167.2). The mean arrival at the port
+  registers, which the port budgets and the 25 ps hold margin count from, is
+  229.2, 167.7 and 134.0 ps at SS, TT and FF (S17; release 1.0: 303.0, 212.2,
+  161.7), and 66.3, 48.4 and 39.0 ps for ``fab_clk``. The chip balances its
+  side of the ports to these figures.
+- ``TIME_INC``: software writes 2^32 x 1.00 / 125 = 34,359,738 for a 1.00 ns
+  clock. Its reset value stays 38,482,907, the 1.12 ns value of release 1.1's
+  RTL, so between the end of the core reset and that write the time base runs
+  12% fast: ``send_time`` advances every 111.6 cycles, 111.6 ns instead of
+  125 ns, and ``now`` gains a microsecond about every 8.3 us. RTT samples
+  taken in that interval read 12% long and timers filed in it expire 12%
+  early; software writes ``TIME_INC`` before it enables connections.
+- The views change in their figures: every arc moves with the new layout.
+  The slow view's ``minimum_period`` of ``core_clk`` is 924.3 ps (release
+  1.0: 1021.5, 1.1: 1044.1). ``make check-handoff`` reads the views as the
+  chip does, within 0.85 ps of the block's own timing.
+- Power: 60.9 mW on the workload at 1.00 ns with the SRAM estimates (release
+  1.0: 58.8 mW at 1.12 ns); static drop 2.11% on VDD and 1.96% on VSS, fed at
+  the same bumps. The idle standard-cell power is 13.35% of full load at
+  typical (16.36% at SS, reported only), against 10.85% and 12.28%.
+- Spare cells: 32 clusters of 16 gates and flops each, inside the block, for
+  metal-only changes later. They add nothing at the ports.
+
+No pin, pin shape, pin order, outline, layer or power feed point changes, and
+no port budget.
 
 What rests on estimates
 -----------------------

@@ -480,10 +480,26 @@ Sign-off runs
        (17 min 46 s and 15 min 50 s)
      - ``release_1.1.rst``
 
-``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``) and
-of S14 (rows ``kinghorn_rte_eco1``), written by each configuration's run with
-``--record``; later sign-off runs of each level are held within 2% of them.
+   * - G1-A to G1-H
+     - the speed grade ``kinghorn_rte_1ghz`` (commits 21e1ac0 to c362103)
+     - new layouts of release 1.1's function at 1.00 ns: floorplan order,
+       tree cells and clusters, clock model and margins, one change a run
+       (G1-A and G1-B were judged at placement and after the tree and not
+       routed); G1-H is release 1.2's layout
+     - ``speed_grade_1ghz.rst``
+   * - S17
+     - G1-H (commit c362103), ``signoff/kinghorn_rte_1ghz.toml``
+     - the speed grade's whole run with ``--record``: SIGNOFF PASS, 29
+       checks (frozen on release 1.0's ports, pins, pin order and outline);
+       setup +9.3 ps, shift +90.7 ps, hold +7.1 ps (FF), IR 2.11%, 60.9 mW
+     - ``speed_grade_1ghz.rst``
+
+``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
+S14 (rows ``kinghorn_rte_eco1``) and of S17 (rows ``kinghorn_rte_1ghz``),
+written by each configuration's run with ``--record``; later sign-off runs
+of each level are held within 2% of them.
 
 The layout picture (``kinghorn_rte.png``) is of r25, made by
-``make runs/kinghorn_rte.png``. E3 differs from it by nine cells near
+``make runs/kinghorn_rte.png``; ``kinghorn_rte_1ghz.png`` is of G1-H, made by
+``make runs/kinghorn_rte_1ghz.png DESIGN=kinghorn_rte_1ghz``. E3 differs from it by nine cells near
 x = 112 um, y = 7 to 18 um, which do not show at that scale.

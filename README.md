@@ -1,7 +1,8 @@
 # Kinghorn-RTE
 
 Kinghorn-RTE is the acknowledgment and retransmission engine of one 200 Gb/s
-port of an offload NIC, at 1.12 ns (893 MHz) on ASAP7. It keeps the reliable
+port of an offload NIC, at 1.12 ns (893 MHz) on ASAP7, with a 1.00 ns (1 GHz,
+224 Gb/s) speed grade. It keeps the reliable
 transport state of 2,048 connections in 16 SRAM macros, applies send records
 from the transmit scheduler and ACKs from the receive parser at one of each per
 three-cycle frame, and answers with retransmit requests, send credit and
@@ -11,8 +12,12 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 ![Routed layout](runs/kinghorn_rte.png)
 
-Two releases stand: 1.0, the block as first signed off, and 1.1, the same
-layout changed by one ECO so that a write clears `LAG_MAX` (`runs/eco1.rst`).
+Three releases stand: 1.0, the block as first signed off; 1.1, the same
+layout changed by one ECO so that a write clears `LAG_MAX` (`runs/eco1.rst`);
+and 1.2, release 1.1's function laid out anew for `core_clk` at 1.00 ns in the
+same outline and pins (`runs/speed_grade_1ghz.rst`):
+
+![Routed layout of release 1.2](runs/kinghorn_rte_1ghz.png)
 
 The specification is in `doc/`: `plan.rst` (architecture, floorplan, clocking
 and the derived budgets), `interface.rst` (ports, records, registers, event
@@ -71,6 +76,36 @@ the rows below are those that moved or are the ECO's own.
 | Verification | bench, coverage and mutant bars on the patched RTL; faults planted in the change caught | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants; both planted faults fail the bench | sign-off `bench`, `coverage`, `mutants`, `faults` |
 | Hand-off views | the views read as the chip reads them | largest difference 3.14 ps; port arcs within 0.2 ps of 1.0's | `make check-handoff ECO=eco1`, `make compare-views ECO=eco1` |
 
+### Release 1.2 (speed grade `kinghorn_rte_1ghz`)
+
+Figures come from layout G1-H, built by commit c362103 (the later commits
+change no flow input but a comment and a setting that the flow does not
+read), its sign-off run S17 with `signoff/kinghorn_rte_1ghz.toml`, the bench
+at `+period_ns=1.00`, and the own checks on G1-H (`runs/speed_grade_1ghz.rst`).
+The function is release 1.1's; every target of release 1.0's table was
+checked again at 1.00 ns with the same limits.
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Core clock, functional | 1.00 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +9.3 ps (SS, ACK input into a skid flop), +130.7 ps (TT); slow view's `minimum_period` 924.3 ps | sign-off `slack`; `make handoff` |
+| Hold | every corner, -25 ps port minimums | +7.1 ps (FF), +16.3 ps (TT), +27.7 ps (SS); 1,295 hold cells | sign-off `slack`; `make check-hold-cells` |
+| Fabric clock, crossings | 2.5 ns; crossings bounded at 1.00 ns | met | sign-off `slack`, `crossings` |
+| Scan shift | 100 MHz | setup +90.7 ps (SS), hold +7.1 ps (FF); 8 chains shift through the final netlist | sign-off `slack` (shift), `make scan-sim` |
+| Port budgets | absolute: ACK 560 ps in (440 inside), send 450, retransmit 450, completions 500, AHB 1.25 ns | as limited; port skew 15.0 ps at SS | sign-off `sdc`, `clocks` |
+| Drop-in | outline, ports, pin shapes, pin order, layers and power feed points of release 1.0 | unchanged | sign-off `frozen` (ports, pins, pin_order, outline); `make check-pins` |
+| Core skew | within 80 ps over all `core_clk` sinks with the macro pins | 46.2 ps SS, 33.4 TT, 29.7 FF | `make check-clock` |
+| Insertion delay | aim 280 ps at SS (derived, `doc/plan.rst`) | 249.5 ps mean (r25: 327.7) | `make check-clock` |
+| Static IR drop | within 3% per rail | 2.11% VDD, 1.96% VSS | sign-off `ir` |
+| SLVT share | at most 35% of cells | 12.2% at the end (16.6% placed) | `make check-cells` |
+| Idle standard-cell power | at most 15% of full load | 13.35% at typical; 16.36% at SS, reported only | `make power-ratio` |
+| Spare cells | count, mix and spread derived in `doc/plan.rst` | 32 clusters, 576 cells; every point of the core within 34.1 um of a cluster | `make check-floorplan` |
+| Stage margins | every stage by the flow's rule | setup 113 / 87 / 6 / 17 ps, hold 8 / 15 / 9 ps; each passes its check | `make check-margins` |
+| Line rate, ACK to retransmit | 990 permille; 11 cycles | 1000 permille; 10 cycles | bench at 1.00 ns |
+| Verification | bench, coverage and mutant bars on the patched RTL, at 1.00 ns | 12 runs pass; 99.7% of lines, 98.9% of branches; 29 of 30 mutants and 20 of 20 in control logic | sign-off `bench`, `coverage`, `mutants` |
+| Equivalence | layout netlist equal to synthesis and RTL | proved | sign-off `equiv`, `rtl`; `make lec` (21 s) |
+| Hand-off views | read as the chip reads them | largest difference 0.85 ps | `make check-handoff` |
+| Size, power | 37,000 cells at most | 19,246 cells after synthesis, 24,189 placed (with the spares); 60.9 mW | sign-off `size`, `power` |
+
 ## Status
 
 The outline is frozen (core 239.652 x 159.57 um, die 243.972 x 163.89 um).
@@ -91,6 +126,16 @@ its recording run S14, with `frozen`, `equiv`, `faults` and its goals. Its
 RTL and bench are `rtl/` and `tb/` with `eco/kinghorn_rte_eco1.patch`
 applied by make; `rtl/` itself stays as released, and make still rebuilds
 r25 byte for byte.
+
+The speed grade `kinghorn_rte_1ghz` (release 1.2) gives **SIGNOFF PASS** (29
+checks passed; antenna, rebuilt, levels, faults and record not applicable,
+record writing its rows) on layout G1-H in its recording run S17, with
+`frozen` holding the ports, pins, pin order and outline of release 1.0. Its
+RTL and bench are release 1.1's patched copies; the layout is new: bitmap
+macros against the logic band, an LVT tree with 32-sink leaves (insertion
+249.5 ps at SS against r25's 327.7), 32 spare clusters, and every stage's
+margin by the flow's rule measured on this level (`doc/plan.rst`, The 1.00 ns
+speed grade; `runs/speed_grade_1ghz.rst`).
 
 Closed:
 
@@ -115,7 +160,15 @@ Closed:
   a functional ECO of nine cells on the released routed database, with its
   patched bench and model, planted faults, own sign-off configuration and
   goals, own checks, hand-off views, and the ECO level in CI
-  (`runs/eco1.rst`, `doc/flow.rst`, Functional ECOs).
+  (`runs/eco1.rst`, `doc/flow.rst`, Functional ECOs);
+- release 1.2, the 1.00 ns speed grade: r25 read at 1.00 ns by path class,
+  the timing budget, floorplan, clock tree, stage margins and spare cells
+  derived in `doc/plan.rst` and measured on the new layout by the project's
+  own scripts (`make path-classes`, `check-clock`, `check-margins`,
+  `check-floorplan`, `check-pins`); SIGNOFF PASS at 1.00 ns with the drop-in
+  held by sign-off's `frozen`; own checks and hand-off views; the level in
+  CI through global placement (`runs/speed_grade_1ghz.rst`, `doc/flow.rst`,
+  Speed grades).
 
 Open, and noticed:
 
@@ -123,8 +176,9 @@ Open, and noticed:
   completion queue, which only costs power.
 - The AHB slave holds new requests for seven fabric cycles after a fabric
   reset, against a late answer to a request cut by the reset. At the
-  specified 1.12 ns core clock the answer is always visible 1.64 ns before the
-  first new request, so the guard never acts: a bench sweep of 1,920 cut
+  specified 1.12 ns core clock (and the faster 1.00 ns of release 1.2) the
+  answer is always visible 1.64 ns or more before the first new request, so
+  the guard never acts: a bench sweep of 1,920 cut
   accesses passes on a copy without it, which fails from a 2.0 ns core clock
   on. The guard is kept for a slower core clock.
 - A transfer that a master presents on the first two fabric edges after
@@ -148,18 +202,18 @@ Open, and noticed:
   and the order of pops within a bucket are not checked.
 - The layer RC values are fitted to the routed block and must be fitted
   again after a netlist change.
-- The hold margins at global route and in the ECO are derived; the setup
-  margins at global route (25 ps) and in the ECO (10 ps) are kept from the
-  earlier table. Measured on r25, mean optimism plus three deviations is
+- Releases 1.0 and 1.1: the hold margins at global route and in the ECO are
+  derived; the setup margins at global route (25 ps) and in the ECO (10 ps)
+  are kept from the earlier table. Measured on r25, mean optimism plus three deviations is
   65 ps at global route and 67 ps in the ECO, the latter from the leakage
   recovery; neither was applied (`runs/closure_rework.rst`, Not done).
-- The clock estimate at placement misses single port gates by up to 26 ps,
+- Releases 1.0 and 1.1: the clock estimate at placement misses single port gates by up to 26 ps,
   and the enable of one of them loses 98.5 ps when the tree is built; the
   tree stage repairs it. Its cause was not traced. The estimate comes from an
   earlier tree, and the registers' built latency moved between 303 and
   383 ps over r19 to r25.
 - Sign-off hold is +4.8 ps at FF (+4.4 ps in release 1.1), on a scan input
-  path from `scan_in`.
+  path from `scan_in`; +7.1 ps in release 1.2, on a scan shift path.
 - Release 1.1: the bench bounds, and does not fix, the value that a write
   stores in the same cycle as a rising lag (about 1 us wide), and shows that a
   write refused in reset or sweeping cleared nothing only by its ERROR
@@ -174,6 +228,40 @@ Open, and noticed:
   again need free sites and base-layer masks.
 - The SRAM macros have typical-only timing views, so paths through them are
   estimates (10% derate).
+- Release 1.2: sign-off setup is +9.3 ps at SS, on the ACK input into a
+  skid-buffer flop (440 ps inside the block, hold cells included); the
+  flow's own extraction read +16.0 ps there.
+- Release 1.2: the idle power ratio rose from 10.85% to 13.35% at typical
+  (16.36% at SS, reported only): the 64 spare flops are clocked at idle, the
+  tree cells are LVT, and 12.2% of cells are SLVT against 2.8%.
+- Release 1.2: the margin rule did not settle to a fixed point. Measured on
+  G1-E, G1-F and G1-G it gave 82 / 135 / 113 ps at placement and 0 / 26 /
+  17 ps in the ECO, moving with the margins it was measured under; the
+  iteration stopped at G1-H, whose margins pass the rule's check, while the
+  rule's values measured on G1-H itself (95, 75, 25 and 8 ps of setup) differ
+  from those in use (`runs/speed_grade_1ghz.rst`, Stage margins).
+- Release 1.2: the floorplan was chosen at placement (global placement WNS
+  -63 against -145 ps, TNS -1.0 against -26.7 ns, with this level's tree).
+  After routing, r25's order in the columns (G1-A2) ended 17 ps better in
+  sign-off setup but failed hold by 5.9 ps, and the bitmap-down order costs
+  6% more wire (the state macros' read buses).
+- Release 1.2: two aims of the clock design are missed: the clock's part on
+  the macro write (51 ps against 40) and on forwarding (20 against 10), and
+  the registers' uncommon launch latency is 204.6 ps against 200; the repair
+  kept those classes within their budgets for cells and wire instead.
+- Release 1.2: `TIME_INC` resets to release 1.1's 1.12 ns value, so the time
+  base runs 12% fast until software writes 34,359,738 (`doc/integration.rst`,
+  Release 1.2).
+- Release 1.2: `make check-library DESIGN=kinghorn_rte_1ghz` reports the
+  figure 1000 (the grade's period in ps) in two files outside the blocks'
+  folders, where it is a unit factor (`scripts/check_library.py`,
+  `tools/checks.mk`); CI runs the library check at the released level, where
+  it passes.
+- Release 1.2: the clock tree trials T1 to T6 ran from a scratch script on
+  one placement, which is not kept; their settings and figures are in the
+  run record.
+- Release 1.2 carries the bench gaps of release 1.1 above (its RTL and bench
+  are release 1.1's, locked for this job).
 
 ## Releases
 
@@ -222,7 +310,11 @@ of that netlist against the RTL, and the sign-off command's early run on the
 placed design. For each ECO level it then applies the patch, runs the
 sign-off command's lock, design and bench checks on the patched copy, builds
 the released layout and the ECO on it, proves the ECO netlist equal to the
-patched RTL, and runs the early sign-off on the ECO layout.
+patched RTL, and runs the early sign-off on the ECO layout. For each speed
+grade it runs the sign-off command's lock check, the flow through global
+placement with the floorplan, scan and reset checks and the comparison of
+its pins with the released layout's, the equivalence proof of that netlist
+against the patched RTL, and the early sign-off of the placed design.
 
 Other targets:
 
@@ -231,9 +323,12 @@ Other targets:
 | `make final` | synthesis through routing and the ECO stage (`build/kinghorn_rte/final.*`) |
 | `make gds`, `make handoff` | GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/kinghorn_rte/handoff/` |
 | `make check-handoff` | the hand-off views read as the chip reads them and compared with the block's own timing (`runs/handoff_views.rst`) |
-| `make signoff` | the whole sign-off of every level (1.0, then each ECO) from a clean checkout, with the project's own checks, the hand-off views and their check |
+| `make signoff` | the whole sign-off of every level (1.0, then each ECO, then each speed grade) from a clean checkout, with the project's own checks, the hand-off views and their check |
 | `make final ECO=eco1` | the ECO level of release 1.1: the patched copy, its synthesis, and the ECO stage on the released routed database (`build/kinghorn_rte_eco1/`); `ECO=eco1` works with the other targets too |
 | `make eco-size ECO=eco1` | the changed module synthesised from both RTLs, with the cells of the change's cone |
+| `make final DESIGN=kinghorn_rte_1ghz` | the 1.00 ns speed grade of release 1.2 from its patched copy (`build/kinghorn_rte_1ghz/`); `DESIGN=kinghorn_rte_1ghz` works with the other targets too |
+| `make check-pins DESIGN=kinghorn_rte_1ghz` | the speed grade's outline, pin shapes, places and order against release 1.0's DEF |
+| `make path-classes DESIGN=kinghorn_rte_1ghz` | the setup budget of the worst path of each class (clock, cells, wire, margins) |
 | `make compare-views ECO=eco1` | the largest change of each timing figure between the released and the ECO level's Liberty views |
 | `make own-checks` | scan shift through every chain, four-state reset check, idle power ratio, clock skew, SLVT share, layer RC correlation, stage margins, hold cells by class, reset assertion, floorplan check, the seven-bank run |
 | `make check-library` | searches the flow, scripts and tools for any name of the block (see `doc/flow.rst`, Starting a new block) |
