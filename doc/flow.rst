@@ -312,6 +312,24 @@ whose depth the estimate misses. From the tree to global route they lose
 6.5 ps (deviation 19.7 ps). The rest of the optimism is slack that later
 repairs and the leakage recovery give away.
 
+The speed grade ``kinghorn_rte_1ghz`` takes every margin, global route and
+the ECO included, from the rule measured on its own runs against the whole
+sign-off run's extraction (``scripts/margin_rule.py``, which
+``make check-margins`` runs where a block lists ``MARGIN_RULE_STAGES``). The
+route stage writes its endpoints after its repair (``route_repaired``), and
+the ECO stage after the leakage recovery, on its own extraction (``eco``), so
+that the ECO's figure is the timer's optimism and not the slack that the
+recovery spends. Two refinements apply on that level: a stage's setup margin
+is at most the largest optimism measured, since a mixed population widens
+the deviation beyond any endpoint (on G1-E, a group of register-file
+endpoints, ``rto_max_q`` among them, read about 270 ps pessimistic at
+placement, and mean plus three deviations came to 274 ps where the largest
+optimism was 82 ps); and it is at least 0. The hold margin is the largest hold optimism of the stage's 500 worst
+hold endpoints. The measurement moves with the margins it is made under
+(``runs/speed_grade_1ghz.rst``, Stage margins); the level's values (setup
+113, 87, 6 and 17 ps at placement, after the tree, at global route and in
+the ECO; hold 8, 15 and 9 ps) pass the check on the layout they built.
+
 Hold repair
 -----------
 
@@ -404,7 +422,9 @@ run against a limit that it must miss, and each fails when it cannot run.
      - ``RC_LIMIT_PCT=5`` (requirements, flow demonstrations)
    * - ``check-margins``
      - The 500 worst endpoints of placement and of the tree stage, less
-       each stage's margin, against the routed block at the slow corner.
+       each stage's margin, against the routed block at the slow corner;
+       on a level that lists ``MARGIN_RULE_STAGES``, every listed stage's
+       setup and hold margin by the rule, against sign-off's extraction.
      - ``MARGIN_LIMIT_PS=30`` (requirements, flow demonstrations)
    * - ``check-hold-cells``
      - Hold cells of the routed block by the class of the worst hold path

@@ -1242,7 +1242,7 @@ the data: at global placement the worst path improves by 82 ps and the total
 negative slack from -26.7 to -1.0 ns, and after the tree's repair the worst
 path has 31 ps against 5. The price is 6% more wire, from the state macros'
 read buses. Both orders meet timing after routing, where the flow's own
-repair evens them out (G1-A2 ends 16 ps better in setup and fails hold by
+repair evens them out (G1-A2 ends 17 ps better in sign-off setup than G1-F and fails hold by
 5.9 ps at sign-off on a scan input, runs/speed_grade_1ghz.rst); the floorplan
 is chosen at placement, as the flow's rule says.
 
@@ -1351,8 +1351,9 @@ and a change needs no clock wiring. Clusters stand in a grid: two rows of six
 over the logic band (40 um apart, 16.5 um between rows), and at four heights
 32 um apart above it, one in each channel between macro columns and along the
 free corner below the wheel macros. Every point of the core outside the macros
-then lies within 35 um of a cluster's middle (Manhattan), which costs an ECO's
-new net at most about 5 ps at SS on M2 and M3. The floorplan check counts the
+then lies within 35 um of a cluster's middle (Manhattan): an ECO's new net
+to a cluster is then at most about 35 um, 7 fF and 1 kohm on M2 by the
+setup's layer values, a load that an x1 gate drives. The floorplan check counts the
 clusters (at least 32), each cluster's mix, its ties, the free outputs and the
 spread, and fails on a planted untied input and a removed cluster
 (``tests/cases/floorplan_faults_1ghz.tcl``).
