@@ -232,7 +232,8 @@ pin. They must be read as follows, or the figures are wrong:
   up to 33 ps at SS (r25).
 
 Read that way, the views agree with the block's netlist and extraction
-within 3.13 ps at every sampled port, and within 0.80 ps at SS and FF. The
+within 0.80 ps at every sampled port (3.13 ps before the check read an
+output's extreme arrival rather than its worst-slack path, commit 6ea12f1). The
 minimum periods agree within 0.18 ps (hand-off check on r25). The sampled
 ports give, in ps, for the worse transition, with a sharp clock edge and a
 4 fF load:

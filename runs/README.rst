@@ -494,6 +494,19 @@ Sign-off runs
        setup +9.3 ps, shift +90.7 ps, hold +7.1 ps (FF), IR 2.11%, 60.9 mW
      - ``speed_grade_1ghz.rst``
 
+   * - S18
+     - r25, E3 and G1-H, clean clone of commit cb64b1c
+     - ``make signoff`` as one command for all three levels (71 min 34 s):
+       SIGNOFF PASS on each, ``record`` within S13, S14 and S17, own checks
+       and hand-off views passing; the three final DEFs equal r25's, E3's
+       and G1-H's byte for byte
+     - ``release_1.2.rst``
+   * - S19
+     - the same clone
+     - ``signoff run --release`` on each level: SIGNOFF PASS, nothing open
+       (13 min 26 s, 16 min 19 s and 13 min 24 s)
+     - ``release_1.2.rst``
+
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
 S14 (rows ``kinghorn_rte_eco1``) and of S17 (rows ``kinghorn_rte_1ghz``),
 written by each configuration's run with ``--record``; later sign-off runs

@@ -74,13 +74,12 @@ the rows below are those that moved or are the ECO's own.
 | Frozen | ports, pins, pin order, outline, placement, clock tree, layers M6 to M9 as in release 1.0 | unchanged | sign-off `frozen` |
 | Equivalence | ECO netlist equal to the patched synthesis and RTL | proved (sign-off `equiv`, `rtl`; own proof in 13 s) | sign-off `equiv`, `rtl`; `make lec ECO=eco1` |
 | Verification | bench, coverage and mutant bars on the patched RTL; faults planted in the change caught | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants; both planted faults fail the bench | sign-off `bench`, `coverage`, `mutants`, `faults` |
-| Hand-off views | the views read as the chip reads them | largest difference 3.14 ps; port arcs within 0.2 ps of 1.0's | `make check-handoff ECO=eco1`, `make compare-views ECO=eco1` |
+| Hand-off views | the views read as the chip reads them | largest difference 0.79 ps (3.14 ps before the check read an output's extreme arrival, commit 6ea12f1); port arcs within 0.2 ps of 1.0's | `make check-handoff ECO=eco1`, `make compare-views ECO=eco1` |
 
 ### Release 1.2 (speed grade `kinghorn_rte_1ghz`)
 
-Figures come from layout G1-H, built by commit c362103 (the later commits
-change no flow input but a comment and a setting that the flow does not
-read), its sign-off run S17 with `signoff/kinghorn_rte_1ghz.toml`, the bench
+Figures come from layout G1-H, built by commit c362103 and rebuilt byte for
+byte from the release commit cb64b1c, its sign-off run S17 with `signoff/kinghorn_rte_1ghz.toml`, the bench
 at `+period_ns=1.00`, and the own checks on G1-H (`runs/speed_grade_1ghz.rst`).
 The function is release 1.1's; every target of release 1.0's table was
 checked again at 1.00 ns with the same limits.
@@ -296,6 +295,24 @@ M6 to M9 as in release 1.0. Later commits change only documents and
 records. The targets table of release 1.1 shows S14 and the own checks on
 E3. Signed off: everything in those tables that names a sign-off check; the
 own checks stand beside it, and the open items above stay listed.
+
+### Release 1.2: commit cb64b1c
+
+Release 1.2 is commit cb64b1c, with layout G1-H of the speed grade
+`kinghorn_rte_1ghz`: release 1.1's function laid out anew for `core_clk` at
+1.00 ns in release 1.0's outline, ports, pins and power feed points
+(`runs/speed_grade_1ghz.rst`). From a clean clone of that commit, `make
+signoff` as one command rebuilt all three levels, r25, E3 and G1-H byte for
+byte, and gave SIGNOFF PASS on each (29, 31 and 30 checks, `record` within
+S13, S14 and S17), with every own check and each level's hand-off views
+passing, in 71 minutes; `signoff run --release` then gave SIGNOFF PASS with
+nothing open on each level (`runs/release_1.2.rst`, with the before-and-after
+table of r25 at 1.12 ns against G1-H at 1.00 ns). `frozen` on the speed
+grade: ports, pins, pin order and outline as in release 1.0. Later commits
+change only documents and records. The targets table of release 1.2 shows
+S17 and the own checks on G1-H. Signed off: everything in that table that
+names a sign-off check; the own checks stand beside it, and the open items
+above stay listed.
 
 ## Building and testing
 
