@@ -256,6 +256,9 @@ Open, and noticed:
   folders, where it is a unit factor (`scripts/check_library.py`,
   `tools/checks.mk`); CI runs the library check at the released level, where
   it passes.
+- Release 1.2: the derivations in `doc/plan.rst` (The 1.00 ns speed grade)
+  were written alongside and after runs G1-A to G1-H, not before the first
+  layout; r25's reading at 1.00 ns, from which they start, was made first.
 - Release 1.2: the clock tree trials T1 to T6 ran from a scratch script on
   one placement, which is not kept; their settings and figures are in the
   run record.
