@@ -82,7 +82,8 @@ CI
 with an empty HOME ran ``make ci`` with the speed grade's steps in 11 min
 36 s (lock, the flow through global placement with the floorplan, scan,
 reset and pin checks, the equivalence proof in 21 s, and the early sign-off
-of the placed design). Nothing moved out of CI.
+of the placed design). On commit 87d797b (documents and records since) it
+ran again in 12 min 54 s, exit 0. Nothing moved out of CI.
 
 Before and after
 ----------------
