@@ -22,7 +22,7 @@ SYNTH_CMD = SYNTH_LIKE=$(SYNTH_CHOICES) $(SYNTH_EXE) --run-record $(LOG_DIR)/syn
 $(SYNTH_CHOICES): $(START_DIR)/synth.v $(SYNTH_SCRIPT) $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(SYNTH_CHOICES_DIR)/reports $(LOG_DIR)
 	@echo "== released synthesis with its choices"
-	@SYNTH_CHOICES=$@.new SYNTH_NETLIST=$(SYNTH_CHOICES_DIR)/synth.v RTL_LIST=$(RELEASED_LIST) REPORT_DIR=$(SYNTH_CHOICES_DIR)/reports \
+	@SYNTH_CHOICES=$@.new SYNTH_NETLIST=$(SYNTH_CHOICES_DIR)/synth.v RTL_LIST=$(START_RTL_LIST) REPORT_DIR=$(SYNTH_CHOICES_DIR)/reports \
 	  CELL_LISTS=$(START_DIR)/cells.tcl $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(LOG_DIR)/released_synth.log 2>&1 \
 	  || { tail -n 40 $(LOG_DIR)/released_synth.log; exit 1; }
 	@cmp -s $(SYNTH_CHOICES_DIR)/synth.v $(START_DIR)/synth.v \
