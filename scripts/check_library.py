@@ -173,7 +173,10 @@ def main():
     # Short names and whole numbers of under four digits would match common
     # words and settings (a 600 ps period and a 600 s time limit), so they
     # are left out.
-    short = [name for name, kind in names.items() if len(name) < 3 or (kind == "figure" and re.fullmatch(r"\d{1,3}", name))]
+    # Figures of up to three digits, and powers of ten (the factors between
+    # units, such as 1000 ps in a nanosecond), name nothing of a block.
+    short = [name for name, kind in names.items()
+             if len(name) < 3 or (kind == "figure" and re.fullmatch(r"\d{1,3}|10+", name))]
     patterns = {name: (kind, pattern_of(name, kind)) for name, kind in names.items() if name not in short}
     kinds = {}
     for kind, _ in patterns.values():
