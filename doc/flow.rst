@@ -687,3 +687,66 @@ ECO level, then each speed grade. ``make ci`` runs, for each speed grade, the
 lock, the flow through global placement with the floorplan, scan and pin
 checks, the equivalence proof of the placed netlist against the patched RTL,
 and the early sign-off of the placed design.
+
+
+Metal-only ECOs
+---------------
+
+A change on a speed grade's released layout that may alter only wires and
+vias is an ECO level of the grade (``ECO_LEVELS`` in the grade's
+``block.mk``) whose ``ECO_STAGE`` is ``metal``. It rewires the spare cells
+that the grade placed, and adds, moves, removes and resizes nothing, fill
+included. Its settings, with the level's name for the prefix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Setting
+     - Use
+   * - ``ECO_STAGE``
+     - ``metal`` selects the stages below in place of the functional ECO.
+   * - ``ECO_TOP_LAYER``
+     - The highest layer that the change's wires may use. Every layer above
+       it, and the vias between them, must be the released ones.
+   * - ``ECO_START_MD5``
+     - The MD5 of the released ``final.def``. make rebuilds the grade from
+       its own patched copy and stops if the DEF differs, before the change
+       touches it.
+   * - ``ECO_SPARES_USED``, ``ECO_SPARE_FAULTS``
+     - How many spares the change uses, which the floorplan check holds it
+       to, and the planted spare faults that the check must catch
+       (``make check-spares-detects``).
+
+The patch of such a level applies after the grade's own patch, and both
+apply with no fuzz, so the level's patch cannot land on release 1.0's files.
+``make final ECO=ECO DESIGN=NAME_GRADE`` then runs:
+
+#. ``flow/stages/metal_eco.tcl`` reads the released database and sources
+   ``eco/NAME_GRADE_ECO.tcl``. The change finds its registers by name,
+   checks the function of each data cone by evaluating the cells' Liberty
+   functions (``flow/lib/metal_eco.tcl``), takes free spares into use
+   (``use_spare``, which stops on a spare that is not free), and checks the
+   new cones. A cell that was added, moved, removed or resized stops the
+   stage. The touched nets lose their wires.
+#. The planned wiring is timed in both modes (``scripts/eco_timing.tcl``):
+   the touched nets from placement, every other net from the released
+   extraction (``scripts/spef_without.py``).
+#. ``flow/stages/metal_route.tcl`` reads the changed DEF in a session of its
+   own, turns every untouched net into a special net whose shapes are its
+   wires and vias, and routes the touched nets on the layers up to
+   ``ECO_TOP_LAYER``. The router sees the held nets only as obstructions.
+   Wires marked as fixed are not enough: the router moves its neighbours'
+   wires whatever their status.
+#. ``scripts/splice_def.py`` copies the touched nets' new wires into the
+   changed DEF, and ``flow/stages/metal_final.tcl`` makes it the final
+   database, extracts it and reports it.
+#. The routed wiring is timed in both modes, and ``scripts/def_layers.py``
+   compares the final DEF with the released one: cells, pins and special
+   nets must be equal, and it lists the rerouted nets and the mask layers
+   whose shapes changed, and fails on a change above ``ECO_TOP_LAYER``.
+
+Both timings judge, at the slow corner for setup and the fast corner for
+hold, the register pins on touched nets and every path through a touched
+net against the ECO stage's margins, and the whole block against those
+margins or the released layout's own slack where that was lower.

@@ -378,7 +378,11 @@ verdict routing_layers [expr {[llength $layer_faults] == 0}] \
 # mix apart from the ties), every input on its cluster's tie cells or, for
 # a clock pin, on the clock net, every output free, and every point of the
 # core outside the macros and their halos within target(spare_distance) um
-# of a cluster's middle.
+# of a cluster's middle. A spare that a change took into use drives a load
+# and has every input connected; one with an input off its ties and its
+# output free is a fault. The count of used spares must be SPARES_USED (0
+# unless a level's change uses them), and each cluster's used and left cells
+# are reported.
 if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
   source [file join $::env(FLOW_LIB) variant.tcl]
   set spare_faults {}
@@ -396,6 +400,8 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
   }
   set clock_net [[[block] findBTerm $spares(clock)] getNet]
   set centres {}
+  set used_total 0
+  set used_report {}
   dict for {index members} $clusters {
     set mix [dict create]
     set ties {}
@@ -420,11 +426,30 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
       }
       dict incr mix $name
     }
+    set used {}
+    set left {}
     foreach inst $members {
       set name [[$inst getMaster] getName]
       if {$name in [list [lindex $cells(tie_low) 0] [lindex $cells(tie_high) 0]]} {
         continue
       }
+      set drives 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set drives 1
+        }
+      }
+      if {$drives} {
+        lappend used $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is used but not connected"
+          }
+        }
+        continue
+      }
+      lappend left $inst
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -438,7 +463,7 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
             set fine [expr {$net ne "NULL" && $net in $ties}]
           }
           if {!$fine} {
-            lappend spare_faults "[$inst getName]/[$mterm getName] is not tied in its cluster"
+            lappend spare_faults "[$inst getName]/[$mterm getName] is not tied in its cluster while its output is free"
           }
         } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           lappend spare_faults "[$inst getName]/[$mterm getName] drives a load"
@@ -456,6 +481,14 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
     }
     if {[llength $ties] < 2} {
       lappend spare_faults "cluster $index has [llength $ties] tie nets"
+    }
+    if {[llength $used]} {
+      incr used_total [llength $used]
+      set kinds [dict create]
+      foreach inst $used {
+        dict incr kinds [[$inst getMaster] getName]
+      }
+      lappend used_report "cluster $index: [llength $used] used ([join [lmap {m c} $kinds {format "%s %d" $m $c}] {, }]), [llength $left] left"
     }
     lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
   }
@@ -501,9 +534,16 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
   if {$farthest > $target(spare_distance)} {
     lappend spare_faults [format "the point at %s um is %.1f um from the nearest cluster, over %.1f" $farthest_at $farthest $target(spare_distance)]
   }
+  set expected_used [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne "" ? $::env(SPARES_USED) : 0}]
+  if {$used_total != $expected_used} {
+    lappend spare_faults "$used_total spares are used, not $expected_used"
+  }
+  foreach line $used_report {
+    puts "spares $line"
+  }
   set spare_total [llength [spare_cells]]
   verdict spares [expr {[llength $spare_faults] == 0}] \
-    [format "%d clusters, %d cells, farthest point %.1f um from a cluster (%s)%s" [dict size $clusters] $spare_total $farthest $farthest_at \
+    [format "%d clusters, %d cells, %d used, farthest point %.1f um from a cluster (%s)%s" [dict size $clusters] $spare_total $used_total $farthest $farthest_at \
       [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 9] {; }]" : ""}]]
 }
 

@@ -14,7 +14,8 @@ list=${BENCH_LIST:-tb/bench.f}
 mkdir -p "$build/logs"
 
 # RUNS
-# The sign-off runs, then the seven-bank run.
+# The sign-off runs, then the seven-bank run, then the runs that a level
+# adds (BENCH_EXTRA_RUNS).
 if [ $# -gt 0 ]; then
   runs="$*"
 else
@@ -30,7 +31,7 @@ test=registers
 test=random,seed=1
 test=random,seed=2
 test=wheel
-banks7"
+banks7 ${BENCH_EXTRA_RUNS:-}"
 fi
 
 # BUILD
@@ -48,10 +49,21 @@ verilate() {
   fi
 }
 
+# Each top is built only if a run needs it.
 sed 's#tb/kinghorn_rte_tb.sv#tb/kinghorn_rte_banks7_tb.sv#' "$list" > "$build/banks7.f"
 if [ "$mode" = verilator ]; then
-  verilate kinghorn_rte_tb "$list"
-  verilate kinghorn_rte_banks7_tb "$build/banks7.f"
+  for name in $runs; do
+    if [ "$name" != banks7 ]; then
+      verilate kinghorn_rte_tb "$list"
+      break
+    fi
+  done
+  for name in $runs; do
+    if [ "$name" = banks7 ]; then
+      verilate kinghorn_rte_banks7_tb "$build/banks7.f"
+      break
+    fi
+  done
 fi
 
 # RUN
