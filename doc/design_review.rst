@@ -175,6 +175,110 @@ at the cause.
        RTO_MAX), 1)`` ahead, so every later deadline lies at or beyond its
        bucket.
      - ``test=wheel`` (timeout 20 us after the loss; 169 us before the fix)
+   * - R17
+     - high
+     - The 1.00 ns part (release 1.2) resets ``TIME_INC`` to the 1.12 ns
+       value, so from reset until software writes it the time base runs
+       12% fast: ``send_time`` leaves the block 12% fast, RTT samples read
+       long and timers expire early.
+     - Release 1.3 resets ``TIME_INC`` to 34,359,738 on the 1.00 ns part
+       (twelve bits), by rewiring spare cells on the released layout.
+       Releases 1.0 and 1.1 keep 38,482,907, and software still writes
+       the register on every board.
+     - ``test=time_base`` (never writes ``TIME_INC``; ``send_time`` exact
+       at every cycle, ``NOW``, and two timeouts to their bucket, all from
+       the cycles since reset); the ``TIME_INC`` read after every core
+       reset in every run; the planted faults ``eco2_bit_left`` and
+       ``eco2_bit_inverted`` (sign-off ``faults``); sign-off ``equiv`` and
+       ``rtl``; ``make lec ECO=eco2`` (the released netlist against the
+       new RTL differs at ``send_time[0]``)
+   * - R18
+     - high
+     - An AND gate for a bit that now resets to 0 needs the low-active
+       core reset, which ``u_regs`` does not have. Taking it from
+       ``core_held_n`` would assert asynchronously into a synchronous
+       register.
+     - The change takes ``core_rst`` from a net of its distribution tree
+       through a spare buffer, and each cluster's spare inverter makes the
+       low-active level; the ECO script checks that the tap carries
+       ``core_rst`` before it edits.
+     - ``make check-reset ECO=eco2`` on the ECO netlist (16 endpoints, all
+       inside the synchronisers or masked outputs) and
+       ``make check-reset-detects``; the cone check of
+       ``eco/kinghorn_rte_1ghz_eco2.tcl``
+   * - R19
+     - high
+     - An ECO level rebuilds its start from the released list, which at the
+       speed grade would lay out release 1.0's RTL again, without the 1.1
+       change, over the grade's folder; the level's patch could also land
+       on 1.0's files.
+     - The grade's patch applies first, the start is built from the
+       grade's own patched list and must match G1-H's DEF by MD5 before the
+       ECO stage touches it, and every patch applies with no fuzz.
+     - ``make final ECO=eco2 DESIGN=kinghorn_rte_1ghz`` (MD5 check);
+       ``make check-patch-order`` (2 of 8 hunks fail on 1.0's files), in CI
+   * - R20
+     - high
+     - A metal-only change is claimed, but the router moves neighbouring
+       wires whatever their status, and a rerouted net's old wires on upper
+       layers change those masks too.
+     - Every untouched net is held as special wiring while the touched nets
+       are routed, and the reset tap was chosen among nets with no wire
+       above M4 (a first tap with wires on M5 and M6 changed those layers).
+     - sign-off ``frozen`` (base layers, placement, clock tree, and V4 to
+       M9 unchanged; 0 cells added, removed, moved or resized; 33 nets
+       rerouted); ``scripts/def_layers.py`` in the ECO stage (masks M1 to
+       M4 and V1 to V3)
+   * - R21
+     - medium
+     - The new gates land on the AHB write data into ``u_regs``, bounded at
+       1.00 ns, and the reset tap loads the core reset tree; G1-H signs off
+       at +9.3 ps setup and +7.1 ps hold, and metal allows no repair but
+       another choice of spares.
+     - The plan is timed before routing, and the spares were chosen by
+       strength for the weakest drivers: bit 22 on the AND2 and bit 16 on
+       the AO22. With bit 22 on an AND3 it read 6.2 ps; the chosen plan's
+       thinnest changed endpoint reads 35.5 ps on the flow's extraction.
+     - ``scripts/eco_timing.tcl``, planned and routed, both modes, against
+       the ECO stage's margins; sign-off ``slack``
+   * - R22
+     - low
+     - ``make check-library DESIGN=kinghorn_rte_1ghz`` reports the grade's
+       period, 1000 ps, in two generic files, where it is the ps-per-ns
+       factor.
+     - The library check leaves out figures that are powers of ten.
+     - ``make check-library`` at every level, in CI; ``make
+       check-library-detects``
+   * - R23
+     - medium
+     - Release 1.2's open items: the thin ACK input margin, the idle ratio
+       with 64 clocked spare flops, the margin rule that did not settle, the
+       tree trials' script not kept, and the plan written alongside the
+       runs.
+     - Kept as open items; the metal-only change leaves each as it was.
+     - sign-off ``slack`` on the ECO layout (setup +9.3 ps, hold +7.1 ps as
+       on G1-H); ``make power-ratio ECO=eco2``; README open items
+   * - R24
+     - medium
+     - The mean arrival of ``fab_clk`` at the port registers, which the chip
+       balances its side of the AHB port to, is quoted from sign-off and
+       not measured by an own check.
+     - Open.
+     - sign-off ``clocks`` only
+   * - R25
+     - low
+     - A floorplan check that clashed with the setup's new clock array
+       stopped the own checks on r25; it was mended before the release run.
+     - Mended (be31be2).
+     - CI runs the floorplan check at the released level and at each speed
+       grade (``make ci-flow``, ``make ci-grade``)
+   * - R26
+     - medium
+     - The stage-margin spread moves from run to run (placement mean plus
+       three deviations 90 to 110 ps over r21 to r24), and releases 1.0 and
+       1.1 use the pool of r21 to r23.
+     - Open; the speed grade derives its own margins by the flow's rule.
+     - ``make check-margins`` on each layout
 
 The payload assertion reaches inside the block, which the sign-off bench does
 not allow, so it runs in ``tests/run_bench.sh`` and the simulator's runs and

@@ -18,7 +18,8 @@ Sizes and clocks
    * - Item
      - Value
    * - Core clock ``core_clk``
-     - 1.12 ns (893 MHz); all event ports are on it
+     - 1.12 ns (893 MHz) in releases 1.0 and 1.1, 1.00 ns (1 GHz) on the speed
+       grade of releases 1.2 and 1.3; all event ports are on it
    * - Fabric clock ``fab_clk``
      - 2.5 ns (400 MHz), asynchronous to ``core_clk``; the AHB-Lite port is on it
    * - ``NUM_BANKS`` (top parameter)
@@ -430,7 +431,11 @@ Timing wheel
 The time base is a 32-bit phase accumulator that adds ``TIME_INC`` every
 ``core_clk`` cycle. Each carry out advances ``send_time`` by one 125 ns unit, and
 the current time in us, ``now``, is ``send_time[16:3]``. The reset value of
-``TIME_INC`` is 38,482,907, which is 2^32 x 1.12 / 125 rounded.
+``TIME_INC`` is 2^32 x (core clock period) / 125 ns, rounded, for the part's
+clock: 38,482,907 (1.12 ns) in releases 1.0 and 1.1, and 34,359,738 (1.00 ns)
+from release 1.3 on the 1.00 ns part. Release 1.2, the first 1.00 ns part,
+still resets to 38,482,907. No register tells the parts apart, so software
+writes ``TIME_INC`` for the board's clock on every board.
 
 A connection whose timer is filed sits on the singly linked list of one bucket.
 The fine wheel has 256 buckets of 1 us (a 256x32 macro) and the coarse wheel 64
@@ -606,7 +611,7 @@ domain and is reached through the crossing, with wait states.
    * - 0x010
      - ``TIME_INC``
      - RW
-     - 38482907
+     - 38482907 (1.0, 1.1, 1.2); 34359738 (1.3)
      - time base increment per cycle (units of 125 ns / 2^32)
    * - 0x014
      - ``RTO_MIN``

@@ -79,7 +79,20 @@ HANDOFF_CLOCKS := core_clk 1000 10000 fab_clk 2500 10000
 HANDOFF_FAULT_INPUT := ack_valid
 HANDOFF_FAULT_OUTPUT := ack_ready
 
-ECO_LEVELS :=
+# ECO LEVELS
+# eco2 (release 1.3) changes TIME_INC's reset value by rewiring spare cells
+# on this grade's released routed database (metal only, wires on M4 and
+# below). Its start must be that layout, whose DEF has this MD5.
+ECO_LEVELS := eco2
+eco2_STAGE := metal
+eco2_TOP_LAYER := M4
+eco2_START_MD5 := 3fd3da33d22039d65fb26819ec9c4304
+# test=time_base never writes TIME_INC and checks the time base from reset.
+# Sign-off's bench takes twelve runs at most, all of them released ones, so
+# this run goes with make bench, the own checks and CI.
+eco2_BENCH_RUNS := test=time_base
+eco2_SPARES_USED := 16
+eco2_SPARE_FAULTS := tests/cases/eco2_spare_faults.tcl
 
 # STAGE MARGINS
 # Every stage that repairs, global route and the ECO included, against the
