@@ -39,6 +39,26 @@ kinghorn_rte_1ghz,setup_slack_ns,0.009275
 kinghorn_rte_1ghz,synth_cells,19246
 kinghorn_rte_1ghz,timed_endpoints,22306
 kinghorn_rte_1ghz,wire_length_um,330323
+kinghorn_rte_1ghz_eco2,bench_ack_rtx_cycles,10
+kinghorn_rte_1ghz_eco2,bench_idle_end_ns,30800
+kinghorn_rte_1ghz_eco2,bench_idle_start_ns,800
+kinghorn_rte_1ghz_eco2,bench_line_rate_permille,1000
+kinghorn_rte_1ghz_eco2,bench_timer_late_us,0
+kinghorn_rte_1ghz_eco2,bench_workload_end_ns,71064
+kinghorn_rte_1ghz_eco2,bench_workload_start_ns,6560
+kinghorn_rte_1ghz_eco2,cell_area_um2,3346.23
+kinghorn_rte_1ghz_eco2,core_area_um2,38241.3
+kinghorn_rte_1ghz_eco2,die_area_um2,39984.6
+kinghorn_rte_1ghz_eco2,excepted_endpoints,3112
+kinghorn_rte_1ghz_eco2,exceptions,16
+kinghorn_rte_1ghz_eco2,hold_slack_ns,0.007104
+kinghorn_rte_1ghz_eco2,max_delays_ns,1
+kinghorn_rte_1ghz_eco2,period_ns,1
+kinghorn_rte_1ghz_eco2,power_mw,60.6333
+kinghorn_rte_1ghz_eco2,setup_slack_ns,0.009252
+kinghorn_rte_1ghz_eco2,synth_cells,19050
+kinghorn_rte_1ghz_eco2,timed_endpoints,22306
+kinghorn_rte_1ghz_eco2,wire_length_um,330659
 kinghorn_rte_eco1,bench_ack_rtx_cycles,10
 kinghorn_rte_eco1,bench_idle_end_ns,34456
 kinghorn_rte_eco1,bench_idle_start_ns,856
