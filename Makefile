@@ -74,6 +74,10 @@ SPARE_FAULTS := $($(ECO)_SPARE_FAULTS)
 ifneq ($(SPARE_FAULTS),)
 LEVEL_CHECKS += check-spares-detects
 endif
+SCRIPT_FAULTS := $($(ECO)_SCRIPT_FAULTS)
+ifneq ($(SCRIPT_FAULTS),)
+LEVEL_CHECKS += check-eco-detects
+endif
 else
 LEVEL := $(DESIGN)
 endif
@@ -315,6 +319,14 @@ picture: $(BUILD_DIR)/images/place.png
 runs/$(DESIGN).png: $(BUILD_DIR)/final.odb $(STAGES)/picture.tcl
 	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/final.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 PICTURE_WIRES=1 $(VIEW_CMD) $(STAGES)/picture.tcl,picture_runs)
 
+# An ECO level's picture shows the part of the block that its change
+# rewired ($(ECO)_PICTURE_AREA, in um), with the wires up to M4.
+ifdef ECO
+runs/$(LEVEL).png: $(BUILD_DIR)/final.odb $(STAGES)/picture.tcl
+	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/final.def) IMAGE=$(abspath $@) PICTURE_WIDTH=900 PICTURE_WIRES=1 \
+	  PICTURE_AREA="$($(ECO)_PICTURE_AREA)" $(VIEW_CMD) $(STAGES)/picture.tcl,picture_runs)
+endif
+
 # GDS
 # The kit's cell layouts are merged into the final DEF by KLayout. The SRAM
 # macros have no layout in the kit and stay black boxes.
@@ -373,6 +385,21 @@ endef
 check-floorplan: $(BUILD_DIR)/$(lastword $(FLOORPLAN_CHECK_STAGES)).odb
 	$(foreach stage,$(FLOORPLAN_CHECK_STAGES),$(call floorplan_check,$(stage)))
 	@grep -h -E "^(spares cluster|PASS|FAIL)" $(foreach stage,$(FLOORPLAN_CHECK_STAGES),$(LOG_DIR)/check_$(stage).log)
+
+# The change's own checks must stop the ECO stage on each planted fault of
+# its script (SCRIPT_FAULTS, patches to a copy of the script).
+.PHONY: check-eco-detects
+check-eco-detects: $(START_DIR)/final.def
+	@for fault in $(SCRIPT_FAULTS); do \
+	  name=$$(basename $$fault .patch); folder=$(BUILD_DIR)/eco_faults/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder/reports && cp $(ECO_SCRIPT) $$folder/change.tcl; \
+	  patch -s --fuzz=0 $$folder/change.tcl < $$fault || { echo "$$fault does not apply"; exit 1; }; \
+	  echo "== ECO stage with $$fault"; \
+	  if BUILD_DIR=$$folder REPORT_DIR=$$folder/reports ECO_START_DB=$(START_DIR)/final.odb ECO_SCRIPT=$$folder/change.tcl \
+	    $(PNR_CMD) $(STAGES)/metal_eco.tcl > $$folder/run.log 2>&1; then \
+	    echo "the ECO stage passed a change with a planted fault"; exit 1; fi; \
+	  grep -h "^ECO FAIL" $$folder/run.log || { tail -n 20 $$folder/run.log; echo "the stage did not stop on its own check"; exit 1; }; \
+	  echo "detected"; done
 
 # A level that uses spares: the check must fail on a copy with its planted
 # spare faults (SPARE_FAULTS).
@@ -551,16 +578,17 @@ ci-function:
 ci-early: $(BUILD_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.def
 
-# ECO levels: the library check, the patched bench and its planted faults,
-# the change on the released layout, its equivalence with the patched RTL,
-# the spare check where the change uses spares, and the early sign-off of
-# its layout.
+# ECO levels: the library check, the patched bench (with its planted faults
+# where the level sets ECO_CI_FAULTS), the change on the released layout,
+# its equivalence with the patched RTL, the spare checks where the change
+# uses spares, and the early sign-off of its layout.
+comma := ,
 ci-level: $(RTL_LIST)
 	$(MAKE) check-library $(if $(SOURCE_PATCH),check-patch-order) ECO=$(ECO)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,faults --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $($(ECO)_CI_FAULTS),$(comma)faults) --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)
 	$(if $(BENCH_EXTRA_RUNS),BENCH_LIST=$(BENCH_LIST) BENCH_BUILD=$(BUILD_DIR)/tb $(BENCH_SCRIPT) $(BENCH_EXTRA_RUNS))
 	$(MAKE) lec ECO=$(ECO)
-	$(if $(SPARE_FAULTS),$(MAKE) check-floorplan check-spares-detects ECO=$(ECO))
+	$(if $(SPARE_FAULTS),$(MAKE) check-floorplan check-spares-detects $(if $(SCRIPT_FAULTS),check-eco-detects) ECO=$(ECO))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/final.def
 
 ci-eco:

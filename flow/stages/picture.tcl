@@ -25,6 +25,13 @@ foreach {control value} [list \
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+
+# PICTURE_AREA (x1 y1 x2 y2 in um) draws part of the block at the same width.
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  lassign $::env(PICTURE_AREA) x1 y1 x2 y2
+  lappend options -area [list $x1 $y1 $x2 $y2]
+  set width [expr {$x2 - $x1}]
+}
 save_image {*}$options -resolution [expr {$width / double($pixels)}] $::env(IMAGE)
 if {![file exists $::env(IMAGE)]} {
   error "no image was written"
