@@ -320,11 +320,13 @@ runs/$(DESIGN).png: $(BUILD_DIR)/final.odb $(STAGES)/picture.tcl
 	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/final.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 PICTURE_WIRES=1 $(VIEW_CMD) $(STAGES)/picture.tcl,picture_runs)
 
 # An ECO level's picture shows the part of the block that its change
-# rewired ($(ECO)_PICTURE_AREA, in um), with the wires up to M4.
+# rewired ($(ECO)_PICTURE_AREA, in um), with a metal-only change's nets
+# highlighted.
 ifdef ECO
 runs/$(LEVEL).png: $(BUILD_DIR)/final.odb $(STAGES)/picture.tcl
-	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/final.def) IMAGE=$(abspath $@) PICTURE_WIDTH=900 PICTURE_WIRES=1 \
-	  PICTURE_AREA="$($(ECO)_PICTURE_AREA)" $(VIEW_CMD) $(STAGES)/picture.tcl,picture_runs)
+	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/final.def) IMAGE=$(abspath $@) PICTURE_WIDTH=900 \
+	  PICTURE_AREA="$($(ECO)_PICTURE_AREA)" $(if $(filter metal,$($(ECO)_STAGE)),PICTURE_NETS=$(abspath $(BUILD_DIR)/metal_eco.nets)) \
+	  $(VIEW_CMD) $(STAGES)/picture.tcl,picture_runs)
 endif
 
 # GDS

@@ -209,11 +209,32 @@ The block's setup uncertainty is 35 ps and its hold uncertainty 8 ps. The
 jitter of the port clock at the pin must fit within that setup uncertainty. A
 source with more jitter needs the block's budgets reopened.
 
-If the port clock is not exactly 1.12 ns, software sets ``TIME_INC`` to
-2^32 x (clock period) / 125 ns, rounded, so that ``send_time`` keeps its 125 ns
-unit. Releases 1.0 and 1.1 are closed at 1.12 ns and are not valid for a
-faster clock; release 1.2 is closed at 1.00 ns (`Release 1.2: the 1.00 ns
-speed grade`_), where ``TIME_INC`` is 34,359,738.
+Software sets ``TIME_INC`` to 2^32 x (clock period) / 125 ns, rounded, on
+every board, so that ``send_time`` keeps its 125 ns unit. Releases 1.0 and 1.1
+are closed at 1.12 ns and are not valid for a faster clock; releases 1.2 and
+1.3 are closed at 1.00 ns (`Release 1.2: the 1.00 ns speed grade`_), where
+``TIME_INC`` is 34,359,738. The reset value differs by release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Release
+     - ``core_clk``
+     - ``TIME_INC`` at reset
+   * - 1.0, 1.1
+     - 1.12 ns
+     - 38,482,907 (the 1.12 ns value)
+   * - 1.2
+     - 1.00 ns
+     - 38,482,907: the time base runs 12% fast until software writes it
+   * - 1.3
+     - 1.00 ns
+     - 34,359,738 (the 1.00 ns value)
+
+A 1.2 part reads the same reset value as a 1.12 ns part, and no register
+tells the parts apart, so software writes ``TIME_INC`` for the board's clock
+before it enables connections, whatever the release.
 
 Port timing
 -----------
@@ -392,8 +413,9 @@ acceptance of the ACK minus the echo.
   The two copies' time bases are unrelated.
 - A fixed delay between sampling ``send_time`` and sending the packet adds to
   each RTT sample. It should be small against the 125 ns unit.
-- At the reset ``TIME_INC``, ``send_time`` advances by one every 111.6 cycles.
-  Several of its bits can change on one edge. A receiver on another clock must
+- At the reset ``TIME_INC``, ``send_time`` advances by one every 111.6 cycles
+  of a 1.12 ns clock (releases 1.0 to 1.2) or 125 cycles of the 1.00 ns part
+  of release 1.3. Several of its bits can change on one edge. A receiver on another clock must
   take it through a proper crossing and not sample the bits directly.
 
 Power
@@ -623,12 +645,14 @@ What the chip sees change:
   161.7), and 66.3, 48.4 and 39.0 ps for ``fab_clk``. The chip balances its
   side of the ports to these figures.
 - ``TIME_INC``: software writes 2^32 x 1.00 / 125 = 34,359,738 for a 1.00 ns
-  clock. Its reset value stays 38,482,907, the 1.12 ns value of release 1.1's
-  RTL, so between the end of the core reset and that write the time base runs
-  12% fast: ``send_time`` advances every 111.6 cycles, 111.6 ns instead of
-  125 ns, and ``now`` gains a microsecond about every 8.3 us. RTT samples
-  taken in that interval read 12% long and timers filed in it expire 12%
-  early; software writes ``TIME_INC`` before it enables connections.
+  clock. Its reset value in release 1.2 stays 38,482,907, the 1.12 ns value
+  of release 1.1's RTL, so between the end of the core reset and that write
+  the time base runs 12% fast: ``send_time`` advances every 111.6 cycles,
+  111.6 ns instead of 125 ns, and ``now`` gains a microsecond about every
+  8.3 us. RTT samples taken in that interval read 12% long and timers filed
+  in it expire 12% early; software writes ``TIME_INC`` before it enables
+  connections. Release 1.3 resets it to 34,359,738 (`Release 1.3: the 1.00
+  ns reset value of TIME_INC`_).
 - The views change in their figures: every arc moves with the new layout.
   The slow view's ``minimum_period`` of ``core_clk`` is 924.3 ps (release
   1.0: 1021.5, 1.1: 1044.1). ``make check-handoff`` reads the views as the
@@ -642,6 +666,26 @@ What the chip sees change:
 
 No pin, pin shape, pin order, outline, layer or power feed point changes, and
 no port budget.
+
+Release 1.3: the 1.00 ns reset value of TIME_INC
+------------------------------------------------
+
+Release 1.3 is release 1.2's layout (G1-H) with one metal-only change,
+``eco2`` (level ``kinghorn_rte_1ghz_eco2``): ``TIME_INC`` resets to
+34,359,738, so the 1.00 ns part's time base runs at its 125 ns unit from the
+end of the core reset. Sixteen of the spare cells that release 1.2 placed
+were rewired; no cell was added, moved, removed or resized, and the wires
+and vias from V4 to M9 are release 1.2's. A re-spin of a 1.2 part needs the
+masks of M1 to M4 and V1 to V3 only.
+
+What the chip sees change:
+
+- ``TIME_INC`` reads 34,359,738 after a core reset. Software still writes it
+  on every board.
+- The views move only where the change's wires and loads are: the
+  ``TIME_INC`` register's inputs and the core reset tree. Ports, pins,
+  outline, layers, power feed points, port budgets and the clock tree are
+  those of release 1.2.
 
 What rests on estimates
 -----------------------

@@ -507,12 +507,26 @@ Sign-off runs
        (13 min 26 s, 16 min 19 s and 13 min 24 s)
      - ``release_1.2.rst``
 
+   * - S20
+     - the ECO layout on G1-H (commit 8dd69e9),
+       ``signoff/kinghorn_rte_1ghz_eco2.toml``
+     - the metal-only level's whole run with ``--record``: SIGNOFF PASS, 30
+       checks (frozen on G1-H's base layers, placement, clock tree, pins and
+       V4 to M9; equiv, rtl, faults and goals included); setup +9.3 ps, shift
+       +48.6 ps, hold +7.1 ps (FF), IR 2.10%, 60.6 mW; 0 cells added,
+       removed, moved or resized, 33 nets rerouted
+     - ``release_1.3.rst``
+
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
-S14 (rows ``kinghorn_rte_eco1``) and of S17 (rows ``kinghorn_rte_1ghz``),
-written by each configuration's run with ``--record``; later sign-off runs
-of each level are held within 2% of them.
+S14 (rows ``kinghorn_rte_eco1``), of S17 (rows ``kinghorn_rte_1ghz``) and of
+S20 (rows ``kinghorn_rte_1ghz_eco2``), written by each configuration's run
+with ``--record``; later sign-off runs of each level are held within 2% of
+them.
 
 The layout picture (``kinghorn_rte.png``) is of r25, made by
 ``make runs/kinghorn_rte.png``; ``kinghorn_rte_1ghz.png`` is of G1-H, made by
 ``make runs/kinghorn_rte_1ghz.png DESIGN=kinghorn_rte_1ghz``. E3 differs from it by nine cells near
 x = 112 um, y = 7 to 18 um, which do not show at that scale.
+``kinghorn_rte_1ghz_eco2.png`` shows the part of release 1.3's layout that
+its change rewired (x 60 to 145 um, y 10 to 95 um, with only the 33 rerouted nets drawn), made by
+``make runs/kinghorn_rte_1ghz_eco2.png DESIGN=kinghorn_rte_1ghz ECO=eco2``.

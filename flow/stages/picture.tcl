@@ -26,6 +26,22 @@ set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 
+# PICTURE_NETS (a file of net names) draws only those nets' wires over the
+# cells. The viewer highlights nothing headless, so the other nets lose their
+# wires in this session; the DEF stays as it is.
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  set channel [open $::env(PICTURE_NETS)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach net [$block getNets] {
+    if {[$net getName] ni $names && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend options -display_option [list "Shape Types/Routing/*" true] -display_option [list "Nets/*" true] \
+    -display_option [list "Nets/Power" false] -display_option [list "Nets/Ground" false]
+}
+
 # PICTURE_AREA (x1 y1 x2 y2 in um) draws part of the block at the same width.
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
   lassign $::env(PICTURE_AREA) x1 y1 x2 y2

@@ -93,7 +93,7 @@ eco2_START_MD5 := 3fd3da33d22039d65fb26819ec9c4304
 eco2_BENCH_RUNS := test=time_base
 eco2_SPARES_USED := 16
 eco2_SPARE_FAULTS := tests/cases/eco2_spare_faults.tcl
-eco2_PICTURE_AREA := 70 30 140 95
+eco2_PICTURE_AREA := 60 10 145 95
 eco2_CI_FAULTS := 1
 eco2_SCRIPT_FAULTS := tests/cases/eco2_wrong_address.patch tests/cases/eco2_wrong_tap.patch
 

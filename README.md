@@ -12,12 +12,16 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 ![Routed layout](runs/kinghorn_rte.png)
 
-Three releases stand: 1.0, the block as first signed off; 1.1, the same
+Four releases stand: 1.0, the block as first signed off; 1.1, the same
 layout changed by one ECO so that a write clears `LAG_MAX` (`runs/eco1.rst`);
-and 1.2, release 1.1's function laid out anew for `core_clk` at 1.00 ns in the
-same outline and pins (`runs/speed_grade_1ghz.rst`):
+1.2, release 1.1's function laid out anew for `core_clk` at 1.00 ns in the
+same outline and pins (`runs/speed_grade_1ghz.rst`); and 1.3, release 1.2's
+layout changed in metal only, with its spare cells, so that `TIME_INC` resets
+to its 1.00 ns value (`runs/release_1.3.rst`):
 
 ![Routed layout of release 1.2](runs/kinghorn_rte_1ghz.png)
+
+![Release 1.3's change: the two spare clusters and the TIME_INC flops, wires up to M4](runs/kinghorn_rte_1ghz_eco2.png)
 
 The specification is in `doc/`: `plan.rst` (architecture, floorplan, clocking
 and the derived budgets), `interface.rst` (ports, records, registers, event
@@ -105,6 +109,30 @@ checked again at 1.00 ns with the same limits.
 | Hand-off views | read as the chip reads them | largest difference 0.85 ps | `make check-handoff` |
 | Size, power | 37,000 cells at most | 19,246 cells after synthesis, 24,189 placed (with the spares); 60.9 mW | sign-off `size`, `power` |
 
+### Release 1.3 (metal-only ECO level `kinghorn_rte_1ghz_eco2`)
+
+Figures come from the ECO layout on G1-H (final DEF MD5 `b4b285e0...`),
+built by commit 8dd69e9, its sign-off run S20 with
+`signoff/kinghorn_rte_1ghz_eco2.toml`, the bench at `+period_ns=1.00`, and
+the own checks on that layout (`runs/release_1.3.rst`). Every target of
+release 1.2's table was checked again with the same limits; the rows below
+are those that moved or are the change's own.
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| `TIME_INC` at reset | 34,359,738 on the 1.00 ns part; 1.0 and 1.1 keep 38,482,907 | 34,359,738, read after every core reset in every run; `test=time_base` checks `send_time` at every cycle, `NOW`, and two timeouts to their bucket at that rate without writing it | bench (12 sign-off runs and `test=time_base`, `banks7`); sign-off `faults` |
+| Metal only | no cell added, removed, moved or resized, fill included; no threshold voltage swapped | 0, 0, 0, 0; base layers and placement unchanged | sign-off `frozen`, `goals` |
+| Layers held | every layer above the change's top layer, with its vias | V4 to M9 unchanged; the change uses M2 to M4, so a re-spin needs M1 to M4 and V1 to V3 | sign-off `frozen`; `scripts/def_layers.py` |
+| Nets rerouted | at most the plan's 33 | 33 | sign-off `frozen`, `goals` |
+| Spares | the plan: two clusters, about fifteen cells | 16 used (10 in cluster 18, 6 in cluster 14), 560 of 576 left | `make check-floorplan ECO=eco2` |
+| Core clock, functional | 1.00 ns at SS | setup +9.3 ps (the ACK input, as on G1-H), TNS 0; the twelve changed flops at least +35.5 ps on the flow's extraction, +48.4 ps with sign-off's | sign-off `slack`; `scripts/eco_timing.tcl` |
+| Hold | every corner | +7.1 ps (FF), as on G1-H; changed flops at least +59.3 ps | sign-off `slack` |
+| Scan shift | 100 MHz | setup +48.6 ps (SS, G1-H +90.7: the `TIME_INC` data paths), hold +7.1 ps; 8 chains shift through the ECO netlist | sign-off `slack` (shift), `make scan-sim` |
+| Reset | no register follows a reset pin within a cycle | 16 endpoints, all in the synchronisers or masked outputs; four-state check passes | `make check-reset`, `xcheck` |
+| Static IR drop | within 3% per rail | 2.10% VDD, 1.95% VSS | sign-off `ir` |
+| Equivalence | ECO netlist equal to the resynthesised patched RTL and to the RTL | proved; the G1-H netlist against the new RTL differs at `send_time[0]` | sign-off `equiv`, `rtl`; `make lec ECO=eco2` |
+| Power, SLVT | as 1.2 | 60.6 mW; SLVT 12.2% | sign-off `power`; `make check-cells` |
+
 ## Status
 
 The outline is frozen (core 239.652 x 159.57 um, die 243.972 x 163.89 um).
@@ -135,6 +163,17 @@ macros against the logic band, an LVT tree with 32-sink leaves (insertion
 249.5 ps at SS against r25's 327.7), 32 spare clusters, and every stage's
 margin by the flow's rule measured on this level (`doc/plan.rst`, The 1.00 ns
 speed grade; `runs/speed_grade_1ghz.rst`).
+
+The metal-only ECO level `kinghorn_rte_1ghz_eco2` (release 1.3) gives
+**SIGNOFF PASS** (30 checks passed; antenna, rebuilt, levels and record not
+applicable, record writing its rows) on its layout in the recording run S20,
+with `frozen` holding the base layers, placement, clock tree, ports, pins,
+pin order, outline and layers V4 to M9 of G1-H, `equiv`, `rtl`, `faults` and
+the change's goals (0 cells added, removed, moved or resized; 33 nets
+rerouted). Its RTL and bench are release 1.1's patched copies with
+`eco/kinghorn_rte_1ghz_eco2.patch` applied after them; the layout is G1-H
+with sixteen spare cells rewired (`runs/release_1.3.rst`, `doc/flow.rst`,
+Metal-only ECOs).
 
 Closed:
 
@@ -167,7 +206,19 @@ Closed:
   `check-floorplan`, `check-pins`); SIGNOFF PASS at 1.00 ns with the drop-in
   held by sign-off's `frozen`; own checks and hand-off views; the level in
   CI through global placement (`runs/speed_grade_1ghz.rst`, `doc/flow.rst`,
-  Speed grades).
+  Speed grades);
+- release 1.3: `TIME_INC` resets to 34,359,738 on the 1.00 ns part, made in
+  metal only with the spares of release 1.2 (16 cells of two clusters, 33
+  nets on M2 to M4, no cell added, moved, removed or resized); the start
+  rebuilt from the grade's own patched copy and checked by MD5; the patch
+  written so that it cannot apply to 1.0's files (`make check-patch-order`);
+  the data cones checked before the edit, with planted faults that stop the
+  stage; the plan timed before routing and after in both modes; every other
+  net held while routing; the masks reported; the patched bench with the
+  `TIME_INC` read after every reset, `test=time_base` and two planted
+  faults; the floorplan check counting used spares, with a planted
+  half-made spare; the library check passing at every level; the level in
+  CI (`runs/release_1.3.rst`, `doc/flow.rst`, Metal-only ECOs).
 
 Open, and noticed:
 
@@ -248,14 +299,9 @@ Open, and noticed:
   the macro write (51 ps against 40) and on forwarding (20 against 10), and
   the registers' uncommon launch latency is 204.6 ps against 200; the repair
   kept those classes within their budgets for cells and wire instead.
-- Release 1.2: `TIME_INC` resets to release 1.1's 1.12 ns value, so the time
-  base runs 12% fast until software writes 34,359,738 (`doc/integration.rst`,
-  Release 1.2).
-- Release 1.2: `make check-library DESIGN=kinghorn_rte_1ghz` reports the
-  figure 1000 (the grade's period in ps) in two files outside the blocks'
-  folders, where it is a unit factor (`scripts/check_library.py`,
-  `tools/checks.mk`); CI runs the library check at the released level, where
-  it passes.
+- Release 1.2 parts reset `TIME_INC` to the 1.12 ns value, so their time
+  base runs 12% fast until software writes 34,359,738; release 1.3 fixes it
+  for new parts (`doc/integration.rst`, Release 1.2).
 - Release 1.2: the derivations in `doc/plan.rst` (The 1.00 ns speed grade)
   were written alongside and after runs G1-A to G1-H, not before the first
   layout; r25's reading at 1.00 ns, from which they start, was made first.
@@ -264,6 +310,38 @@ Open, and noticed:
   run record.
 - Release 1.2 carries the bench gaps of release 1.1 above (its RTL and bench
   are release 1.1's, locked for this job).
+- Release 1.3: sign-off's bench takes twelve runs at most, all of them the
+  released runs, so `test=time_base` is not among sign-off's bench, coverage,
+  mutant or fault runs. It runs in `make bench`, the own checks and CI. The
+  planted faults fail every sign-off run through the `TIME_INC` read after
+  reset.
+- Release 1.3: the time checks catch a wrong rate, but a fault in the low
+  bits of `TIME_INC` (bit 1 inverted moves the rate by 2 parts in 34
+  million) shows only in the register reads. `test=time_base` checks
+  `send_time` exactly to the pipeline (five edges from the release to the
+  first counted unit, seen in the simulation, not stated by the
+  specification), has no core reset inside, and its first `NOW` reads, in
+  the first 1 to 2 us, cannot tell the two rates apart.
+- Release 1.3: after the two-cycle reset of `test=core_reset`, the bench's
+  own microsecond count is 2^21 too high (it counts the time base's return
+  to 0 as a forward wrap), so the checks after that reset that use it run
+  with a wrong value. Found while writing `test=time_base`; the released
+  bench has it too.
+- Release 1.3: the seven-bank run keeps its 1.12 ns clock and does not take
+  `+period_ns`, so it has not run at 1.00 ns (releases 1.2 and 1.3).
+- Release 1.3: shift-mode setup at SS fell from +90.7 to +48.6 ps on the
+  `TIME_INC` data paths, which the shift constraints bound like the
+  functional ones; it is not the block's worst.
+- Release 1.3: the ECO script names its spare cells, the tap `net2698` and
+  the register by name, and checks each before it edits; another database
+  stops the stage instead of changing it. The cone check draws 64 random
+  assignments of the other registers for each case, which is no proof; the
+  equivalence proofs of the final netlist are.
+- Release 1.3: M1 changes only by the V1 vias' enclosures on the cells' pins,
+  which the mask count includes.
+- The mean arrival of `fab_clk` at the port registers, which the chip
+  balances the AHB port to, is quoted from sign-off and not measured by an
+  own check (R24 in `doc/design_review.rst`).
 
 ## Releases
 
@@ -334,7 +412,14 @@ patched RTL, and runs the early sign-off on the ECO layout. For each speed
 grade it runs the sign-off command's lock check, the flow through global
 placement with the floorplan, scan and reset checks and the comparison of
 its pins with the released layout's, the equivalence proof of that netlist
-against the patched RTL, and the early sign-off of the placed design.
+against the patched RTL, and the early sign-off of the placed design. For
+each ECO level of a speed grade (release 1.3) it then checks that the level's
+patch cannot apply without the grade's, runs the sign-off command's lock,
+design, bench and fault checks and `test=time_base` on the patched copy,
+builds the grade's layout and the metal-only change on it, proves the ECO
+netlist equal to the patched RTL, runs the floorplan check with its spare
+count and the planted spare and script faults, and runs the early sign-off
+on the ECO layout. Every level runs the library check.
 
 Other targets:
 
@@ -343,10 +428,12 @@ Other targets:
 | `make final` | synthesis through routing and the ECO stage (`build/kinghorn_rte/final.*`) |
 | `make gds`, `make handoff` | GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/kinghorn_rte/handoff/` |
 | `make check-handoff` | the hand-off views read as the chip reads them and compared with the block's own timing (`runs/handoff_views.rst`) |
-| `make signoff` | the whole sign-off of every level (1.0, then each ECO, then each speed grade) from a clean checkout, with the project's own checks, the hand-off views and their check |
+| `make signoff` | the whole sign-off of every level (1.0, then each ECO, then each speed grade and its ECOs) from a clean checkout, with the project's own checks, the hand-off views and their check |
 | `make final ECO=eco1` | the ECO level of release 1.1: the patched copy, its synthesis, and the ECO stage on the released routed database (`build/kinghorn_rte_eco1/`); `ECO=eco1` works with the other targets too |
 | `make eco-size ECO=eco1` | the changed module synthesised from both RTLs, with the cells of the change's cone |
 | `make final DESIGN=kinghorn_rte_1ghz` | the 1.00 ns speed grade of release 1.2 from its patched copy (`build/kinghorn_rte_1ghz/`); `DESIGN=kinghorn_rte_1ghz` works with the other targets too |
+| `make final DESIGN=kinghorn_rte_1ghz ECO=eco2` | the metal-only ECO level of release 1.3 on G1-H: the change, its timing before and after routing, the routing with every other net held, and the mask report (`build/kinghorn_rte_1ghz_eco2/`); `ECO=eco2` works with the other targets too |
+| `make check-patch-order`, `check-eco-detects`, `check-spares-detects` (with `DESIGN=kinghorn_rte_1ghz ECO=eco2`) | the level's patch refused by 1.0's files, the ECO stage stopped by planted faults in its script, the floorplan check failed by a half-made spare |
 | `make check-pins DESIGN=kinghorn_rte_1ghz` | the speed grade's outline, pin shapes, places and order against release 1.0's DEF |
 | `make path-classes DESIGN=kinghorn_rte_1ghz` | the setup budget of the worst path of each class (clock, cells, wire, margins) |
 | `make compare-views ECO=eco1` | the largest change of each timing figure between the released and the ECO level's Liberty views |
