@@ -585,16 +585,26 @@ ci-early: $(BUILD_DIR)/global_place.odb
 # its equivalence with the patched RTL, the spare checks where the change
 # uses spares, and the early sign-off of its layout.
 comma := ,
+# The function checks, the level's own runs and the layout with its proof
+# use separate folders, so they run side by side.
 ci-level: $(RTL_LIST)
 	$(MAKE) check-library $(if $(SOURCE_PATCH),check-patch-order) ECO=$(ECO)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $($(ECO)_CI_FAULTS),$(comma)faults) --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)
-	$(if $(BENCH_EXTRA_RUNS),BENCH_LIST=$(BENCH_LIST) BENCH_BUILD=$(BUILD_DIR)/tb $(BENCH_SCRIPT) $(BENCH_EXTRA_RUNS))
-	$(MAKE) lec ECO=$(ECO)
+	$(MAKE) -j3 --output-sync=target ci-level-function ci-level-runs ci-level-layout ECO=$(ECO)
 	$(if $(SPARE_FAULTS),$(MAKE) check-floorplan check-spares-detects $(if $(SCRIPT_FAULTS),check-eco-detects) ECO=$(ECO))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/final.def
 
+.PHONY: ci-level-function ci-level-runs ci-level-layout
+ci-level-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench$(if $($(ECO)_CI_FAULTS),$(comma)faults) --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)
+
+ci-level-runs:
+	$(if $(BENCH_EXTRA_RUNS),BENCH_LIST=$(BENCH_LIST) BENCH_BUILD=$(BUILD_DIR)/tb $(BENCH_SCRIPT) $(BENCH_EXTRA_RUNS),@echo "no runs of the level's own")
+
+ci-level-layout:
+	$(MAKE) lec ECO=$(ECO)
+
 ci-eco:
-	@for level in $(ECO_LEVELS); do $(MAKE) ci-level ECO=$$level || exit 1; done
+	@for level in $(ECO_LEVELS); do $(MAKE) -j1 ci-level ECO=$$level || exit 1; done
 
 # Speed grades: the library check, the lock, the flow through global
 # placement with its floorplan, scan and pin checks, the equivalence proof of
@@ -609,10 +619,18 @@ ci-grade: $(RTL_LIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.def
 
 ci-grades:
-	@for grade in $(SPEED_GRADES); do $(MAKE) ci-grade DESIGN=$$grade && $(MAKE) ci-eco DESIGN=$$grade || exit 1; done
+	@for grade in $(SPEED_GRADES); do $(MAKE) -j1 ci-grade DESIGN=$$grade && $(MAKE) -j1 ci-eco DESIGN=$$grade || exit 1; done
 
-# What CI runs on every landing.
-ci: check-library check-library-detects ci-function ci-flow lec lec-detects ci-early ci-eco ci-grades
+# What CI runs on every landing. The released level's function checks run
+# beside its layout checks, and then its ECO levels beside the speed grades;
+# each pair uses folders of its own, and each side runs its steps in order.
+.PHONY: ci-layout
+ci-layout:
+	$(MAKE) -j1 ci-flow lec lec-detects ci-early
+
+ci: check-library check-library-detects
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	$(MAKE) -j2 --output-sync=target ci-eco ci-grades
 
 # The whole sign-off from a clean checkout, and the project's own checks beside it.
 signoff-run: $(SYNTH_NETLIST) $(BUILD_DIR)/final.odb $(GDS) $(if $(START_DESIGN),start-layout)

@@ -683,10 +683,11 @@ tree both share, the uncommon parts and what the derates cost on them, the
 clock's part, cells, wire, setup and uncertainty.
 
 ``make signoff`` builds and signs off every level: the released layout, each
-ECO level, then each speed grade. ``make ci`` runs, for each speed grade, the
-lock, the flow through global placement with the floorplan, scan and pin
-checks, the equivalence proof of the placed netlist against the patched RTL,
-and the early sign-off of the placed design.
+ECO level, then each speed grade and its own ECO levels. ``make ci`` runs,
+for each speed grade, the library check, the lock, the flow through global
+placement with the floorplan, scan and pin checks, the equivalence proof of
+the placed netlist against the patched RTL, and the early sign-off of the
+placed design, and then the grade's ECO levels as below.
 
 
 Metal-only ECOs
@@ -749,4 +750,14 @@ apply with no fuzz, so the level's patch cannot land on release 1.0's files.
 Both timings judge, at the slow corner for setup and the fast corner for
 hold, the register pins on touched nets and every path through a touched
 net against the ECO stage's margins, and the whole block against those
-margins or the released layout's own slack where that was lower.
+margins or the released layout's own slack where that was lower. In the
+shift mode the reset nets are held by case analysis, so a touched net with
+no path there is reported as such; in the functional mode it fails.
+
+The level's own checks add ``make check-patch-order``, ``check-eco-detects``
+(planted faults in copies of the change's script, each of which must stop
+the stage: ``ECO_SCRIPT_FAULTS``) and ``check-spares-detects``. ``make ci``
+runs them with the level's lock, design, bench and, where
+``ECO_CI_FAULTS`` is set, fault checks, the runs that the level adds
+(``ECO_BENCH_RUNS``), the layout and equivalence proof and the early
+sign-off.

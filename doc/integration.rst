@@ -682,10 +682,11 @@ What the chip sees change:
 
 - ``TIME_INC`` reads 34,359,738 after a core reset. Software still writes it
   on every board.
-- The views move only where the change's wires and loads are: the
-  ``TIME_INC`` register's inputs and the core reset tree. Ports, pins,
-  outline, layers, power feed points, port budgets and the clock tree are
-  those of release 1.2.
+- The views move by at most 0.80 ps (setup at ``ahb_hwdata[27]`` at SS, on
+  the write data that the change loads); the clock's tree paths move by at
+  most 0.39 ps and the minimum periods by 0.15 ps. Ports, pins, outline,
+  layers, power feed points, port budgets and the clock tree are those of
+  release 1.2.
 
 What rests on estimates
 -----------------------

@@ -185,3 +185,74 @@ the own checks and CI.
 The released G1-H netlist against the new RTL is not equal (the
 equivalence checker found a difference at ``send_time[0]``), and the ECO
 netlist is (``make lec ECO=eco2``).
+
+Before and after
+----------------
+
+G1-H (release 1.2, S17) against the ECO layout (release 1.3, S20), both at
+1.00 ns; the idle ratio and SLVT share are from the own checks on each
+layout (``make power-ratio``, ``make check-cells``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - G1-H
+     - ECO layout
+     - Note
+   * - Setup WNS, TNS at SS
+     - +9.3 ps, 0
+     - +9.3 ps, 0
+     - the ACK input on both
+   * - Hold at FF
+     - +7.1 ps
+     - +7.1 ps
+     - a scan shift path on both
+   * - Shift setup at SS
+     - +90.7 ps
+     - +48.6 ps
+     - the ``TIME_INC`` data paths
+   * - Wire length
+     - 330,323 um
+     - 330,659 um
+     - +336 um; 263,740 and 263,976 vias
+   * - Workload power
+     - 60.88 mW
+     - 60.63 mW
+     - standard cells 7.57 and 7.56 mW; the SRAM estimate moves with the bench's activity
+   * - Idle standard-cell power, typical (SS)
+     - 13.35% (16.36%)
+     - 13.21% (16.23%)
+     - limit 15% at typical
+   * - Static IR drop, VDD / VSS
+     - 2.11% / 1.96%
+     - 2.10% / 1.95%
+     - limit 3%
+   * - SLVT share
+     - 12.2%
+     - 12.2%
+     - no cell swapped
+   * - Spares left
+     - 576 in 32 clusters
+     - 560 (cluster 18: 6, cluster 14: 10)
+     - 16 used
+
+The hand-off views moved by at most 0.80 ps: setup at ``ahb_hwdata[27]``
+(SS), with the clock's tree paths within 0.39 ps and the minimum periods
+within 0.15 ps (``make compare-views ECO=eco2 DESIGN=kinghorn_rte_1ghz``,
+which now reads each table by its indices, since the typical view's writer
+gave eleven output tables other indices). ``make check-handoff`` passed with
+the largest difference 0.85 ps, as on G1-H.
+
+For the next spare mix
+----------------------
+
+Every bit was made with the spares as built, in two clusters. Two gaps
+showed. A cluster's two OR-type gates (OR2, AO22) were one short for the
+low half's three bits that now reset to 1, so one bit took a NOR and the
+cluster's second inverter. The reset came to the clusters from the only
+net of its tree with no wire above M4, 21 um from cluster 14, and reached
+cluster 18 through cluster 14's buffer by a detour round the bitmap macros
+on M2 to M4 (148 um of wire on that net). A next layout could hold a third
+OR-type gate a cluster and a tap of the core reset beside each cluster.

@@ -131,7 +131,8 @@ are those that moved or are the change's own.
 | Reset | no register follows a reset pin within a cycle | 16 endpoints, all in the synchronisers or masked outputs; four-state check passes | `make check-reset`, `xcheck` |
 | Static IR drop | within 3% per rail | 2.10% VDD, 1.95% VSS | sign-off `ir` |
 | Equivalence | ECO netlist equal to the resynthesised patched RTL and to the RTL | proved; the G1-H netlist against the new RTL differs at `send_time[0]` | sign-off `equiv`, `rtl`; `make lec ECO=eco2` |
-| Power, SLVT | as 1.2 | 60.6 mW; SLVT 12.2% | sign-off `power`; `make check-cells` |
+| Power, SLVT, idle ratio | as 1.2 | 60.6 mW; SLVT 12.2%; idle 13.21% of full load at typical (16.23% at SS, reported only) | sign-off `power`; `make check-cells`, `power-ratio` |
+| Hand-off views | read as the chip reads them | largest difference 0.85 ps; every arc within 0.80 ps of release 1.2's | `make check-handoff`, `make compare-views` (with `DESIGN=kinghorn_rte_1ghz ECO=eco2`) |
 
 ## Status
 
@@ -419,7 +420,9 @@ design, bench and fault checks and `test=time_base` on the patched copy,
 builds the grade's layout and the metal-only change on it, proves the ECO
 netlist equal to the patched RTL, runs the floorplan check with its spare
 count and the planted spare and script faults, and runs the early sign-off
-on the ECO layout. Every level runs the library check.
+on the ECO layout. Every level runs the library check. The released level's
+function checks run beside its layout checks, and its ECO levels beside the
+speed grades, each with folders of its own.
 
 Other targets:
 
