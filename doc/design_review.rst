@@ -175,6 +175,26 @@ at the cause.
        RTO_MAX), 1)`` ahead, so every later deadline lies at or beyond its
        bucket.
      - ``test=wheel`` (timeout 20 us after the loss; 169 us before the fix)
+
+The payload assertion reaches inside the block, which the sign-off bench does
+not allow, so it runs in ``tests/run_bench.sh`` and the simulator's runs and
+not in sign-off's bench, coverage or mutant runs.
+
+Release 1.3
+-----------
+
+Release 1.3's change and the findings carried into it, each with the test or
+run that covers it or the reason it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
    * - R17
      - high
      - The 1.00 ns part (release 1.2) resets ``TIME_INC`` to the 1.12 ns
@@ -279,7 +299,3 @@ at the cause.
        1.1 use the pool of r21 to r23.
      - Open; the speed grade derives its own margins by the flow's rule.
      - ``make check-margins`` on each layout
-
-The payload assertion reaches inside the block, which the sign-off bench does
-not allow, so it runs in ``tests/run_bench.sh`` and the simulator's runs and
-not in sign-off's bench, coverage or mutant runs.
