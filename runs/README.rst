@@ -517,6 +517,18 @@ Sign-off runs
        removed, moved or resized, 33 nets rerouted
      - ``release_1.3.rst``
 
+   * - S21
+     - r25, E3, G1-H and the ECO layout, clean clone of commit 0c90763
+     - ``make signoff`` as one command for all four levels (102 min 26 s):
+       SIGNOFF PASS on each, ``record`` within S13, S14, S17 and S20, own
+       checks and hand-off views passing; the four final DEFs equal r25's,
+       E3's, G1-H's and S20's byte for byte
+     - ``release_1.3.rst``
+   * - S22
+     - the same clone
+     - ``signoff run --release`` on each level: SIGNOFF PASS, nothing open
+     - ``release_1.3.rst``
+
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
 S14 (rows ``kinghorn_rte_eco1``), of S17 (rows ``kinghorn_rte_1ghz``) and of
 S20 (rows ``kinghorn_rte_1ghz_eco2``), written by each configuration's run

@@ -186,6 +186,39 @@ The released G1-H netlist against the new RTL is not equal (the
 equivalence checker found a difference at ``send_time[0]``), and the ECO
 netlist is (``make lec ECO=eco2``).
 
+``make signoff`` (S21)
+----------------------
+
+Release 1.3 is commit 0c90763. From a clean clone of it beside the locked
+limits, ``make signoff`` as one command, 8 threads, ran 102 min 26 s with no
+error. It built all four levels from synthesis to GDS: release 1.0
+(``kinghorn_rte``), the ECO level of release 1.1 on it, the speed grade of
+release 1.2, and this level on the grade's routed database. For each level
+it ran the whole sign-off, the own checks, the hand-off views and their
+check. The final DEFs equal r25's (MD5 ``bf0239f5...``), E3's
+(``95a6c36c...``), G1-H's (``3fd3da33...``) and this level's
+(``b4b285e0...``) byte for byte::
+
+    SIGNOFF PASS kinghorn_rte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kinghorn_rte_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS kinghorn_rte_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  frozen       17 of 17 items passed, 212 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 129 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS kinghorn_rte_1ghz_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+``record`` held each level within 2% of S13, S14, S17 and S20. The own
+checks of this level passed with the figures below: skew 46.2 / 33.7 / 30.0
+ps, idle ratio 13.21% at typical, SLVT 12.2%, 1,295 hold cells, the reset
+assertion check (16 endpoints) and its planted bypass, the floorplan check
+with 16 spares used and the planted half-made spare, the two planted script
+faults, scan shift through 8 chains, the four-state check, the pins against
+release 1.0's, ``banks7`` and ``test=time_base``. The hand-off views passed
+their check (largest difference 0.85 ps), and every planted fault of the own
+checks failed as it must.
+
 Before and after
 ----------------
 
@@ -256,3 +289,17 @@ net of its tree with no wire above M4, 21 um from cluster 14, and reached
 cluster 18 through cluster 14's buffer by a detour round the bitmap macros
 on M2 to M4 (148 um of wire on that net). A next layout could hold a third
 OR-type gate a cluster and a tap of the core reset beside each cluster.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME. On commit 5427d1b, whose
+CI steps are those of the release commit, ``make ci`` passed in 36 min 30 s,
+with the release's ``make signoff`` running beside it on the same machine.
+The level adds the library check, the patch order, its lock, design, bench
+and fault checks, ``test=time_base``, the grade's layout to the end and the
+change on it, the equivalence proof, the spare and script fault checks and
+the early sign-off. CI then ran its independent parts side by side (commit
+21b08a6): on commit d5b7ab3 ``make ci`` passed in 19 min 38 s, with the
+release runs below beside it. Nothing of the ECO stage is left out of CI.
+

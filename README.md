@@ -112,7 +112,8 @@ checked again at 1.00 ns with the same limits.
 ### Release 1.3 (metal-only ECO level `kinghorn_rte_1ghz_eco2`)
 
 Figures come from the ECO layout on G1-H (final DEF MD5 `b4b285e0...`),
-built by commit 8dd69e9, its sign-off run S20 with
+built by commit 8dd69e9 and rebuilt byte for byte from the release commit
+0c90763, its sign-off run S20 with
 `signoff/kinghorn_rte_1ghz_eco2.toml`, the bench at `+period_ns=1.00`, and
 the own checks on that layout (`runs/release_1.3.rst`). Every target of
 release 1.2's table was checked again with the same limits; the rows below
@@ -395,6 +396,25 @@ change only documents and records. The targets table of release 1.2 shows
 S17 and the own checks on G1-H. Signed off: everything in that table that
 names a sign-off check; the own checks stand beside it, and the open items
 above stay listed.
+
+### Release 1.3: commit 0c90763
+
+Release 1.3 is commit 0c90763, with the layout of the metal-only ECO level
+`kinghorn_rte_1ghz_eco2`: G1-H with sixteen spare cells rewired so that
+`TIME_INC` resets to 34,359,738 (`runs/release_1.3.rst`). From a clean
+clone of that commit, `make signoff` as one command rebuilt all four levels,
+r25, E3, G1-H and the ECO layout, byte for byte, and gave SIGNOFF PASS on
+each (29, 31, 30 and 31 checks, `record` within S13, S14, S17 and S20), with
+every own check and each level's hand-off views passing, in 102 minutes;
+`signoff run --release` then gave SIGNOFF PASS with nothing open on each
+level. `frozen` on the ECO level: 0 cells added, removed, moved or resized,
+33 nets rerouted, and the base layers, placement, clock tree, ports, pins,
+pin order, outline and V4 to M9 as in release 1.2, so a re-spin of a 1.2
+part needs the masks of M1 to M4 and V1 to V3. Later commits change only
+documents, records and how CI orders its steps. The targets table of
+release 1.3 shows S20 and the own checks on the ECO layout. Signed off:
+everything in that table that names a sign-off check; the own checks stand
+beside it, and the open items above stay listed.
 
 ## Building and testing
 
