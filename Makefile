@@ -464,7 +464,7 @@ check-clock: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	  CHECK_STAGE=$(CHECK_STAGE) SKEW_CORNER=$$corner SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
 	    $(PNR_CMD) scripts/clock_skew.tcl > $(LOG_DIR)/clock_skew_$$corner.log 2>&1 || status=1; \
 	  echo "== clock skew, $(CHECK_STAGE), $$corner"; \
-	  grep -h -E "^(sinks|insertion|skew_ps|macro_slew_max|PASS|FAIL|Error)" $(LOG_DIR)/clock_skew_$$corner.log; \
+	  grep -h -E "^(sinks|insertion|skew_ps|clock_mean_ps|macro_slew_max|PASS|FAIL|Error)" $(LOG_DIR)/clock_skew_$$corner.log; \
 	done; exit $$status
 
 check-cells: $(BUILD_DIR)/final.odb

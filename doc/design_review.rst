@@ -280,11 +280,15 @@ run that covers it or the reason it stays open.
        on G1-H); ``make power-ratio ECO=eco2``; README open items
    * - R24
      - medium
-     - The mean arrival of ``fab_clk`` at the port registers, which the chip
-       balances its side of the AHB port to, is quoted from sign-off and
-       not measured by an own check.
-     - Open.
-     - sign-off ``clocks`` only
+     - The mean arrival of ``fab_clk``, which the chip balances its side of
+       the AHB port to, is quoted from sign-off and not measured by an own
+       check.
+     - ``make check-clock`` reports every clock's mean arrival over its
+       sinks, ``fab_clk``'s included (reported, not judged: the
+       requirements bound only the core skew).
+     - ``make check-clock`` at each level: 77.2 / 54.2 / 41.6 ps at SS /
+       TT / FF on r25, 73.0 / 53.1 / 42.6 ps on release 1.3's layout;
+       sign-off ``clocks``
    * - R25
      - low
      - A floorplan check that clashed with the setup's new clock array

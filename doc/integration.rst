@@ -182,20 +182,23 @@ block is 33.4 ps at SS over all 4,529 ``core_clk`` sinks (own checks on r25,
    * - ``fab_clk``
      - SS
      - 54.7 / 61.1
-     - not measured on r25
+     - 77.2
    * - ``fab_clk``
      - TT
      - 39.3 / 44.2
-     - not measured on r25
+     - 54.2
    * - ``fab_clk``
      - FF
      - 30.8 / 34.7
-     - not measured on r25
+     - 41.6
 
 The Liberty's figures are those of r25's hand-off views, for a rising edge at
 the pin with no slew. The mean arrival is the late arrival with the 5% derate
 over all sinks, macro clock pins included (own checks on r25,
-``make check-clock``).
+``make check-clock``, which reports ``fab_clk``'s 109 sinks since release 1.3
+and judges only the core skew). On the 1.00 ns layouts ``fab_clk``'s mean is
+72.8, 53.0 and 42.5 ps (G1-H) and 73.0, 53.1 and 42.6 ps (release 1.3) at
+SS, TT and FF.
 
 The port delays and their 25 ps hold margin count from the register nearest
 another mean, which the constraints find through ``at_mean_arrival``. It is

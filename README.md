@@ -341,9 +341,11 @@ Open, and noticed:
   equivalence proofs of the final netlist are.
 - Release 1.3: M1 changes only by the V1 vias' enclosures on the cells' pins,
   which the mask count includes.
-- The mean arrival of `fab_clk` at the port registers, which the chip
-  balances the AHB port to, is quoted from sign-off and not measured by an
-  own check (R24 in `doc/design_review.rst`).
+- `make check-clock` reports `fab_clk`'s mean arrival since a commit after
+  release 1.3 (77.2 / 54.2 / 41.6 ps at SS / TT / FF on r25, 73.0 / 53.1 /
+  42.6 ps on release 1.3's layout, run in the working tree, R24 in
+  `doc/design_review.rst`); it is reported, not judged, and the release's
+  `make signoff` ran the check without it.
 
 ## Releases
 
@@ -411,7 +413,8 @@ level. `frozen` on the ECO level: 0 cells added, removed, moved or resized,
 33 nets rerouted, and the base layers, placement, clock tree, ports, pins,
 pin order, outline and V4 to M9 as in release 1.2, so a re-spin of a 1.2
 part needs the masks of M1 to M4 and V1 to V3. Later commits change only
-documents, records and how CI orders its steps. The targets table of
+documents, records, how CI orders its steps, and the clock check, which now
+also reports `fab_clk`'s mean arrival. The targets table of
 release 1.3 shows S20 and the own checks on the ECO layout. Signed off:
 everything in that table that names a sign-off check; the own checks stand
 beside it, and the open items above stay listed.
