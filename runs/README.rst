@@ -527,6 +527,7 @@ Sign-off runs
    * - S22
      - the same clone
      - ``signoff run --release`` on each level: SIGNOFF PASS, nothing open
+       (14 min 51 s, 16 min 46 s, 13 min 21 s and 16 min 32 s)
      - ``release_1.3.rst``
 
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of

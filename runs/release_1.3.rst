@@ -219,6 +219,35 @@ release 1.0's, ``banks7`` and ``test=time_base``. The hand-off views passed
 their check (largest difference 0.85 ps), and every planted fault of the own
 checks failed as it must.
 
+``signoff run --release`` (S22)
+-------------------------------
+
+In the same clone after ``make signoff``, each with its own ``--out``, one
+after the other. No item is pending at any level, so nothing is open::
+
+    signoff run signoff/kinghorn_rte.toml --release             14 min 51 s, exit 0
+    SIGNOFF PASS kinghorn_rte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/kinghorn_rte_eco1.toml --release        16 min 46 s, exit 0
+    PASS  frozen       10 of 10 items passed, 158 s
+    PASS  faults       2 of 2 items passed, 209 s
+    SIGNOFF PASS kinghorn_rte_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+    signoff run signoff/kinghorn_rte_1ghz.toml --release        13 min 21 s, exit 0
+    PASS  frozen       4 of 4 items passed, 164 s
+    SIGNOFF PASS kinghorn_rte_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/kinghorn_rte_1ghz_eco2.toml --release   16 min 32 s, exit 0
+    PASS  frozen       17 of 17 items passed, 131 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 239 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS kinghorn_rte_1ghz_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+``record`` passed on every level. The checks not applicable: the kit has no
+antenna rules, no rebuilt view or hardened macro is listed, release 1.0
+freezes nothing, and only the ECO levels list fault cases.
+
 Before and after
 ----------------
 
