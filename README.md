@@ -21,7 +21,7 @@ to its 1.00 ns value (`runs/release_1.3.rst`):
 
 ![Routed layout of release 1.2](runs/kinghorn_rte_1ghz.png)
 
-![Release 1.3's change: the two spare clusters and the TIME_INC flops, wires up to M4](runs/kinghorn_rte_1ghz_eco2.png)
+![Release 1.3's change: the 33 rerouted nets between the two spare clusters and the TIME_INC flops](runs/kinghorn_rte_1ghz_eco2.png)
 
 The specification is in `doc/`: `plan.rst` (architecture, floorplan, clocking
 and the derived budgets), `interface.rst` (ports, records, registers, event
