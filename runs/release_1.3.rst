@@ -330,5 +330,6 @@ and fault checks, ``test=time_base``, the grade's layout to the end and the
 change on it, the equivalence proof, the spare and script fault checks and
 the early sign-off. CI then ran its independent parts side by side (commit
 21b08a6): on commit d5b7ab3 ``make ci`` passed in 19 min 38 s, with the
-release runs below beside it. Nothing of the ECO stage is left out of CI.
+release runs below beside it, and on commit ad26ad8, alone on the machine,
+in 16 min 30 s (exit 0). Nothing of the ECO stage is left out of CI.
 
