@@ -192,4 +192,44 @@ power-ratio-detects:
 	@grep -q "^FAIL idle_ratio" $(POWER_DIR)/detect_limit.log || exit 1
 	@echo "detected"
 
+# CHIP TOP
+# A part (PART_PREFIX) must elaborate in one chip beside the released block
+# (CHIP_TOP holds both). The released block is a copy of the released RTL
+# with PART_NEIGHBOUR_PATCHES applied; the fault is the part's copy with its
+# prefix left off. The simulator only warns of a module declared twice and
+# keeps the last, so that warning fails the check.
+.PHONY: check-chip-top check-chip-top-detects
+CHIP_DIR := $(BUILD_DIR)/chip
+CHIP_ELAB = $(SIM_EXE) elab --top $(CHIP_TOP_MODULE) $(MACRO_MODELS) $(addprefix -v ,$(RTL_CELL_MODELS)) $(CHIP_TOP)
+CHIP_DUPLICATE := is declared twice
+
+# $(1): folder; $(2): set for the part's copy, which takes prefix $(3)
+define chip_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@for file in $(ECO_COPIED); do mkdir -p $(1)/$$(dirname $$file) && cp $$file $(1)/$$file; done
+	@for patch_file in $(PART_NEIGHBOUR_PATCHES); do \
+	  patch --no-backup-if-mismatch -s -p1 --fuzz=0 -d $(1) < $$patch_file || { echo "$$patch_file does not apply"; exit 1; }; done
+	@sed 's|^rtl/|$(1)/rtl/|' $(1)/$(RELEASED_LIST) > $(1)/files.f
+	$(if $(2),@python3 -B scripts/part_copy.py --prefix "$(3)" --base-top $(PART_BASE_TOP) --top $(TOP) \
+	  $(addprefix --parameter ,$(PART_PARAMETERS)) --note "for the chip-top check" $(1)/rtl/*.sv > /dev/null)
+endef
+
+check-chip-top: $(RTL_LIST)
+	$(call chip_copy,$(CHIP_DIR)/released)
+	@echo "== chip top with $(PART_BASE_TOP) and $(TOP)"
+	@$(CHIP_ELAB) -f $(CHIP_DIR)/released/files.f -f $(RTL_LIST) > $(CHIP_DIR)/elab.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q "$(CHIP_DUPLICATE)" $(CHIP_DIR)/elab.log; then \
+	    grep -v "has no time unit" $(CHIP_DIR)/elab.log | head -20; echo "FAIL chip top: exit $$status"; exit 1; fi
+	@echo "PASS chip top: $(CHIP_TOP_MODULE) elaborates with both parts, no module declared twice"
+
+check-chip-top-detects: $(RTL_LIST)
+	$(call chip_copy,$(CHIP_DIR)/released)
+	$(call chip_copy,$(CHIP_DIR)/unprefixed,part,)
+	@echo "== chip top with the part's prefix left off"
+	@$(CHIP_ELAB) -f $(CHIP_DIR)/released/files.f -f $(CHIP_DIR)/unprefixed/files.f > $(CHIP_DIR)/elab_unprefixed.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -q "$(CHIP_DUPLICATE)" $(CHIP_DIR)/elab_unprefixed.log; then \
+	    echo "the chip-top check passed a part without its prefix"; exit 1; fi
+	@grep -h "$(CHIP_DUPLICATE)" $(CHIP_DIR)/elab_unprefixed.log | head -3
+	@echo "detected"
+
 .DEFAULT_GOAL := $(checks_default_goal)
