@@ -383,9 +383,42 @@ verdict routing_layers [expr {[llength $layer_faults] == 0}] \
 # output free is a fault. The count of used spares must be SPARES_USED (0
 # unless a level's change uses them), and each cluster's used and left cells
 # are reported.
+# Where the setup names a spare clock gate, each cluster's flops must be
+# clocked by the cluster's gate, whose clock comes from spares(clock) and
+# whose other inputs sit on the low tie (off) or, once a change took it,
+# the high tie. Where it names a reset tap, the tap's input must reach the
+# named pin through buffers and pairs of inverters only.
+proc source_through_buffers {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      return "[expr {$inverted ? "inverted " : ""}][$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
   source [file join $::env(FLOW_LIB) variant.tcl]
   set spare_faults {}
+  set gate_master ""
+  if {[info exists spares(clock_gate)]} {
+    lassign $spares(clock_gate) gate_master gate_clock_pin gate_output_pin
+  }
+  set tap_master ""
+  if {[info exists spares(reset_tap)]} {
+    lassign $spares(reset_tap) tap_master tap_instance tap_pin
+  }
+  set gates_off 0
   set clusters [dict create]
   foreach inst [spare_cells] {
     if {![regexp {^spare_([0-9]+)_[0-9]+_(.*)$} [$inst getName] -> index master]} {
@@ -405,6 +438,8 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
   dict for {index members} $clusters {
     set mix [dict create]
     set ties {}
+    set low_tie NULL
+    set gate NULL
     set x1 1e9
     set y1 1e9
     set x2 -1e9
@@ -420,9 +455,15 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             lappend ties [$iterm getNet]
+            if {$name eq [lindex $cells(tie_low) 0]} {
+              set low_tie [$iterm getNet]
+            }
           }
         }
         continue
+      }
+      if {$name eq $gate_master} {
+        set gate $inst
       }
       dict incr mix $name
     }
@@ -432,6 +473,43 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
       set name [[$inst getMaster] getName]
       if {$name in [list [lindex $cells(tie_low) 0] [lindex $cells(tie_high) 0]]} {
         continue
+      }
+      if {$inst eq $gate} {
+        set off 1
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {![$iterm isInputSignal] || $pin eq $gate_clock_pin} {
+            continue
+          }
+          if {[$iterm getNet] ne $low_tie} {
+            set off 0
+          }
+          if {[$iterm getNet] ni $ties} {
+            lappend spare_faults "[$inst getName]/$pin is on no tie of its cluster"
+          }
+        }
+        if {[clock_port_of $inst] ne $spares(clock)} {
+          lappend spare_faults "[$inst getName] is not clocked from $spares(clock)"
+        }
+        if {$off} {
+          incr gates_off
+          lappend left $inst
+        } else {
+          lappend used $inst
+        }
+        continue
+      }
+      if {$gate_master ne "" && [$inst findITerm [lindex $spares(clock_pins) 0]] ne "NULL"} {
+        set clock_iterm [$inst findITerm [lindex $spares(clock_pins) 0]]
+        if {$gate eq "NULL" || [source_through_buffers [$clock_iterm getNet]] ne "[$gate getName]/$gate_output_pin"} {
+          lappend spare_faults "[$inst getName] is not clocked by its cluster's clock gate"
+        }
+      }
+      if {$name eq $tap_master} {
+        set input [$inst findITerm A]
+        if {[source_through_buffers [$input getNet]] ne "$tap_instance/$tap_pin"} {
+          lappend spare_faults "[$inst getName] does not tap $tap_instance/$tap_pin"
+        }
       }
       set drives 0
       foreach iterm [$inst getITerms] {
@@ -457,7 +535,9 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
         }
         set net [$iterm getNet]
         if {[$mterm getIoType] eq "INPUT"} {
-          if {[$mterm getName] in $spares(clock_pins)} {
+          if {$name eq $tap_master} {
+            set fine 1
+          } elseif {[$mterm getName] in $spares(clock_pins)} {
             set fine [expr {$net ne "NULL" && [clock_port_of $inst] eq $spares(clock)}]
           } else {
             set fine [expr {$net ne "NULL" && $net in $ties}]
@@ -542,8 +622,9 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
     puts "spares $line"
   }
   set spare_total [llength [spare_cells]]
+  set gate_note [expr {$gate_master ne "" ? ", $gates_off clock gates off" : ""}]
   verdict spares [expr {[llength $spare_faults] == 0}] \
-    [format "%d clusters, %d cells, %d used, farthest point %.1f um from a cluster (%s)%s" [dict size $clusters] $spare_total $used_total $farthest $farthest_at \
+    [format "%d clusters, %d cells, %d used%s, farthest point %.1f um from a cluster (%s)%s" [dict size $clusters] $spare_total $used_total $gate_note $farthest $farthest_at \
       [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 9] {; }]" : ""}]]
 }
 

@@ -28,12 +28,20 @@ if {[file exists $spef]} {
 # SINK ARRIVALS
 # Timing is brought up to date before pin properties are read.
 report_worst_slack -max
+# Spare flops behind their clusters' clock gates, which are off, have no
+# arrival by design; they are counted apart, and only when the setup names a
+# spare clock gate.
 set arrivals {}
 set macro_slews {}
+set gated_spares 0
 foreach pin [all_registers -clock_pins -clock [get_clocks $clock_name]] {
   set name [get_full_name $pin]
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    if {[info exists spares(clock_gate)] && [string match spare_* $name]} {
+      incr gated_spares
+      continue
+    }
     error "no clock arrival at $name"
   }
   lappend arrivals [list $arrival $name]
@@ -86,7 +94,7 @@ lappend lines "stage $stage"
 lappend lines "corner $corner"
 lappend lines "parasitics $wires"
 lappend lines "clock $clock_name"
-lappend lines "sinks [llength $arrivals] ([llength $macro_slews] macro clock pins)"
+lappend lines "sinks [llength $arrivals] ([llength $macro_slews] macro clock pins)[expr {$gated_spares ? ", $gated_spares spare flops behind gates that are off" : ""}]"
 lappend lines [format "insertion_min_ps %.1f %s" {*}$earliest]
 lappend lines [format "insertion_max_ps %.1f %s" {*}$latest]
 lappend lines [format "insertion_mean_ps %.1f" $mean]

@@ -24,8 +24,12 @@ read_kit_corner slow
 read_db $db
 set stage [file rootname [file tail $db]]
 # The clock's part needs the built tree: before it, clocks are ideal.
-if {$stage in {floorplan global_place place}} {
-  error "path classes need a built clock tree; $stage has ideal clocks"
+if {$stage in {floorplan global_place}} {
+  error "path classes need a placed design with its clock model; $stage has ideal clocks"
+} elseif {$stage eq "place"} {
+  read_constraints
+  estimate_parasitics -placement
+  set wires "estimated from placement, clock latency by the clock model"
 } elseif {$stage in {cts route}} {
   read_constraints 1
   estimate_parasitics -placement

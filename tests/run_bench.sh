@@ -11,6 +11,7 @@ if [ "${1:-}" = simulator ] || [ "${1:-}" = verilator ]; then
 fi
 build=${BENCH_BUILD:-build/tb}
 list=${BENCH_LIST:-tb/bench.f}
+bench_top=${BENCH_TOP:-kinghorn_rte_tb}
 mkdir -p "$build/logs"
 
 # RUNS
@@ -31,7 +32,7 @@ test=registers
 test=random,seed=1
 test=random,seed=2
 test=wheel
-banks7 ${BENCH_EXTRA_RUNS:-}"
+${BENCH_OWN_RUNS-banks7} ${BENCH_EXTRA_RUNS:-}"
 fi
 
 # BUILD
@@ -54,7 +55,7 @@ sed 's#tb/kinghorn_rte_tb.sv#tb/kinghorn_rte_banks7_tb.sv#' "$list" > "$build/ba
 if [ "$mode" = verilator ]; then
   for name in $runs; do
     if [ "$name" != banks7 ]; then
-      verilate kinghorn_rte_tb "$list"
+      verilate "$bench_top" "$list"
       break
     fi
   done
@@ -103,7 +104,7 @@ for name in $runs; do
   if [ "$name" = banks7 ]; then
     run_one banks7 kinghorn_rte_banks7_tb "$build/banks7.f"
   else
-    run_one "$name" kinghorn_rte_tb "$list"
+    run_one "$name" "$bench_top" "$list"
   fi
 done
 

@@ -1,9 +1,10 @@
 # A clock gate is any cell with a gated clock output, so gates that repair
 # has resized are still found.
+# Spare clock gates stay in their clusters and are no gates of the design.
 proc clock_gates {} {
   set gates {}
   foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && ![string match spare_* [$inst getName]]} {
       lappend gates $inst
     }
   }

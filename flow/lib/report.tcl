@@ -58,15 +58,49 @@ proc constraint_faults {} {
   return $faults
 }
 
+# Spare flops behind their cluster's clock gate, whose enable is tied low
+# (spares(clock_gate)), have no clock by design: a warning that lists only
+# their clock pins is no fault.
+proc gated_spares_fault {listed} {
+  global spares
+  if {[llength $listed] == 0} {
+    return {}
+  }
+  set pins [lrange $listed 1 end]
+  if {![info exists spares(clock_gate)] || ![string match "*unclocked register*" [lindex $listed 0]] || [llength $pins] == 0} {
+    return [list [lindex $listed 0]]
+  }
+  set gate_master [lindex $spares(clock_gate) 0]
+  foreach pin $pins {
+    set inst [[block] findInst [file dirname $pin]]
+    if {$inst eq "NULL" || ![string match spare_* [$inst getName]]} {
+      return [list [lindex $listed 0]]
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $gate_master} {
+      return [list [lindex $listed 0]]
+    }
+  }
+  puts "note: [llength $pins] unclocked register pins are spare flops behind their clusters' clock gates, which are off"
+  return {}
+}
+
 proc timing_setup_faults {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock
   set text [sta::redirect_string_end]
-  set faults {}
+  set groups {}
   foreach line [split $text \n] {
     if {[regexp {There (are|is) [0-9]+ } $line]} {
-      lappend faults "timing: [string trim $line]"
+      lappend groups [list "timing: [string trim $line]"]
+    } elseif {[llength $groups] && [regexp {^\s+(\S+)$} $line -> pin]} {
+      lset groups end [concat [lindex $groups end] [list $pin]]
     }
+  }
+  set faults {}
+  foreach group $groups {
+    lappend faults {*}[gated_spares_fault $group]
   }
   if {[llength $faults]} {
     puts $text
@@ -203,14 +237,26 @@ proc report_clock_classes {name} {
   set lines [list "# Clock latency in ps by class of sink at $name, slow corner, against clock(estimate)."]
   dict for {port latencies} $clock(estimate) {
     dict for {class pins} [clock_sink_classes $port] {
+      # Spare flops behind their clusters' gates, which are off, have no
+      # clock arrival and are counted apart.
       set arrivals {}
+      set clocked {}
       foreach pin [get_pins $pins] {
-        lappend arrivals [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend clocked $arrival
+        }
       }
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set unclocked [expr {[llength $arrivals] - [llength $clocked]}]
+      if {[llength $clocked] == 0} {
+        set clocked 0.0
+      }
+      set mean [expr {[tcl::mathop::+ {*}$clocked] / [llength $clocked]}]
       set estimate [expr {[dict exists $latencies $class] ? [dict get $latencies $class] : "none"}]
-      lappend lines [format "%-9s %-12s %5d  mean %6.1f  min %6.1f  max %6.1f  estimate %s" $port $class \
-        [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $estimate]
+      lappend lines [format "%-9s %-12s %5d  mean %6.1f  min %6.1f  max %6.1f  estimate %s%s" $port $class \
+        [llength $arrivals] $mean [tcl::mathfunc::min {*}$clocked] [tcl::mathfunc::max {*}$clocked] $estimate \
+        [expr {$unclocked ? "  unclocked $unclocked" : ""}]]
       if {[string match *_gates $class]} {
         foreach pin $pins arrival $arrivals {
           lappend lines [format "  %-50s %6.1f" $pin $arrival]

@@ -32,6 +32,10 @@ proc place_pins_as {placed} {
 # that the tree reaches it. Clusters are fixed where they are put, and the
 # cells carry dont_touch, so that neither placement nor repair moves or
 # changes them.
+# Where the setup names spares(clock_gate) {master clock_pin gated_pin}, the
+# cluster's flops are clocked behind a gate of their own, whose other inputs
+# are tied low. Where it names spares(reset_tap) {master instance pin}, the
+# cluster holds a buffer on the net of that pin, with its output free.
 proc spare_free_run {x y width} {
   # The first free stretch of one row at or after x, of the given width,
   # clear of placed cells, macros with their halo and placement blockages.
@@ -91,6 +95,27 @@ proc place_spare_clusters {anchors} {
   set tie_low [[ord::get_db] findMaster [lindex $cells(tie_low) 0]]
   set tie_high [[ord::get_db] findMaster [lindex $cells(tie_high) 0]]
   set masters [list $tie_low $tie_high]
+  set clock_gate NULL
+  set reset_tap NULL
+  if {[info exists spares(clock_gate)]} {
+    lassign $spares(clock_gate) gate_name gate_clock_pin gate_output_pin
+    set clock_gate [[ord::get_db] findMaster $gate_name]
+    if {$clock_gate eq "NULL"} {
+      error "spares: no master $gate_name"
+    }
+    lappend masters $clock_gate
+  }
+  if {[info exists spares(reset_tap)]} {
+    lassign $spares(reset_tap) tap_name tap_instance tap_pin
+    set reset_tap [[ord::get_db] findMaster $tap_name]
+    set source [[block] findInst $tap_instance]
+    if {$reset_tap eq "NULL" || $source eq "NULL" || [$source findITerm $tap_pin] eq "NULL"
+        || [[$source findITerm $tap_pin] getNet] eq "NULL"} {
+      error "spares: no master $tap_name or no net on $tap_instance/$tap_pin"
+    }
+    set reset_net [[$source findITerm $tap_pin] getNet]
+    lappend masters $reset_tap
+  }
   foreach {name count} $spares(cluster) {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
@@ -114,6 +139,10 @@ proc place_spare_clusters {anchors} {
     set prefix spare_$index
     set low_net [odb::dbNet_create [block] ${prefix}_tie_low]
     set high_net [odb::dbNet_create [block] ${prefix}_tie_high]
+    set flop_clock $clock_net
+    if {$clock_gate ne "NULL"} {
+      set flop_clock [odb::dbNet_create [block] ${prefix}_clock]
+    }
     set cell 0
     foreach master $masters {
       set inst [odb::dbInst_create [block] $master ${prefix}_[incr cell]_[$master getName]]
@@ -131,8 +160,12 @@ proc place_spare_clusters {anchors} {
         if {$master eq $tie_low || $master eq $tie_high} {
           continue
         }
-        if {$pin in $spares(clock_pins)} {
+        if {$master eq $clock_gate && $pin eq $gate_clock_pin} {
           $iterm connect $clock_net
+        } elseif {$master eq $reset_tap} {
+          $iterm connect $reset_net
+        } elseif {$pin in $spares(clock_pins)} {
+          $iterm connect $flop_clock
         } elseif {$pin in $spares(tie_high_pins)} {
           $iterm connect $high_net
         } else {
@@ -143,10 +176,12 @@ proc place_spare_clusters {anchors} {
         [$inst findITerm [lindex $cells(tie_low) 1]] connect $low_net
       } elseif {$master eq $tie_high} {
         [$inst findITerm [lindex $cells(tie_high) 1]] connect $high_net
+      } elseif {$master eq $clock_gate} {
+        [$inst findITerm $gate_output_pin] connect $flop_clock
       }
-      # A flop stays free for the tree builder, which stops on a flop that
-      # may not be touched.
-      if {[$master findMTerm [lindex $spares(clock_pins) 0]] eq "NULL"} {
+      # A flop or clock gate stays free for the tree builder, which stops on
+      # a flop that may not be touched.
+      if {[$master findMTerm [lindex $spares(clock_pins) 0]] eq "NULL" && $master ne $clock_gate} {
         $inst setDoNotTouch 1
       }
       incr created
