@@ -570,6 +570,17 @@ if {[info exists spares(cluster)] || [info exists target(spare_cluster)]} {
       }
       lappend used_report "cluster $index: [llength $used] used ([join [lmap {m c} $kinds {format "%s %d" $m $c}] {, }]), [llength $left] left"
     }
+    # A cluster stands as one run on one row; a cell that a later stage
+    # moved out of it stretches the run.
+    set run_width 0.0
+    foreach inst $members {
+      set run_width [expr {$run_width + [microns [[$inst getMaster] getWidth]]}]
+    }
+    lassign [site_size $floorplan(site)] site_width row_height
+    if {$y2 - $y1 > $row_height + 1e-3 || $x2 - $x1 > $run_width + 1e-3} {
+      lappend spare_faults [format "cluster %s spans %.2f x %.2f um, not one run of %.2f um on a row" $index \
+        [expr {$x2 - $x1}] [expr {$y2 - $y1}] $run_width]
+    }
     lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
   }
   if {[dict size $clusters] < $target(spare_clusters_min)} {
