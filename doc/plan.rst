@@ -1386,3 +1386,125 @@ rail with the SRAM estimates, scan shift at 100 MHz through every chain, the
 four-state reset check, line rate and ACK to retransmit in cycles (the bench
 runs at ``+period_ns=1.00``). ``TIME_INC`` is software's: at 1.00 ns it is
 2^32 x 1.00 / 125 = 34,359,738 (``doc/integration.rst``).
+
+The six-bank part
+-----------------
+
+The six-bank part ``kinghorn_rte_b6`` is release 1.1's function at
+``NUM_BANKS`` = 6 for a port that needs fewer connections: 1,536
+connections, ids 1,536 to 2,047 dropped at intake and counted, and
+``TIME_INC`` reset to 38,482,907, right for 1.12 ns. Its ports, clocks,
+modes, budgets and targets are the block's (``constraints/kinghorn_rte.sdc``
+and its shift mode). It is a part of its own, so that a chip can hold it
+beside an eight-bank block: make builds it from a copy of ``rtl/`` and
+``tb/`` with the 1.1 patch and the part's bench patch
+(``parts/kinghorn_rte_b6_bench.patch``), in which ``scripts/part_copy.py``
+gives every module and package the prefix ``kinghorn_rte_b6_``, renames the
+top to ``kinghorn_rte_b6`` and sets its ``NUM_BANKS`` default to 6.
+Synthesis, bench, equivalence and every hand-off view use that copy, and
+``make check-chip-top`` elaborates a chip top that holds both parts
+(``tests/chip_top/chip_top.sv``). The level is the block folder
+``flow/blocks/kinghorn_rte_b6``, with ``signoff/kinghorn_rte_b6.toml``.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the part (run B1) gave 18,728 cells, 4,612 of them
+registers, and 2,251 um2 of cells beside the 13,079.2 um2 of the 14 macros.
+The estimate was 18,000: 18,450 at eight banks, less two legs of the bank
+mux and two banks' control. At six banks intake takes an id's bank and row
+as the remainder and quotient of a division by six, where eight banks take
+both from the id's bits, and that divider costs more than the two legs
+save: the part has 278 cells more than the eight-bank block, 4% over the
+estimate. We kept the count as synthesised.
+
+The outline is the specification's 1.5:1 rectangle at 52%: cells, taps and
+macros over the core, from that synthesis. It is frozen in the level's setup
+(``floorplan(core_size)``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Note
+   * - Core
+     - 212.922 x 141.750 um
+     - 30,181.7 um2, 1.502:1
+   * - Die
+     - 217.242 x 146.070 um
+     - 2.16 um margin
+   * - Die area
+     - 31,732.5 um2
+     - within the locked 30,000 to 32,700
+   * - Utilisation at the floorplan
+     - 52.4%
+     - 52.0% without the 546 spare cells
+
+Floorplan
+~~~~~~~~~
+
+A bank column (state macro 84 um under bitmap macro 42 um) is 126 um tall
+in a 141.75 um core, so a row of columns over a south band leaves no band.
+The logic band runs north to south in the middle of the core instead, with
+three bank columns on each side, top-aligned, over a strip along the south
+edge about 15 um tall:
+
+- West of the band, banks 0 and 1 are a mirrored pair facing a shared pin
+  channel, and bank 2 faces the band. East of it, bank 3 faces the band, and
+  banks 4 and 5 are a mirrored pair with their own channel.
+- The wheel macros stand against the east edge, top-aligned, with their
+  pins to the west across a channel of their own, beside the wheel logic.
+- Every channel is 18.04 um (``floorplan(channel_min)`` rounded to sites),
+  which leaves a band 43.3 um wide (70.6 to 113.9 um).
+- Each state macro is flipped about the horizontal axis, so that its read
+  data, in the lower half of its pin edge, lies 56 to 98 um up the core,
+  near the middle; the bitmap macro above it is unflipped, with its read
+  data next to the joint. The floorplan check holds these orientations.
+- The ACK pins stand on the west edge and the send and retransmit pins on
+  the east edge, below the wheel macros' height. The completion, AHB,
+  clock, reset and scan pins stand along the south edge under the band and
+  30 um to either side, with ``core_clk`` near the band's middle.
+
+The farthest bank's read data comes about 75 um into the band, and the ACK
+and send records cross about 70 um of macros and channels to the skid
+buffers at the band's edges, on M4 to M6 over the macros (no cell stands
+over a macro). The script finds macros by master and bank index, and the
+channels and band from the macros' sizes.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters are release 1.2's with the changes that release 1.3's record
+asked for: a third OR-type gate (OR3x1, beside OR2 and AO22), and a buffer
+on the synchronised core reset in every cluster (the net that the reset
+synchroniser's bypass gate drives, active low), with its output free, so
+that a change takes the reset from that buffer's pin on M1 and ``core_rst``
+from the cluster's inverter. The two spare flops of a cluster are clocked
+behind the cluster's own clock gate (ICGx1), whose enable and test enable
+sit on the cluster's low tie, so that they draw no clock power; a metal
+change ties the enable high. The flow's gate, the clock report and the skew
+check count those flops apart as unclocked by design. Clusters stand in
+rows 23.5 um apart, one in each free stretch of a row (channels, band,
+south strip) for every 36 um of its width, 26 clusters in all.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the block's: coarse gates at the ``core_clk`` pin on the south
+edge, macro gates beside the macro clock pins, buffers from the kit's RVT
+clock buffers, skew bounded at 50 ps in the builder. The root at the south
+edge reaches both halves up the band. The clock model before the tree was
+r25's for the first run and this part's own tree after it
+(``clock(estimate)``).
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's (M5 to M9 straps at the block's pitches, M5 straps
+over the macros to their M4 pins). Sign-off feeds each rail at bumps on a
+40 um pitch centred on the die, VDD and VSS in a checkerboard, each bump on
+the nearest M9 strap of its rail at three points 6 um apart:
+``scripts/bump_feeds.py --centre`` writes those points from the floorplan's
+DEF into ``signoff/kinghorn_rte_b6.toml``.

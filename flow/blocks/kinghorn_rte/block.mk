@@ -93,5 +93,10 @@ eco1_MODULE_PERIOD := 1120                # ps, the core clock
 # its own; make signoff and CI run them after the released levels.
 SPEED_GRADES := kinghorn_rte_1ghz
 
+# PARTS
+# Other products built from a released block's RTL as parts of their own,
+# each a block folder; make signoff and CI run them after the speed grades.
+PARTS := kinghorn_rte_b6
+
 # The bench's core period, in ns.
 BENCH_PERIOD_NS ?= 1.12
