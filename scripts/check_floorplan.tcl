@@ -387,7 +387,8 @@ verdict routing_layers [expr {[llength $layer_faults] == 0}] \
 # clocked by the cluster's gate, whose clock comes from spares(clock) and
 # whose other inputs sit on the low tie (off) or, once a change took it,
 # the high tie. Where it names a reset tap, the tap's input must reach the
-# named pin through buffers and pairs of inverters only.
+# named pin through buffers (delay buffers included) and pairs of inverters
+# only.
 proc source_through_buffers {net} {
   set inverted 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -399,7 +400,7 @@ proc source_through_buffers {net} {
     set master [[$inst getMaster] getName]
     if {[string match INV* $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master]} {
+    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
       return "[expr {$inverted ? "inverted " : ""}][$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]
