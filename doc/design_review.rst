@@ -303,3 +303,131 @@ run that covers it or the reason it stays open.
        1.1 use the pool of r21 to r23.
      - Open; the speed grade derives its own margins by the flow's rule.
      - ``make check-margins`` on each layout
+
+Six-bank part
+-------------
+
+The review of the six-bank part's plan (L1 to L3) and the findings of its
+runs, each with the test or run that covers it or the reason it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - medium
+     - The plan's fallback floorplan, one north row with the bitmap macros
+       two-high, is 165 um of macros needing five pin channels: at 18 um
+       each that is 240 to 255 um against a 212 um core. It fits only with
+       routing-only channels of about 9 um and no placeable row beside the
+       clock pins, and the outline is fixed by 52% before the band is
+       judged.
+     - No fallback is named. The central band is placed on the 52% outline
+       right after the first synthesis and judged from placed paths,
+       congestion and the picture before anything else builds on it; any
+       redesign stays inside that outline.
+     - Run B1 in ``runs/six_bank_part.rst``: path classes at placement
+       (``make path-classes CHECK_STAGE=place``, worst +75.0 ps), global
+       routing of the placement (no overflow, tightest 121% at the band's
+       edge) and the picture, recorded before the tree
+   * - L2
+     - medium
+     - A chip holding the part beside an eight-bank block compiles two
+       different ``rte_regs``, ``rte_intake``, ``rte_bank`` (and
+       ``kinghorn_rte``): a duplicate-module error, or one part simulated
+       with the other's modules.
+     - make builds the part from a generated copy of release 1.1's RTL with
+       every module prefixed ``kinghorn_rte_b6_`` and the top
+       ``kinghorn_rte_b6`` (``scripts/part_copy.py``); synthesis, bench,
+       equivalence and hand-off views use it.
+     - ``make check-chip-top`` (a chip top with both parts elaborates with
+       no module declared twice) and ``check-chip-top-detects`` (fails with
+       the prefix left off), in CI; ``make check-part-names`` and
+       ``check-part-names-detects`` on the hand-off netlist, LEF, Liberty
+       and GDS
+   * - L3
+     - low
+     - The outline joins the limits at RTL freeze, and this level's RTL is
+       frozen before its first synthesis; locked only before release, a
+       widened die would pass CI and sign-off unnoticed.
+     - The locked limits bound ``die_area_um2`` now to the range that 52%
+       gives for the plan's cell-area estimate, and take the frozen figure
+       before release.
+     - Sign-off ``goals`` on the level (31,732.5 um2 within 30,000 to
+       32,700); ``make check-floorplan`` (52.4% at the floorplan). The exact
+       figure is not yet in the locked limits; it joins them before
+       release 1.4.
+   * - B1
+     - high
+     - The tree stage took the spare clock gates for the design's coarse
+       gates and moved them to the ``core_clk`` pin, out of their clusters.
+     - The library's ``clock_gates`` leaves spare gates out.
+     - ``make check-floorplan`` at the final stage: a cluster must stand as
+       one run on one row; the planted fault moves a spare gate 30 um
+       (``tests/cases/floorplan_faults_b6.tcl``)
+   * - B2
+     - medium
+     - The spare flops behind gates that are off have no clock, which the
+       flow's gate, the clock report and the skew check took for faults
+       (or a latency of minus infinity).
+     - Each counts them apart, only where the setup names a spare clock
+       gate, and only spare cells.
+     - ``make check-clock`` (68 spare flops counted apart); sign-off
+       ``constrained`` and ``clocks`` pass on the same layout
+   * - B3
+     - medium
+     - Timing-driven placement rebuffers the reset net with inverter pairs,
+       so a reset tap no longer sits on the synchroniser's net itself.
+     - The floorplan check traces the tap through buffers and pairs of
+       inverters to the bypass gate's output.
+     - ``make check-floorplan``; the planted fault moves a tap onto its
+       cluster's low tie
+   * - B4
+     - medium
+     - Release 1.0's clock model (ACK skid-buffer gate 211.6 ps) put hold
+       cells on the ACK inputs for a clock about 100 ps earlier than this
+       part's tree gives; the ACK path then missed by 1.2 ps after the tree
+       (B1).
+     - The part's clock model comes from its own tree (B2 on).
+     - Sign-off ``slack`` on B3; ``make check-hold-cells``
+   * - B5
+     - medium
+     - At six banks the released bench's ids sit in the low banks (a stride
+       of three reaches two of six), its capacity is 2,048, and ids of 1,536
+       and above are neither sent nor counted.
+     - The part's bench patch (``parts/kinghorn_rte_b6_bench.patch``)
+       builds the model at 1,536, spreads ids over every bank, sends every
+       record type and ACKs above the capacity in every run, and checks
+       ``ID_REJECTED`` against the model.
+     - The twelve sign-off runs of the level (sign-off ``bench``,
+       ``coverage``, ``mutants`` in S26)
+   * - B6
+     - medium
+     - Software tells the parts apart by a debug read of id 1,536; a read
+       that moved a counter would upset a driver's statistics.
+     - The bench probes ids 1,536 and 2,047 and reads every counter before
+       and after.
+     - ``test=registers``, ``test=idle`` and the end of ``test=workload``;
+       a scratch RTL whose read counts fails ``test=idle``
+   * - B7
+     - medium
+     - After the two-cycle reset of ``test=core_reset`` the released bench's
+       own microsecond count comes out 2^21 too high.
+     - The part's bench takes ``send_time`` as it stands from the reset
+       until four edges after its release, and checks the count and ``NOW``
+       after each of the three core resets.
+     - ``test=core_reset`` of the level; the old counting line fails it
+       (16,777,216 units five cycles after the reset)
+   * - B8
+     - medium
+     - The walker's catch-up at six banks (plan: 3,604 slots, 12.1 us) is
+       the case that nears the 16 us bound.
+     - ``test=workload`` files all 1,536 timers in one bucket and checks
+       ``LAG_MAX`` at 4 to 16 us.
+     - Open in part: the case gives one step a connection (5 us); the
+       plan's second step and a bucket of one bank are not produced

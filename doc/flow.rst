@@ -562,6 +562,19 @@ or a check, and a missing one stops the stage that reads it.
    * - ``reset``
      - ``ports``, ``synchronisers``, ``masked_outputs``, and ``plant_pin``
        and ``plant_source`` inside a synchroniser for the planted fault
+   * - ``clock``
+     - ``root_port``, ``edge_gates``, ``estimate`` (latency by class of
+       sink, from the block's built tree) and ``estimate_derate``, read by
+       placement's clock model and the tree stage's class report
+   * - ``spares``
+     - only with spare cells: ``cluster``, ``clock``, ``clock_pins``,
+       ``tie_high_pins``, and ``clock_gate`` and ``reset_tap`` where the
+       clusters carry them; ``target(spare_cluster)``,
+       ``target(spare_clusters_min)`` and ``target(spare_distance)`` for the
+       floorplan check
+   * - ``hold_classes``, ``path_classes``
+     - the hold-cell classes of ``make check-hold-cells``, and
+       ``path_class_clock`` with the classes of ``make path-classes``
 
 The make fragment gives ``RTL_LIST`` and ``SDC``, which every stage needs,
 and the values of the checks: ``SIGNOFF_CONFIG``, ``MODEL_DIR``,
@@ -573,7 +586,9 @@ fault, ``POWER_SCOPE`` and ``POWER_FOREIGN_SCOPE``, and the ``LEC_``
 clocks, constants, removed ports and fault register.
 ``flow/blocks/kinghorn_rte`` is the full example. A block of a few hundred
 cells without macros was taken through global placement on a scratch copy
-(``runs/new_block_trial.rst``).
+(``runs/new_block_trial.rst``), and the six-bank part was the first product
+started from these notes; the gaps it found are listed in
+``runs/six_bank_part.rst`` and mended here (Parts).
 
 Functional ECOs
 ---------------
@@ -676,8 +691,9 @@ outputs free, and every gate ``dont_touch`` (flops stay free for the tree
 builder). The floorplan check counts the clusters and their mix, ties, free
 outputs and spread against the block's ``target(spare_*)`` values.
 
-``make path-classes`` (``scripts/path_classes.tcl``) reads a stage with a
-built tree and reports the worst path of each of the setup's
+``make path-classes`` (``scripts/path_classes.tcl``) reads a placed stage
+(before the tree, with the clock model) or a stage with a built tree and
+reports the worst path of each of the setup's
 ``path_classes``, split into the launch and capture latency, the part of the
 tree both share, the uncommon parts and what the derates cost on them, the
 clock's part, cells, wire, setup and uncertainty.
@@ -688,6 +704,67 @@ for each speed grade, the library check, the lock, the flow through global
 placement with the floorplan, scan and pin checks, the equivalence proof of
 the placed netlist against the patched RTL, and the early sign-off of the
 placed design, and then the grade's ECO levels as below.
+
+
+Parts
+-----
+
+A part is another product built from a released block's RTL, with a top and
+module names of its own, so that a chip can hold it beside the released
+block (``kinghorn_rte_b6`` for the six-bank part). It is a block folder,
+listed in the released block's ``PARTS``, whose ``block.mk`` sets, beside a
+speed grade's ``BLOCK_TOP``, ``RELEASED_LIST``, ``RELEASED_BENCH_LIST``,
+``SOURCE_PATCH`` (the release's patch, then the part's bench patch) and its
+own sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Setting
+     - Use
+   * - ``PART_PREFIX``, ``PART_BASE_TOP``, ``PART_PARAMETERS``
+     - After the patches, ``scripts/part_copy.py`` gives every module and
+       package of the copy the prefix, renames the released top to
+       ``BLOCK_TOP`` (and a bench top that starts with its name, as
+       ``kinghorn_rte_tb`` to ``kinghorn_rte_b6_tb``), and sets the top's
+       parameter defaults (``NUM_BANKS=6``). It fails on a name declared
+       twice, on a parameter that the top lacks, and on an old name left.
+   * - ``PART_BENCHES``
+     - The scan and four-state benches, which instantiate the top by name,
+       copied and renamed alike; ``SCAN_BENCH`` and ``XCHECK_BENCH`` then
+       name the copies.
+   * - ``CHIP_TOP``, ``CHIP_TOP_MODULE``, ``PART_NEIGHBOUR_PATCHES``
+     - A chip top that holds the released block (the released RTL with
+       these patches) and the part. ``make check-chip-top`` elaborates it and
+       fails on a module declared twice; ``check-chip-top-detects`` must see
+       that fail with the prefix left off.
+   * - ``BENCH_TOP``, ``OWN_BENCH_RUNS``
+     - The bench script builds and runs ``BENCH_TOP`` and runs the block's
+       own runs only where ``OWN_BENCH_RUNS`` names them.
+
+``make check-part-names`` holds the hand-off netlist, LEF, Liberty views
+and GDS to the part's top and prefix, and ``check-part-names-detects`` must
+fail on a copy of the netlist with a module of the released block added.
+``make signoff`` signs off every part after the speed grades, and
+``make ci`` runs for each part the library check, the chip top, the lock,
+design and bench, and beside them the flow through global placement with
+its floorplan, scan and reset checks, the equivalence proof and the early
+sign-off (``make ci-parts``).
+
+Spare clusters (``flow/lib/variant.tcl``) take two more settings.
+``spares(clock_gate)`` (master, clock pin, gated pin) clocks each cluster's
+flops behind a gate of their own whose other inputs sit on the low tie, so
+that the flops draw no clock power until a metal change ties the enable
+high. Those flops have no clock: the flow's gate, the clock report and
+``make check-clock`` count them apart, and only for spare cells where the
+setup names the gate. ``spares(reset_tap)`` (master, instance, pin) puts a
+buffer on the net of that pin in each cluster, with its output free. The
+tree stage never moves a spare gate, and the floorplan check holds each
+cluster to one run on one row, each gate off or tied on, each flop behind
+its cluster's gate, and each tap on the named pin through buffers and pairs
+of inverters. ``scripts/bump_feeds.py`` writes sign-off's feed points from
+a DEF's M9 straps for an outline of the part's own.
 
 
 Metal-only ECOs

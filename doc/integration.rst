@@ -691,6 +691,60 @@ What the chip sees change:
   layers, power feed points, port budgets and the clock tree are those of
   release 1.2.
 
+The six-bank part
+-----------------
+
+``kinghorn_rte_b6`` is the engine for a port that needs fewer connections:
+release 1.1's function with six banks, 1,536 connections, on an outline of
+its own (``doc/plan.rst``, The six-bank part). It is not yet released; the
+figures below come from its layout B4 and sign-off runs S25 and S26.
+
+Capacity and telling the parts apart:
+
+- Ids 0 to 1,535 are served. A send record, ACK or timer event for an id
+  from 1,536 to 2,047 is dropped at intake and counted in ``ID_REJECTED``,
+  as the eight-bank block counts nothing there.
+- No register names the capacity. Software tells the parts apart by a debug
+  read of id 1,536: the six-bank part answers ``DBG_CONN`` = 0x40000600
+  (bit 30, beyond capacity, set; state and bitmap read 0), the eight-bank
+  block with bit 30 clear. The read moves no counter, ``ID_REJECTED``
+  included (bench runs ``registers`` and ``idle``, and the end of
+  ``workload``).
+- ``TIME_INC`` resets to 38,482,907, the 1.12 ns value, as in release 1.1.
+
+Ports, clocks and budgets are those of the eight-bank block: the same port
+names, widths and directions, ``core_clk`` at 1.12 ns, ``fab_clk`` at 2.5 ns,
+scan at 10 ns, the same port budgets, edges and -25 ps port minimums. What
+differs at the chip:
+
+- Names. Every module of the part carries the prefix ``kinghorn_rte_b6_``
+  and the top is ``kinghorn_rte_b6``, so a chip can hold it beside an
+  eight-bank block (``make check-chip-top``). The hand-off netlist, LEF,
+  Liberty and GDS name only ``kinghorn_rte_b6`` (``make check-part-names``).
+- Outline. The die is 217.242 x 146.070 um (31,732.5 um2), the core
+  212.922 x 141.750 um with a 2.16 um margin.
+- Pins. The ACK pins stand on the west edge and the send and retransmit
+  pins on the east edge, from y = 2.2 to 94.5 um, below the wheel macros
+  in the north-east corner. The completion, AHB, clock, reset and scan pins
+  stand on the south edge from x = 40.7 to 143.5 um, ``core_clk`` at
+  x = 91.3 um. Signals use M1 to M7, pins M4 on the side edges and M5 on the
+  south edge.
+- Power feed. Sign-off feeds each rail at bumps on a 40 um pitch centred
+  on the die (the first row and column at x = 8.6, y = 13.0 um), VDD and
+  VSS in a checkerboard, each on the nearest M9 strap of its rail at three
+  points 6 um apart (``signoff/kinghorn_rte_b6.toml``). The M9 straps are
+  1.6 um wide at a 21.6 um pitch. The static drop is 2.06% with the SRAM
+  estimates (S25).
+- Clock. The mean arrival of ``core_clk`` at the port registers, which the
+  port budgets and hold margin count from, is 311.6, 219.2 and 168.0 ps at
+  SS, TT and FF, and 85.9, 60.0 and 46.1 ps for ``fab_clk`` (S25). The slow
+  view's ``minimum_period`` of ``core_clk`` is 1072.6 ps.
+- Power. 45.3 mW on the workload with the SRAM estimates (14 macros, 39.8
+  mW of it). The idle standard-cell power is 11.96% of full load at
+  typical (13.64% at SS, reported only).
+- Spares. 34 clusters of 19 cells and two ties, with a clock gate that is
+  off and a tap of the core reset in each; they add nothing at the ports.
+
 What rests on estimates
 -----------------------
 

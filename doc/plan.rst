@@ -1420,7 +1420,7 @@ estimate. We kept the count as synthesised.
 
 The outline is the specification's 1.5:1 rectangle at 52%: cells, taps and
 macros over the core, from that synthesis. It is frozen in the level's setup
-(``floorplan(core_size)``):
+(``floorplan(core_size)``) by commit b448415:
 
 .. list-table::
    :header-rows: 1
@@ -1487,7 +1487,10 @@ sit on the cluster's low tie, so that they draw no clock power; a metal
 change ties the enable high. The flow's gate, the clock report and the skew
 check count those flops apart as unclocked by design. Clusters stand in
 rows 23.5 um apart, one in each free stretch of a row (channels, band,
-south strip) for every 36 um of its width, 26 clusters in all.
+south strip) for every 24 um of its width, 34 clusters in all, so that no
+point of the core outside the macros lies more than 35 um from a cluster
+(25.9 um at most; at 36 um along the rows a point of the band lay 40 um
+away).
 
 Clock tree
 ~~~~~~~~~~

@@ -530,9 +530,37 @@ Sign-off runs
        (14 min 51 s, 16 min 46 s, 13 min 21 s and 16 min 32 s)
      - ``release_1.3.rst``
 
+   * - B1 to B4
+     - the six-bank part ``kinghorn_rte_b6`` (B4: commit b448415)
+     - the part's layouts on its frozen outline: the first placement judged
+       by path class and congestion (B1), its own clock model (B2), margins
+       by the rule and denser spares (B3), layer RC fitted (B4)
+     - ``six_bank_part.rst``
+   * - S23
+     - B2, ``signoff/kinghorn_rte_b6.toml``
+     - whole run stopped after the function checks, which ran on the
+       released bench; the layout checks with ``--only``: all pass, setup
+       +80.8 ps, hold +0.7 ps (FF)
+     - ``six_bank_part.rst``
+   * - S24
+     - B3
+     - layout checks (``--only``): all pass, setup +71.0 ps, hold +6.1 ps
+     - ``six_bank_part.rst``
+   * - S25
+     - B4
+     - layout checks (``--only``): all pass, setup +55.4 ps, hold +7.4 ps,
+       shift +125.1 ps, IR 2.06%
+     - ``six_bank_part.rst``
+   * - S26
+     - B4 (commit b448415)
+     - the part's whole run with ``--record``: SIGNOFF PASS, 28 checks
+       (goals with the die area, bench, coverage, mutants and gatesim
+       included); 45.3 mW
+     - ``six_bank_part.rst``
+
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
 S14 (rows ``kinghorn_rte_eco1``), of S17 (rows ``kinghorn_rte_1ghz``) and of
-S20 (rows ``kinghorn_rte_1ghz_eco2``), written by each configuration's run
+S20 (rows ``kinghorn_rte_1ghz_eco2``) and of S26 (rows ``kinghorn_rte_b6``), written by each configuration's run
 with ``--record``; later sign-off runs of each level are held within 2% of
 them.
 
@@ -543,3 +571,5 @@ x = 112 um, y = 7 to 18 um, which do not show at that scale.
 ``kinghorn_rte_1ghz_eco2.png`` shows the part of release 1.3's layout that
 its change rewired (x 60 to 145 um, y 10 to 95 um, with only the 33 rerouted nets drawn), made by
 ``make runs/kinghorn_rte_1ghz_eco2.png DESIGN=kinghorn_rte_1ghz ECO=eco2``.
+``kinghorn_rte_b6.png`` is of B4, made by
+``make runs/kinghorn_rte_b6.png DESIGN=kinghorn_rte_b6``.

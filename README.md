@@ -23,6 +23,12 @@ to its 1.00 ns value (`runs/release_1.3.rst`):
 
 ![Release 1.3's change: the 33 rerouted nets between the two spare clusters and the TIME_INC flops](runs/kinghorn_rte_1ghz_eco2.png)
 
+A six-bank part, `kinghorn_rte_b6`, for a port that needs 1,536
+connections, is laid out on an outline of its own and signed off at its
+level; it is not yet released (`runs/six_bank_part.rst`):
+
+![Routed layout of the six-bank part](runs/kinghorn_rte_b6.png)
+
 The specification is in `doc/`: `plan.rst` (architecture, floorplan, clocking
 and the derived budgets), `interface.rst` (ports, records, registers, event
 rules and resets), `integration.rst`, `design_review.rst`, `constraints.rst`,
@@ -135,6 +141,37 @@ are those that moved or are the change's own.
 | Power, SLVT, idle ratio | as 1.2 | 60.6 mW; SLVT 12.2%; idle 13.21% of full load at typical (16.23% at SS, reported only) | sign-off `power`; `make check-cells`, `power-ratio` |
 | Hand-off views | read as the chip reads them | largest difference 0.85 ps; every arc within 0.80 ps of release 1.2's | `make check-handoff`, `make compare-views` (with `DESIGN=kinghorn_rte_1ghz ECO=eco2`) |
 
+### Six-bank part `kinghorn_rte_b6` (not yet released)
+
+The six-bank part is release 1.1's function at `NUM_BANKS` = 6 (1,536
+connections) as a product of its own, on its own outline, built from a copy of
+the released RTL in which every module carries the prefix `kinghorn_rte_b6_`.
+Figures come from layout B4, built by commit b448415 (final DEF MD5
+`c04b071d...`), its sign-off runs S25 (layout checks) and S26 (the whole run
+with `--record`), the part's bench and the own checks on that layout
+(`runs/six_bank_part.rst`). It is not released: release 1.4 follows once the
+frozen outline is in the locked limits.
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Capacity | 1,536 connections; ids 1,536 to 2,047 dropped at intake and counted | every run sends records and ACKs above the capacity and checks `ID_REJECTED` against the model; a debug read of id 1,536 returns bit 30 set and moves no counter | bench (12 sign-off runs) |
+| Core clock, functional | 1.12 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +55.4 ps (SS), +205.6 ps (TT), +279.2 ps (FF), TNS 0 | sign-off `slack` |
+| Hold | 8 ps uncertainty, every corner | +7.4 ps (FF), +15.8 ps (TT), +27.3 ps (SS); 1,126 hold cells | sign-off `slack`; `make check-hold-cells` |
+| Scan shift | 100 MHz, 7 chains on `core_clk`, 1 on `fab_clk` | setup +125.1 ps (SS), hold +7.4 ps; chains of 643 (x7) and 107 flops, every chain shifted in simulation | sign-off `slack` (shift); `make scan-sim` |
+| Port budgets and edges | as the block's | as the block's; ACK west, send and retransmit east, the rest south | sign-off `sdc`, `clocks`; `make check-floorplan` |
+| Core skew | within 80 ps with the macro pins | 35.2 ps (SS), 29.9 ps (TT), 27.7 ps (FF); insertion 339.3 ps mean at SS against r25's 327.7 | `make check-clock` |
+| Outline | 1.5:1 at 52% from the first synthesis; die 30,000 to 32,700 um2 until the figure is locked | core 212.922 x 141.750 um, die 217.242 x 146.070 um = 31,732.5 um2; 52.4% at the floorplan (52.0% without spares) | sign-off `goals`; `make check-floorplan` |
+| Size | about 18,000 cells after synthesis; ceiling 36,000 | 18,728 cells (18,714 as sign-off counts them), 4% over the estimate | synthesis, sign-off `size` |
+| Static IR drop | within 3% per rail | 2.06% with bump feeds and the SRAM estimates | sign-off `ir` |
+| SLVT share | at most 35% | 3.7% at the end (16.2% at placement) | `make check-cells` |
+| Idle standard-cell power | at most 15% of full load at TT | 11.96% at TT (13.64% at SS, reported only) | `make power-ratio` |
+| Line rate, ACK to retransmit | 990 permille; within 11 cycles | 1000 permille on all 1,536 connections; 10 cycles | bench `test=workload`, sign-off `goals` |
+| `LAG_MAX` | within 16 us | 2 us in the workload, 5 us with all 1,536 timers in one bucket | bench `test=workload` |
+| Verification | sign-off's bench, coverage and mutant bars | 12 runs pass; 99.7% of lines, 99.2% of branches; 29 of 30 mutants, 20 of 20 in control logic | sign-off `bench`, `coverage`, `mutants` |
+| Chip with both parts | a chip holds the part beside the eight-bank block | elaborates; fails with the prefix left off; hand-off views name only the part | `make check-chip-top`, `check-part-names` |
+| Hand-off views | read as the chip reads them | largest difference 0.81 ps | `make check-handoff` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+
 ## Status
 
 The outline is frozen (core 239.652 x 159.57 um, die 243.972 x 163.89 um).
@@ -176,6 +213,15 @@ rerouted). Its RTL and bench are release 1.1's patched copies with
 `eco/kinghorn_rte_1ghz_eco2.patch` applied after them; the layout is G1-H
 with sixteen spare cells rewired (`runs/release_1.3.rst`, `doc/flow.rst`,
 Metal-only ECOs).
+
+The six-bank part `kinghorn_rte_b6` gives **SIGNOFF PASS** (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable,
+record writing its rows) on layout B4 in its recording run S26, with the die
+area within the locked 30,000 to 32,700 um2. Its RTL and bench are release
+1.1's with the part's bench patch, renamed with the prefix
+`kinghorn_rte_b6_` and set to six banks by make; it has its own outline,
+central-band floorplan, spares, clock model and margins (`doc/plan.rst`, The
+six-bank part; `runs/six_bank_part.rst`). It is not yet released.
 
 Closed:
 
@@ -221,6 +267,12 @@ Closed:
   faults; the floorplan check counting used spares, with a planted
   half-made spare; the library check passing at every level; the level in
   CI (`runs/release_1.3.rst`, `doc/flow.rst`, Metal-only ECOs).
+- the six-bank part: the prefixed copy and the chip top with both parts,
+  the first synthesis and the outline frozen at 52%, the central band judged
+  at placement, spares with clock gates and reset taps, SIGNOFF PASS with
+  every own check and the hand-off views, the part in CI, and the gaps that
+  it found in the new-block notes mended in the library
+  (`runs/six_bank_part.rst`, `doc/flow.rst`, Parts).
 
 Open, and noticed:
 
@@ -346,6 +398,27 @@ Open, and noticed:
   42.6 ps on release 1.3's layout, run in the working tree, R24 in
   `doc/design_review.rst`); it is reported, not judged, and the release's
   `make signoff` ran the check without it.
+- Six-bank part: not released. The locked limits bound its die to 30,000
+  to 32,700 um2 and do not yet hold the frozen figure (31,732.5 um2);
+  release 1.4 follows once they do, with `make signoff` of five levels from
+  a clean checkout.
+- Six-bank part: the bench's walker-lag case puts all 1,536 timers in one
+  bucket with one step each (`LAG_MAX` 5 us); the plan's 3,604-slot
+  catch-up (12.1 us) and a bucket of one bank are not produced, so the
+  16 us bound is checked well inside it. Debug reads above the capacity are
+  checked on a quiet engine only, no record above the capacity falls in the
+  line-rate window, the bench fails ACK-to-retransmit above 10 cycles
+  (the goal is 11), and the part runs only at 1.12 ns. Release 1.1's
+  listed bench gaps hold for it too.
+- Six-bank part: one mutant survives (mutant 28, the completion queue's
+  clock-gate enable, power only), as on release 1.0.
+- Six-bank part: setup at SS is +55.4 ps, on the ACK input across the west
+  columns; the tree's mean insertion is 339.3 ps at SS, 12 ps over r25's,
+  from a root on the south edge. The rule's margins measured on B4
+  (116 / 54 / 23 / 6 ps) differ from those in use, which pass its check.
+- Six-bank part: the first placement was judged from the global router's
+  report and the placement picture; the viewer's congestion map came out
+  empty headless and was not drawn.
 
 ## Releases
 
@@ -443,9 +516,15 @@ design, bench and fault checks and `test=time_base` on the patched copy,
 builds the grade's layout and the metal-only change on it, proves the ECO
 netlist equal to the patched RTL, runs the floorplan check with its spare
 count and the planted spare and script faults, and runs the early sign-off
-on the ECO layout. Every level runs the library check. The released level's
-function checks run beside its layout checks, and its ECO levels beside the
-speed grades, each with folders of its own.
+on the ECO layout. For each part (the six-bank part) it elaborates a chip
+top that holds the part beside the eight-bank block, and sees that fail
+with the prefix left off, runs the sign-off command's lock, design and bench
+checks on the part's prefixed copy, and beside them the flow through global
+placement with the floorplan, scan and reset checks, the equivalence proof
+of that netlist and the early sign-off of the placed design. Every level
+runs the library check. The released level's function checks run beside its
+layout checks, and its ECO levels beside the speed grades and the parts,
+each with folders of its own.
 
 Other targets:
 
@@ -454,12 +533,14 @@ Other targets:
 | `make final` | synthesis through routing and the ECO stage (`build/kinghorn_rte/final.*`) |
 | `make gds`, `make handoff` | GDS, and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/kinghorn_rte/handoff/` |
 | `make check-handoff` | the hand-off views read as the chip reads them and compared with the block's own timing (`runs/handoff_views.rst`) |
-| `make signoff` | the whole sign-off of every level (1.0, then each ECO, then each speed grade and its ECOs) from a clean checkout, with the project's own checks, the hand-off views and their check |
+| `make signoff` | the whole sign-off of every level (1.0, then each ECO, then each speed grade and its ECOs, then each part) from a clean checkout, with the project's own checks, the hand-off views and their check |
 | `make final ECO=eco1` | the ECO level of release 1.1: the patched copy, its synthesis, and the ECO stage on the released routed database (`build/kinghorn_rte_eco1/`); `ECO=eco1` works with the other targets too |
 | `make eco-size ECO=eco1` | the changed module synthesised from both RTLs, with the cells of the change's cone |
 | `make final DESIGN=kinghorn_rte_1ghz` | the 1.00 ns speed grade of release 1.2 from its patched copy (`build/kinghorn_rte_1ghz/`); `DESIGN=kinghorn_rte_1ghz` works with the other targets too |
 | `make final DESIGN=kinghorn_rte_1ghz ECO=eco2` | the metal-only ECO level of release 1.3 on G1-H: the change, its timing before and after routing, the routing with every other net held, and the mask report (`build/kinghorn_rte_1ghz_eco2/`); `ECO=eco2` works with the other targets too |
 | `make check-patch-order`, `check-eco-detects`, `check-spares-detects` (with `DESIGN=kinghorn_rte_1ghz ECO=eco2`) | the level's patch refused by 1.0's files, the ECO stage stopped by planted faults in its script, the floorplan check failed by a half-made spare |
+| `make final DESIGN=kinghorn_rte_b6` | the six-bank part from its prefixed copy (`build/kinghorn_rte_b6/`); `DESIGN=kinghorn_rte_b6` works with the other targets too |
+| `make check-chip-top`, `check-part-names` (with `DESIGN=kinghorn_rte_b6`) | a chip top with the part beside the eight-bank block, and the part's names in its hand-off views, each with its planted fault (`-detects`) |
 | `make check-pins DESIGN=kinghorn_rte_1ghz` | the speed grade's outline, pin shapes, places and order against release 1.0's DEF |
 | `make path-classes DESIGN=kinghorn_rte_1ghz` | the setup budget of the worst path of each class (clock, cells, wire, margins) |
 | `make compare-views ECO=eco1` | the largest change of each timing figure between the released and the ECO level's Liberty views |
