@@ -673,7 +673,7 @@ ci-part-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)
 
 ci-part-layout:
-	$(MAKE) -j1 ci-flow lec
+	$(MAKE) -j1 ci-flow lec FLOORPLAN_CHECK_STAGES="floorplan global_place"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/global_place.def
 
 ci-parts:
