@@ -29,8 +29,12 @@ First placement (B1)
 The central band was placed on that outline before any tree or routing:
 three bank columns on each side of a band 43.3 um wide, the wheel macros at
 the east edge with their own channel, the pins on their edges, a strip along
-the south edge for the south pins (``runs/kinghorn_rte_b6.png`` shows the
-routed block of B3, with the same floorplan). The placed design, with r25's
+the south edge for the south pins. ``kinghorn_rte_b6_first_place.png`` is
+that placement (``make picture DESIGN=kinghorn_rte_b6`` on B1, scaled to
+720 pixels with ImageMagick's ``convert -resize 720x``): the band's logic
+fills its north half around the read data and thins toward the south strip,
+where the completion and AHB logic sits by its pins; small groups of cells
+stand in the channels by the macros' pins. The placed design, with r25's
 clock model and the flow's placement margin of 99 ps, read:
 
 .. list-table::
