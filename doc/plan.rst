@@ -1459,18 +1459,19 @@ edge about 15 um tall:
 - Every channel is 18.04 um (``floorplan(channel_min)`` rounded to sites),
   which leaves a band 43.3 um wide (70.6 to 113.9 um).
 - Each state macro is flipped about the horizontal axis, so that its read
-  data, in the lower half of its pin edge, lies 56 to 98 um up the core,
-  near the middle; the bitmap macro above it is unflipped, with its read
-  data next to the joint. The floorplan check holds these orientations.
+  data, in the lower half of its pin edge, lies 57 to 100 um above the
+  core's bottom edge, around the middle; the bitmap macro above it is
+  unflipped, with its read data next to the joint. The floorplan check holds these orientations.
 - The ACK pins stand on the west edge and the send and retransmit pins on
   the east edge, below the wheel macros' height. The completion, AHB,
   clock, reset and scan pins stand along the south edge under the band and
   30 um to either side, with ``core_clk`` near the band's middle.
 
-The farthest bank's read data comes about 75 um into the band, and the ACK
-and send records cross about 70 um of macros and channels to the skid
-buffers at the band's edges, on M4 to M6 over the macros (no cell stands
-over a macro). The script finds macros by master and bank index, and the
+The farthest bank's read data comes about 75 um to the band's middle. The
+ACK records cross about 70 um of macros and channels to the skid buffers at
+the band's west edge, and the send records about 100 um, the wheel's
+channel included, to its east edge, on M5 and M6 over the macros (no cell
+stands over a macro). The script finds macros by master and bank index, and the
 channels and band from the macros' sizes.
 
 Spare cells
