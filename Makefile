@@ -579,7 +579,8 @@ PART_NAMES = python3 -B scripts/part_names.py --top $(TOP) --prefix $(PART_PREFI
 .PHONY: check-part-names check-part-names-detects
 check-part-names: handoff
 	@$(PART_NAMES) --netlist $(HANDOFF_DIR)/$(TOP).v --lef $(HANDOFF_DIR)/$(TOP).lef \
-	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) --gds $(HANDOFF_DIR)/$(TOP).gds
+	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) --gds $(HANDOFF_DIR)/$(TOP).gds \
+	  --spef $(HANDOFF_DIR)/$(TOP).spef --sdc $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc --base-top $(PART_BASE_TOP)
 
 check-part-names-detects: handoff
 	@mkdir -p $(BUILD_DIR)/part_names

@@ -348,8 +348,8 @@ runs, each with the test or run that covers it or the reason it stays open.
      - ``make check-chip-top`` (a chip top with both parts elaborates with
        no module declared twice) and ``check-chip-top-detects`` (fails with
        the prefix left off), in CI; ``make check-part-names`` and
-       ``check-part-names-detects`` on the hand-off netlist, LEF, Liberty
-       and GDS
+       ``check-part-names-detects`` on the hand-off netlist, LEF, Liberty,
+       SPEF, constraints and GDS
    * - L3
      - low
      - The outline joins the limits at RTL freeze, and this level's RTL is

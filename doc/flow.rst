@@ -743,8 +743,9 @@ own sign-off configuration:
      - The bench script builds and runs ``BENCH_TOP`` and runs the block's
        own runs only where ``OWN_BENCH_RUNS`` names them.
 
-``make check-part-names`` holds the hand-off netlist, LEF, Liberty views
-and GDS to the part's top and prefix, and ``check-part-names-detects`` must
+``make check-part-names`` holds the hand-off netlist, LEF, Liberty views,
+SPEF and GDS to the part's top and prefix, and the constraints to no name
+of the released top, and ``check-part-names-detects`` must
 fail on a copy of the netlist with a module of the released block added.
 ``make signoff`` signs off every part after the speed grades, and
 ``make ci`` runs for each part the library check, the chip top, the lock,

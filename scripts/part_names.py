@@ -20,6 +20,9 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--liberty", nargs="*", default=[])
     parser.add_argument("--gds")
+    parser.add_argument("--spef")
+    parser.add_argument("--sdc", nargs="*", default=[])
+    parser.add_argument("--base-top", help="the released top, which no view may name")
     args = parser.parse_args()
 
     faults = []
@@ -45,12 +48,21 @@ def main():
         if tops != [args.top]:
             faults.append(f"GDS top cells {' '.join(tops) or 'none'}")
 
+    if args.spef:
+        design = re.search(r'^\*DESIGN\s+"([^"]+)"', read(args.spef), re.M)
+        if not design or design.group(1) != args.top:
+            faults.append(f"SPEF design {design.group(1) if design else 'none'}")
+    for path in args.sdc:
+        if args.base_top and re.search(rf"(?<![\w$]){re.escape(args.base_top)}(?![\w$])", read(path)):
+            faults.append(f"{path} names {args.base_top}")
+
     if faults:
         for fault in faults:
             print(f"FAIL part names: {fault}")
         sys.exit(1)
     print(f"PASS part names: {len(modules)} netlist module(s), the LEF macro, {len(args.liberty)} Liberty views"
-          f"{' and the GDS top' if args.gds else ''} are named {args.top}")
+          f"{', the SPEF' if args.spef else ''}{' and the GDS top' if args.gds else ''} are named {args.top}"
+          f"{f', and {len(args.sdc)} SDC files name no {args.base_top}' if args.sdc and args.base_top else ''}")
 
 
 if __name__ == "__main__":
