@@ -298,6 +298,19 @@ library lacked, and what was added to it for every level:
 E3, G1-H and the release 1.3 layout rebuild byte for byte with the changed
 library (``bf0239f5``, ``95a6c36c``, ``3fd3da33``, ``b4b285e0``).
 
+CI
+--
+
+``make ci`` runs the part beside the ECO levels and the speed grades
+(``make ci-parts``): the library check, the chip top with its planted fault,
+the lock, design and bench checks, and beside them the flow through global
+placement with the floorplan, scan and reset checks, the equivalence proof
+and the early sign-off. ``.ci/run`` on a clean clone with an empty HOME
+passed on commit 836b13f in 21 min 57 s, where the part's floorplan check
+still built the routed layout, and on commit 487e275, which stops it at
+global placement, in 20 min 8 s (exit 0), against 16 min 30 s before the
+part.
+
 Not done, and noticed
 ---------------------
 
