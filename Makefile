@@ -331,6 +331,14 @@ $(BUILD_DIR)/images/%.png: $(BUILD_DIR)/%.odb $(STAGES)/picture.tcl
 
 picture: $(BUILD_DIR)/images/place.png
 
+# The placement's estimated routing congestion as a heat map.
+$(BUILD_DIR)/images/place_congestion.png: $(BUILD_DIR)/place.odb $(STAGES)/picture.tcl
+	@mkdir -p $(@D)
+	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/place.def) IMAGE=$(abspath $@) PICTURE_CONGESTION=1 $(VIEW_CMD) $(STAGES)/picture.tcl,picture_congestion)
+
+congestion: $(BUILD_DIR)/images/place_congestion.png
+.PHONY: congestion
+
 # The picture kept in runs/ shows the routed block, small enough to keep.
 runs/$(DESIGN).png: $(BUILD_DIR)/final.odb $(STAGES)/picture.tcl
 	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/final.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 PICTURE_WIRES=1 $(VIEW_CMD) $(STAGES)/picture.tcl,picture_runs)

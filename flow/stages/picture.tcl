@@ -42,6 +42,13 @@ if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
     -display_option [list "Nets/Power" false] -display_option [list "Nets/Ground" false]
 }
 
+# PICTURE_CONGESTION set draws the viewer's estimate of routing congestion
+# from the placement (RUDY) over the cells, as a heat map.
+if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)} {
+  gui::set_heatmap RUDY rebuild
+  lappend options -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true]
+}
+
 # PICTURE_AREA (x1 y1 x2 y2 in um) draws part of the block at the same width.
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
   lassign $::env(PICTURE_AREA) x1 y1 x2 y2
