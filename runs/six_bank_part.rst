@@ -66,7 +66,15 @@ clock model and the flow's placement margin of 99 ps, read:
      - +75.0 worst
      - no class fails; TNS 0
 
-Global routing of the placement ended with no overflow (7,928 tracks short
+``kinghorn_rte_b6_first_congestion.png`` is the viewer's estimate of
+routing congestion over that placement (RUDY, ``make congestion
+DESIGN=kinghorn_rte_b6`` on B1 rebuilt from its settings in a scratch
+checkout, which gave the same placement: slack +75.0 ps, hold -14.1 ps and
+the same tightest area; scaled with ``convert -resize 720x -colors 128``).
+Its hottest rows run across the back-to-back columns (banks 1 and 2, 3 and
+4) at the height of the state macros' read data, where the buses from the
+outer columns cross to the band, and into the band's west edge at that
+height. Global routing of the placement ended with no overflow (7,928 tracks short
 after the first routes, none after the rounds). Use was 4% on M2, 11% on M3,
 12% on M4, 6% on M5, 20% on M6 and 7% on M7: M6 carries the ACK and send
 records and the read data across the macros. The tightest area was at
@@ -316,10 +324,11 @@ Not done, and noticed
 
 - The outline's exact figure is not yet in the locked limits, which bound
   the die to 30,000 to 32,700 um2; it joins them before release 1.4.
-- No congestion picture was drawn: the viewer's congestion map came out
-  empty headless, so the first placement was judged from the global
-  router's report (use by layer, the tightest area and the share above
-  100%) and the placement picture.
+- The viewer's map of the global router's congestion stays empty headless;
+  the congestion picture is the viewer's placement estimate (RUDY), drawn
+  after the run from B1's settings rebuilt in a scratch checkout, and the
+  router's own figures come from its report (use by layer, the tightest
+  area and the share above 100%).
 - The bench's walker-lag case puts all 1,536 timers in one bucket, one step
   each (5 us); the plan's 3,604 slots (12.1 us) with a second step a
   connection, and a bucket of one bank, are not produced, so ``LAG_MAX`` is

@@ -417,8 +417,10 @@ Open, and noticed:
   from a root on the south edge. The rule's margins measured on B4
   (116 / 54 / 23 / 6 ps) differ from those in use, which pass its check.
 - Six-bank part: the first placement was judged from the global router's
-  report and the placement picture; the viewer's congestion map came out
-  empty headless and was not drawn.
+  report and the placement picture; the congestion picture
+  (`runs/kinghorn_rte_b6_first_congestion.png`) is the viewer's placement
+  estimate (RUDY), drawn afterwards from B1 rebuilt in a scratch checkout,
+  because the map of the router's own congestion stays empty headless.
 
 ## Releases
 
