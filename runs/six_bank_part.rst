@@ -3,7 +3,7 @@ The six-bank part
 
 Level ``kinghorn_rte_b6``: release 1.1's function at ``NUM_BANKS`` = 6
 (1,536 connections) as a part of its own, on its own outline. Layout runs
-B1 to B3, sign-off runs S23 to S25. The plan is in ``doc/plan.rst`` (The
+B1 to B4, sign-off runs S23 to S26. The plan is in ``doc/plan.rst`` (The
 six-bank part). The part is not yet released.
 
 First synthesis and outline
@@ -72,10 +72,11 @@ DESIGN=kinghorn_rte_b6`` on B1 rebuilt from its settings in a scratch
 checkout, which gave the same placement: slack +75.0 ps, hold -14.1 ps and
 the same tightest area; scaled with ``convert -resize 720x -colors 128``).
 Its hottest rows run across the back-to-back columns (banks 1 and 2, 3 and
-4) at the height of the state macros' read data, where the buses from the
-outer columns cross to the band, and into the band's west edge at that
-height. Global routing of the placement ended with no overflow (7,928 tracks short
-after the first routes, none after the rounds). Use was 4% on M2, 11% on M3,
+4) at the joint of the state and bitmap macros, about 100 um up, where the
+bitmap read data and the top of the state read data leave the outer columns
+for the band, and into the band's west edge at that height. Global routing
+of the placement ended with no overflow (7,928 tracks short after the first
+routes, none after the rounds). Use was 4% on M2, 11% on M3,
 12% on M4, 6% on M5, 20% on M6 and 7% on M7: M6 carries the ACK and send
 records and the read data across the macros. The tightest area was at
 (114.0, 80.9) um, the band's east edge at bank 3's read data, at 121% of what
@@ -123,7 +124,9 @@ Closure runs
        25.9 um.
    * - S24
      - Layout checks of B3 (``--only``, every group but the function ones
-       and the goals).
+       and the goals). A first start was stopped when make rebuilt the
+       layout under it with a thread count of 4, which gave the same DEF;
+       the run shown started after that rebuild.
      - All passed: setup +71.0 ps (SS), hold +6.1 ps (FF), shift +118.5 ps.
    * - B4
      - Layer RC fitted to this part's routed block. ``make check-rc`` on B3
