@@ -428,6 +428,10 @@ runs, each with the test or run that covers it or the reason it stays open.
      - The walker's catch-up at six banks (plan: 3,604 slots, 12.1 us) is
        the case that nears the 16 us bound.
      - ``test=workload`` files all 1,536 timers in one bucket and checks
-       ``LAG_MAX`` at 4 to 16 us.
-     - Open in part: the case gives one step a connection (5 us); the
-       plan's second step and a bucket of one bank are not produced
+       ``LAG_MAX`` at 4 to 16 us, then makes every connection fail at its
+       pop and file again from the start queue, once in random order and
+       once grouped by bank.
+     - ``test=workload``: 11 us against 16 (plan 12.1 us) and 20 us against
+       31 (plan 20.8 us), each with its span of failures checked; a scratch
+       RTL without the start queue's priority fails both spans. The second
+       kind of further step (a second pop) is not produced

@@ -711,6 +711,11 @@ Capacity and telling the parts apart:
   included (bench runs ``registers`` and ``idle``, and the end of
   ``workload``).
 - ``TIME_INC`` resets to 38,482,907, the 1.12 ns value, as in release 1.1.
+- The walker's lag stays within the 16 us bound for a full bucket spread
+  over the banks (11 us in the bench's worst catch-up) and about 21 us for
+  one grouped by bank (20 us in the bench), against about 28 us at eight
+  banks, so the part drops no tick either way while the output queues
+  accept.
 
 Ports, clocks and budgets are those of the eight-bank block: the same port
 names, widths and directions, ``core_clk`` at 1.12 ns, ``fab_clk`` at 2.5 ns,

@@ -1493,6 +1493,21 @@ point of the core outside the macros lies more than 35 um from a cluster
 (25.9 um at most; at 36 um along the rows a point of the band lay 40 um
 away).
 
+Walker lateness at six banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget of Walker lateness holds with 1,536 connections: 1,536 pops of
+the full bucket, 1,536 further steps, 17 head reads and 515 bubbles (one in
+six), 3,604 slots or 12.1 us, within the 16 us bound. A bucket whose list
+keeps each bank's connections together bubbles on nearly every step and
+takes about 20.8 us, below the 32 us at which ticks drop. The part's
+``test=workload`` produces both: every connection fails at its pop
+(``RETRY_LIMIT`` = 0) and is opened and sent again, so that its filing waits
+in the start queue as the further step. ``LAG_MAX`` read 11 us for a bucket
+in random order and 20 us for one grouped by bank; the run checks the first
+against 16 us and the second against 31 us, and the span of the failures
+against the slots that the steps need.
+
 Clock tree
 ~~~~~~~~~~
 

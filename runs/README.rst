@@ -557,10 +557,16 @@ Sign-off runs
        (goals with the die area, bench, coverage, mutants and gatesim
        included); 45.3 mW
      - ``six_bank_part.rst``
+   * - S27
+     - B4, with the bench of commit 6375dcf
+     - the whole run with ``--record`` again after the workload run gained
+       the walker's worst catch-up: SIGNOFF PASS, 28 checks; catch-up lag
+       11 us, one-bank lag 20 us; 41.5 mW and IR 1.90% over the longer run
+     - ``six_bank_part.rst``
 
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
 S14 (rows ``kinghorn_rte_eco1``), of S17 (rows ``kinghorn_rte_1ghz``) and of
-S20 (rows ``kinghorn_rte_1ghz_eco2``) and of S26 (rows ``kinghorn_rte_b6``), written by each configuration's run
+S20 (rows ``kinghorn_rte_1ghz_eco2``) and of S27 (rows ``kinghorn_rte_b6``), written by each configuration's run
 with ``--record``; later sign-off runs of each level are held within 2% of
 them.
 

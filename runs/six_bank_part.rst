@@ -161,8 +161,7 @@ SIGNOFF PASS:
      setup_slack_ns=0.05542 hold_slack_ns=0.007404
    SIGNOFF PASS kinghorn_rte_b6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its rows in ``runs/signoff.csv`` are those of ``kinghorn_rte_b6``. The
-project's own checks on B4 all pass: ``make check-clock`` (skew 35.2 /
+The project's own checks on B4 all pass: ``make check-clock`` (skew 35.2 /
 29.9 / 27.7 ps), ``check-hold-cells`` (1,126), ``check-cells`` (SLVT
 3.7%), ``check-rc`` (within 2.4%), ``check-margins`` against S26's
 extraction, ``check-reset`` with its planted fault, ``check-floorplan`` at
@@ -179,6 +178,15 @@ setup margin at placement, after the tree, at global route and in the ECO,
 against 102 / 42 / 26 / 6 in use, and 7 / 10 / 3 ps of hold against
 8 / 15 / 8: as on the speed grade, the rule moves with the margins it is
 measured under, and the iteration stopped at margins that pass it.
+
+S27 repeated the whole run with ``--record`` on B4 after the bench's
+workload run gained the walker's worst catch-up (commit 6375dcf): SIGNOFF
+PASS, 28 checks, with ``bench_catch_up_lag_us=11`` and
+``bench_one_bank_lag_us=20`` among its figures. Its power (41.5 mW) and
+drop (1.90%) read lower than S26's (45.3 mW, 2.06%) on the same layout,
+because sign-off averages them over the whole workload run, which the new
+cases lengthen from 92 to 225 us with waits; the records quote S26's. The
+rows of ``runs/signoff.csv`` are S27's.
 
 The tree stage ended B1 to B4 with setup between +0.2 and +62.2 ps on the
 flow's estimates, and routing and the ECO took every run to at least +47.8
@@ -320,7 +328,8 @@ and the early sign-off. ``.ci/run`` on a clean clone with an empty HOME
 passed on commit 836b13f in 21 min 57 s, where the part's floorplan check
 still built the routed layout, and on commit 487e275, which stops it at
 global placement, in 20 min 8 s (exit 0), against 16 min 30 s before the
-part.
+part. On commit 6375dcf, with the longer workload run, it passed in 26 min
+45 s with S27 running beside it on the same machine.
 
 Not done, and noticed
 ---------------------
@@ -332,11 +341,15 @@ Not done, and noticed
   after the run from B1's settings rebuilt in a scratch checkout, and the
   router's own figures come from its report (use by layer, the tightest
   area and the share above 100%).
-- The bench's walker-lag case puts all 1,536 timers in one bucket, one step
-  each (5 us); the plan's 3,604 slots (12.1 us) with a second step a
-  connection, and a bucket of one bank, are not produced, so ``LAG_MAX`` is
-  held well below its 16 us bound. The part's bench is otherwise release
-  1.1's with its listed gaps; its own further gaps are in the README.
+- The walker's worst catch-up was added to the bench after S26 (commit
+  6375dcf): every connection fails at its pop and files again from the
+  start queue, which reads ``LAG_MAX`` 11 us in random order (16 us bound,
+  plan 12.1 us) and 20 us grouped by bank (31 us, plan 20.8 us). S27 ran
+  with it. A second pop as the further step is not produced, and the 16 us
+  bound holds for buckets spread over the banks only: a list in bank order
+  read 17 us in a first draft of the case. The part's bench is otherwise
+  release 1.1's with its listed gaps; its own further gaps are in the
+  README.
 - One mutant survives, as on release 1.0: mutant 28, a stuck clock-gate
   enable in the completion queue, which changes only power.
 - The clock tree path from the south root is 12 ps longer than r25's; a

@@ -147,8 +147,10 @@ The six-bank part is release 1.1's function at `NUM_BANKS` = 6 (1,536
 connections) as a product of its own, on its own outline, built from a copy of
 the released RTL in which every module carries the prefix `kinghorn_rte_b6_`.
 Figures come from layout B4, built by commit b448415 (final DEF MD5
-`c04b071d...`), its sign-off runs S25 (layout checks) and S26 (the whole run
-with `--record`), the part's bench and the own checks on that layout
+`c04b071d...`), its sign-off runs S25 (layout checks), S26 (the whole run
+with `--record`) and S27 (the whole run with `--record` again, with the
+bench of commit 6375dcf, whose workload run adds the walker's worst
+catch-up), the part's bench and the own checks on that layout
 (`runs/six_bank_part.rst`). It is not released: release 1.4 follows once the
 frozen outline is in the locked limits.
 
@@ -162,12 +164,12 @@ frozen outline is in the locked limits.
 | Core skew | within 80 ps with the macro pins | 35.2 ps (SS), 29.9 ps (TT), 27.7 ps (FF); insertion 339.3 ps mean at SS against r25's 327.7 | `make check-clock` |
 | Outline | 1.5:1 at 52% from the first synthesis; die 30,000 to 32,700 um2 until the figure is locked | core 212.922 x 141.750 um, die 217.242 x 146.070 um = 31,732.5 um2; 52.4% at the floorplan (52.0% without spares) | sign-off `goals`; `make check-floorplan` |
 | Size | about 18,000 cells after synthesis; ceiling 36,000 | 18,728 cells (18,714 as sign-off counts them), 4% over the estimate | synthesis, sign-off `size` |
-| Static IR drop | within 3% per rail | 2.06% with bump feeds and the SRAM estimates | sign-off `ir` |
+| Static IR drop | within 3% per rail | 2.06% with bump feeds and the SRAM estimates (S26; 1.90% in S27, whose longer workload run averages less power) | sign-off `ir` |
 | SLVT share | at most 35% | 3.7% at the end (16.2% at placement) | `make check-cells` |
 | Idle standard-cell power | at most 15% of full load at TT | 11.96% at TT (13.64% at SS, reported only) | `make power-ratio` |
 | Line rate, ACK to retransmit | 990 permille; within 11 cycles | 1000 permille on all 1,536 connections; 10 cycles | bench `test=workload`, sign-off `goals` |
-| `LAG_MAX` | within 16 us | 2 us in the workload, 5 us with all 1,536 timers in one bucket | bench `test=workload` |
-| Verification | sign-off's bench, coverage and mutant bars | 12 runs pass; 99.7% of lines, 99.2% of branches; 29 of 30 mutants, 20 of 20 in control logic | sign-off `bench`, `coverage`, `mutants` |
+| `LAG_MAX` | within 16 us | 2 us in the workload, 5 us with all 1,536 timers in one bucket, 11 us in the worst catch-up (every connection popped and filed again from one bucket, plan 12.1 us); 20 us with that bucket grouped by bank, below the 32 us at which ticks drop | bench `test=workload` |
+| Verification | sign-off's bench, coverage and mutant bars | 12 runs pass; 99.7% of lines, 99.2% of branches; 29 of 30 mutants, 20 of 20 in control logic (S27) | sign-off `bench`, `coverage`, `mutants` |
 | Chip with both parts | a chip holds the part beside the eight-bank block | elaborates; fails with the prefix left off; hand-off views name only the part | `make check-chip-top`, `check-part-names` |
 | Hand-off views | read as the chip reads them | largest difference 0.81 ps | `make check-handoff` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
@@ -216,7 +218,8 @@ Metal-only ECOs).
 
 The six-bank part `kinghorn_rte_b6` gives **SIGNOFF PASS** (28 checks
 passed; frozen, antenna, rebuilt, levels, faults and record not applicable,
-record writing its rows) on layout B4 in its recording run S26, with the die
+record writing its rows) on layout B4 in its recording runs S26 and S27 (the
+latter with the bench's worst walker catch-up), with the die
 area within the locked 30,000 to 32,700 um2. Its RTL and bench are release
 1.1's with the part's bench patch, renamed with the prefix
 `kinghorn_rte_b6_` and set to six banks by make; it has its own outline,
@@ -402,16 +405,21 @@ Open, and noticed:
   to 32,700 um2 and do not yet hold the frozen figure (31,732.5 um2);
   release 1.4 follows once they do, with `make signoff` of five levels from
   a clean checkout.
-- Six-bank part: the bench's walker-lag case puts all 1,536 timers in one
-  bucket with one step each (`LAG_MAX` 5 us); the plan's 3,604-slot
-  catch-up (12.1 us) and a bucket of one bank are not produced, so the
-  16 us bound is checked well inside it. Debug reads above the capacity are
+- Six-bank part: the bench's worst catch-up makes the further step a
+  filing from the start queue; a second pop is not produced. The 16 us bound
+  holds for buckets spread over the banks: a list in bank order read 17 us
+  in a first draft of the case, as the specification allows (up to about
+  28 us), and 20 us in the grouped case. Debug reads above the capacity are
   checked on a quiet engine only, no record above the capacity falls in the
   line-rate window, the bench fails ACK-to-retransmit above 10 cycles
   (the goal is 11), and the part runs only at 1.12 ns. Release 1.1's
   listed bench gaps hold for it too.
 - Six-bank part: one mutant survives (mutant 28, the completion queue's
   clock-gate enable, power only), as on release 1.0.
+- Six-bank part: sign-off's power and drop average the whole workload run.
+  The catch-up cases added to it after S26 lengthen it with waits, so S27
+  reads 41.5 mW and 1.90% where S26 read 45.3 mW and 2.06% on the same
+  layout; the README quotes S26's.
 - Six-bank part: setup at SS is +55.4 ps, on the ACK input across the west
   columns; the tree's mean insertion is 339.3 ps at SS, 12 ps over r25's,
   from a root on the south edge. The rule's margins measured on B4
