@@ -100,10 +100,9 @@ min = 990
 figure = "bench_max_ack_rtx_cycles"   # FIGURE ack_rtx_cycles, largest over the runs
 max = 11
 
-# Outline: 1.5:1 at 52% starting utilisation from the first synthesis at six banks.
-# Bounded until the frozen figure is recorded: 52% for 1,500 to 2,500 um2 of cells
-# with taps of 1 to 2% of the core, on 13,079.2 um2 of macros.
+# Outline: 1.5:1 at 52% starting utilisation from the first synthesis at six banks,
+# frozen with it (core 212.922 x 141.750 um, die 217.242 x 146.070 um)
 [[goal]]
 figure = "die_area_um2"
-min = 30000
-max = 32700
+min = 31732
+max = 31733
