@@ -670,7 +670,7 @@ ci-grades:
 	@for grade in $(SPEED_GRADES); do $(MAKE) -j1 ci-grade DESIGN=$$grade && $(MAKE) -j1 ci-eco DESIGN=$$grade || exit 1; done
 
 # Parts: the library check, the chip top with the released block, the lock,
-# design and bench, and beside them the flow through global placement with
+# design and bench with the walker's catch-up runs, and beside them the flow through global placement with
 # its floorplan, scan and reset checks, the equivalence proof of that
 # netlist and the early sign-off of the placed design.
 .PHONY: ci-part ci-parts ci-part-function ci-part-layout
@@ -680,6 +680,7 @@ ci-part: $(RTL_LIST)
 
 ci-part-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)
+	$(if $(WALKER_LAG_RUNS),$(MAKE) walker-lag)
 
 ci-part-layout:
 	$(MAKE) -j1 ci-flow lec FLOORPLAN_CHECK_STAGES="floorplan global_place"
@@ -706,7 +707,24 @@ signoff-run: $(SYNTH_NETLIST) $(BUILD_DIR)/final.odb $(GDS) $(if $(START_DESIGN)
 own-checks: $(BUILD_DIR)/final.odb
 	$(if $(OWN_BENCH_RUNS)$(BENCH_EXTRA_RUNS),BENCH_LIST=$(BENCH_LIST) BENCH_BUILD=$(BUILD_DIR)/tb BENCH_TOP=$(BENCH_TOP) $(BENCH_SCRIPT) $(OWN_BENCH_RUNS) $(BENCH_EXTRA_RUNS))
 	$(MAKE) scan-sim xcheck power-ratio checks check-floorplan $(if $(START_DESIGN),check-pins check-pins-detects path-classes) \
-	  $(if $(PART_PREFIX),check-chip-top check-chip-top-detects check-part-names check-part-names-detects path-classes)
+	  $(if $(PART_PREFIX),check-chip-top check-chip-top-detects check-part-names check-part-names-detects path-classes) \
+	  $(if $(WALKER_LAG_RUNS),walker-lag)
+
+# WALKER CATCH-UP
+# The walker's catch-up in each list order (test=catch_up), outside the
+# signed-off bench: WALKER_LAG_RUNS names size:period runs, banks8 for
+# release 1.1's engine at eight banks and part for the six-bank copy. Each
+# size builds once, and the two build side by side.
+WALKER_LAG_DIR := $(BUILD_DIR)/walker_lag
+WALKER_LAG_SIZES := $(sort $(foreach run,$(WALKER_LAG_RUNS),$(firstword $(subst :, ,$(run)))))
+
+.PHONY: walker-lag $(addprefix walker-lag-,$(WALKER_LAG_SIZES))
+walker-lag:
+	@test -n "$(WALKER_LAG_RUNS)" || { echo "walker-lag: no runs named for $(LEVEL) (WALKER_LAG_RUNS)"; exit 1; }
+	$(MAKE) -j2 --output-sync=target $(addprefix walker-lag-,$(WALKER_LAG_SIZES))
+
+walker-lag-%:
+	tests/walker_lag/run.sh $* $(WALKER_LAG_DIR) $(foreach run,$(filter $*:%,$(WALKER_LAG_RUNS)),$(lastword $(subst :, ,$(run))))
 
 signoff-level:
 	$(MAKE) -k signoff-run own-checks handoff check-handoff check-handoff-detects

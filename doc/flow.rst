@@ -742,6 +742,12 @@ own sign-off configuration:
    * - ``BENCH_TOP``, ``OWN_BENCH_RUNS``
      - The bench script builds and runs ``BENCH_TOP`` and runs the block's
        own runs only where ``OWN_BENCH_RUNS`` names them.
+   * - ``WALKER_LAG_RUNS``
+     - The walker's catch-up in each list order (``test=catch_up``) as
+       size:period pairs, ``banks8`` for release 1.1's engine at eight banks
+       and ``part`` for the part's copy. ``make walker-lag`` builds each size
+       once, with the part's bench patch, and runs it at each period;
+       ``make own-checks`` and the part's CI run it.
 
 ``make check-part-names`` holds the hand-off netlist, LEF, Liberty views,
 SPEF and GDS to the part's top and prefix, and the constraints to no name

@@ -27,6 +27,10 @@ BENCH_PERIOD_NS := 1.12
 MACRO_MODELS := $(wildcard models/*.v)
 OWN_BENCH_RUNS :=
 
+# The walker's catch-up by list order: release 1.1's engine at eight banks
+# at the block's and the speed grade's core period, and this part.
+WALKER_LAG_RUNS := banks8:1.12 banks8:1.00 part:1.12
+
 # LIMITS OF THE OWN CHECKS
 SKEW_LIMIT_PS := 80
 CLOCK_SLEW_LIMIT_PS := 60

@@ -529,7 +529,8 @@ count and the planted spare and script faults, and runs the early sign-off
 on the ECO layout. For each part (the six-bank part) it elaborates a chip
 top that holds the part beside the eight-bank block, and sees that fail
 with the prefix left off, runs the sign-off command's lock, design and bench
-checks on the part's prefixed copy, and beside them the flow through global
+checks on the part's prefixed copy and the walker's catch-up runs
+(`make walker-lag`), and beside them the flow through global
 placement with the floorplan, scan and reset checks, the equivalence proof
 of that netlist and the early sign-off of the placed design. Every level
 runs the library check. The released level's function checks run beside its
@@ -551,6 +552,7 @@ Other targets:
 | `make check-patch-order`, `check-eco-detects`, `check-spares-detects` (with `DESIGN=kinghorn_rte_1ghz ECO=eco2`) | the level's patch refused by 1.0's files, the ECO stage stopped by planted faults in its script, the floorplan check failed by a half-made spare |
 | `make final DESIGN=kinghorn_rte_b6` | the six-bank part from its prefixed copy (`build/kinghorn_rte_b6/`); `DESIGN=kinghorn_rte_b6` works with the other targets too |
 | `make check-chip-top`, `check-part-names` (with `DESIGN=kinghorn_rte_b6`) | a chip top with the part beside the eight-bank block, and the part's names in its hand-off views, each with its planted fault (`-detects`) |
+| `make walker-lag DESIGN=kinghorn_rte_b6` | the walker's catch-up in random order, id order, pairs of one bank and grouped by bank, on release 1.1's engine at eight banks (1.12 and 1.00 ns) and on the part, with a timer-slot trace of each (`tests/walker_lag/`) |
 | `make check-pins DESIGN=kinghorn_rte_1ghz` | the speed grade's outline, pin shapes, places and order against release 1.0's DEF |
 | `make path-classes DESIGN=kinghorn_rte_1ghz` | the setup budget of the worst path of each class (clock, cells, wire, margins) |
 | `make compare-views ECO=eco1` | the largest change of each timing figure between the released and the ECO level's Liberty views |
