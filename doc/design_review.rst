@@ -435,3 +435,35 @@ runs, each with the test or run that covers it or the reason it stays open.
        31 (plan 20.8 us), each with its span of failures checked; a scratch
        RTL without the start queue's priority fails both spans. The second
        kind of further step (a second pop) is not produced
+
+Walker lateness by list order
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - medium
+     - The 16 us bound was stated for a bucket spread over the banks, and
+       the plan's count of bank waits assumed random banks. A list in id
+       order was once read at 17 us on the part, the worst catch-up had
+       never run at eight banks, and a list can hold every bank while
+       keeping connections of one bank next to each other.
+     - The plan derives the catch-up for each order at both sizes from a
+       timer-slot trace, and the interface specification states the
+       condition of the 16 us bound in bank waits (one step in seven at
+       2,048 connections, one in two at 1,536) and the bound for any order
+       (28 us and 21 us).
+     - The part's ``test=workload``: random, id order and grouped, held to
+       16, 16 and 21 us. ``make walker-lag``: the same orders and pairs of
+       one bank on release 1.1's engine at eight banks (1.12 and 1.00 ns)
+       and on the part, with the trace (``runs/release_1.4.rst``). Pairs
+       read 17 us at eight banks and 1.12 ns, so the old wording was not met
+       by releases 1.0 and 1.1. The 17 us id-order reading of the part was
+       not reproduced (10 us)

@@ -385,9 +385,11 @@ specification:
    * - ``LAG_MAX`` (0x120)
      - The largest walker lag ``W - B`` seen. The lag never exceeds 32 us,
        because a tick that would take it further is dropped, so ``LAG_MAX``
-       reads at most 32. With the output queues accepting and the timers of a
-       bucket spread over the banks, it stays within 16 us at the 20 us
-       minimum RTO.
+       reads at most 32. With the output queues accepting and the 20 us
+       minimum RTO, it stays within 16 us while no more than one timer step
+       in seven (2,048 connections; one in two at 1,536) waits for its bank,
+       which a bucket filled in random or in id order meets, and within
+       28 us (21 us) for any order (see Lateness of a timer below).
    * - ``WALKER`` (0x128) and ``NOW`` (0x124)
      - The wheel time ``W`` follows ``NOW`` one step a tick and cannot be
        read. Every dropped tick leaves it a step further behind ``NOW``. After
@@ -402,6 +404,52 @@ specification:
    * - Lowering ``RTO_MIN`` or ``RTO_MAX``
      - Lowers ``F`` for later filings only. A timer filed before the write
        can fire late once, by up to the old ``F`` less the new one.
+
+Lateness of a timer
+-------------------
+
+A timer fires at most the walker's lag plus one bucket after its deadline.
+The lag depends on the order in which the connections of a full bucket were
+filed, because a timer step waits a frame when the step before it used the
+same bank (bank = id mod ``NUM_BANKS``). The walker's largest catch-up, a
+bucket that holds every connection with each one filed again after its pop,
+reads as follows in the bench at 1.12 ns (``make walker-lag``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Order of the bucket's list
+     - 2,048 connections
+     - 1,536 connections
+     - Bound
+   * - Id order
+     - 13 us
+     - 10 us
+     - 16 us
+   * - Random
+     - 15 us
+     - 12 us
+     - 16 us
+   * - Pairs of one bank, every bank in the list
+     - 17 us
+     - 12 us
+     - 28 us, 21 us
+   * - Grouped by bank
+     - 27 us
+     - 20 us
+     - 28 us, 21 us
+
+The 16 us bound of releases 1.0 to 1.3 was stated for a bucket spread over
+the banks, and that claim is not met at eight banks and 1.12 ns (releases
+1.0 and 1.1): a list that holds every bank, with neighbours two by two in
+one bank, reads 17 us. At 1.00 ns (releases 1.2 and 1.3) it reads 15 us.
+The interface specification now states the condition in bank waits (at most
+one step in seven at 2,048 connections), and the bound for any order, 28 us
+at 2,048 connections and 21 us at 1,536, below the 32 us at which ticks drop.
+At 1.00 ns (releases 1.2 and 1.3) every figure is 11% shorter. Software that
+times connections against a deadline should allow for the bound of any order
+unless it knows that the bucket meets the condition.
 
 Time base for the transmit path
 -------------------------------

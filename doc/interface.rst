@@ -513,16 +513,48 @@ Timer slot priority, highest first:
 3. A debug read.
 4. A filing.
 
-Lateness. The walker's lag is ``W - B``. With the output queues accepting, a
-minimum RTO of 20 us and all 2,048 connections active, with the connections of a
-bucket spread over the banks, the lag stays within 16 us, and a timer fires at
-most 17 us after its deadline (the lag plus the bucket). A bucket whose
-connections all sit in one bank takes a bank bubble on every other pop and can
-lag up to about 28 us. A walker that falls further behind (held by a full
-output queue, or given more pops than the timer slots can serve) lets the lag
-reach 32 us and then drops ticks. Timers filed before then fire late by the
-dropped ticks as well, and a deadline set meanwhile still counts from ``W``, so
-it fires no earlier than its RTO less one bucket after the event.
+Lateness. The walker's lag is ``W - B``. It is set by the timer slots that the
+walker needs to get back to ``W``. The largest catch-up, with the output queues
+accepting and a minimum RTO of 20 us, is a bucket that holds every connection,
+each popped and then needing one more step (a filing from the start queue or a
+second pop) before the walker is back. A pop or a filing waits a frame (a bank
+wait) when the step of the frame before is on another connection of the same
+bank. A head read touches no bank. The catch-up then takes two steps a
+connection, a head read and a wait for each of the 17 buckets walked, and the
+bank waits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Condition
+     - Lag, 2,048 connections
+     - Lag, 1,536 connections
+   * - At most one step in seven (2,048) or one in two (1,536) waits for its bank
+     - within 16 us
+     - within 16 us
+   * - Any order
+     - within 28 us
+     - within 21 us
+
+The bound for any order holds because each bank wait needs a pop or a filing
+in the frame before, so there are at most as many waits as steps. The figures
+are for a core clock of 1.12 ns; at 1.00 ns the same slots take 11% less
+time (within 25 us for any order at 2,048 connections). A list in random
+bank order waits on about one step in ``NUM_BANKS``, and one in id order
+(consecutive ids, so consecutive banks) only on a few steps while the start
+queue's filings settle, so both meet the 16 us condition. A list spread over
+the banks does not meet it by that alone. One whose neighbours share a bank
+two by two waits on one step in four, and one that keeps each bank's
+connections together waits on every step, twice on a pop. A timer fires at most the lag plus one bucket
+after its deadline, 17 us under the condition. Both bounds lie below the 32 us
+at which ticks drop.
+
+A walker that falls further behind (held by a full output queue, or given
+more steps than the timer slots can serve) lets the lag reach 32 us and then
+drops ticks. Timers filed before then fire late by the dropped ticks as well,
+and a deadline set meanwhile still counts from ``W``, so it fires no earlier
+than its RTO less one bucket after the event.
 
 Intake and order
 ----------------

@@ -395,30 +395,104 @@ a filing or a fresh move, a deadline lies about ``RTO_MIN`` = 20 us ahead of
      - 2,048
    * - One more step for each popped connection
      - 2,048
-   * - Head reads, one per fine bucket walked (16) and one cascade
-     - 17
-   * - Bank bubbles, one in eight of the 4,113 steps above
-     - 514
+   * - Head reads, one per fine bucket walked (16) and one cascade, each
+       with the slot in which the walker waits for the bucket word
+     - 34
+   * - Bank waits, one in eight of the 4,096 pops and further steps
+     - 512
    * - Debug reads (ranked below the walker, so none while it lags)
      - 0
    * - Total
-     - 4,627
+     - 4,642
 
-At 297.6 slots a microsecond, 4,627 slots take 15.5 us, within the 16 us
+At 297.6 slots a microsecond, 4,642 slots take 15.6 us, within the 16 us
 bound (4,762 slots). A timer then fires at most 17 us after its deadline, the
 lag plus one bucket. Note that 16 us is 80% of the 20 us minimum RTO, the same
-share as in the budget above.
+share as in the budget above. The slot after a head read was counted as a
+step in release 1.0's table (4,627 slots); the timer-slot trace shows it
+idle unless a filing takes it.
 
-The bubble count assumes that consecutive timer events fall in random banks. A
-bucket whose list puts connections of one bank next to each other would bubble
-on each step and take 8,209 slots, about 27.6 us. The workload run on all 2,048
-connections at the minimum RTO reads ``LAG_MAX`` to check the bound.
+The waits count assumes that consecutive timer steps fall in random banks.
+The order of the bucket's list decides that, as derived below.
 
 With an output queue full, the walker holds (its slot serves a filing or a debug
 read instead) and the lag grows to 32 us, after which ticks are dropped. Timers
-then fire late, never early. The 32 us limit lies above the 28 us of the
-one-bank case, so ticks are dropped only when the walker is held or overloaded
-beyond the budget.
+then fire late, never early. The 32 us limit lies above the 28 us that any
+order can take, so ticks are dropped only when the walker is held or
+overloaded beyond the budget.
+
+Lateness by list order
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pop or a filing waits a frame when the step one frame ahead is on another
+connection of the same bank. In the catch-up, the walker pops freely until
+the start queue holds 8 entries, and from then on pops and filings take turns,
+because the queue refills by one restart a pop. The filed connection trails the
+last pop by some distance ``D`` in list positions, set by the queue's 8 entries
+and the time from a pop to its restart. A step after a wait has no step ahead
+of it, so it never waits twice in a row. Each wait therefore needs its own
+pop or filing in the frame before, and a catch-up of ``N`` connections takes at
+most ``2 x 2N`` slots plus the 34 of the head reads, whatever the order. Per
+order:
+
+- Random. The step ahead is in a random bank, so one step in ``NUM_BANKS``
+  waits.
+- Id order (consecutive ids, so consecutive banks). A filing waits only if
+  ``D`` is a multiple of ``NUM_BANKS`` and a pop only if ``D + 1`` is. A wait
+  leaves the slot free, the start queue is back at 8 by the next slot and files
+  twice in a row, which shortens ``D`` by one. ``D`` thus leaves both waiting
+  values after at most two waits and stays put, and the catch-up runs without
+  waits.
+- Pairs (every bank, but neighbours two by two in one bank). The free pops
+  at the start leave ``D`` on a value at which the pop that opens a pair
+  meets a filing of its own bank (eight banks), or the queue holds only 7
+  after a pair's first pop so that the second pop follows and meets it (six
+  banks). Either way every pair waits once, and a wait here does not make
+  the queue file twice, so ``D`` stays put.
+- Grouped by bank (each bank's connections together). Every pop waits for the
+  pop before it. In the next frame the queue files, from the same bank, without
+  waiting, since the frame ahead is empty. The pop then waits for that filing.
+  Each connection takes four frames, the bound for any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Order
+     - Slots, 2,048
+     - Lag, 2,048
+     - Slots, 1,536
+     - Lag, 1,536
+   * - Id order
+     - 4,130
+     - 13.9 us
+     - 3,106
+     - 10.4 us
+   * - Random
+     - 4,642
+     - 15.6 us
+     - 3,618
+     - 12.2 us
+   * - Pairs
+     - 5,154
+     - 17.3 us
+     - 3,874
+     - 13.0 us
+   * - Grouped by bank, and any order
+     - 8,226
+     - 27.6 us
+     - 6,178
+     - 20.8 us
+
+The 16 us bound (4,762 slots) holds with at most 632 waits at 2,048
+connections and 1,656 at 1,536, that is one step in 6.5 or one in 1.9. The
+pairs order waits on one step in four, so at eight banks it misses the 16 us
+although its list holds every bank. The
+interface specification states it as one step in seven or one in two, and
+gives the bound for any order, 28 us and 21 us, rounded up from the last row.
+The lag that ``LAG_MAX`` reads is at most the catch-up's length rounded up.
+The timer-slot trace and the measured figures are in the walker's catch-up
+record (``runs/release_1.4.rst``).
 
 Clocks and clock gating
 -----------------------
@@ -1496,17 +1570,16 @@ away).
 Walker lateness at six banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budget of Walker lateness holds with 1,536 connections: 1,536 pops of
-the full bucket, 1,536 further steps, 17 head reads and 515 bubbles (one in
-six), 3,604 slots or 12.1 us, within the 16 us bound. A bucket whose list
-keeps each bank's connections together bubbles on nearly every step and
-takes about 20.8 us, below the 32 us at which ticks drop. The part's
-``test=workload`` produces both: every connection fails at its pop
-(``RETRY_LIMIT`` = 0) and is opened and sent again, so that its filing waits
-in the start queue as the further step. ``LAG_MAX`` read 11 us for a bucket
-in random order and 20 us for one grouped by bank; the run checks the first
-against 16 us and the second against 31 us, and the span of the failures
-against the slots that the steps need.
+With 1,536 connections the catch-up of Lateness by list order takes 3,618
+slots in random order (12.2 us), 3,106 in id order (10.4 us), 3,874 in pairs
+(13.0 us) and 6,178 grouped by bank (20.8 us), the bound for any order, below
+the 32 us at which ticks drop. The 16 us bound holds as long as no more than about one step in two
+waits for its bank. The part's ``test=workload`` produces the three orders:
+every connection fails at its pop (``RETRY_LIMIT`` = 0) and is opened and
+sent again, so that its filing waits in the start queue as the further step.
+The random and id orders are checked against 16 us and the grouped order
+against 21 us, and the span of the failures against the slots that the steps
+need.
 
 Clock tree
 ~~~~~~~~~~
