@@ -718,7 +718,8 @@ own-checks: $(BUILD_DIR)/final.odb
 WALKER_LAG_DIR := $(BUILD_DIR)/walker_lag
 WALKER_LAG_SIZES := $(sort $(foreach run,$(WALKER_LAG_RUNS),$(firstword $(subst :, ,$(run)))))
 
-.PHONY: walker-lag $(addprefix walker-lag-,$(WALKER_LAG_SIZES))
+# The sized targets stay off .PHONY, which would skip the pattern rule.
+.PHONY: walker-lag
 walker-lag:
 	@test -n "$(WALKER_LAG_RUNS)" || { echo "walker-lag: no runs named for $(LEVEL) (WALKER_LAG_RUNS)"; exit 1; }
 	$(MAKE) -j2 --output-sync=target $(addprefix walker-lag-,$(WALKER_LAG_SIZES))
