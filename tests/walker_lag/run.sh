@@ -36,9 +36,11 @@ if [ "$size" = part ]; then
   python3 -B scripts/part_copy.py --prefix kinghorn_rte_b6_ --base-top kinghorn_rte --top kinghorn_rte_b6 \
     --parameter NUM_BANKS=6 --note "for the walker's catch-up" "$src"/rtl/*.sv "$src"/tb/*.sv || exit 1
   top=kinghorn_rte_b6_tb
+  engine=kinghorn_rte_b6
   banks=
 else
   top=kinghorn_rte_tb
+  engine=kinghorn_rte
   banks=-GBANKS=8
 fi
 
@@ -46,10 +48,31 @@ fi
 sed "s#^rtl/#$src/rtl/#" rtl/files.f > "$build/$size/rtl.f"
 sed -e "s#^-f rtl/files.f\$#-f $build/$size/rtl.f#" -e "s#^tb/#$src/tb/#" tb/bench.f > "$build/$size/bench.f"
 
+# TIMER SLOT TRACE
+# Bound into the engine for these runs only, since the signed-off bench must
+# not reach inside the design.
+cat > "$build/$size/timer_trace_bind.sv" <<EOF
+bind $engine walker_timer_trace #(.NUM_BANKS(NUM_BANKS)) timer_trace (
+  .timer_slot  (u_intake.timer_slot),
+  .timer_admit (u_intake.timer_admit),
+  .timer_valid (u_intake.timer_valid),
+  .timer_kind  (u_intake.timer_kind),
+  .timer_conn  (u_intake.timer_conn),
+  .ex_kind     (u_intake.ex_kind),
+  .ex_conn     (u_intake.ex_conn),
+  .start_count (u_intake.start_count),
+  .walker      (u_wheel.walker),
+  .lag         (u_wheel.lag)
+);
+EOF
+printf '%s\n' "+define+TRACE_BENCH=$top" "$PWD/tests/walker_lag/timer_trace.sv" "$build/$size/timer_trace_bind.sv" \
+  >> "$build/$size/bench.f"
+
 # BUILD
+# WALKER_LAG_JOBS sets the compile jobs, 4 by default.
 echo "building $top ($size)"
 start=$(date +%s)
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN $banks \
+verilator --binary --timing -j "${WALKER_LAG_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN $banks \
   --top-module "$top" -f "$build/$size/bench.f" --Mdir "$build/$size/obj" -o "$top" \
   > "$build/$size/build.log" 2>&1
 if [ ! -x "$build/$size/obj/$top" ]; then
