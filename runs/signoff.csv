@@ -62,6 +62,7 @@ kinghorn_rte_1ghz_eco2,wire_length_um,330659
 kinghorn_rte_b6,bench_ack_rtx_cycles,10
 kinghorn_rte_b6,bench_catch_up_lag_us,11
 kinghorn_rte_b6,bench_full_bucket_lag_us,5
+kinghorn_rte_b6,bench_id_order_lag_us,10
 kinghorn_rte_b6,bench_idle_end_ns,34601
 kinghorn_rte_b6,bench_idle_start_ns,1001
 kinghorn_rte_b6,bench_line_rate_permille,1000
@@ -77,7 +78,7 @@ kinghorn_rte_b6,exceptions,16
 kinghorn_rte_b6,hold_slack_ns,0.007404
 kinghorn_rte_b6,max_delays_ns,1.12
 kinghorn_rte_b6,period_ns,1.12
-kinghorn_rte_b6,power_mw,41.4995
+kinghorn_rte_b6,power_mw,40.9709
 kinghorn_rte_b6,setup_slack_ns,0.05542
 kinghorn_rte_b6,synth_cells,18714
 kinghorn_rte_b6,timed_endpoints,21476
