@@ -432,7 +432,8 @@ runs, each with the test or run that covers it or the reason it stays open.
        pop and file again from the start queue, once in random order and
        once grouped by bank.
      - ``test=workload``: 11 us against 16 (plan 12.1 us) and 20 us against
-       31 (plan 20.8 us), each with its span of failures checked; a scratch
+       21, the bound for any order (plan 20.8 us; the bound was 31 us until
+       row M1), each with its span of failures checked; a scratch
        RTL without the start queue's priority fails both spans. The second
        kind of further step (a second pop) is not produced
 

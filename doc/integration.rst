@@ -744,8 +744,9 @@ The six-bank part
 
 ``kinghorn_rte_b6`` is the engine for a port that needs fewer connections:
 release 1.1's function with six banks, 1,536 connections, on an outline of
-its own (``doc/plan.rst``, The six-bank part). It is not yet released; the
-figures below come from its layout B4 and sign-off runs S25 and S26.
+its own (``doc/plan.rst``, The six-bank part). It is released in release
+1.4; the figures below come from its layout B4 and sign-off runs S25 and
+S29.
 
 Capacity and telling the parts apart:
 
@@ -759,11 +760,13 @@ Capacity and telling the parts apart:
   included (bench runs ``registers`` and ``idle``, and the end of
   ``workload``).
 - ``TIME_INC`` resets to 38,482,907, the 1.12 ns value, as in release 1.1.
-- The walker's lag stays within the 16 us bound for a full bucket spread
-  over the banks (11 us in the bench's worst catch-up) and about 21 us for
-  one grouped by bank (20 us in the bench), against about 28 us at eight
-  banks, so the part drops no tick either way while the output queues
-  accept.
+- The walker's lag depends on the order of a full bucket's list (Lateness
+  of a timer, above). The 16 us bound holds when at most one step in two
+  waits for its bank, which a list that holds every bank meets at six banks
+  (in the bench's worst catch-up: 10 us in id order, 11 to 12 us random,
+  12 us in pairs of one bank). A list grouped by bank reads 20 us against
+  the bound for any order, 21 us (28 us at eight banks), so the part drops
+  no tick in any order while the output queues accept.
 
 Ports, clocks and budgets are those of the eight-bank block: the same port
 names, widths and directions, ``core_clk`` at 1.12 ns, ``fab_clk`` at 2.5 ns,
@@ -786,14 +789,16 @@ differs at the chip:
   on the die (the first row and column at x = 8.6, y = 13.0 um), VDD and
   VSS in a checkerboard, each on the nearest M9 strap of its rail at three
   points 6 um apart (``signoff/kinghorn_rte_b6.toml``). The M9 straps are
-  1.6 um wide at a 21.6 um pitch. The static drop is 2.06% with the SRAM
-  estimates (S25).
+  1.6 um wide at a 21.6 um pitch. The static drop is 1.88% with the SRAM
+  estimates over the workload run (S29; 2.06% in S25, over the run before
+  the catch-up cases).
 - Clock. The mean arrival of ``core_clk`` at the port registers, which the
   port budgets and hold margin count from, is 311.6, 219.2 and 168.0 ps at
   SS, TT and FF, and 85.9, 60.0 and 46.1 ps for ``fab_clk`` (S25). The slow
   view's ``minimum_period`` of ``core_clk`` is 1072.6 ps.
-- Power. 45.3 mW on the workload with the SRAM estimates (14 macros, 39.8
-  mW of it). The idle standard-cell power is 11.96% of full load at
+- Power. 40.97 mW on the workload with the SRAM estimates (S29; 45.3 mW in
+  S26, 39.8 mW of it in the 14 macros, over the run before the catch-up
+  cases, which add waits). The idle standard-cell power is 11.96% of full load at
   typical (13.64% at SS, reported only).
 - Spares. 34 clusters of 19 cells and two ties, with a clock gate that is
   off and a tap of the core reset in each; they add nothing at the ports.

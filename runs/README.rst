@@ -563,10 +563,33 @@ Sign-off runs
        the walker's worst catch-up: SIGNOFF PASS, 28 checks; catch-up lag
        11 us, one-bank lag 20 us; 41.5 mW and IR 1.90% over the longer run
      - ``six_bank_part.rst``
+   * - S28
+     - B4, with the bench of commit 9244fa3
+     - the whole run with ``--record`` after the bench gained the id-order
+       catch-up: SIGNOFF FAIL; the bench wrote a timer-slot trace from inside
+       the engine, which the design check refuses and which does not build on
+       the netlists (mutants, gatesim, power, ir); its rows were not kept
+     - ``release_1.4.rst``
+   * - S29
+     - B4, with the bench of commit e0741ab (the trace moved to
+       ``tests/walker_lag/``)
+     - the whole run with ``--record``: SIGNOFF PASS, 28 checks; setup
+       +55.4 ps, hold +7.4 ps; catch-up lag 11 us random, 10 us id order,
+       20 us grouped; 40.97 mW and IR 1.88% over the longer run
+     - ``release_1.4.rst``
+
+   * - S30
+     - r25, E3, G1-H, release 1.3's ECO layout and B4, clean clone of
+       commit 369e624
+     - ``make signoff`` as one command for all five levels (167 min 33 s):
+       SIGNOFF PASS on each, ``record`` within S13, S14, S17, S20 and S29,
+       own checks, walker runs and hand-off views passing; the five final
+       DEFs equal r25's, E3's, G1-H's, S20's and B4's byte for byte
+     - ``release_1.4.rst``
 
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
-S14 (rows ``kinghorn_rte_eco1``), of S17 (rows ``kinghorn_rte_1ghz``) and of
-S20 (rows ``kinghorn_rte_1ghz_eco2``) and of S27 (rows ``kinghorn_rte_b6``), written by each configuration's run
+S14 (rows ``kinghorn_rte_eco1``), of S17 (rows ``kinghorn_rte_1ghz``), of
+S20 (rows ``kinghorn_rte_1ghz_eco2``) and of S29 (rows ``kinghorn_rte_b6``), written by each configuration's run
 with ``--record``; later sign-off runs of each level are held within 2% of
 them.
 

@@ -3,8 +3,9 @@ The six-bank part
 
 Level ``kinghorn_rte_b6``: release 1.1's function at ``NUM_BANKS`` = 6
 (1,536 connections) as a part of its own, on its own outline. Layout runs
-B1 to B4, sign-off runs S23 to S26. The plan is in ``doc/plan.rst`` (The
-six-bank part). The part is not yet released.
+B1 to B4, sign-off runs S23 to S27. The plan is in ``doc/plan.rst`` (The
+six-bank part). The part is released in release 1.4 (``release_1.4.rst``,
+with the sign-off runs S28 to S31 that followed the bench's id-order case).
 
 First synthesis and outline
 ---------------------------
@@ -185,8 +186,9 @@ PASS, 28 checks, with ``bench_catch_up_lag_us=11`` and
 ``bench_one_bank_lag_us=20`` among its figures. Its power (41.5 mW) and
 drop (1.90%) read lower than S26's (45.3 mW, 2.06%) on the same layout,
 because sign-off averages them over the whole workload run, which the new
-cases lengthen from 92 to 225 us with waits; the records quote S26's. The
-rows of ``runs/signoff.csv`` are S27's.
+cases lengthen from 92 to 225 us with waits; the records quoted S26's. The
+rows of ``runs/signoff.csv`` were S27's until S29 (``release_1.4.rst``),
+whose figures the records quote since: 40.97 mW and 1.88%.
 
 The tree stage ended B1 to B4 with setup between +0.2 and +62.2 ps on the
 flow's estimates, and routing and the ECO took every run to at least +47.8
@@ -334,8 +336,9 @@ part. On commit 6375dcf, with the longer workload run, it passed in 26 min
 Not done, and noticed
 ---------------------
 
-- The outline's exact figure is not yet in the locked limits, which bound
-  the die to 30,000 to 32,700 um2; it joins them before release 1.4.
+- The outline's exact figure was not in the locked limits, which bounded
+  the die to 30,000 to 32,700 um2; since commit 1740bb6 they hold 31,732 to
+  31,733 um2, which S29 passes.
 - The viewer's map of the global router's congestion stays empty headless;
   the congestion picture is the viewer's placement estimate (RUDY), drawn
   after the run from B1's settings rebuilt in a scratch checkout, and the
@@ -345,9 +348,10 @@ Not done, and noticed
   6375dcf): every connection fails at its pop and files again from the
   start queue, which reads ``LAG_MAX`` 11 us in random order (16 us bound,
   plan 12.1 us) and 20 us grouped by bank (31 us, plan 20.8 us). S27 ran
-  with it. A second pop as the further step is not produced, and the 16 us
-  bound holds for buckets spread over the banks only: a list in bank order
-  read 17 us in a first draft of the case. The part's bench is otherwise
+  with it. A second pop as the further step is not produced. A list in id
+  order read 17 us in a first draft of the case; the id-order case of
+  release 1.4 reads 10 us, and the lag of each order, with its bound, is in
+  ``release_1.4.rst``. The part's bench is otherwise
   release 1.1's with its listed gaps; its own further gaps are in the
   README.
 - One mutant survives, as on release 1.0: mutant 28, a stuck clock-gate
