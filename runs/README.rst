@@ -586,6 +586,12 @@ Sign-off runs
        own checks, walker runs and hand-off views passing; the five final
        DEFs equal r25's, E3's, G1-H's, S20's and B4's byte for byte
      - ``release_1.4.rst``
+   * - S31
+     - the same clone
+     - ``signoff run --release`` on each level: SIGNOFF PASS, nothing open
+       (24 min 4 s, 24 min 12 s, 17 min 13 s, 21 min 22 s and
+       15 min 53 s)
+     - ``release_1.4.rst``
 
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
 S14 (rows ``kinghorn_rte_eco1``), of S17 (rows ``kinghorn_rte_1ghz``), of

@@ -333,12 +333,48 @@ figures of the table above. The hand-off views passed their check on every
 level (largest difference 0.80, 0.79, 0.85, 0.85 and 0.81 ps), and every
 planted fault of the own checks failed as it must.
 
+``signoff run --release`` (S31)
+-------------------------------
+
+In the same clone after ``make signoff``, each with its own ``--out``, one
+after the other (the first two with the second CI run below beside them).
+No item is pending at any level, so nothing is open::
+
+    signoff run signoff/kinghorn_rte.toml --release             24 min 4 s, exit 0
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS kinghorn_rte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/kinghorn_rte_eco1.toml --release        24 min 12 s, exit 0
+    PASS  frozen       10 of 10 items passed, 256 s
+    PASS  faults       2 of 2 items passed, 282 s
+    SIGNOFF PASS kinghorn_rte_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+    signoff run signoff/kinghorn_rte_1ghz.toml --release        17 min 13 s, exit 0
+    PASS  frozen       4 of 4 items passed, 222 s
+    SIGNOFF PASS kinghorn_rte_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/kinghorn_rte_1ghz_eco2.toml --release   21 min 22 s, exit 0
+    PASS  frozen       17 of 17 items passed, 221 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 288 s
+    SIGNOFF PASS kinghorn_rte_1ghz_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+    signoff run signoff/kinghorn_rte_b6.toml --release          15 min 53 s, exit 0
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS kinghorn_rte_b6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed on every level. The checks not applicable: the kit has no
+antenna rules, no rebuilt view or hardened macro is listed, release 1.0 and
+the part freeze nothing, and only the ECO levels list fault cases.
+
 CI
 --
 
 ``.ci/run`` on a clean clone of commit 369e624 with an empty HOME: ``make
 ci`` passed in 33 min 5 s (exit 0), with the release's ``make signoff``
-running beside it on the same machine. The part's CI now also runs ``make
+running beside it on the same machine, and again in 35 min 39 s (exit 0)
+with the first two release runs beside it. The part's CI now also runs ``make
 walker-lag``: the catch-up at eight banks (1.12 and 1.00 ns) and on the part,
 with the figures of the table above.
 

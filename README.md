@@ -12,7 +12,7 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 ![Routed layout](runs/kinghorn_rte.png)
 
-Four releases stand: 1.0, the block as first signed off; 1.1, the same
+Five releases stand: 1.0, the block as first signed off; 1.1, the same
 layout changed by one ECO so that a write clears `LAG_MAX` (`runs/eco1.rst`);
 1.2, release 1.1's function laid out anew for `core_clk` at 1.00 ns in the
 same outline and pins (`runs/speed_grade_1ghz.rst`); and 1.3, release 1.2's
@@ -23,9 +23,9 @@ to its 1.00 ns value (`runs/release_1.3.rst`):
 
 ![Release 1.3's change: the 33 rerouted nets between the two spare clusters and the TIME_INC flops](runs/kinghorn_rte_1ghz_eco2.png)
 
-A six-bank part, `kinghorn_rte_b6`, for a port that needs 1,536
-connections, is laid out on an outline of its own and signed off at its
-level; it is not yet released (`runs/six_bank_part.rst`):
+Release 1.4 adds the six-bank part, `kinghorn_rte_b6`, for a port that
+needs 1,536 connections: release 1.1's function at six banks, laid out on an
+outline of its own (`runs/six_bank_part.rst`, `runs/release_1.4.rst`):
 
 ![Routed layout of the six-bank part](runs/kinghorn_rte_b6.png)
 
@@ -141,18 +141,18 @@ are those that moved or are the change's own.
 | Power, SLVT, idle ratio | as 1.2 | 60.6 mW; SLVT 12.2%; idle 13.21% of full load at typical (16.23% at SS, reported only) | sign-off `power`; `make check-cells`, `power-ratio` |
 | Hand-off views | read as the chip reads them | largest difference 0.85 ps; every arc within 0.80 ps of release 1.2's | `make check-handoff`, `make compare-views` (with `DESIGN=kinghorn_rte_1ghz ECO=eco2`) |
 
-### Six-bank part `kinghorn_rte_b6` (not yet released)
+### Release 1.4 (six-bank part `kinghorn_rte_b6`)
 
 The six-bank part is release 1.1's function at `NUM_BANKS` = 6 (1,536
 connections) as a product of its own, on its own outline, built from a copy of
 the released RTL in which every module carries the prefix `kinghorn_rte_b6_`.
-Figures come from layout B4, built by commit b448415 (final DEF MD5
-`c04b071d...`), its sign-off runs S25 (layout checks), S26 (the whole run
-with `--record`) and S27 (the whole run with `--record` again, with the
-bench of commit 6375dcf, whose workload run adds the walker's worst
-catch-up), the part's bench and the own checks on that layout
-(`runs/six_bank_part.rst`). It is not released: release 1.4 follows once the
-frozen outline is in the locked limits.
+Figures come from layout B4, built by commit b448415 and rebuilt byte for
+byte from the release commit 369e624 (final DEF MD5 `c04b071d...`), its
+sign-off runs S25 (layout checks) and S29 (the whole run with `--record`,
+with the bench of commit e0741ab, whose workload run holds the walker's
+catch-up in random order, id order and grouped by bank), the release runs
+S30 and S31, the part's bench and the own checks on that layout
+(`runs/six_bank_part.rst`, `runs/release_1.4.rst`).
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -162,14 +162,15 @@ frozen outline is in the locked limits.
 | Scan shift | 100 MHz, 7 chains on `core_clk`, 1 on `fab_clk` | setup +125.1 ps (SS), hold +7.4 ps; chains of 643 (x7) and 107 flops, every chain shifted in simulation | sign-off `slack` (shift); `make scan-sim` |
 | Port budgets and edges | as the block's | as the block's; ACK west, send and retransmit east, the rest south | sign-off `sdc`, `clocks`; `make check-floorplan` |
 | Core skew | within 80 ps with the macro pins | 35.2 ps (SS), 29.9 ps (TT), 27.7 ps (FF); insertion 339.3 ps mean at SS against r25's 327.7 | `make check-clock` |
-| Outline | 1.5:1 at 52% from the first synthesis; die 30,000 to 32,700 um2 until the figure is locked | core 212.922 x 141.750 um, die 217.242 x 146.070 um = 31,732.5 um2; 52.4% at the floorplan (52.0% without spares) | sign-off `goals`; `make check-floorplan` |
+| Outline | 1.5:1 at 52% from the first synthesis; die 31,732 to 31,733 um2, the frozen outline (was 30,000 to 32,700 until S29) | core 212.922 x 141.750 um, die 217.242 x 146.070 um = 31,732.5 um2; 52.4% at the floorplan (52.0% without spares) | sign-off `goals`; `make check-floorplan` |
 | Size | about 18,000 cells after synthesis; ceiling 36,000 | 18,728 cells (18,714 as sign-off counts them), 4% over the estimate | synthesis, sign-off `size` |
-| Static IR drop | within 3% per rail | 2.06% with bump feeds and the SRAM estimates (S26; 1.90% in S27, whose longer workload run averages less power) | sign-off `ir` |
+| Static IR drop | within 3% per rail | 1.88% with bump feeds and the SRAM estimates (S29; 2.06% in S26, whose shorter workload run averaged more power) | sign-off `ir` |
 | SLVT share | at most 35% | 3.7% at the end (16.2% at placement) | `make check-cells` |
+| Power | reported | 40.97 mW on the workload with the SRAM estimates (S29; 45.3 mW in S26, over the workload run before the catch-up cases) | sign-off `power` |
 | Idle standard-cell power | at most 15% of full load at TT | 11.96% at TT (13.64% at SS, reported only) | `make power-ratio` |
 | Line rate, ACK to retransmit | 990 permille; within 11 cycles | 1000 permille on all 1,536 connections; 10 cycles | bench `test=workload`, sign-off `goals` |
-| `LAG_MAX` | within 16 us | 2 us in the workload, 5 us with all 1,536 timers in one bucket, 11 us in the worst catch-up (every connection popped and filed again from one bucket, plan 12.1 us); 20 us with that bucket grouped by bank, below the 32 us at which ticks drop | bench `test=workload` |
-| Verification | sign-off's bench, coverage and mutant bars | 12 runs pass; 99.7% of lines, 99.2% of branches; 29 of 30 mutants, 20 of 20 in control logic (S27) | sign-off `bench`, `coverage`, `mutants` |
+| `LAG_MAX` | within 16 us for a bucket whose steps wait for their bank at most one in two; 21 us for any order, below the 32 us at which ticks drop (`doc/interface.rst`) | 2 us in the workload, 5 us with all 1,536 timers in one bucket; in the worst catch-up (every connection popped and filed again from one bucket) 11 us in random order, 10 us in id order (bound 16 us each) and 20 us grouped by bank (bound 21 us); pairs of one bank 12 us in `test=catch_up` | bench `test=workload`, `test=catch_up`; `make walker-lag` |
+| Verification | sign-off's bench, coverage and mutant bars | 12 runs pass; 99.7% of lines, 99.2% of branches; 29 of 30 mutants, 20 of 20 in control logic (S29) | sign-off `bench`, `coverage`, `mutants` |
 | Chip with both parts | a chip holds the part beside the eight-bank block | elaborates; fails with the prefix left off; hand-off views name only the part | `make check-chip-top`, `check-part-names` |
 | Hand-off views | read as the chip reads them | largest difference 0.81 ps | `make check-handoff` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
@@ -216,15 +217,15 @@ rerouted). Its RTL and bench are release 1.1's patched copies with
 with sixteen spare cells rewired (`runs/release_1.3.rst`, `doc/flow.rst`,
 Metal-only ECOs).
 
-The six-bank part `kinghorn_rte_b6` gives **SIGNOFF PASS** (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record not applicable,
-record writing its rows) on layout B4 in its recording runs S26 and S27 (the
-latter with the bench's worst walker catch-up), with the die
-area within the locked 30,000 to 32,700 um2. Its RTL and bench are release
-1.1's with the part's bench patch, renamed with the prefix
+The six-bank part `kinghorn_rte_b6` (release 1.4) gives **SIGNOFF PASS**
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable, record writing its rows) on layout B4 in its recording run S29,
+with the bench's walker catch-up in random order, id order and grouped by
+bank, and the die area within the locked 31,732 to 31,733 um2. Its RTL and
+bench are release 1.1's with the part's bench patch, renamed with the prefix
 `kinghorn_rte_b6_` and set to six banks by make; it has its own outline,
 central-band floorplan, spares, clock model and margins (`doc/plan.rst`, The
-six-bank part; `runs/six_bank_part.rst`). It is not yet released.
+six-bank part; `runs/six_bank_part.rst`, `runs/release_1.4.rst`).
 
 Closed:
 
@@ -269,13 +270,22 @@ Closed:
   `TIME_INC` read after every reset, `test=time_base` and two planted
   faults; the floorplan check counting used spares, with a planted
   half-made spare; the library check passing at every level; the level in
-  CI (`runs/release_1.3.rst`, `doc/flow.rst`, Metal-only ECOs).
+  CI (`runs/release_1.3.rst`, `doc/flow.rst`, Metal-only ECOs);
 - the six-bank part: the prefixed copy and the chip top with both parts,
   the first synthesis and the outline frozen at 52%, the central band judged
   at placement, spares with clock gates and reset taps, SIGNOFF PASS with
   every own check and the hand-off views, the part in CI, and the gaps that
   it found in the new-block notes mended in the library
-  (`runs/six_bank_part.rst`, `doc/flow.rst`, Parts).
+  (`runs/six_bank_part.rst`, `doc/flow.rst`, Parts);
+- release 1.4, the six-bank part released: the frozen die area in the
+  locked limits; the walker's catch-up by list order (random, id order,
+  pairs of one bank, grouped by bank) measured at six banks and, outside the
+  locked bench, on release 1.1's engine at eight banks at 1.12 and 1.00 ns,
+  with a timer-slot trace of each run that shows which steps wait for their
+  bank; the lag of each order derived in `doc/plan.rst` (Lateness by list
+  order), the 16 us bound's condition and the bound for any order in
+  `doc/interface.rst`, and each case checked against its order's bound
+  (`make walker-lag`, `runs/release_1.4.rst`, review row M1).
 
 Open, and noticed:
 
@@ -401,25 +411,43 @@ Open, and noticed:
   42.6 ps on release 1.3's layout, run in the working tree, R24 in
   `doc/design_review.rst`); it is reported, not judged, and the release's
   `make signoff` ran the check without it.
-- Six-bank part: not released. The locked limits bound its die to 30,000
-  to 32,700 um2 and do not yet hold the frozen figure (31,732.5 um2);
-  release 1.4 follows once they do, with `make signoff` of five levels from
-  a clean checkout.
+- Releases 1.0 to 1.3 (eight banks): the specification's earlier claim
+  that the walker's lag stays within 16 us for a full bucket spread over the
+  banks is not met at 1.12 ns (releases 1.0 and 1.1): a list that holds
+  every bank with neighbours two by two in one bank reads 17 us in the
+  catch-up, one step in four waiting for its bank. At 1.00 ns (releases 1.2
+  and 1.3) it reads 15 us. The specification now states the condition (at
+  most one step in seven waiting) and the bound for any order, 28 us at
+  1.12 ns and 25 us at 1.00 ns, below the 32 us at which ticks drop
+  (`make walker-lag`, `runs/release_1.4.rst`). The eight-bank figures come
+  from an own run of release 1.1's engine outside the locked bench, not from
+  a signed-off bench; the random order reads 15 us against its 16 us bound
+  and grouped 27 us against 28 us, margins of 1 us. The waits are not
+  filled: that is a functional change for a later release.
 - Six-bank part: the bench's worst catch-up makes the further step a
-  filing from the start queue; a second pop is not produced. The 16 us bound
-  holds for buckets spread over the banks: a list in bank order read 17 us
-  in a first draft of the case, as the specification allows (up to about
-  28 us), and 20 us in the grouped case. Debug reads above the capacity are
-  checked on a quiet engine only, no record above the capacity falls in the
-  line-rate window, the bench fails ACK-to-retransmit above 10 cycles
-  (the goal is 11), and the part runs only at 1.12 ns. Release 1.1's
-  listed bench gaps hold for it too.
+  filing from the start queue; a second pop is not produced. A first draft
+  of the id-order case read 17 us; the case as run reads 10 us, and the
+  draft's set-up is not kept, so that figure is not explained. Debug reads
+  above the capacity are checked on a quiet engine only, no record above the
+  capacity falls in the line-rate window, the bench fails ACK-to-retransmit
+  above 10 cycles (the goal is 11), and the part runs only at 1.12 ns.
+  Release 1.1's listed bench gaps hold for it too.
+- Six-bank part: the signed-off bench takes its bank count as a parameter
+  (six by default) and no longer checks it against the engine's; only the
+  catch-up runs of `make walker-lag` do, through the bound trace module.
+- Every level: sign-off's `rtl` check (the RTL against the final netlist)
+  passes with the note that 96 of its 15,860 compare points (76 of 15,404
+  on the six-bank part), the write-data inputs of the last bank's state
+  RAM, rest on 20,000 random cycles, not on a proof (S30). The own proof of
+  the placed netlist against the RTL (`make lec`) ends with a checked
+  certificate; sign-off's `equiv` check carries no such note.
 - Six-bank part: one mutant survives (mutant 28, the completion queue's
   clock-gate enable, power only), as on release 1.0.
 - Six-bank part: sign-off's power and drop average the whole workload run.
-  The catch-up cases added to it after S26 lengthen it with waits, so S27
-  reads 41.5 mW and 1.90% where S26 read 45.3 mW and 2.06% on the same
-  layout; the README quotes S26's.
+  The catch-up cases added to it after S26 lengthen it with waits, so S29
+  reads 40.97 mW and 1.88% where S26 read 45.3 mW and 2.06% on the same
+  layout; the figures depend on the run's length, not on the layout, and the
+  README quotes S29's.
 - Six-bank part: setup at SS is +55.4 ps, on the ACK input across the west
   columns; the tree's mean insertion is 339.3 ps at SS, 12 ps over r25's,
   from a root on the south edge. The rule's margins measured on B4
@@ -501,6 +529,25 @@ also reports `fab_clk`'s mean arrival. The targets table of
 release 1.3 shows S20 and the own checks on the ECO layout. Signed off:
 everything in that table that names a sign-off check; the own checks stand
 beside it, and the open items above stay listed.
+
+### Release 1.4: commit 369e624
+
+Release 1.4 is commit 369e624, which adds the six-bank part
+`kinghorn_rte_b6` on layout B4 beside releases 1.0 to 1.3
+(`runs/six_bank_part.rst`, `runs/release_1.4.rst`). From a clean clone of
+that commit, `make signoff` as one command rebuilt all five levels, r25, E3,
+G1-H, release 1.3's ECO layout and B4, byte for byte, and gave SIGNOFF PASS
+on each (29, 31, 30, 31 and 29 checks, `record` within S13, S14, S17, S20
+and S29), with every own check, the walker's catch-up runs and
+each level's hand-off views passing, in 168 minutes (S30); `signoff run
+--release` then gave SIGNOFF PASS with nothing open on each level (S31).
+The part's bench holds the walker's catch-up in id order beside the random
+and grouped orders, each checked against its order's bound, and the
+specification states the walker's lateness by list order. Later commits
+change only documents and records. The targets table of release 1.4 shows
+S29 and the own checks on B4. Signed off: everything in that table that
+names a sign-off check; the own checks stand beside it, and the open items
+above stay listed.
 
 ## Building and testing
 
