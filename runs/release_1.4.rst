@@ -377,7 +377,8 @@ running beside it on the same machine, and again in 35 min 39 s (exit 0)
 with the first two release runs beside it. Alone on the machine, on commit
 94b613b, whose CI steps are those of the release commit (it adds records
 only), ``make ci`` passed in 24 min 45 s (exit 0), against 20 min 8 s for
-the part's CI before ``make walker-lag`` joined it. The part's CI now also runs ``make
+the part's CI before the catch-up cases and ``make walker-lag``
+joined it (``six_bank_part.rst``). The part's CI now also runs ``make
 walker-lag``: the catch-up at eight banks (1.12 and 1.00 ns) and on the part,
 with the figures of the table above.
 
