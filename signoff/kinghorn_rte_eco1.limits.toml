@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 37000                       # ceiling: twice the 18,432 cells of the frozen design after synthesis
 
 [limits]
-ir_drop_pct = 3                     # static drop per rail
+ir_drop_pct = 2.2                   # the block grid's share of the 3% static drop per rail
 
 [routing]
 top_layer = "M7"                    # signals on M1 to M7
