@@ -15,9 +15,14 @@ SYNTH_CMD = $(SYNTH_EXE) --run-record $(LOG_DIR)/synth.run.json $(SYNTH_SCRIPT)
 # give the released netlist again.
 ifdef ECO
 SYNTH_SCRIPT := $(TOOLS_DIR)/synth_like.tcl
+SYNTH_CMD = SYNTH_LIKE=$(SYNTH_CHOICES) $(SYNTH_EXE) --run-record $(LOG_DIR)/synth.run.json $(SYNTH_SCRIPT)
+
+# A change on another ECO level takes that level's choices.
+ifneq ($(START_ECO),)
+SYNTH_CHOICES := $(START_DIR)/released_synth/choices.txt
+else
 SYNTH_CHOICES_DIR := $(BUILD_DIR)/released_synth
 SYNTH_CHOICES := $(SYNTH_CHOICES_DIR)/choices.txt
-SYNTH_CMD = SYNTH_LIKE=$(SYNTH_CHOICES) $(SYNTH_EXE) --run-record $(LOG_DIR)/synth.run.json $(SYNTH_SCRIPT)
 
 $(SYNTH_CHOICES): $(START_DIR)/synth.v $(SYNTH_SCRIPT) $(TOOLS_DIR)/synth.tcl
 	@mkdir -p $(SYNTH_CHOICES_DIR)/reports $(LOG_DIR)
@@ -28,6 +33,7 @@ $(SYNTH_CHOICES): $(START_DIR)/synth.v $(SYNTH_SCRIPT) $(TOOLS_DIR)/synth.tcl
 	@cmp -s $(SYNTH_CHOICES_DIR)/synth.v $(START_DIR)/synth.v \
 	  || { echo "the released synthesis did not repeat $(START_DIR)/synth.v, so its choices do not describe it"; exit 1; }
 	@mv $@.new $@
+endif
 
 # SIZE OF THE CHANGE
 # The module that holds the change is synthesised alone from the released
