@@ -10,6 +10,7 @@ ifeq ($(wildcard $(BLOCK_DIR)/block.mk),)
 $(error no block '$(DESIGN)': $(BLOCK_DIR)/block.mk is missing)
 endif
 include $(BLOCK_DIR)/block.mk
+ECO_SHIPPED ?= $(ECO_LEVELS)
 
 # A block folder may hold another layout of a block (a speed grade): its
 # BLOCK_TOP names the top module, which is otherwise DESIGN.
@@ -26,7 +27,9 @@ BUILD_DIR := build/$(DESIGN)
 
 # ECO LEVELS
 # ECO on the command line names a functional change to the released layout,
-# one of the block's ECO_LEVELS. Its level builds in a folder of its own from
+# one of the block's ECO_LEVELS. CI and make signoff take the levels that
+# ship (ECO_SHIPPED); a level that only serves as another's start is built
+# as that level's start. Its level builds in a folder of its own from
 # a copy of the RTL and bench with the change's patch applied, and its layout
 # is a stage on the released routed database, which stays as it is.
 ifdef ECO
@@ -34,27 +37,43 @@ ifeq ($(filter $(ECO),$(ECO_LEVELS)),)
 $(error no ECO level '$(ECO)' of $(DESIGN): the block's ECO_LEVELS are '$(ECO_LEVELS)')
 endif
 LEVEL := $(DESIGN)_$(ECO)
+BASE_DIR := $(BUILD_DIR)
 START_DIR := $(BUILD_DIR)
 BUILD_DIR := build/$(LEVEL)
-ECO_SCRIPT := eco/$(LEVEL).tcl
+ECO_SCRIPT := $(or $($(ECO)_SCRIPT),eco/$(LEVEL).tcl)
+ECO_PATCH := $(or $($(ECO)_PATCH),eco/$(LEVEL).patch)
 ECO_SRC := $(BUILD_DIR)/src
 
 # A change on a speed grade applies the grade's patch first, and its start
 # is the grade's own layout, built from the grade's patched copy.
 ifdef SOURCE_PATCH
-ECO_PATCHES := $(SOURCE_PATCH) eco/$(LEVEL).patch
+ECO_PATCHES := $(SOURCE_PATCH) $(ECO_PATCH)
 START_RTL_LIST := $(START_DIR)/src/files.f
-START_MAKE_LIST :=
+START_MAKE_LIST := ECO=
 else
-ECO_PATCHES := eco/$(LEVEL).patch
+ECO_PATCHES := $(ECO_PATCH)
 START_RTL_LIST := $(RELEASED_LIST)
-START_MAKE_LIST := RTL_LIST=$(RELEASED_LIST) BENCH_LIST=$(RELEASED_BENCH_LIST)
+START_MAKE_LIST := ECO= RTL_LIST=$(RELEASED_LIST) BENCH_LIST=$(RELEASED_BENCH_LIST)
+endif
+
+# A change may stand on another ECO level of the block ($(ECO)_START): it
+# starts from that level's routed database, applies that level's patches
+# first, and is synthesised with that level's choices.
+START_ECO := $($(ECO)_START)
+ifneq ($(START_ECO),)
+ifeq ($(filter $(START_ECO),$(ECO_LEVELS)),)
+$(error the start '$(START_ECO)' of $(LEVEL) is not one of the ECO_LEVELS of $(DESIGN))
+endif
+START_DIR := build/$(DESIGN)_$(START_ECO)
+ECO_PATCHES := $(SOURCE_PATCH) $(or $($(START_ECO)_PATCH),eco/$(DESIGN)_$(START_ECO).patch) $(ECO_PATCH)
+START_RTL_LIST := $(START_DIR)/src/files.f
+START_MAKE_LIST := ECO=$(START_ECO)
 endif
 ECO_COPIED := $(RELEASED_LIST) $(shell sed -e 's://.*::' -e 's:\#.*::' $(RELEASED_LIST) 2>/dev/null) $(wildcard tb/*)
 RTL_LIST := $(ECO_SRC)/files.f
 BENCH_LIST := $(ECO_SRC)/bench.f
 BENCH_FILES = $(shell grep -E '^$(ECO_SRC)/tb/' $(BENCH_LIST))
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_CONFIG := $(or $($(ECO)_SIGNOFF),signoff/$(LEVEL).toml)
 
 # The level has only its final layout, so the own checks read that, and the
 # scan chains are those that the released flow stitched.
@@ -62,7 +81,7 @@ CHECK_STAGE := final
 FLOORPLAN_CHECK_STAGES := final
 SHARE_STAGES := final
 SCAN_STAGE := final
-SCAN_FLOW_LOG := $(START_DIR)/logs/global_place.log
+SCAN_FLOW_LOG := $(BASE_DIR)/logs/global_place.log
 XCHECK_NETLISTS := final
 XCHECK_FAULT_FILE := $(ECO_SRC)/$(XCHECK_FAULT_FILE)
 RESET_STAGE := final
@@ -241,14 +260,14 @@ else
 # must match before the change touches it.
 .PHONY: released
 released:
-	$(MAKE) final gds ECO= THREADS=$(THREADS) $(START_MAKE_LIST)
+	$(MAKE) final gds $(if $(START_ECO),synth) THREADS=$(THREADS) $(START_MAKE_LIST)
 	@if [ -n "$($(ECO)_START_MD5)" ]; then \
 	  echo "$($(ECO)_START_MD5)  $(START_DIR)/final.def" | md5sum --quiet -c - \
 	    || { echo "the start $(START_DIR)/final.def is not the released layout $($(ECO)_START_MD5)"; exit 1; }; \
 	  echo "start $(START_DIR)/final.def is the released layout"; fi
 
 # The released files are read again after that make has run.
-$(START_DIR)/synth.v $(START_DIR)/cells.tcl $(START_DIR)/final.def $(START_DIR)/final.spef: released
+$(START_DIR)/synth.v $(START_DIR)/cells.tcl $(START_DIR)/final.def $(START_DIR)/final.spef $(if $(START_ECO),$(SYNTH_CHOICES)): released
 	@:
 
 ifneq ($($(ECO)_STAGE),metal)
@@ -631,14 +650,16 @@ ci-early: $(BUILD_DIR)/global_place.odb
 # ECO levels: the library check, the patched bench (with its planted faults
 # where the level sets ECO_CI_FAULTS), the change on the released layout,
 # its equivalence with the patched RTL, the spare checks where the change
-# uses spares, and the early sign-off of its layout.
+# uses spares, the checks of its start level that it names
+# ($(ECO)_START_CHECKS), and the early sign-off of its layout.
 comma := ,
 # The function checks, the level's own runs and the layout with its proof
 # use separate folders, so they run side by side.
 ci-level: $(RTL_LIST)
-	$(MAKE) check-library $(if $(SOURCE_PATCH),check-patch-order) ECO=$(ECO)
+	$(MAKE) check-library $(if $(SOURCE_PATCH),$(if $(START_ECO),,check-patch-order)) ECO=$(ECO)
 	$(MAKE) -j3 --output-sync=target ci-level-function ci-level-runs ci-level-layout ECO=$(ECO)
 	$(if $(SPARE_FAULTS),$(MAKE) check-floorplan check-spares-detects $(if $(SCRIPT_FAULTS),check-eco-detects) ECO=$(ECO))
+	$(if $($(ECO)_START_CHECKS),$(MAKE) $($(ECO)_START_CHECKS) ECO=$(START_ECO))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/final.def
 
 .PHONY: ci-level-function ci-level-runs ci-level-layout
@@ -652,7 +673,7 @@ ci-level-layout:
 	$(MAKE) lec ECO=$(ECO)
 
 ci-eco:
-	@for level in $(ECO_LEVELS); do $(MAKE) -j1 ci-level ECO=$$level || exit 1; done
+	@for level in $(ECO_SHIPPED); do $(MAKE) -j1 ci-level ECO=$$level || exit 1; done
 
 # Speed grades: the library check, the lock, the flow through global
 # placement with its floorplan, scan and pin checks, the equivalence proof of
@@ -734,7 +755,7 @@ signoff-level:
 # grade with its own ECOs, then each part.
 .PHONY: signoff-eco-levels
 signoff-eco-levels:
-	@status=0; for level in $(ECO_LEVELS); do $(MAKE) signoff-level ECO=$$level || status=1; done; exit $$status
+	@status=0; for level in $(ECO_SHIPPED); do $(MAKE) signoff-level ECO=$$level || status=1; done; exit $$status
 
 signoff:
 	@status=0; $(MAKE) signoff-level || status=1; \

@@ -136,9 +136,19 @@ proc eco_move_loads {from to} {
 }
 
 # PLACEMENT OF NEW CELLS
-# Each new cell starts at the centre of the pins that it connects to and is
-# legalised with every other cell held in place. Fill is taken out for the
-# legaliser and put back where no new cell stands.
+# Each new cell starts at the centre of the pins that it connects to, or at
+# the cell that it is anchored to, and is legalised with every other cell
+# held in place. Fill is taken out for the legaliser and put back where no
+# new cell stands.
+array set ::eco_anchors {}
+
+# A gate that sits in front of one register's input goes beside it, so that
+# the register's input wire stays as short as it was.
+proc eco_anchor {cell_name inst_name} {
+  eco_find_inst $inst_name
+  set ::eco_anchors($cell_name) $inst_name
+}
+
 proc eco_pin_centre {inst} {
   set xs {}
   set ys {}
@@ -185,7 +195,11 @@ proc eco_place_cells {fill_masters} {
   # Cells placed in a chain take the centre of the cells placed before them.
   foreach name $::eco_cells {
     set inst [[block] findInst $name]
-    $inst setLocation {*}[eco_pin_centre $inst]
+    if {[info exists ::eco_anchors($name)]} {
+      $inst setLocation {*}[[[block] findInst $::eco_anchors($name)] getLocation]
+    } else {
+      $inst setLocation {*}[eco_pin_centre $inst]
+    }
     $inst setPlacementStatus PLACED
   }
   detailed_placement

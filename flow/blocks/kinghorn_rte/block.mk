@@ -79,7 +79,8 @@ HANDOFF_FAULT_OUTPUT := ack_ready
 # ECO LEVELS
 # Functional changes made on the released layout; each has its patch,
 # layout script and sign-off configuration under its level's name.
-ECO_LEVELS := eco1
+ECO_LEVELS := eco1 eco3
+ECO_SHIPPED := eco3
 
 # Where each change lies: the module that holds it, that module's files, and
 # the registers whose inputs it changes.
@@ -87,6 +88,17 @@ eco1_MODULE := rte_regs
 eco1_MODULE_FILES := rte_regs.sv rte_sync.sv rte_clock_gate.sv
 eco1_REGISTERS := lag_max_q
 eco1_MODULE_PERIOD := 1120                # ps, the core clock
+
+# eco3 (release 1.5) mends the crossing's answer under a core reset and caps
+# the filing floor, on release 1.1's routed database (eco1), whose DEF has
+# this MD5. Its RTL and bench patch and its script serve every level that
+# ships; its sign-off is the configuration of the level it replaces.
+eco3_START := eco1
+eco3_START_MD5 := 95a6c36cadf326a7e6237fe1f1e11459
+eco3_PATCH := eco/answer_floor.patch
+eco3_SCRIPT := eco/answer_floor.tcl
+eco3_SIGNOFF := signoff/kinghorn_rte_eco1.toml
+eco3_CI_FAULTS := 1
 
 # SPEED GRADES
 # New layouts of a release at another core clock, each a block folder of

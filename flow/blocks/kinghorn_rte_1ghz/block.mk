@@ -83,7 +83,8 @@ HANDOFF_FAULT_OUTPUT := ack_ready
 # eco2 (release 1.3) changes TIME_INC's reset value by rewiring spare cells
 # on this grade's released routed database (metal only, wires on M4 and
 # below). Its start must be that layout, whose DEF has this MD5.
-ECO_LEVELS := eco2
+ECO_LEVELS := eco2 eco3
+ECO_SHIPPED := eco3
 eco2_STAGE := metal
 eco2_TOP_LAYER := M4
 eco2_START_MD5 := 3fd3da33d22039d65fb26819ec9c4304
@@ -96,6 +97,18 @@ eco2_SPARE_FAULTS := tests/cases/eco2_spare_faults.tcl
 eco2_PICTURE_AREA := 60 10 145 95
 eco2_CI_FAULTS := 1
 eco2_SCRIPT_FAULTS := tests/cases/eco2_wrong_address.patch tests/cases/eco2_wrong_tap.patch
+
+# eco3 (release 1.5) is release 1.1's eco3 on this grade's release 1.3
+# layout (eco2), whose DEF has this MD5; eco2's spare cells stay in use.
+eco3_START := eco2
+eco3_START_MD5 := b4b285e0811dea5d827b1e496db47664
+eco3_PATCH := eco/answer_floor.patch
+eco3_SCRIPT := eco/answer_floor.tcl
+eco3_SIGNOFF := signoff/kinghorn_rte_1ghz_eco2.toml
+eco3_BENCH_RUNS := test=time_base
+eco3_SPARES_USED := 16
+eco3_CI_FAULTS := 1
+eco3_START_CHECKS := check-floorplan check-spares-detects check-eco-detects
 
 # STAGE MARGINS
 # Every stage that repairs, global route and the ECO included, against the

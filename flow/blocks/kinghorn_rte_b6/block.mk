@@ -8,7 +8,7 @@
 BLOCK_TOP := kinghorn_rte_b6
 RELEASED_LIST := rtl/files.f
 RELEASED_BENCH_LIST := tb/bench.f
-SOURCE_PATCH := eco/kinghorn_rte_eco1.patch parts/kinghorn_rte_b6_bench.patch
+SOURCE_PATCH := eco/kinghorn_rte_eco1.patch parts/kinghorn_rte_b6_bench.patch eco/answer_floor.patch
 SDC := constraints/kinghorn_rte.sdc
 SIGNOFF_CONFIG := signoff/kinghorn_rte_b6.toml
 MODEL_DIR := formal
