@@ -1,28 +1,28 @@
 {
   "top": "kinghorn_rte",
   "files": [
-    "build/kinghorn_rte_eco1/src/rtl/rte_reset_sync.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_sync.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_clock_gate.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_sram_256x128.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_sram_256x64.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_sram_256x32.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_sram_64x28.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_ack_in.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_send_in.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_rtx_out.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_cpl_out.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_regs.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_host.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_bank.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_intake.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_read.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_estimator.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_merge.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_writeback.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_start_queue.sv",
-    "build/kinghorn_rte_eco1/src/rtl/rte_wheel.sv",
-    "build/kinghorn_rte_eco1/src/rtl/kinghorn_rte.sv"
+    "build/kinghorn_rte_eco3/src/rtl/rte_reset_sync.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_sync.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_clock_gate.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_sram_256x128.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_sram_256x64.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_sram_256x32.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_sram_64x28.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_ack_in.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_send_in.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_rtx_out.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_cpl_out.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_regs.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_host.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_bank.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_intake.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_read.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_estimator.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_merge.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_writeback.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_start_queue.sv",
+    "build/kinghorn_rte_eco3/src/rtl/rte_wheel.sv",
+    "build/kinghorn_rte_eco3/src/rtl/kinghorn_rte.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,9 +56,9 @@
       "models/fakeram_256x64.v",
       "models/fakeram7_256x32.v",
       "models/fakeram7_64x28.v",
-      "build/kinghorn_rte_eco1/src/tb/rte_ref_model.sv",
-      "build/kinghorn_rte_eco1/src/tb/rte_ahb_master.sv",
-      "build/kinghorn_rte_eco1/src/tb/kinghorn_rte_tb.sv"
+      "build/kinghorn_rte_eco3/src/tb/rte_ref_model.sv",
+      "build/kinghorn_rte_eco3/src/tb/rte_ahb_master.sv",
+      "build/kinghorn_rte_eco3/src/tb/kinghorn_rte_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -80,7 +80,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/kinghorn_rte_eco1/src/tb/rte_ref_model.sv",
+  "model": "build/kinghorn_rte_eco3/src/tb/rte_ref_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -65,7 +65,7 @@ reason = "the fabric side holds address, direction and write data while its requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q", "u_regs.err_q"]
-reason = "the core holds read data and error while its acknowledge stands; the fabric side reads them only under its synchronised acknowledge"
+reason = "the core holds read data and error while its acknowledge stands, and the fabric side reads them only under its synchronised acknowledge; a core reset in the first two cycles of an access clears both while that acknowledge is still crossing, so the read can end OKAY with 0, which release 1.5 mends on the levels that ship"
 
 [[crossing]]
 scheme = "reset"

@@ -1,32 +1,33 @@
-# Release 1.3: TIME_INC resets to its 1.00 ns value on the speed grade, by a
-# metal-only change on the grade's released routed database. The RTL and bench
-# are the grade's patched copies with this level's patch applied after it.
+# Release 1.3's level: TIME_INC resets to its 1.00 ns value on the speed
+# grade, by a metal-only change on the grade's released routed database
+# (eco2), and on that the held answer and the floor limit of release 1.5
+# (eco3), which adds cells. The RTL and bench are the grade's patched copies
+# with both patches applied after it.
 include = "signoff/kinghorn_rte_1ghz_eco2.limits.toml"
-design = "eco/kinghorn_rte_1ghz_eco2.json"
+design = "eco/kinghorn_rte_1ghz_eco3.json"
 
 [files]
-synth = "build/kinghorn_rte_1ghz_eco2/synth.v"
-def = "build/kinghorn_rte_1ghz_eco2/final.def"
-gds = "build/kinghorn_rte_1ghz_eco2/final.gds"
+synth = "build/kinghorn_rte_1ghz_eco3/synth.v"
+def = "build/kinghorn_rte_1ghz_eco3/final.def"
+gds = "build/kinghorn_rte_1ghz_eco3/final.gds"
 
-# METAL ONLY
-# Spare cells are rewired in place: every cell stands where it stood, fill
-# included, and the wires and vias from V4 up are those of the released layout.
+# FROZEN LAYOUT
+# eco2 rewired spare cells in place; eco3 puts new cells into free sites.
+# No cell of the grade's layout moves, and the wires and vias from V5 up are
+# those of the released layout.
 [frozen]
 start = "build/kinghorn_rte_1ghz/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.3 is a metal-only change on the released 1.00 ns layout, whose new wires stay on M4 and below, so a re-spin of the 1.2 part needs only the masks from M1 to M4"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 is a metal-only change on the released 1.00 ns layout with wires on M4 and below, and release 1.5 adds cells in free sites with wires on M5 and below"
 
-# GOALS OF THE CHANGE
-# From the plan in runs/release_1.3.rst: twelve bits, each with one gate (one
-# with a NOR and an inverter), a buffer and two inverters for the reset, all
-# spare cells. The touched nets are the twelve old data nets, thirteen new
-# data nets, the reset tap, the buffered reset and its two inverted copies,
-# and the four tie nets of the two clusters.
+# GOALS OF THE CHANGES
+# eco2, from the plan in runs/release_1.3.rst: spare cells only, on 33 touched
+# nets. eco3, from its script (runs/release_1.5.rst): 104 new cells on 252
+# touched nets. Neither moves, removes or resizes a cell.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 104
 
 [[goal]]
 figure = "cells_removed"
@@ -42,16 +43,24 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 33
+max = 285
 
 # FAULTS
-# Faults planted in the change, each of which the bench must catch.
+# Faults planted in each change, each of which the bench must catch.
 [[fault]]
 patch = "tests/cases/eco2_bit_left.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/eco2_bit_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3_1ghz_answer_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3_1ghz_floor_unlimited.patch"
 fails = "bench"
 
 # MODES
@@ -101,7 +110,7 @@ reason = "the fabric side holds address, direction and write data while its requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q", "u_regs.err_q"]
-reason = "the core holds read data and error while its acknowledge stands; the fabric side reads them only under its synchronised acknowledge"
+reason = "the core loads read data and error only as it takes an access, with the acknowledge; a core reset neither clears them nor raises the acknowledge, which stays up until the fabric drops its request, so both hold until the fabric has read them under its synchronised acknowledge"
 
 [[crossing]]
 scheme = "reset"

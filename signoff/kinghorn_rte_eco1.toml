@@ -1,29 +1,32 @@
-# The first ECO of the block: the released layout changed for the LAG_MAX clear
-# (release 1.1). The RTL and bench are the patched copies that make writes.
+# Release 1.1's level: the released layout changed for the LAG_MAX clear
+# (eco1), and on that the held answer and the floor limit of release 1.5
+# (eco3). The RTL and bench are the patched copies that make writes.
 include = "signoff/kinghorn_rte_eco1.limits.toml"
-design = "eco/kinghorn_rte_eco1.json"
+design = "eco/kinghorn_rte_eco3.json"
 
 [files]
-synth = "build/kinghorn_rte_eco1/synth.v"
-def = "build/kinghorn_rte_eco1/final.def"
-gds = "build/kinghorn_rte_eco1/final.gds"
+synth = "build/kinghorn_rte_eco3/synth.v"
+def = "build/kinghorn_rte_eco3/final.def"
+gds = "build/kinghorn_rte_eco3/final.gds"
 
 # FROZEN LAYOUT
-# The change is made on the released routed database: new cells go into free
-# sites, and no released cell, pin or clock-tree part moves.
+# Both changes are made on routed databases: new cells go into free sites,
+# and no released cell, pin or clock-tree part moves.
 [frozen]
 start = "build/kinghorn_rte/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9"]
-reason = "release 1.1 is an ECO on the routed database of release 1.0, whose new wires stay on M1 to M5"
+reason = "releases 1.1 and 1.5 are ECOs on the routed database of release 1.0, whose new wires stay on M1 to M5"
 
-# GOALS OF THE CHANGE
-# Derived in runs/eco1.rst: the change's cone grows by 21 cells in a synthesis of
-# rte_regs alone (49 to 70 at high effort); the ECO adds cells only, moves and
-# removes none, and reroutes only the 27 nets whose pins it changes.
+# GOALS OF THE CHANGES
+# eco1, derived in runs/eco1.rst: the change's cone grows by 21 cells in a
+# synthesis of rte_regs alone, and it reroutes the 27 nets whose pins it
+# changes. eco3, from its script (runs/release_1.5.rst): 104 cells, two a bit
+# for the 33 answer bits, two for the acknowledge, 35 for the floor limit
+# and a reset buffer, on 252 touched nets. Neither moves or removes a cell.
 [[goal]]
 figure = "cells_added"
-max = 21
+max = 125
 
 [[goal]]
 figure = "cells_removed"
@@ -35,16 +38,24 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 27
+max = 279
 
 # FAULTS
-# Faults planted in the change, each of which the bench must catch.
+# Faults planted in each change, each of which the bench must catch.
 [[fault]]
 patch = "tests/cases/eco1_write_no_clear.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/eco1_read_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3_answer_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3_floor_unlimited.patch"
 fails = "bench"
 
 # MODES
@@ -94,7 +105,7 @@ reason = "the fabric side holds address, direction and write data while its requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_q", "u_regs.err_q"]
-reason = "the core holds read data and error while its acknowledge stands; the fabric side reads them only under its synchronised acknowledge"
+reason = "the core loads read data and error only as it takes an access, with the acknowledge; a core reset neither clears them nor raises the acknowledge, which stays up until the fabric drops its request, so both hold until the fabric has read them under its synchronised acknowledge"
 
 [[crossing]]
 scheme = "reset"
