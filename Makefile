@@ -272,12 +272,12 @@ $(START_DIR)/synth.v $(START_DIR)/cells.tcl $(START_DIR)/final.def $(START_DIR)/
 
 ifneq ($($(ECO)_STAGE),metal)
 $(STAMP_DIR)/final.sum: $(START_DIR)/final.def $(START_DIR)/final.spef $(ECO_SCRIPT) $(SDC) $(FLOW_SOURCES) $(FLOW_LIB)/eco.tcl \
-  $(STAGES)/functional_eco.tcl $(CELL_LISTS) FORCE
+  $(STAGES)/functional_eco.tcl $(CELL_LISTS) $(BLOCK_DIR)/block.mk FORCE
 	$(stamp)
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/final.sum
 	$(call logged,ECO_START_DB=$(START_DIR)/final.odb ECO_START_SPEF=$(START_DIR)/final.spef ECO_SCRIPT=$(ECO_SCRIPT) \
-	  $(PNR_CMD) $(STAGES)/functional_eco.tcl,final)
+	  ECO_TOP_LAYER=$($(ECO)_TOP_LAYER) $(PNR_CMD) $(STAGES)/functional_eco.tcl,final)
 	@grep -h -E "^(cells_added|nets_touched|fill_taken_out)" $(REPORT_DIR)/functional_eco.rpt
 else
 

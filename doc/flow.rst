@@ -630,10 +630,24 @@ for byte. Each change is an ECO level ``NAME_ECO`` with these files:
 
 ``make final ECO=ECO`` first brings the released layout up to date, then
 runs the ECO stage on a copy of its final database. The stage places each
-new cell at the centre of the pins that it connects to, legalises it with
-every released cell held, takes out only the fill under it, and removes the
-wires of the nets whose pins changed before the router's incremental run,
-so that no other net is routed again. The level's synthesis builds its
+new cell at the centre of the pins that it connects to, or beside the
+register that ``eco_anchor`` names for it, legalises it with every released
+cell held, takes out only the fill under it, and removes the wires of the
+nets whose pins changed before the router's incremental run, so that no
+other net is routed again. A level's top layer (``ECO_TOP_LAYER``) is set
+before that run starts; set after the change, it let rerouted nets reach M6
+and M7.
+
+A change may stand on another ECO level (``ECO_START``, with ``ECO_PATCH``,
+``ECO_SCRIPT`` and ``ECO_SIGNOFF`` naming shared files and the sign-off
+configuration of the level that it replaces): it starts from that level's
+routed database, checked by MD5 (``ECO_START_MD5``), applies that level's
+patches before its own, and is synthesised with that level's operator
+choices. ``ECO_SHIPPED`` names the levels that CI and ``make signoff`` run;
+a level that only serves as a start is built as one. Release 1.5's change
+(``eco3``, ``eco/answer_floor.*``) stands so on release 1.1's ECO and on
+release 1.3's; ``ECO_START_CHECKS`` keeps the start's own detection checks
+in CI. The level's synthesis builds its
 operators as the released synthesis did (``tools/``), because sign-off's
 ``equiv`` compares the ECO netlist with it and found no verdict against a
 synthesis built otherwise. ``make signoff`` runs every level, and

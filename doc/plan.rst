@@ -326,14 +326,26 @@ Three rules keep the wheel cheap and safe:
   would be early after a hold: the walker then runs through empty buckets at
   two timer slots each, and a connection that sent during the hold would time
   out, and back off, within microseconds.
-- No connection is filed more than the floor ``F = max(min(RTO_MIN, RTO_MAX),
-  1)`` ahead of ``B``. Every deadline that a later event sets lies at least
-  ``F`` ahead, so a connection never sits in a bucket beyond its deadline,
-  even when its RTO falls after filing (an RTO of 1,000 us filed, then
-  20 us after a few ACKs). Longer deadlines are reached by filing again.
+- No connection is filed more than ``G = min(F, 8160)`` ahead of ``B``, with
+  the floor ``F = max(min(RTO_MIN, RTO_MAX), 1)``. Every deadline that a later
+  event sets lies at least ``F`` ahead, so a connection never sits in a bucket
+  beyond its deadline, even when its RTO falls after filing (an RTO of
+  1,000 us filed, then 20 us after a few ACKs). Longer deadlines are reached
+  by filing again.
 - Every RTO, backoff included, is at most ``RTO_MAX`` (8,191 us), so a
-  deadline is always less than half the 14-bit wheel ahead of ``W`` and the
-  signed compare decides whether it has passed.
+  deadline is always less than half the 14-bit wheel ahead of ``W``. The
+  signed compare decides whether it has passed, which needs every deadline
+  that has passed to lie less than half the wheel behind ``W`` when it is
+  popped. A timer that a write lowering ``F`` leaves in its bucket is popped
+  at most ``G`` after its filing, when ``W`` is at most 32 us past ``B``, and
+  its deadline lies at least 1 us after its filing, so it lies at most
+  ``G + 31`` us behind ``W``: within the 8,192 us half wheel for ``G`` up to
+  8,161 us, hence the limit of 8,160. Releases 1.0 to 1.4 file up to ``F``
+  ahead, and a fall of ``F`` from 8,191 us to 20 with a lag of about 21 us or
+  more at the walk (to 1: about 2 us) leaves the deadline more than half the
+  wheel behind; it then reads as ahead, is filed again and fires about
+  8,191 us late. A filing distance above 8,160 us costs one more pop of a
+  connection whose RTO is that long, well inside the budget below.
 
 An ACK only moves the deadline, and the walk files again any connection whose
 deadline has moved. A timer therefore fires at bucket resolution, at most one

@@ -64,11 +64,26 @@ proc register_qn {base} {
   return [eco_register_output [register_name $base] QN]
 }
 
-# The QN nets of bits from..to of a register, highest first.
+# The clamp reads registers across the block. Each is tapped by a buffer
+# beside it, so that its own output net only gains a short stub: a long new
+# branch on a QN pin slowed the paths that the register already fed.
+array set taps {}
+proc register_tap {base} {
+  if {![info exists ::taps($base)]} {
+    set index [array size ::taps]
+    set net [eco_net eco3_tap_$index]
+    eco_cell eco3_tap_${index}_g BUFx2_ASAP7_75t_R [list A [register_qn $base] Y $net]
+    eco_anchor eco3_tap_${index}_g [register_name $base]
+    set ::taps($base) $net
+  }
+  return $::taps($base)
+}
+
+# The tapped QN nets of bits from..to of a register, highest first.
 proc register_qns {base from to} {
   set nets {}
   for {set bit $from} {$bit >= $to} {incr bit -1} {
-    lappend nets [register_qn "$base\[$bit\]"]
+    lappend nets [register_tap "$base\[$bit\]"]
   }
   return $nets
 }
@@ -177,10 +192,10 @@ proc addr_qn {bit} {
   return [lindex $::addr [expr {11 - $bit}]]
 }
 set low_upper [eco3_gate eco3_floor_addr_upper AND5x1_ASAP7_75t_R [list [addr_qn 11] [addr_qn 10] [addr_qn 9] [addr_qn 8] [addr_qn 7]]]
-set low_lower [eco3_gate eco3_floor_addr_lower AND5x1_ASAP7_75t_R [list [addr_qn 6] [addr_qn 5] [addr_qn 1] [addr_qn 0] [register_qn u_regs.ack_q]]]
-set taken [eco3_gate eco3_floor_taken NOR2x1_ASAP7_75t_R [list [addr_qn 4] [register_qn u_regs.u_req_sync.sync_q]]]
-set ready [eco3_gate eco3_floor_ready NOR2x1_ASAP7_75t_R [list [register_qn u_host.write_q] [register_qn ready_core]]]
-set write [eco3_gate eco3_floor_write AND5x1_ASAP7_75t_R [list $low_upper $low_lower $taken $ready $reset_n]]
+set low_lower [eco3_gate eco3_floor_addr_lower AND5x1_ASAP7_75t_R [list [addr_qn 6] [addr_qn 5] [addr_qn 1] [addr_qn 0] [register_tap u_regs.ack_q]]]
+set taken [eco3_gate eco3_floor_taken NOR2x1_ASAP7_75t_R [list [addr_qn 4] [register_tap u_regs.u_req_sync.sync_q]]]
+set ready [eco3_gate eco3_floor_ready NOR2x1_ASAP7_75t_R [list [register_tap u_host.write_q] [register_tap ready_core]]]
+set write [eco3_gate eco3_floor_write AND5x2_ASAP7_75t_R [list $low_upper $low_lower $taken $ready $reset_n]]
 set addr_2 [eco3_gate eco3_floor_addr_2 INVx1_ASAP7_75t_R [list [addr_qn 2]]]
 set addr_3 [eco3_gate eco3_floor_addr_3 INVx1_ASAP7_75t_R [list [addr_qn 3]]]
 
@@ -189,7 +204,7 @@ set max [register_qns u_regs.rto_max_q 12 0]
 set max_upper [eco3_gate eco3_floor_max_upper OR4x1_ASAP7_75t_R [lrange $max 0 3]]
 set max_lower [eco3_gate eco3_floor_max_lower OR4x1_ASAP7_75t_R [lrange $max 4 7]]
 set max_zero [eco3_gate eco3_floor_max_zero AND5x1_ASAP7_75t_R [lrange $max 8 12]]
-set max_high [eco3_gate eco3_floor_max_high NOR3x1_ASAP7_75t_R [list $max_upper $max_lower $max_zero]]
+set max_high [eco3_gate eco3_floor_max_high NOR3x2_ASAP7_75t_R [list $max_upper $max_lower $max_zero]]
 
 # rto_min_q > 8160: bit 13, or bits 12:5 all 1 and bits 4:0 not all 0.
 set min [register_qns u_regs.rto_min_q 13 0]
@@ -197,7 +212,7 @@ set min_upper [eco3_gate eco3_floor_min_upper OR4x1_ASAP7_75t_R [lrange $min 1 4
 set min_lower [eco3_gate eco3_floor_min_lower OR4x1_ASAP7_75t_R [lrange $min 5 8]]
 set min_zero [eco3_gate eco3_floor_min_zero AND5x1_ASAP7_75t_R [lrange $min 9 13]]
 set min_below [eco3_gate eco3_floor_min_below OR3x1_ASAP7_75t_R [list $min_upper $min_lower $min_zero]]
-set min_high [eco3_gate eco3_floor_min_high NAND2xp5_ASAP7_75t_R [list [lindex $min 0] $min_below]]
+set min_high [eco3_gate eco3_floor_min_high NAND2x2_ASAP7_75t_R [list [lindex $min 0] $min_below]]
 
 # wdata > 8160: a bit of 31:13, or bits 12:5 all 1 and bits 4:0 not all 0.
 set wdata [register_qns u_host.wdata_q 31 0]
@@ -210,13 +225,19 @@ set wdata_upper [eco3_gate eco3_floor_wdata_upper OR4x1_ASAP7_75t_R [lrange $wda
 set wdata_lower [eco3_gate eco3_floor_wdata_lower OR4x1_ASAP7_75t_R [lrange $wdata 23 26]]
 set wdata_zero [eco3_gate eco3_floor_wdata_zero AND5x1_ASAP7_75t_R [lrange $wdata 27 31]]
 set wdata_below [eco3_gate eco3_floor_wdata_below OR3x1_ASAP7_75t_R [list $wdata_upper $wdata_lower $wdata_zero]]
-set wdata_high [eco3_gate eco3_floor_wdata_high NAND2xp5_ASAP7_75t_R [list $top_zero $wdata_below]]
+set wdata_high [eco3_gate eco3_floor_wdata_high NAND2x2_ASAP7_75t_R [list $top_zero $wdata_below]]
 
 # RTO_MIN is 0x014 and RTO_MAX 0x018: bits 4 and 2, or 4 and 3.
 set write_min [eco3_gate eco3_floor_write_min AND4x1_ASAP7_75t_R [list $write $addr_2 [addr_qn 3] $max_high]]
 set write_max [eco3_gate eco3_floor_write_max AND4x1_ASAP7_75t_R [list $write $addr_3 [addr_qn 2] $min_high]]
 set write_high [eco3_gate eco3_floor_write_high OR2x2_ASAP7_75t_R [list $write_min $write_max]]
-set keep [eco3_gate eco3_floor_keep NAND2xp5_ASAP7_75t_R [list $write_high $wdata_high]]
+set keep [eco3_gate eco3_floor_keep NAND2x2_ASAP7_75t_R [list $write_high $wdata_high]]
+
+# The last gates of the clamp sit beside the floor register, and the gates
+# that drive the long wires to them are of double strength.
+foreach name {eco3_floor_write_min_g eco3_floor_write_max_g eco3_floor_write_high_g eco3_floor_keep_g} {
+  eco_anchor $name [register_name "u_regs.rto_floor_q\[2\]"]
+}
 for {set bit 0} {$bit < 5} {incr bit} {
   set d [register_d "u_regs.rto_floor_q\[$bit\]"]
   set released [$d getNet]

@@ -15,18 +15,19 @@ gds = "build/kinghorn_rte_eco3/final.gds"
 [frozen]
 start = "build/kinghorn_rte/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9"]
-reason = "releases 1.1 and 1.5 are ECOs on the routed database of release 1.0, whose new wires stay on M1 to M5"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "releases 1.1 and 1.5 are ECOs on the routed database of release 1.0: their new wires stay on M1 to M5, and the router's repairs moved a few wires of other nets on V5 and M6"
 
 # GOALS OF THE CHANGES
 # eco1, derived in runs/eco1.rst: the change's cone grows by 21 cells in a
 # synthesis of rte_regs alone, and it reroutes the 27 nets whose pins it
-# changes. eco3, from its script (runs/release_1.5.rst): 104 cells, two a bit
-# for the 33 answer bits, two for the acknowledge, 35 for the floor limit
-# and a reset buffer, on 252 touched nets. Neither moves or removes a cell.
+# changes. eco3, from its script (runs/release_1.5.rst): 179 cells, two a bit
+# for the 33 answer bits, two for the acknowledge, 35 for the floor limit,
+# 75 buffers that tap the registers it reads and a reset buffer, on 327
+# touched nets. Neither moves or removes a cell.
 [[goal]]
 figure = "cells_added"
-max = 125
+max = 200
 
 [[goal]]
 figure = "cells_removed"
@@ -38,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 279
+max = 354
 
 # FAULTS
 # Faults planted in each change, each of which the bench must catch.

@@ -13,6 +13,13 @@ read_spef $::env(ECO_START_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# A level that names its top layer (ECO_TOP_LAYER) sets it before the
+# incremental global route starts, which keeps the range it starts with: set
+# only after the change, the limit let rerouted nets reach M6 and M7.
+if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+  set eco(signal_max) $::env(ECO_TOP_LAYER)
+  set_routing_layers -signal $layers(signal_min)-$eco(signal_max) -clock $layers(clock_min)-$layers(signal_max)
+}
 global_route -start_incremental
 
 # CHANGE
