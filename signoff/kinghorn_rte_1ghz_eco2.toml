@@ -24,7 +24,9 @@ reason = "release 1.3 is a metal-only change on the released 1.00 ns layout with
 # GOALS OF THE CHANGES
 # eco2, from the plan in runs/release_1.3.rst: spare cells only, on 33 touched
 # nets. eco3, from its script (runs/release_1.5.rst): 179 new cells on 327
-# touched nets. Neither moves, removes or resizes a cell.
+# touched nets; the router's repairs may move up to 32 more nets, twice the
+# most seen (15 here, 12 at 1.12 ns). Neither moves, removes or resizes a
+# cell.
 [[goal]]
 figure = "cells_added"
 max = 179
@@ -43,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 360
+max = 392
 
 # FAULTS
 # Faults planted in each change, each of which the bench must catch.

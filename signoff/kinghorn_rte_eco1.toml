@@ -24,7 +24,9 @@ reason = "releases 1.1 and 1.5 are ECOs on the routed database of release 1.0: t
 # changes. eco3, from its script (runs/release_1.5.rst): 179 cells, two a bit
 # for the 33 answer bits, two for the acknowledge, 35 for the floor limit,
 # 75 buffers that tap the registers it reads and a reset buffer, on 327
-# touched nets. Neither moves or removes a cell.
+# touched nets; the router's repairs may move up to 32 more nets, twice the
+# most seen (12 here, 15 on the 1.00 ns layout). Neither moves or removes a
+# cell.
 [[goal]]
 figure = "cells_added"
 max = 200
@@ -39,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 354
+max = 386
 
 # FAULTS
 # Faults planted in each change, each of which the bench must catch.
