@@ -363,12 +363,16 @@ runs/$(DESIGN).png: $(BUILD_DIR)/final.odb $(STAGES)/picture.tcl
 	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/final.def) IMAGE=$(abspath $@) PICTURE_WIDTH=720 PICTURE_WIRES=1 $(VIEW_CMD) $(STAGES)/picture.tcl,picture_runs)
 
 # An ECO level's picture shows the part of the block that its change
-# rewired ($(ECO)_PICTURE_AREA, in um), with a metal-only change's nets
-# highlighted.
+# rewired ($(ECO)_PICTURE_AREA, in um), with the change's nets highlighted.
 ifdef ECO
-runs/$(LEVEL).png: $(BUILD_DIR)/final.odb $(STAGES)/picture.tcl
+PICTURE_NETS_FILE := $(BUILD_DIR)/$(if $(filter metal,$($(ECO)_STAGE)),metal_eco,functional_eco).nets
+
+$(BUILD_DIR)/functional_eco.nets: $(BUILD_DIR)/final.odb
+	@sed -n 's/^net //p' $(REPORT_DIR)/functional_eco.rpt > $@
+
+runs/$(LEVEL).png: $(BUILD_DIR)/final.odb $(STAGES)/picture.tcl $(PICTURE_NETS_FILE)
 	$(call logged,STAGE_DEF=$(abspath $(BUILD_DIR)/final.def) IMAGE=$(abspath $@) PICTURE_WIDTH=900 \
-	  PICTURE_AREA="$($(ECO)_PICTURE_AREA)" $(if $(filter metal,$($(ECO)_STAGE)),PICTURE_NETS=$(abspath $(BUILD_DIR)/metal_eco.nets)) \
+	  PICTURE_AREA="$($(ECO)_PICTURE_AREA)" PICTURE_NETS=$(abspath $(PICTURE_NETS_FILE)) \
 	  $(VIEW_CMD) $(STAGES)/picture.tcl,picture_runs)
 endif
 

@@ -98,6 +98,7 @@ eco3_START_MD5 := 95a6c36cadf326a7e6237fe1f1e11459
 eco3_PATCH := eco/answer_floor.patch
 eco3_SCRIPT := eco/answer_floor.tcl
 eco3_TOP_LAYER := M5
+eco3_PICTURE_AREA := 88 0 132 44
 eco3_SIGNOFF := signoff/kinghorn_rte_eco1.toml
 eco3_CI_FAULTS := 1
 

@@ -105,6 +105,7 @@ eco3_START_MD5 := b4b285e0811dea5d827b1e496db47664
 eco3_PATCH := eco/answer_floor.patch
 eco3_SCRIPT := eco/answer_floor.tcl
 eco3_TOP_LAYER := M5
+eco3_PICTURE_AREA := 66 18 132 102
 eco3_SIGNOFF := signoff/kinghorn_rte_1ghz_eco2.toml
 eco3_BENCH_RUNS := test=time_base
 eco3_SPARES_USED := 16
