@@ -468,3 +468,53 @@ Walker lateness by list order
        read 17 us at eight banks and 1.12 ns, so the old wording was not met
        by releases 1.0 and 1.1. The 17 us id-order reading of the part was
        not reproduced (10 us)
+
+Faults found after release 1.4
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - A core-domain read that the core takes on the first or second edge
+       after ``core_rst_n`` falls must end OKAY with the value from before
+       the reset, or ERROR. The core reset cleared the held answer
+       (``rdata_q``, ``err_q``) and the acknowledge one or two cycles after
+       the take, before the fabric read them under its synchronised
+       acknowledge: the read ended OKAY with 0, and a cut read of an
+       unmapped address OKAY.
+     - The answer has no reset and loads only when an access is taken
+       outside the reset; the reset lets the acknowledge fall with the
+       request but never raises it, so the core neither clears nor takes
+       again an access whose answer is still crossing (release 1.5).
+     - ``test=core_reset``: reads of ``INIT_SRTT`` and ``SEND_APPLIED`` and
+       of unmapped addresses cut by resets 3 to 11 ns after the address
+       phase, low over 8 edges or over one; each ends ERROR or OKAY with the
+       old value, and both outcomes must occur. The planted fault that
+       restores the reset fails it at every shipping level (sign-off
+       ``faults``). The acknowledge's part is not told apart by any run:
+       without it a read retaken after a short reset ends ERROR, which the
+       rule allows; it guards the crossing against a retake while the
+       fabric is still reading, which simulation cannot show.
+   * - F2
+     - high
+     - A timer that a write lowering ``F`` leaves in its coarse bucket must
+       fire at that bucket's cascade. Filed up to ``F`` (8,191 us) ahead, its
+       deadline could lie more than half the wheel behind ``W`` at the
+       cascade, read as ahead, and the timer fired 8,191 us late.
+     - No connection is filed more than ``min(F, 8160)`` ahead of ``B``: the
+       stored floor stops at 8,160 us (release 1.5, ``doc/plan.rst``).
+     - ``test=wheel``: ``RTO_MIN = RTO_MAX`` = 8,191, a timer filed at the
+       first microsecond of a coarse bucket, ``RTO_MAX`` lowered to 20 with
+       the walker held until ``LAG_MAX`` reads 32, and to 0 with a 16 us
+       hold; each must time out within 35 us of its cascade. The planted
+       fault without the limit fails it at every shipping level. The
+       corner with no margin (filing at ``W[7:0]`` = 32, a floor of 1 and a
+       lag of 32, 8,191 us behind) is not run.

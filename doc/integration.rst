@@ -320,7 +320,8 @@ more flops of its clock:
      - the third rising edge after the fall
      - the fourth rising edge after the rise
 
-The clock of a domain must therefore run through both edges of its reset.
+Each reset pin must stay low over at least one rising edge of its clock, and
+the clock of a domain must run through both edges of its reset.
 What the first two edges after a fall still do is stated in the "Resets"
 section of the interface specification: the core can still take an AHB
 access waiting on the crossing, and the slave a transfer that the fabric
@@ -350,9 +351,10 @@ A core reset alone (for example a port reset) clears all connections and
 returns the configuration and the counters to their reset values. Software must
 wait for ``STATUS`` bit 0 again, rewrite the configuration and reopen the
 connections. A fabric reset alone leaves the core, its configuration and its
-counters running. The fabric starts no transfer before the fourth
-``fab_clk`` edge after ``fab_rst_n`` rises, and the first transfer after it
-may be held with wait states until the crossing is idle.
+counters running. The first address phase may be sampled on the fifth rising
+``fab_clk`` edge after ``fab_rst_n`` rises, not earlier, and the first
+core-domain transfer after it may be held with wait states until the crossing
+is idle. ``fab_clk`` may stop while no transfer is under way; the core runs on.
 
 Registers
 ---------
@@ -387,9 +389,10 @@ specification:
        because a tick that would take it further is dropped, so ``LAG_MAX``
        reads at most 32. With the output queues accepting and the 20 us
        minimum RTO, it stays within 16 us while no more than one timer step
-       in seven (2,048 connections; one in two at 1,536) waits for its bank,
-       which a bucket filled in random or in id order meets, and within
-       28 us (21 us) for any order (see Lateness of a timer below).
+       in seven (2,048 connections; one in four at 1,792, one in two at 1,536)
+       waits for its bank, which a bucket filled in random or in id order
+       meets, and within 28 us (25 us, 21 us) for any order (see Lateness of
+       a timer below).
    * - ``WALKER`` (0x128) and ``NOW`` (0x124)
      - The wheel time ``W`` follows ``NOW`` one step a tick and cannot be
        read. Every dropped tick leaves it a step further behind ``NOW``. After
@@ -397,13 +400,16 @@ specification:
        ``WALKER`` can therefore trail ``NOW`` by more than 32 us, and
        ``NOW - WALKER`` is no measure of the lag. ``LAG_MAX`` is.
    * - ``RTO_MIN`` (0x014) and ``RTO_MAX`` (0x018)
-     - The filing floor is ``F = max(min(RTO_MIN, RTO_MAX), 1)``. The coarse
-       wheel serves only a floor of 256 us or more, that is with both
-       registers set to 256 or more. At the reset values ``F`` is 20 us and
-       every timer sits in the fine wheel.
+     - The filing floor is ``F = max(min(RTO_MIN, RTO_MAX), 1)``. From
+       release 1.5 no timer is filed more than ``F``, or 8,160 us if ``F`` is
+       larger, ahead of the walker. The coarse wheel serves only a floor of
+       256 us or more, that is with both registers set to 256 or more. At the
+       reset values ``F`` is 20 us and every timer sits in the fine wheel.
    * - Lowering ``RTO_MIN`` or ``RTO_MAX``
      - Lowers ``F`` for later filings only. A timer filed before the write
-       can fire late once, by up to the old ``F`` less the new one.
+       can fire late once, by up to the old ``F`` less the new one. In
+       releases 1.0 to 1.4 a fall of ``F`` that, with the walker's lag,
+       reaches 8,192 us can leave such a timer to fire about 8,191 us late.
 
 Lateness of a timer
 -------------------

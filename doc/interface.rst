@@ -19,7 +19,10 @@ Sizes and clocks
      - Value
    * - Core clock ``core_clk``
      - 1.12 ns (893 MHz) in releases 1.0 and 1.1, 1.00 ns (1 GHz) on the speed
-       grade of releases 1.2 and 1.3; all event ports are on it
+       grade of releases 1.2 and 1.3; all event ports are on it. A part may
+       run on any slower clock up to 4.0 ns, with ``TIME_INC`` set for it (the
+       settle count after a fabric reset covers no slower one); rates and lag
+       bounds in us are for the part's own clock
    * - Fabric clock ``fab_clk``
      - 2.5 ns (400 MHz), asynchronous to ``core_clk``; the AHB-Lite port is on it
    * - ``NUM_BANKS`` (top parameter)
@@ -311,7 +314,8 @@ Derived values:
 - ``rto(b) = min(rto_base << b, max(RTO_MAX, 1))``, so no RTO exceeds 8,191 us
   and none is 0.
 - ``F = max(min(RTO_MIN, RTO_MAX), 1)``, the filing floor: the least value that
-  ``rto_base`` can take.
+  ``rto_base`` can take. ``G = min(F, 8160)``, the filing distance, from
+  release 1.5; before it ``G = F``.
 - Arithmetic on PSNs is modulo 2^24 and on deadlines modulo 2^14. A deadline
   ``d`` has passed when ``(d - W) mod 2^14`` is 0 or at least 2^13.
 
@@ -374,8 +378,8 @@ With ``adv = cum - una``:
   4. Congestion window, only when ``adv > 0``: if ``cwnd < ssthresh``, ``cwnd =
      min(cwnd + adv, 64)``; otherwise ``ca_count = ca_count + adv`` and, if then
      ``ca_count >= cwnd``, ``ca_count = ca_count - cwnd`` and ``cwnd =
-     min(cwnd + 1, 64)``; the sum is formed in 8 bits and its low 7 bits are
-     kept. ``rtx_mark = max(rtx_mark - adv, 0)``.
+     min(cwnd + 1, 64)``; the sum is formed and compared in 8 bits, and the
+     low 7 bits of the result are kept. ``rtx_mark = max(rtx_mark - adv, 0)``.
   5. Loss: let ``recv`` be the bits below ``next_off`` that are clear in the new
      bitmap (selectively acknowledged packets), ``hr`` the highest of them, and
      ``h`` the lowest set bit of the new bitmap at or above ``rtx_mark``. If both
@@ -403,7 +407,7 @@ at ``una + 64`` or later is rejected in any case.
 An OPEN produces no record: the scheduler starts a connection with ``INIT_CWND``
 packets of credit. An ACK that only selectively acknowledges produces no record
 either, so the room it frees is reported with the next cumulative advance, fast
-retransmit or timeout. The scheduler must have its DATA record accepted before
+retransmit or timeout. The scheduler must have its DATA record applied before
 the packet can be acknowledged; an ACK for a PSN not yet recorded is rejected.
 
 Timer pop
@@ -460,16 +464,19 @@ waits for the next tick.
 Filing rule. A connection with deadline ``d`` is filed at the target ``T``, with
 ``a = (d - B) mod 2^14``:
 
-- ``T = d`` if ``d`` has not passed and ``a < F``;
+- ``T = d`` if ``d`` has not passed and ``a < G``;
 - ``T = B + 1`` if ``d`` has passed (only a filing from the start queue can find
   it so);
-- ``T = B + F`` otherwise.
+- ``T = B + G`` otherwise.
 
 If ``T - B < 256`` the connection goes to fine bucket ``T[7:0]``, otherwise to
 coarse bucket ``T[13:8]``. A filing therefore never targets the bucket being
-walked, and no connection is filed more than ``F`` ahead of ``B``. A deadline
-that a later event sets lies at least ``F`` ahead of the wheel time, which is
-never behind ``B``, so a connection always sits in a bucket at or before its
+walked, and no connection is filed more than ``G`` ahead of ``B``. ``G`` stops
+at 8,160 us, half the wheel less the 32 us lag limit, so that a timer that a
+lowered floor keeps in its bucket lies less than half the wheel behind ``W``
+at its walk and reads as passed there. A deadline
+that a later event sets lies at least ``F`` (so at least ``G``) ahead of the
+wheel time, which is never behind ``B``, so a connection always sits in a bucket at or before its
 deadline, and a longer deadline is reached by being filed again. A timer fires
 at the first pop that finds its deadline passed. With the walker in step (``B =
 W`` at the walk) that is the walk of the first bucket at or after its deadline.
@@ -494,13 +501,16 @@ one bucket after the event that set it: timers have bucket resolution.
 
 Lowered floor. A write to ``RTO_MIN`` or ``RTO_MAX`` that lowers ``F`` acts on
 later filings only. A timer filed before the write stays where that filing put
-it, at target ``T`` from the filing rule with ``B`` and the old ``F`` of that
+it, at target ``T`` from the filing rule with ``B`` and the old ``G`` of that
 filing. It is popped there at the walk of ``T`` if ``T`` is a fine bucket, and
 at the cascade of its coarse bucket (the walk of ``T`` with bits 7:0 cleared)
 otherwise. A later event that sets a deadline before this walk cannot bring the
 timer forward, so it fires at this walk, late by at most the old ``F`` less the
 new one. The timeout files it with the new ``F``, so its next firing is on time.
-A deadline at or after the walk fires as usual.
+A deadline at or after the walk fires as usual. Releases 1.0 to 1.4 file up
+to ``F`` ahead; there a timer kept so, whose old ``F`` less the new one plus
+the lag reaches 8,192 us, reads as ahead at that walk, is filed again and
+fires about 8,191 us late.
 
 Queued connections (start queue, 16 entries) are filed by the timer slot: a
 connection whose ``tstate`` is queued is filed by the filing rule and its
@@ -525,16 +535,20 @@ bank waits:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Condition
      - Lag, 2,048 connections
+     - Lag, 1,792 connections
      - Lag, 1,536 connections
-   * - At most one step in seven (2,048) or one in two (1,536) waits for its bank
+   * - At most one step in seven (2,048), four (1,792) or two (1,536) waits
+       for its bank
+     - within 16 us
      - within 16 us
      - within 16 us
    * - Any order
      - within 28 us
+     - within 25 us
      - within 21 us
 
 The bound for any order holds because each bank wait needs a pop or a filing
@@ -594,6 +608,9 @@ Where requests meet:
      - the later waits one frame; order within each source is kept
    * - Send and ACK of one connection in one frame
      - the send first (slot 0), then the ACK (slot 1)
+   * - Send and ACK of one connection taken on one edge or on different edges
+     - applied in slot order, so a send record waiting behind others can follow
+       an ACK taken after it, which then finds its PSN not yet recorded
    * - Several connections due in one bucket
      - popped in a free order; which of them time out, fail, are filed again
        or go idle, and their records, are fixed (see `Timing wheel`_)
@@ -816,7 +833,8 @@ write meets something else on the same register:
 Resets
 ------
 
-Each reset acts on its own domain alone. A reset pin asserts asynchronously at
+Each reset acts on its own domain alone. Each reset pin must stay low over at
+least one rising edge of its clock. A reset pin asserts asynchronously at
 its synchroniser, which masks the domain's handshake outputs at once. The
 domain's registers see the reset through two more flops of its clock, so both
 edges of the reset that they see are synchronous: they are reset from the third
@@ -829,14 +847,20 @@ configuration registers, the counters and ``LAG_MAX`` to their reset values
 ``ack_ready``, ``send_ready``, ``rtx_valid`` and ``cpl_valid`` low from the
 moment it falls, so no transfer is taken on the next edge. After it
 rises, the core leaves reset on the fourth rising edge of ``core_clk``, and an
-initialisation sweep writes zero to every row of every macro (256 cycles). The
-ports stay closed through the sweep, and ``STATUS`` bit 0 rises after it. An AHB
+initialisation sweep writes zero to every row of every macro (256 cycles, edges
+5 to 260). The ports stay closed through the sweep; the first edge that takes a
+record is the 262nd rising edge of ``core_clk`` after ``core_rst_n`` rises, and
+``STATUS`` bit 0 rises after the sweep. An AHB
 access to a core-domain register meanwhile ends with ERROR, including one that
 was waiting when the reset fell, unless the core took it on one of the first two
 ``core_clk`` edges after the fall, before its registers entered reset. Such an
-access ends OKAY: a read returns the value from before the reset, and the reset
-then undoes a write. In release 1.1 this holds for a write to ``LAG_MAX`` too: it
-ends OKAY and ``LAG_MAX`` is 0 after the reset.
+access ends OKAY, or ERROR if the fabric side sees the core leave its ready
+state first: an OKAY read returns the value from before the reset, and the
+reset then undoes a write. From release 1.5 the core keeps the answer of such
+an access, and its acknowledge, through the reset until the fabric has taken
+them; in releases 1.0 to 1.4 the reset clears the answer, and a read can end
+OKAY with 0, or OKAY for an unmapped address. In release 1.1 a write to
+``LAG_MAX`` taken so ends OKAY too, and ``LAG_MAX`` is 0 after the reset.
 
 ``fab_rst_n`` low resets the AHB slave only: from the moment it falls
 ``hreadyout`` is high and ``hresp`` is OKAY, and from the third rising edge of
@@ -845,9 +869,10 @@ the same reset and presents no transfer while it is low; one presented on the
 first two edges after the fall may still be taken and carried out in the core.
 The core, its configuration and its counters run on. Its release is synchronised inside: the
 fabric reset ends on the fourth rising edge of ``fab_clk`` after ``fab_rst_n``
-rises, and the fabric must start no transfer before that edge. The first
-transfer after it is served normally; it is held with wait states until the
-crossing is idle. An access that was waiting when the fabric reset fell is
+rises, and the first address phase may be sampled on the fifth rising edge,
+not earlier. The first core-domain transfer after it is served normally; it is
+held with wait states until the crossing is idle. ``ID`` and ``STATUS`` never
+wait. An access that was waiting when the fabric reset fell is
 never answered, and its late answer from the core is never taken for a later
 transfer. A write among them takes effect whole or not at all; which of the two
 is free. The address, write flag and write data of a request are kept through
