@@ -90,18 +90,19 @@ set scan(balance_tolerance) 1
 
 # WIRE RC BEFORE ROUTING
 # Resistance and capacitance per micron (kohm, fF) of each layer, fitted to
-# this part's routed block (run B3) by scripts/rc_correlation.tcl. Its ACK,
-# send and read-data wires run long on M6 over the macros, whose capacitance
-# came out 12% above release 1.0's fit. The signal value for placement is the
-# mean of the layers weighted by routed length. Clock nets are routed from
-# M4 up and estimated on M5.
-set parasitics(layer,M2) {0.02969 0.2049}
-set parasitics(layer,M3) {0.03124 0.1661}
-set parasitics(layer,M4) {0.01802 0.1721}
-set parasitics(layer,M5) {0.01899 0.1761}
-set parasitics(layer,M6) {0.01188 0.1795}
-set parasitics(layer,M7) {0.01251 0.1367}
-set parasitics(signal) {0.01952 0.1739}
+# this part's routed block by scripts/rc_correlation.tcl: resistance on run
+# B3, capacitance again on B5, release 1.5's new run, whose M7 came out 5.3%
+# above B3's fit. Its ACK, send and read-data wires run long on M6 over the
+# macros, whose capacitance came out 12% above release 1.0's fit. The signal
+# value for placement is the mean of the layers weighted by routed length.
+# Clock nets are routed from M4 up and estimated on M5.
+set parasitics(layer,M2) {0.02969 0.2078}
+set parasitics(layer,M3) {0.03124 0.1692}
+set parasitics(layer,M4) {0.01802 0.1649}
+set parasitics(layer,M5) {0.01899 0.1828}
+set parasitics(layer,M6) {0.01188 0.1803}
+set parasitics(layer,M7) {0.01251 0.1443}
+set parasitics(signal) {0.01952 0.1755}
 set parasitics(clock_layer) M5
 
 # PLACEMENT
