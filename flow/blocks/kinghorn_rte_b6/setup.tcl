@@ -133,8 +133,10 @@ set clock(estimate_derate) {0.95 1.05}
 # setup, the mean optimism of the stage's 500 worst endpoints plus three
 # deviations, at most the largest optimism and at least 0; hold, the largest
 # optimism of the stage's 500 worst hold endpoints; rounded up to the ps.
-set timing(setup_margin,place) 102
-set timing(setup_margin,cts) 42
+# Placement and tree setup measured again on B6 (release 1.5), whose 102 and
+# 42 ps left 2 and 20 endpoints more than 30 ps optimistic.
+set timing(setup_margin,place) 133
+set timing(setup_margin,cts) 98
 set timing(setup_margin,route) 26
 set timing(setup_margin,eco) 6
 set timing(hold_margin,cts) 8
