@@ -592,12 +592,46 @@ Sign-off runs
        (24 min 4 s, 24 min 12 s, 17 min 13 s, 21 min 22 s and
        15 min 53 s)
      - ``release_1.4.rst``
+   * - S32
+     - ``kinghorn_rte_eco1``: E3 with release 1.5's eco3
+     - the whole run with ``--record``, locked drop limit 2.2%: SIGNOFF
+       PASS, 30 checks; setup +76.4 ps, hold +4.5 ps; 188 cells added, 350
+       nets rerouted; drop 2.11%; faults 4 of 4
+     - ``release_1.5.rst``
+   * - S33
+     - ``kinghorn_rte_1ghz_eco2``: release 1.3's layout with eco3
+     - the whole run with ``--record``: SIGNOFF PASS, 30 checks; setup
+       +9.3 ps, hold +7.1 ps; 179 cells added, 374 nets rerouted; drop
+       2.10%; faults 4 of 4
+     - ``release_1.5.rst``
+   * - S34
+     - ``kinghorn_rte_b6``: B6, the part's second new run
+     - the whole run with ``--record``: SIGNOFF PASS, 29 checks; setup
+       +8.5 ps; B6 then failed the own stage-margin check, and S37 wrote its
+       rows again
+     - ``release_1.5.rst``
+   * - S35
+     - r25
+     - the whole run with the 2.2% limit: SIGNOFF PASS, 29 checks,
+       ``record`` within S13; drop 2.11%
+     - ``release_1.5.rst``
+   * - S36
+     - G1-H
+     - the whole run with the 2.2% limit: SIGNOFF PASS, 30 checks,
+       ``record`` within S17; drop 2.11%
+     - ``release_1.5.rst``
+   * - S37
+     - ``kinghorn_rte_b6``: B7, the part's third new run
+     - the whole run with ``--record``: SIGNOFF PASS, 29 checks; setup
+       +38.5 ps, hold +8.1 ps; drop 1.63%; 41.07 mW; faults 2 of 2
+     - ``release_1.5.rst``
 
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of
-S14 (rows ``kinghorn_rte_eco1``), of S17 (rows ``kinghorn_rte_1ghz``), of
-S20 (rows ``kinghorn_rte_1ghz_eco2``) and of S29 (rows ``kinghorn_rte_b6``), written by each configuration's run
-with ``--record``; later sign-off runs of each level are held within 2% of
-them.
+S32 (rows ``kinghorn_rte_eco1``; S14 before release 1.5), of S17 (rows
+``kinghorn_rte_1ghz``), of S33 (rows ``kinghorn_rte_1ghz_eco2``; S20 before)
+and of S37 (rows ``kinghorn_rte_b6``; S29 before), written by each
+configuration's run with ``--record``; later sign-off runs of each level are
+held within 2% of them.
 
 The layout picture (``kinghorn_rte.png``) is of r25, made by
 ``make runs/kinghorn_rte.png``; ``kinghorn_rte_1ghz.png`` is of G1-H, made by
@@ -606,5 +640,9 @@ x = 112 um, y = 7 to 18 um, which do not show at that scale.
 ``kinghorn_rte_1ghz_eco2.png`` shows the part of release 1.3's layout that
 its change rewired (x 60 to 145 um, y 10 to 95 um, with only the 33 rerouted nets drawn), made by
 ``make runs/kinghorn_rte_1ghz_eco2.png DESIGN=kinghorn_rte_1ghz ECO=eco2``.
-``kinghorn_rte_b6.png`` is of B4, made by
+``kinghorn_rte_b6.png`` is of B7 (release 1.5; B4 until then), made by
 ``make runs/kinghorn_rte_b6.png DESIGN=kinghorn_rte_b6``.
+``kinghorn_rte_eco3.png`` and ``kinghorn_rte_1ghz_eco3.png`` show the part of
+each eight-bank layout that release 1.5's change touched, with its 327 nets
+drawn, made by ``make runs/LEVEL.png ECO=eco3`` (with
+``DESIGN=kinghorn_rte_1ghz`` for the second).

@@ -46,19 +46,19 @@ kinghorn_rte_1ghz_eco2,bench_line_rate_permille,1000
 kinghorn_rte_1ghz_eco2,bench_timer_late_us,0
 kinghorn_rte_1ghz_eco2,bench_workload_end_ns,71064
 kinghorn_rte_1ghz_eco2,bench_workload_start_ns,6560
-kinghorn_rte_1ghz_eco2,cell_area_um2,3346.23
+kinghorn_rte_1ghz_eco2,cell_area_um2,3361.75
 kinghorn_rte_1ghz_eco2,core_area_um2,38241.3
 kinghorn_rte_1ghz_eco2,die_area_um2,39984.6
 kinghorn_rte_1ghz_eco2,excepted_endpoints,3112
 kinghorn_rte_1ghz_eco2,exceptions,16
-kinghorn_rte_1ghz_eco2,hold_slack_ns,0.007104
+kinghorn_rte_1ghz_eco2,hold_slack_ns,0.007126
 kinghorn_rte_1ghz_eco2,max_delays_ns,1
 kinghorn_rte_1ghz_eco2,period_ns,1
-kinghorn_rte_1ghz_eco2,power_mw,60.6333
-kinghorn_rte_1ghz_eco2,setup_slack_ns,0.009252
-kinghorn_rte_1ghz_eco2,synth_cells,19050
+kinghorn_rte_1ghz_eco2,power_mw,60.6346
+kinghorn_rte_1ghz_eco2,setup_slack_ns,0.009273
+kinghorn_rte_1ghz_eco2,synth_cells,19527
 kinghorn_rte_1ghz_eco2,timed_endpoints,22306
-kinghorn_rte_1ghz_eco2,wire_length_um,330659
+kinghorn_rte_1ghz_eco2,wire_length_um,331868
 kinghorn_rte_b6,bench_ack_rtx_cycles,10
 kinghorn_rte_b6,bench_catch_up_lag_us,11
 kinghorn_rte_b6,bench_full_bucket_lag_us,5
@@ -70,19 +70,19 @@ kinghorn_rte_b6,bench_one_bank_lag_us,20
 kinghorn_rte_b6,bench_timer_late_us,0
 kinghorn_rte_b6,bench_workload_end_ns,60296
 kinghorn_rte_b6,bench_workload_start_ns,6114
-kinghorn_rte_b6,cell_area_um2,3309.32
+kinghorn_rte_b6,cell_area_um2,3338.08
 kinghorn_rte_b6,core_area_um2,30181.7
 kinghorn_rte_b6,die_area_um2,31732.5
 kinghorn_rte_b6,excepted_endpoints,3184
 kinghorn_rte_b6,exceptions,16
-kinghorn_rte_b6,hold_slack_ns,0.007404
+kinghorn_rte_b6,hold_slack_ns,0.0081
 kinghorn_rte_b6,max_delays_ns,1.12
 kinghorn_rte_b6,period_ns,1.12
-kinghorn_rte_b6,power_mw,40.9709
-kinghorn_rte_b6,setup_slack_ns,0.05542
-kinghorn_rte_b6,synth_cells,18714
+kinghorn_rte_b6,power_mw,41.0652
+kinghorn_rte_b6,setup_slack_ns,0.038541
+kinghorn_rte_b6,synth_cells,18534
 kinghorn_rte_b6,timed_endpoints,21476
-kinghorn_rte_b6,wire_length_um,274011
+kinghorn_rte_b6,wire_length_um,275310
 kinghorn_rte_eco1,bench_ack_rtx_cycles,10
 kinghorn_rte_eco1,bench_idle_end_ns,34456
 kinghorn_rte_eco1,bench_idle_start_ns,856
@@ -90,16 +90,16 @@ kinghorn_rte_eco1,bench_line_rate_permille,1000
 kinghorn_rte_eco1,bench_timer_late_us,0
 kinghorn_rte_eco1,bench_workload_end_ns,79552
 kinghorn_rte_eco1,bench_workload_start_ns,7307
-kinghorn_rte_eco1,cell_area_um2,3258.37
+kinghorn_rte_eco1,cell_area_um2,3273.9
 kinghorn_rte_eco1,core_area_um2,38241.3
 kinghorn_rte_eco1,die_area_um2,39984.6
 kinghorn_rte_eco1,excepted_endpoints,3112
 kinghorn_rte_eco1,exceptions,16
-kinghorn_rte_eco1,hold_slack_ns,0.004397
+kinghorn_rte_eco1,hold_slack_ns,0.004463
 kinghorn_rte_eco1,max_delays_ns,1.12
 kinghorn_rte_eco1,period_ns,1.12
-kinghorn_rte_eco1,power_mw,58.7853
-kinghorn_rte_eco1,setup_slack_ns,0.087915
-kinghorn_rte_eco1,synth_cells,18320
+kinghorn_rte_eco1,power_mw,58.7856
+kinghorn_rte_eco1,setup_slack_ns,0.076351
+kinghorn_rte_eco1,synth_cells,18670
 kinghorn_rte_eco1,timed_endpoints,22306
-kinghorn_rte_eco1,wire_length_um,308938
+kinghorn_rte_eco1,wire_length_um,309540

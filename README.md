@@ -12,7 +12,7 @@ AHB-Lite port on a 400 MHz fabric clock.
 
 ![Routed layout](runs/kinghorn_rte.png)
 
-Five releases stand: 1.0, the block as first signed off; 1.1, the same
+Six releases stand: 1.0, the block as first signed off; 1.1, the same
 layout changed by one ECO so that a write clears `LAG_MAX` (`runs/eco1.rst`);
 1.2, release 1.1's function laid out anew for `core_clk` at 1.00 ns in the
 same outline and pins (`runs/speed_grade_1ghz.rst`); and 1.3, release 1.2's
@@ -25,9 +25,18 @@ to its 1.00 ns value (`runs/release_1.3.rst`):
 
 Release 1.4 adds the six-bank part, `kinghorn_rte_b6`, for a port that
 needs 1,536 connections: release 1.1's function at six banks, laid out on an
-outline of its own (`runs/six_bank_part.rst`, `runs/release_1.4.rst`):
+outline of its own (`runs/six_bank_part.rst`, `runs/release_1.4.rst`).
 
-![Routed layout of the six-bank part](runs/kinghorn_rte_b6.png)
+Release 1.5 mends two faults in every part that ships: a register read cut
+by a core reset could end OKAY with 0, and a timer kept in its coarse bucket
+by a lowered filing floor could fire 8,191 us late. The 1.12 ns and 1.00 ns
+parts take it as a functional ECO of 179 cells on the layouts of releases
+1.1 and 1.3; the six-bank part is laid out again (layout B7)
+(`runs/release_1.5.rst`):
+
+![Routed layout of the six-bank part (B7)](runs/kinghorn_rte_b6.png)
+
+![Release 1.5's change on the 1.00 ns part: the 327 nets it touched, between the host's registers and u_regs](runs/kinghorn_rte_1ghz_eco3.png)
 
 The specification is in `doc/`: `plan.rst` (architecture, floorplan, clocking
 and the derived budgets), `interface.rst` (ports, records, registers, event
@@ -53,7 +62,7 @@ and the project's own checks on that layout.
 | Macro clock-pin slew | 60 ps at typical | 19.1 ps | `make check-clock` |
 | Outline and utilisation | 1.5:1, 52% at the start | core 239.652 x 159.57 um, die 243.972 x 163.89 um; 52.2% at the floorplan, 54.2% routed | `make check-floorplan`; sign-off `placement` |
 | Layers | signals M1 to M7, power M8 and M9 | as required | sign-off `routing`; `make check-floorplan` |
-| Static IR drop | within 3% per rail | 2.11% on VDD, 1.58% on VSS (14.7 mV at 0.7 V), fed at bumps with the SRAM estimates | sign-off `ir` (bump feeds, SRAM power estimates) |
+| Static IR drop | within 2.2% per rail, the block grid's share of the 3% limit (`doc/integration.rst`, Power) | 2.11% on VDD, 1.58% on VSS (14.7 mV at 0.7 V), fed at bumps with the SRAM estimates (S13, against 3%; S35 against 2.2%) | sign-off `ir` (bump feeds, SRAM power estimates) |
 | SLVT share | at most 35% of cells | 2.8% at the end (12.6% at placement, 21 to 24% with the old 250 ps margin) | `make check-cells` |
 | Idle standard-cell power | at most 15% of full load | 10.85% at typical; 12.28% at SS, reported only | `make power-ratio` |
 | Line rate | one send record and one ACK a frame (goal 990 permille) | 1000 permille | bench `test=workload` |
@@ -77,7 +86,7 @@ the rows below are those that moved or are the ECO's own.
 | Core clock, functional | as 1.0 | setup +87.9 ps (SS), +233.6 ps (TT), +301.3 ps (FF); the 14 changed endpoints +76.4 ps at SS on the flow's extraction (+105.6 before) | sign-off `slack` |
 | Hold | as 1.0 | +4.4 ps (FF), +18.0 ps (TT), +32.5 ps (SS) | sign-off `slack` |
 | Scan shift | as 1.0 | setup +99.2 ps (SS); 8 chains shift through the ECO netlist | sign-off `slack` (shift), `make scan-sim` |
-| Skew, slew, IR, idle power, SLVT | as 1.0 | skew 33.4 / 21.6 / 17.9 ps, macro slew 19.1 ps, IR 2.11% / 1.58%, idle 10.85% TT (12.28% SS), SLVT 2.8% | own checks, sign-off `ir` |
+| Skew, slew, IR, idle power, SLVT | as 1.0; IR held to 3% when S14 ran, 2.2% since | skew 33.4 / 21.6 / 17.9 ps, macro slew 19.1 ps, IR 2.11% / 1.58%, idle 10.85% TT (12.28% SS), SLVT 2.8% | own checks, sign-off `ir` |
 | Cells added | at most 21, the growth of the change's cone in a synthesis of `rte_regs` (`make eco-size`) | 9 | sign-off `frozen`, `goals` |
 | Cells removed, moved | 0; the change replaces nothing | 0 and 0 (0 resized) | sign-off `frozen`, `goals` |
 | Nets rerouted | at most 27, the nets whose pins the change touches | 27, on M1 to M5 | sign-off `frozen`, `goals` |
@@ -104,7 +113,7 @@ checked again at 1.00 ns with the same limits.
 | Drop-in | outline, ports, pin shapes, pin order, layers and power feed points of release 1.0 | unchanged | sign-off `frozen` (ports, pins, pin_order, outline); `make check-pins` |
 | Core skew | within 80 ps over all `core_clk` sinks with the macro pins | 46.2 ps SS, 33.4 TT, 29.7 FF | `make check-clock` |
 | Insertion delay | aim 280 ps at SS (derived, `doc/plan.rst`) | 249.5 ps mean (r25: 327.7) | `make check-clock` |
-| Static IR drop | within 3% per rail | 2.11% VDD, 1.96% VSS | sign-off `ir` |
+| Static IR drop | within 2.2% per rail, the block grid's share of the 3% limit | 2.11% VDD, 1.96% VSS (S17, against 3%; S36 against 2.2%) | sign-off `ir` |
 | SLVT share | at most 35% of cells | 12.2% at the end (16.6% placed) | `make check-cells` |
 | Idle standard-cell power | at most 15% of full load | 13.35% at typical; 16.36% at SS, reported only | `make power-ratio` |
 | Spare cells | count, mix and spread derived in `doc/plan.rst` | 32 clusters, 576 cells; every point of the core within 34.1 um of a cluster | `make check-floorplan` |
@@ -136,7 +145,7 @@ are those that moved or are the change's own.
 | Hold | every corner | +7.1 ps (FF), as on G1-H; changed flops at least +59.3 ps | sign-off `slack` |
 | Scan shift | 100 MHz | setup +48.6 ps (SS, G1-H +90.7: the `TIME_INC` data paths), hold +7.1 ps; 8 chains shift through the ECO netlist | sign-off `slack` (shift), `make scan-sim` |
 | Reset | no register follows a reset pin within a cycle | 16 endpoints, all in the synchronisers or masked outputs; four-state check passes | `make check-reset`, `xcheck` |
-| Static IR drop | within 3% per rail | 2.10% VDD, 1.95% VSS | sign-off `ir` |
+| Static IR drop | within 2.2% per rail, the block grid's share of the 3% limit (3% when S20 ran) | 2.10% VDD, 1.95% VSS | sign-off `ir` |
 | Equivalence | ECO netlist equal to the resynthesised patched RTL and to the RTL | proved; the G1-H netlist against the new RTL differs at `send_time[0]` | sign-off `equiv`, `rtl`; `make lec ECO=eco2` |
 | Power, SLVT, idle ratio | as 1.2 | 60.6 mW; SLVT 12.2%; idle 13.21% of full load at typical (16.23% at SS, reported only) | sign-off `power`; `make check-cells`, `power-ratio` |
 | Hand-off views | read as the chip reads them | largest difference 0.85 ps; every arc within 0.80 ps of release 1.2's | `make check-handoff`, `make compare-views` (with `DESIGN=kinghorn_rte_1ghz ECO=eco2`) |
@@ -164,7 +173,7 @@ S30 and S31, the part's bench and the own checks on that layout
 | Core skew | within 80 ps with the macro pins | 35.2 ps (SS), 29.9 ps (TT), 27.7 ps (FF); insertion 339.3 ps mean at SS against r25's 327.7 | `make check-clock` |
 | Outline | 1.5:1 at 52% from the first synthesis; die 31,732 to 31,733 um2, the frozen outline (was 30,000 to 32,700 until S29) | core 212.922 x 141.750 um, die 217.242 x 146.070 um = 31,732.5 um2; 52.4% at the floorplan (52.0% without spares) | sign-off `goals`; `make check-floorplan` |
 | Size | about 18,000 cells after synthesis; ceiling 36,000 | 18,728 cells (18,714 as sign-off counts them), 4% over the estimate | synthesis, sign-off `size` |
-| Static IR drop | within 3% per rail | 1.88% with bump feeds and the SRAM estimates (S29; 2.06% in S26, whose shorter workload run averaged more power) | sign-off `ir` |
+| Static IR drop | within 2.2% per rail, the block grid's share of the 3% limit (3% when S29 ran) | 1.88% with bump feeds and the SRAM estimates (S29; 2.06% in S26, whose shorter workload run averaged more power) | sign-off `ir` |
 | SLVT share | at most 35% | 3.7% at the end (16.2% at placement) | `make check-cells` |
 | Power | reported | 40.97 mW on the workload with the SRAM estimates (S29; 45.3 mW in S26, over the workload run before the catch-up cases) | sign-off `power` |
 | Idle standard-cell power | at most 15% of full load at TT | 11.96% at TT (13.64% at SS, reported only) | `make power-ratio` |
@@ -174,6 +183,30 @@ S30 and S31, the part's bench and the own checks on that layout
 | Chip with both parts | a chip holds the part beside the eight-bank block | elaborates; fails with the prefix left off; hand-off views name only the part | `make check-chip-top`, `check-part-names` |
 | Hand-off views | read as the chip reads them | largest difference 0.81 ps | `make check-handoff` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+
+### Release 1.5 (the held answer and the floor limit, on every level that ships)
+
+Figures come from the recording runs S32 (`kinghorn_rte_eco1`, release
+1.5's ECO on E3), S33 (`kinghorn_rte_1ghz_eco2`, on release 1.3's layout)
+and S37 (`kinghorn_rte_b6`, layout B7), the bench of each level, and the own
+checks on those layouts (`runs/release_1.5.rst`). Every target of the
+earlier tables was checked again; the rows below are those that moved or
+are the change's own.
+
+| Target | Requirement | 1.12 ns, `kinghorn_rte_eco1` | 1.00 ns, `kinghorn_rte_1ghz_eco2` | Six banks, `kinghorn_rte_b6` | Source |
+|---|---|---|---|---|---|
+| Read cut by a core reset | ERROR, or OKAY with the value from before the reset; ERROR at an unmapped address | every cut read so: 31 OKAY and 29 ERROR of 60 mapped reads, all 60 unmapped ERROR | 24 OKAY, 36 ERROR; unmapped ERROR | 31 OKAY, 29 ERROR; unmapped ERROR | bench `test=core_reset`; sign-off `faults` (the reset of the answer planted back) |
+| Timer kept by a lowered floor | fires at its cascade, late by at most the old floor less the new one | both cases time out at the cascade's walk (within 35 us of its tick; the walker held to a lag of 32 us, and for 16 us) | as at 1.12 ns | as at 1.12 ns | bench `test=wheel`; sign-off `faults` (the limit planted out) |
+| Core clock, functional | 1.12 ns (1.00 ns for the grade) at SS | setup +76.4 ps (SS, the floor register from the write data), +234.2 (TT), +301.3 (FF) | +9.3 ps (SS, the ACK input, as before), +129.8 (TT), +192.2 (FF) | +38.5 ps (SS, the ACK input), +192.4 (TT), +272.1 (FF); B4 read +55.4 at SS | sign-off `slack` |
+| Hold | every corner | +4.5 ps (FF), +18.5 (TT), +32.6 (SS) | +7.1 ps (FF), +16.4 (TT), +27.7 (SS) | +8.1 ps (FF), +20.2 (TT), +33.9 (SS) | sign-off `slack` |
+| Static IR drop | within 2.2% per rail, the block grid's share of the 3% limit | 2.11% VDD, 1.58% VSS | 2.10% VDD, 1.95% VSS | 1.63% VDD, 1.29% VSS | sign-off `ir` |
+| Power | reported | 58.79 mW | 60.63 mW | 41.07 mW | sign-off `power` |
+| The change in the layout | goals from the changes' scripts | 188 cells added (9 of release 1.1, 179 of 1.5), none removed or moved; 350 nets rerouted (at most 386); placement, clock tree, ports, pins and V6 to M9 as in release 1.0 | 179 cells added, none removed, moved or resized; 374 nets rerouted (at most 392); placement, clock tree, ports, pins and V6 to M9 as in release 1.2 | a new run with B4's settings, the layer fit and two stage margins renewed; outline and die area as frozen | sign-off `frozen`, `goals` |
+| Equivalence | layout netlist equal to the mended RTL | proved (sign-off `equiv`, `rtl`; own proof with a checked certificate) | proved | proved | sign-off `equiv`, `rtl`; `make lec` |
+| Verification | bench, coverage and mutant bars; planted faults caught | 12 runs; 99.7% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants; 4 of 4 faults | 12 runs and `test=time_base`; 99.7%, 98.9%; 29 of 30, 20 of 20; 4 of 4 | 12 runs; 99.7%, 99.2%; 29 of 30, 20 of 20; 2 of 2; the catch-up runs of `make walker-lag` pass | sign-off `bench`, `coverage`, `mutants`, `faults` |
+| Skew, SLVT, idle power, hold cells | as before | 33.4 / 21.6 / 17.9 ps; 2.8%; 10.85% TT; 1,495 | 46.2 / 33.7 / 30.0 ps; 12.2%; 13.22% TT; 1,295 | 24.5 / 20.7 / 19.7 ps; 6.2%; 14.50% TT (16.81% SS, reported only); 1,437 | `make check-clock`, `check-cells`, `power-ratio`, `check-hold-cells` |
+| Hand-off views | read as the chip reads them | largest difference 0.80 ps | 0.84 ps | 1.00 ps | `make check-handoff` |
+| DRC, LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
 
 ## Status
 
@@ -189,12 +222,15 @@ as the tree builds it, each stage's setup margin is the measured spread of its
 is repaired by class where it arises: 1,495 hold cells against r18's 3,608.
 Global routing ends with no overflow (`runs/closure_rework.rst`).
 
-The ECO level `kinghorn_rte_eco1` (release 1.1) gives **SIGNOFF PASS** (30
-checks passed; antenna, rebuilt and levels not applicable) on layout E3 in
-its recording run S14, with `frozen`, `equiv`, `faults` and its goals. Its
-RTL and bench are `rtl/` and `tb/` with `eco/kinghorn_rte_eco1.patch`
-applied by make; `rtl/` itself stays as released, and make still rebuilds
-r25 byte for byte.
+The ECO level `kinghorn_rte_eco1` gives **SIGNOFF PASS** (30 checks passed;
+antenna, rebuilt, levels and record not applicable, record writing its rows)
+on release 1.5's layout in its recording run S32, with `frozen`, `equiv`,
+`rtl`, `faults` and the goals of both changes. The layout is E3, release
+1.1's (r25 changed by `eco1`), changed again by release 1.5's `eco3`; its RTL
+and bench are `rtl/` and `tb/` with `eco/kinghorn_rte_eco1.patch` and
+`eco/answer_floor.patch` applied by make. `rtl/` itself stays as released,
+and make still rebuilds r25 and E3 byte for byte (E3 signed off as release
+1.1 in S14).
 
 The speed grade `kinghorn_rte_1ghz` (release 1.2) gives **SIGNOFF PASS** (29
 checks passed; antenna, rebuilt, levels, faults and record not applicable,
@@ -206,26 +242,35 @@ macros against the logic band, an LVT tree with 32-sink leaves (insertion
 margin by the flow's rule measured on this level (`doc/plan.rst`, The 1.00 ns
 speed grade; `runs/speed_grade_1ghz.rst`).
 
-The metal-only ECO level `kinghorn_rte_1ghz_eco2` (release 1.3) gives
-**SIGNOFF PASS** (30 checks passed; antenna, rebuilt, levels and record not
-applicable, record writing its rows) on its layout in the recording run S20,
-with `frozen` holding the base layers, placement, clock tree, ports, pins,
-pin order, outline and layers V4 to M9 of G1-H, `equiv`, `rtl`, `faults` and
-the change's goals (0 cells added, removed, moved or resized; 33 nets
-rerouted). Its RTL and bench are release 1.1's patched copies with
-`eco/kinghorn_rte_1ghz_eco2.patch` applied after them; the layout is G1-H
-with sixteen spare cells rewired (`runs/release_1.3.rst`, `doc/flow.rst`,
-Metal-only ECOs).
+The ECO level `kinghorn_rte_1ghz_eco2` gives **SIGNOFF PASS** (30 checks
+passed; antenna, rebuilt, levels and record not applicable, record writing
+its rows) on release 1.5's layout in the recording run S33, with `frozen`
+holding the placement, clock tree, ports, pins, pin order, outline and
+layers V6 to M9 of G1-H, `equiv`, `rtl`, `faults` and the goals of both
+changes. The layout is release 1.3's (G1-H with sixteen spare cells rewired
+in metal only by `eco2`, signed off in S20) changed by `eco3`, which adds
+cells, so a re-spin of a 1.3 part now needs the base layers and M1 to M6.
+Its RTL and bench are release 1.1's patched copies with
+`eco/kinghorn_rte_1ghz_eco2.patch` and `eco/answer_floor.patch` applied
+after them (`runs/release_1.3.rst`, `runs/release_1.5.rst`, `doc/flow.rst`,
+Metal-only and Functional ECOs).
 
-The six-bank part `kinghorn_rte_b6` (release 1.4) gives **SIGNOFF PASS**
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable, record writing its rows) on layout B4 in its recording run S29,
-with the bench's walker catch-up in random order, id order and grouped by
-bank, and the die area within the locked 31,732 to 31,733 um2. Its RTL and
-bench are release 1.1's with the part's bench patch, renamed with the prefix
-`kinghorn_rte_b6_` and set to six banks by make; it has its own outline,
-central-band floorplan, spares, clock model and margins (`doc/plan.rst`, The
-six-bank part; `runs/six_bank_part.rst`, `runs/release_1.4.rst`).
+The six-bank part `kinghorn_rte_b6` gives **SIGNOFF PASS** (29 checks passed;
+frozen, antenna, rebuilt, levels and record not applicable, record writing
+its rows) on layout B7, release 1.5's new run of the part, in its recording
+run S37, with `faults`, the bench's walker catch-up in random order, id
+order and grouped by bank, and the die area within the locked 31,732 to
+31,733 um2 (B4, release 1.4's layout, signed off in S29). Its RTL and bench
+are release 1.1's with the part's bench patch and `eco/answer_floor.patch`,
+renamed with the prefix `kinghorn_rte_b6_` and set to six banks by make; it
+has its own outline, central-band floorplan, spares, clock model and margins
+(`doc/plan.rst`, The six-bank part; `runs/six_bank_part.rst`,
+`runs/release_1.4.rst`, `runs/release_1.5.rst`).
+
+Release 1.5 was signed off at every level with the static drop held to the
+block grid's 2.2% share of the 3% limit: the three levels above in S32, S33 and
+S37, release 1.0's r25 in S35 and release 1.2's G1-H in S36, each SIGNOFF
+PASS (S34, on B6, passed too; that layout was not kept). Nothing stands in `tb/pending` or `signoff/pending`.
 
 Closed:
 
@@ -285,10 +330,50 @@ Closed:
   bank; the lag of each order derived in `doc/plan.rst` (Lateness by list
   order), the 16 us bound's condition and the bound for any order in
   `doc/interface.rst`, and each case checked against its order's bound
-  (`make walker-lag`, `runs/release_1.4.rst`, review row M1).
+  (`make walker-lag`, `runs/release_1.4.rst`, review row M1);
+- release 1.5, at every level that ships: the crossing's answer and
+  acknowledge held through a core reset, and the filing distance stopped at
+  8,160 us, in one RTL and bench patch; bench cases that fail on release
+  1.1's RTL and pass with the mend at 1.12 ns, 1.00 ns and on the six-bank
+  part; planted faults for both at each level; a functional ECO of 179 cells
+  on the layouts of releases 1.1 and 1.3, built as ECO levels that stand on
+  those levels and check their DEFs by MD5, with the levels' own checks, the
+  equivalence proofs and the hand-off views; the six-bank part laid out
+  again (B7) with its layer fit and two stage margins renewed; sign-off configurations whose
+  crossing reasons and goals are true of the mended layouts
+  (`runs/release_1.5.rst`, review rows F1 and F2);
+- every level's static drop held to the block grid's 2.2% share of the 3%
+  limit, in the locked limits and each targets table;
+- the specification's gaps of send and ACK order across edges, a stopped
+  `fab_clk`, `ca_count`'s compare, slower core clocks (up to 4.0 ns), the
+  lag bounds at 1,792 connections, the first transfers after a fabric
+  reset, the length of a reset pulse and the first edge that takes a record
+  after a core reset, each stated where a reader looks for it.
 
 Open, and noticed:
 
+- Release 1.5: the acknowledge's part of the mend (a core reset never raises
+  `ack_q`) is told apart by no bench run: without it a read retaken after a
+  short reset ends ERROR, which the rule allows. It closes a retake while
+  the fabric is still reading the answer, a metastable window that
+  simulation cannot show.
+- Release 1.5: the floor limit's corner with no margin (a filing at
+  `W[7:0]` = 32, a floor of 1 and a lag of 32, 8,191 us behind `W`) is
+  derived, not run; writes cut by a core reset are not in the new case.
+- Release 1.5: the router's incremental repairs move a few wires of nets
+  that the change did not touch (12 and 15 nets, some on V5 and M6), so the
+  ECO levels hold V6 to M9 only, and a re-spin of a 1.1 or 1.3 part needs
+  the base layers and M1 to M6.
+- Release 1.5: the six-bank part took three new runs. B5 failed the layer
+  fit by 0.3 points on M7; B6, with the fit renewed, signed off at +8.5 ps
+  setup (S34) but failed the stage-margin check at placement and after the
+  tree; B7, with those margins by the rule, passes both and signs off at
+  +38.5 ps (S37). A comment added to the part's setup file changed B7's
+  result (+39.6 ps in a first build): the flow follows the file's text,
+  though each text rebuilds byte for byte.
+- Release 1.5: releases 1.0 and 1.2 keep both faults; their layouts are the
+  starts of the shipping levels, and their sign-off configurations say so
+  in the crossing's reason.
 - One mutant survives (29 of 30 caught): a stuck clock-gate enable in the
   completion queue, which only costs power.
 - The AHB slave holds new requests for seven fabric cycles after a fabric
@@ -448,10 +533,12 @@ Open, and noticed:
   reads 40.97 mW and 1.88% where S26 read 45.3 mW and 2.06% on the same
   layout; the figures depend on the run's length, not on the layout, and the
   README quotes S29's.
-- Six-bank part: setup at SS is +55.4 ps, on the ACK input across the west
-  columns; the tree's mean insertion is 339.3 ps at SS, 12 ps over r25's,
-  from a root on the south edge. The rule's margins measured on B4
-  (116 / 54 / 23 / 6 ps) differ from those in use, which pass its check.
+- Six-bank part: setup at SS is +38.5 ps on B7 (+55.4 ps on B4), on the ACK
+  input across the west columns; the tree's mean insertion is 355.6 ps at
+  SS, 28 ps over r25's, from a root on the south edge. Its idle power ratio
+  is 14.50% of full load at typical, within the 15% limit by 0.5 points
+  (11.96% on B4); the placement and tree setup margins were measured again
+  on B6, and the others stay as measured on B2, which pass the rule's check.
 - Six-bank part: the first placement was judged from the global router's
   report and the placement picture; the congestion picture
   (`runs/kinghorn_rte_b6_first_congestion.png`) is the viewer's placement
@@ -559,21 +646,23 @@ It runs the library check, the sign-off command's function checks (lock,
 design, bench, coverage, mutants), the flow through global placement with the
 floorplan and scan check and the reset assertion check, the equivalence proof
 of that netlist against the RTL, and the sign-off command's early run on the
-placed design. For each ECO level it then applies the patch, runs the
-sign-off command's lock, design and bench checks on the patched copy, builds
-the released layout and the ECO on it, proves the ECO netlist equal to the
-patched RTL, and runs the early sign-off on the ECO layout. For each speed
+placed design. For each ECO level that ships (release 1.5's, which stands on
+release 1.1's) it then applies the patches, runs the sign-off command's
+lock, design, bench and fault checks on the patched copy, builds the
+released layout, release 1.1's ECO on it and release 1.5's ECO on that,
+proves the ECO netlist equal to the patched RTL, and runs the early sign-off
+on the ECO layout. For each speed
 grade it runs the sign-off command's lock check, the flow through global
 placement with the floorplan, scan and reset checks and the comparison of
 its pins with the released layout's, the equivalence proof of that netlist
 against the patched RTL, and the early sign-off of the placed design. For
-each ECO level of a speed grade (release 1.3) it then checks that the level's
-patch cannot apply without the grade's, runs the sign-off command's lock,
-design, bench and fault checks and `test=time_base` on the patched copy,
-builds the grade's layout and the metal-only change on it, proves the ECO
-netlist equal to the patched RTL, runs the floorplan check with its spare
-count and the planted spare and script faults, and runs the early sign-off
-on the ECO layout. For each part (the six-bank part) it elaborates a chip
+each ECO level of a speed grade that ships (release 1.5's, which stands on
+release 1.3's) it then runs the sign-off command's lock, design, bench and
+fault checks and `test=time_base` on the patched copy, builds the grade's
+layout, the metal-only change of release 1.3 on it and release 1.5's change
+on that, proves the ECO netlist equal to the patched RTL, runs release 1.3's
+floorplan check with its spare count and the planted spare and script
+faults, and runs the early sign-off on the ECO layout. For each part (the six-bank part) it elaborates a chip
 top that holds the part beside the eight-bank block, and sees that fail
 with the prefix left off, runs the sign-off command's lock, design and bench
 checks on the part's prefixed copy and the walker's catch-up runs
@@ -593,6 +682,7 @@ Other targets:
 | `make check-handoff` | the hand-off views read as the chip reads them and compared with the block's own timing (`runs/handoff_views.rst`) |
 | `make signoff` | the whole sign-off of every level (1.0, then each ECO, then each speed grade and its ECOs, then each part) from a clean checkout, with the project's own checks, the hand-off views and their check |
 | `make final ECO=eco1` | the ECO level of release 1.1: the patched copy, its synthesis, and the ECO stage on the released routed database (`build/kinghorn_rte_eco1/`); `ECO=eco1` works with the other targets too |
+| `make final ECO=eco3` | release 1.5's change on release 1.1's layout (`build/kinghorn_rte_eco3/`), which `signoff/kinghorn_rte_eco1.toml` signs off; with `DESIGN=kinghorn_rte_1ghz`, on release 1.3's layout (`build/kinghorn_rte_1ghz_eco3/`) |
 | `make eco-size ECO=eco1` | the changed module synthesised from both RTLs, with the cells of the change's cone |
 | `make final DESIGN=kinghorn_rte_1ghz` | the 1.00 ns speed grade of release 1.2 from its patched copy (`build/kinghorn_rte_1ghz/`); `DESIGN=kinghorn_rte_1ghz` works with the other targets too |
 | `make final DESIGN=kinghorn_rte_1ghz ECO=eco2` | the metal-only ECO level of release 1.3 on G1-H: the change, its timing before and after routing, the routing with every other net held, and the mask report (`build/kinghorn_rte_1ghz_eco2/`); `ECO=eco2` works with the other targets too |
