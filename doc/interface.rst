@@ -18,8 +18,9 @@ Sizes and clocks
    * - Item
      - Value
    * - Core clock ``core_clk``
-     - 1.12 ns (893 MHz) in releases 1.0 and 1.1, 1.00 ns (1 GHz) on the speed
-       grade of releases 1.2 and 1.3; all event ports are on it. A part may
+     - 1.12 ns (893 MHz) for the eight-bank block of releases 1.0, 1.1 and 1.5
+       and for the six-bank part, 1.00 ns (1 GHz) for the speed grade of
+       releases 1.2, 1.3 and 1.5; all event ports are on it. A part may
        run on any slower clock up to 4.0 ns, with ``TIME_INC`` set for it (the
        settle count after a fabric reset covers no slower one); rates and lag
        bounds in us are for the part's own clock
@@ -660,7 +661,8 @@ domain and is reached through the crossing, with wait states.
    * - 0x010
      - ``TIME_INC``
      - RW
-     - 38482907 (1.0, 1.1, 1.2); 34359738 (1.3)
+     - 38482907 (1.0, 1.1, 1.2, the six-bank part and the 1.12 ns parts of
+       1.5); 34359738 (1.3 and the 1.00 ns part of 1.5)
      - time base increment per cycle (units of 125 ns / 2^32)
    * - 0x014
      - ``RTO_MIN``

@@ -319,7 +319,7 @@ changed level, every check passing and every planted fault detected:
        15 / 24 us, as in release 1.4; the part 12 / 10 / 12 / 20 us
        (random / id / pairs / grouped)
 
-CI from a clean clone of commit c1963bf (empty ``HOME``, beside S34 and
-S35): ``.ci/run`` ran to its end in 19 min 22 s with no failed step in its
-log; its exit code was not kept, so the landing's CI run below is the one
-that counts.
+CI from a clean clone (empty ``HOME``): on commit c1963bf, beside S34 and
+S35, ``.ci/run`` ran to its end in 19 min 22 s with no failed step in its
+log (its exit code was not kept); on the release commit 623a074, beside the
+release run, it exited 0 in 18 min 25 s.
