@@ -753,7 +753,8 @@ release 1.1's function with six banks, 1,536 connections, on an outline of
 its own (``doc/plan.rst``, The six-bank part). It is released in release
 1.4 on layout B4 and again in release 1.5, with the mend of that release, on
 layout B7; the figures below come from B4 and sign-off runs S25 and S29,
-and where B7 moved them, from B7 and S37.
+and where B7 moved them, from B7 as a clean clone of release 1.5 builds it
+and its sign-off in the release run S38.
 
 Capacity and telling the parts apart:
 
@@ -797,17 +798,17 @@ differs at the chip:
   VSS in a checkerboard, each on the nearest M9 strap of its rail at three
   points 6 um apart (``signoff/kinghorn_rte_b6.toml``). The M9 straps are
   1.6 um wide at a 21.6 um pitch. The static drop is 1.63% on VDD with the
-  SRAM estimates over the workload run on B7 (S37; 1.88% on B4 in S29),
+  SRAM estimates over the workload run on B7 (S38; 1.88% on B4 in S29),
   within the block grid's 2.2% share of the 3% limit.
 - Clock. The mean arrival of ``core_clk`` at the port registers, which the
-  port budgets and hold margin count from, is 328.7, 231.6 and 177.5 ps at
-  SS, TT and FF on B7, and 84.1, 59.0 and 45.2 ps for ``fab_clk`` (S37;
+  port budgets and hold margin count from, is 329.4, 232.0 and 177.8 ps at
+  SS, TT and FF on B7, and 84.1, 59.0 and 45.2 ps for ``fab_clk`` (S38;
   311.6, 219.2, 168.0 and 85.9, 60.0, 46.1 ps on B4 in S25). The slow view's
-  ``minimum_period`` of ``core_clk`` is 1043.5 ps on B7 (1072.6 ps on B4).
-- Power. 41.07 mW on the workload with the SRAM estimates on B7 (S37; 40.97
+  ``minimum_period`` of ``core_clk`` is 1044.1 ps on B7 (1072.6 ps on B4).
+- Power. 41.07 mW on the workload with the SRAM estimates on B7 (S38; 40.97
   mW on B4 in S29, 45.3 mW in S26 over the run before the catch-up cases,
-  which add waits). The idle standard-cell power is 14.50% of full load at
-  typical on B7 (16.81% at SS, reported only; 11.96% and 13.64% on B4).
+  which add waits). The idle standard-cell power is 14.49% of full load at
+  typical on B7 (16.79% at SS, reported only; 11.96% and 13.64% on B4).
 - Spares. 34 clusters of 19 cells and two ties, with a clock gate that is
   off and a tap of the core reset in each; they add nothing at the ports.
 

@@ -621,9 +621,22 @@ Sign-off runs
        ``record`` within S17; drop 2.11%
      - ``release_1.5.rst``
    * - S37
-     - ``kinghorn_rte_b6``: B7, the part's third new run
+     - ``kinghorn_rte_b6``: B7, the part's third new run, as the working
+       checkout builds it
      - the whole run with ``--record``: SIGNOFF PASS, 29 checks; setup
        +38.5 ps, hold +8.1 ps; drop 1.63%; 41.07 mW; faults 2 of 2
+     - ``release_1.5.rst``
+   * - S38
+     - all seven layouts, clean clone of commit 623a074
+     - ``make signoff`` as one command for all five levels (95 min 12 s,
+       exit 0): SIGNOFF PASS on each (29, 31, 30, 31, 30 checks), ``record``
+       within S13, S32, S17, S33 and S37, own checks, walker runs and
+       hand-off views passing; six final DEFs equal the working checkout's,
+       B7 routed differently (``d2692454...``)
+     - ``release_1.5.rst``
+   * - S39
+     - the same clone
+     - ``signoff run --release`` on each level: SIGNOFF PASS with nothing open on all five levels (29, 31, 30, 31 and 30 checks; 9 min 10 s, 12 min 56 s, 8 min 2 s, 11 min 5 s and 10 min 29 s)
      - ``release_1.5.rst``
 
 ``signoff.csv`` holds the main figures of S13 (rows ``kinghorn_rte``), of

@@ -192,20 +192,24 @@ capacitance came out 5.3% above the fit of B3 (limit 5%). The capacitances
 were fitted again on B5, and the run with them, B6, reads every layer within
 2.8% of its extraction. Sign-off setup on B6 is +8.5 ps at SS, on one ACK
 input into ``u_ack_in.tail_data_q[48]`` (the flow read +12.2 ps, and the
-next endpoint +22.7 ps), and hold +6.5 ps at FF. B6 is the part of release
-1.5 (final DEF MD5 ``58bbfc08...``).
+next endpoint +22.7 ps), and hold +6.5 ps at FF.
 
 The second run (B6) passed the layer fit but not ``make check-margins``: its
 placement and tree setup margins (102 and 42 ps, measured on B2) left 2 and
 20 of the 500 worst endpoints more than 30 ps optimistic against sign-off
 (the rule read 132.4 and 97.4 ps). With the rule's values, 133 and 98 ps,
 the third run, B7, passes both checks. Sign-off on B7 (``--only
-slack,electrical,parasitics``) read +38.5 ps setup at SS and +8.1 ps hold at
-FF; a first build with the same settings, before a comment was added to the
-part's setup file, read +39.6 and +7.9, so the flow's result follows the
-text of that file, not only its settings (each text rebuilds byte for byte).
-B7 is the part of release 1.5 (final DEF MD5 ``1f630547...``); B5 and B6 are
-not kept.
+slack,electrical,parasitics``) read +39.6 ps setup at SS and +7.9 ps hold at
+FF on its first build, and +38.5 and +8.1 ps on a build after a comment was
+added to the part's setup file. A clean clone of the release commit builds
+the first layout again (+39.6 and +7.9 ps in S38): given the same database
+(``cts.odb`` equal byte for byte), scripts and thread count, the detailed
+router routes B7 differently in the working checkout, from its first
+iteration on (2,640 against 2,474 violations), and each checkout repeats its
+own result. The cause was not found; the other six layouts rebuild byte for
+byte in both. B7 as the clean clone builds it is the part of release 1.5
+(final DEF MD5 ``d2692454...``); S37 signed off the working checkout's
+(``1f630547...``). B5 and B6 are not kept.
 
 Sign-off
 --------
@@ -258,7 +262,7 @@ the block grid's 2.2% share (runs on the working tree of commits 2ff26fa to
      - SIGNOFF PASS, 30 checks, ``record`` within S17. Drop 2.11% VDD, 1.96%
        VSS against 2.2%
    * - S37
-     - ``kinghorn_rte_b6``, B7
+     - ``kinghorn_rte_b6``, B7 as the working checkout builds it
      - 10 min 0 s
      - ``--record``: SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt,
        levels and record not applicable). Setup +38.5 ps SS (ACK input),
@@ -278,7 +282,10 @@ Own checks
 ----------
 
 ``make own-checks handoff check-handoff check-handoff-detects`` on each
-changed level, every check passing and every planted fault detected:
+changed level, every check passing and every planted fault detected (the
+six-bank column from the release run S38, on the clean clone's B7; on the
+working checkout's B7 the figures differed by at most 1.3 ps of skew and
+0.02 ps of the hand-off difference):
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +298,11 @@ changed level, every check passing and every planted fault detected:
    * - Skew SS / TT / FF
      - 33.4 / 21.6 / 17.9 ps
      - 46.2 / 33.7 / 30.0 ps
-     - 24.5 / 20.7 / 19.7 ps
+     - 23.6 / 19.4 / 18.6 ps
    * - Idle power, TT (SS)
      - 10.85% (12.29%)
      - 13.22% (16.24%)
-     - 14.50% (16.81%)
+     - 14.49% (16.79%)
    * - SLVT share, hold cells
      - 2.8%, 1,495
      - 12.2%, 1,295
@@ -311,7 +318,7 @@ changed level, every check passing and every planted fault detected:
    * - Hand-off views, largest difference
      - 0.80 ps
      - 0.84 ps
-     - 1.00 ps
+     - 0.98 ps
    * - Walker catch-up (``make walker-lag``)
      -
      -
@@ -323,3 +330,66 @@ CI from a clean clone (empty ``HOME``): on commit c1963bf, beside S34 and
 S35, ``.ci/run`` ran to its end in 19 min 22 s with no failed step in its
 log (its exit code was not kept); on the release commit 623a074, beside the
 release run, it exited 0 in 18 min 25 s.
+
+Release run: ``make signoff`` (S38)
+-----------------------------------
+
+From a clean clone of the release commit 623a074, with ``build/`` a link to
+an empty cache folder and an empty ``HOME``, ``make signoff THREADS=8`` as
+one command rebuilt all seven layouts and signed off all five levels in 95
+min 12 s, exit 0 (CI ran beside it for its first 18 minutes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Level
+     - Checks
+     - Final DEF
+   * - ``kinghorn_rte`` (r25)
+     - 29, PASS
+     - ``bf0239f5...``, as before
+   * - ``kinghorn_rte_eco1`` (eco3 on E3)
+     - 31, PASS
+     - ``1dbd85cc...``, as S32's; E3 ``95a6c36c...`` as before
+   * - ``kinghorn_rte_1ghz`` (G1-H)
+     - 30, PASS
+     - ``3fd3da33...``, as before
+   * - ``kinghorn_rte_1ghz_eco2`` (eco3 on release 1.3's layout)
+     - 31, PASS
+     - ``2707b96c...``, as S33's; release 1.3's ``b4b285e0...`` as before
+   * - ``kinghorn_rte_b6`` (B7)
+     - 30, PASS
+     - ``d2692454...``; S37 signed off ``1f630547...`` (above)
+
+``record`` passed on each level (within S13, S32, S17, S33 and S37). Every
+own check, the walker's catch-up runs and each level's hand-off views passed
+(largest differences 0.80, 0.80, 0.85, 0.84 and 0.98 ps). On B7: setup
++39.6 ps SS, +192.8 TT, +272.4 FF; hold +7.9 ps FF; drop 1.63% VDD, 1.29%
+VSS; 41.07 mW.
+
+Release bars: ``signoff run --release`` (S39)
+---------------------------------------------
+
+On the same clone, one level at a time, each with its own ``--out``:
+SIGNOFF PASS with nothing open on every level: ``kinghorn_rte`` 29 checks
+(9 min 10 s), ``kinghorn_rte_eco1`` 31 (12 min 56 s), ``kinghorn_rte_1ghz``
+30 (8 min 2 s), ``kinghorn_rte_1ghz_eco2`` 31 (11 min 5 s) and
+``kinghorn_rte_b6`` 30 (10 min 29 s).
+
+Open, and noticed
+-----------------
+
+- The acknowledge's part of the mend is told apart by no bench run; it
+  guards a retake while the fabric is still reading the answer, a
+  metastable window that simulation cannot show.
+- The floor limit's zero-margin corner is derived, not run; writes cut by a
+  core reset are not in the new case; the new cases run at eight and six
+  banks, not in the seven-bank run, whose RTL is the same.
+- The router's incremental repairs move a few untouched nets on V5 and M6,
+  so the ECO levels hold V6 to M9 only.
+- B7 routes differently in the working checkout and in a clean clone of the
+  same commit; the cause was not found.
+- The statement that a part may run on any slower core clock up to 4.0 ns
+  rests on the settle count's derivation; no bench run of this project
+  takes a core clock slower than 1.12 ns.

@@ -187,8 +187,10 @@ S30 and S31, the part's bench and the own checks on that layout
 ### Release 1.5 (the held answer and the floor limit, on every level that ships)
 
 Figures come from the recording runs S32 (`kinghorn_rte_eco1`, release
-1.5's ECO on E3), S33 (`kinghorn_rte_1ghz_eco2`, on release 1.3's layout)
-and S37 (`kinghorn_rte_b6`, layout B7), the bench of each level, and the own
+1.5's ECO on E3) and S33 (`kinghorn_rte_1ghz_eco2`, on release 1.3's
+layout), from the release run S38 for the six-bank part (layout B7 as a
+clean clone of commit 623a074 builds it; S37 signed off the working
+checkout's build, see the open items), the bench of each level, and the own
 checks on those layouts (`runs/release_1.5.rst`). Every target of the
 earlier tables was checked again; the rows below are those that moved or
 are the change's own.
@@ -197,15 +199,16 @@ are the change's own.
 |---|---|---|---|---|---|
 | Read cut by a core reset | ERROR, or OKAY with the value from before the reset; ERROR at an unmapped address | every cut read so: 31 OKAY and 29 ERROR of 60 mapped reads, all 60 unmapped ERROR | 24 OKAY, 36 ERROR; unmapped ERROR | 31 OKAY, 29 ERROR; unmapped ERROR | bench `test=core_reset`; sign-off `faults` (the reset of the answer planted back) |
 | Timer kept by a lowered floor | fires at its cascade, late by at most the old floor less the new one | both cases time out at the cascade's walk (within 35 us of its tick; the walker held to a lag of 32 us, and for 16 us) | as at 1.12 ns | as at 1.12 ns | bench `test=wheel`; sign-off `faults` (the limit planted out) |
-| Core clock, functional | 1.12 ns (1.00 ns for the grade) at SS | setup +76.4 ps (SS, the floor register from the write data), +234.2 (TT), +301.3 (FF) | +9.3 ps (SS, the ACK input, as before), +129.8 (TT), +192.2 (FF) | +38.5 ps (SS, the ACK input), +192.4 (TT), +272.1 (FF); B4 read +55.4 at SS | sign-off `slack` |
-| Hold | every corner | +4.5 ps (FF), +18.5 (TT), +32.6 (SS) | +7.1 ps (FF), +16.4 (TT), +27.7 (SS) | +8.1 ps (FF), +20.2 (TT), +33.9 (SS) | sign-off `slack` |
+| Core clock, functional | 1.12 ns (1.00 ns for the grade) at SS | setup +76.4 ps (SS, the floor register from the write data), +234.2 (TT), +301.3 (FF) | +9.3 ps (SS, the ACK input, as before), +129.8 (TT), +192.2 (FF) | +39.6 ps (SS, the ACK input), +192.8 (TT), +272.4 (FF); B4 read +55.4 at SS | sign-off `slack` |
+| Hold | every corner | +4.5 ps (FF), +18.5 (TT), +32.6 (SS) | +7.1 ps (FF), +16.4 (TT), +27.7 (SS) | +7.9 ps (FF), +20.5 (TT), +34.6 (SS) | sign-off `slack` |
+| Scan shift | 100 MHz | setup +76.4 ps (SS, the floor path, which the shift constraints bound as the functional ones; +99.2 in S14), 8 chains shift | +40.1 ps (the `TIME_INC` paths; +48.6 in S20), 8 chains | +130.0 ps, 8 chains | sign-off `slack` (shift); `make scan-sim` |
 | Static IR drop | within 2.2% per rail, the block grid's share of the 3% limit | 2.11% VDD, 1.58% VSS | 2.10% VDD, 1.95% VSS | 1.63% VDD, 1.29% VSS | sign-off `ir` |
 | Power | reported | 58.79 mW | 60.63 mW | 41.07 mW | sign-off `power` |
 | The change in the layout | goals from the changes' scripts | 188 cells added (9 of release 1.1, 179 of 1.5), none removed or moved; 350 nets rerouted (at most 386); placement, clock tree, ports, pins and V6 to M9 as in release 1.0 | 179 cells added, none removed, moved or resized; 374 nets rerouted (at most 392); placement, clock tree, ports, pins and V6 to M9 as in release 1.2 | a new run with B4's settings, the layer fit and two stage margins renewed; outline and die area as frozen | sign-off `frozen`, `goals` |
 | Equivalence | layout netlist equal to the mended RTL | proved (sign-off `equiv`, `rtl`; own proof with a checked certificate) | proved | proved | sign-off `equiv`, `rtl`; `make lec` |
 | Verification | bench, coverage and mutant bars; planted faults caught | 12 runs; 99.7% lines, 98.9% branches; 29 of 30 and 20 of 20 mutants; 4 of 4 faults | 12 runs and `test=time_base`; 99.7%, 98.9%; 29 of 30, 20 of 20; 4 of 4 | 12 runs; 99.7%, 99.2%; 29 of 30, 20 of 20; 2 of 2; the catch-up runs of `make walker-lag` pass | sign-off `bench`, `coverage`, `mutants`, `faults` |
-| Skew, SLVT, idle power, hold cells | as before | 33.4 / 21.6 / 17.9 ps; 2.8%; 10.85% TT; 1,495 | 46.2 / 33.7 / 30.0 ps; 12.2%; 13.22% TT; 1,295 | 24.5 / 20.7 / 19.7 ps; 6.2%; 14.50% TT (16.81% SS, reported only); 1,437 | `make check-clock`, `check-cells`, `power-ratio`, `check-hold-cells` |
-| Hand-off views | read as the chip reads them | largest difference 0.80 ps | 0.84 ps | 1.00 ps | `make check-handoff` |
+| Skew, SLVT, idle power, hold cells | as before | 33.4 / 21.6 / 17.9 ps; 2.8%; 10.85% TT; 1,495 | 46.2 / 33.7 / 30.0 ps; 12.2%; 13.22% TT; 1,295 | 23.6 / 19.4 / 18.6 ps; 6.2%; 14.49% TT (16.79% SS, reported only); 1,437 | `make check-clock`, `check-cells`, `power-ratio`, `check-hold-cells` |
+| Hand-off views | read as the chip reads them | largest difference 0.80 ps | 0.84 ps | 0.98 ps | `make check-handoff` |
 | DRC, LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
 
 ## Status
@@ -255,11 +258,12 @@ Its RTL and bench are release 1.1's patched copies with
 after them (`runs/release_1.3.rst`, `runs/release_1.5.rst`, `doc/flow.rst`,
 Metal-only and Functional ECOs).
 
-The six-bank part `kinghorn_rte_b6` gives **SIGNOFF PASS** (29 checks passed;
-frozen, antenna, rebuilt, levels and record not applicable, record writing
-its rows) on layout B7, release 1.5's new run of the part, in its recording
-run S37, with `faults`, the bench's walker catch-up in random order, id
-order and grouped by bank, and the die area within the locked 31,732 to
+The six-bank part `kinghorn_rte_b6` gives **SIGNOFF PASS** on layout B7,
+release 1.5's new run of the part: 30 checks in the release run S38 (frozen,
+antenna, rebuilt and levels not applicable) on B7 as a clean clone builds it,
+and 29 in its recording run S37 on the working checkout's build, with
+`faults`, the bench's walker catch-up in random order, id order and grouped
+by bank, and the die area within the locked 31,732 to
 31,733 um2 (B4, release 1.4's layout, signed off in S29). Its RTL and bench
 are release 1.1's with the part's bench patch and `eco/answer_floor.patch`,
 renamed with the prefix `kinghorn_rte_b6_` and set to six banks by make; it
@@ -268,9 +272,11 @@ has its own outline, central-band floorplan, spares, clock model and margins
 `runs/release_1.4.rst`, `runs/release_1.5.rst`).
 
 Release 1.5 was signed off at every level with the static drop held to the
-block grid's 2.2% share of the 3% limit: the three levels above in S32, S33 and
-S37, release 1.0's r25 in S35 and release 1.2's G1-H in S36, each SIGNOFF
-PASS (S34, on B6, passed too; that layout was not kept). Nothing stands in `tb/pending` or `signoff/pending`.
+block grid's 2.2% share of the 3% limit: the three levels above in S32, S33
+and S37, release 1.0's r25 in S35 and release 1.2's G1-H in S36, each
+SIGNOFF PASS (S34, on B6, passed too; that layout was not kept), and all five
+again from a clean clone of the release commit in S38 and S39. Nothing
+stands in `tb/pending` or `signoff/pending`.
 
 Closed:
 
@@ -368,9 +374,15 @@ Open, and noticed:
   fit by 0.3 points on M7; B6, with the fit renewed, signed off at +8.5 ps
   setup (S34) but failed the stage-margin check at placement and after the
   tree; B7, with those margins by the rule, passes both and signs off at
-  +38.5 ps (S37). A comment added to the part's setup file changed B7's
-  result (+39.6 ps in a first build): the flow follows the file's text,
-  though each text rebuilds byte for byte.
+  +39.6 ps setup (S38, a clean clone of the release commit).
+- Release 1.5: the detailed router, given the same database, scripts and
+  thread count, routes B7 differently in the working checkout and in a clean
+  clone (2,640 against 2,474 violations after its first iteration; final
+  DEF MD5 `1f630547...` against `d2692454...`); each checkout repeats its
+  own result, and the other six layouts rebuild byte for byte. The cause was
+  not found. S37 (`--record`, +38.5 ps, +8.1 ps) signed off the working
+  checkout's B7; the clean clone's passed in S38 and S39 with `record`
+  within S37's figures, and is the release's.
 - Release 1.5: releases 1.0 and 1.2 keep both faults; their layouts are the
   starts of the shipping levels, and their sign-off configurations say so
   in the crossing's reason.
@@ -533,10 +545,10 @@ Open, and noticed:
   reads 40.97 mW and 1.88% where S26 read 45.3 mW and 2.06% on the same
   layout; the figures depend on the run's length, not on the layout, and the
   README quotes S29's.
-- Six-bank part: setup at SS is +38.5 ps on B7 (+55.4 ps on B4), on the ACK
+- Six-bank part: setup at SS is +39.6 ps on B7 (+55.4 ps on B4), on the ACK
   input across the west columns; the tree's mean insertion is 355.6 ps at
   SS, 28 ps over r25's, from a root on the south edge. Its idle power ratio
-  is 14.50% of full load at typical, within the 15% limit by 0.5 points
+  is 14.49% of full load at typical, within the 15% limit by 0.5 points
   (11.96% on B4); the placement and tree setup margins were measured again
   on B6, and the others stay as measured on B2, which pass the rule's check.
 - Six-bank part: the first placement was judged from the global router's
@@ -635,6 +647,29 @@ change only documents and records. The targets table of release 1.4 shows
 S29 and the own checks on B4. Signed off: everything in that table that
 names a sign-off check; the own checks stand beside it, and the open items
 above stay listed.
+
+### Release 1.5: commit 623a074
+
+Release 1.5 is commit 623a074, which mends the read cut by a core reset and
+the timer kept by a lowered floor at every level that ships, and holds every
+level's static drop to the block grid's 2.2% share (`runs/release_1.5.rst`):
+release 1.5's ECO on E3 (`kinghorn_rte_eco1`) and on release 1.3's layout
+(`kinghorn_rte_1ghz_eco2`), and the six-bank part on B7. From a clean clone
+of that commit, `make signoff` as one command rebuilt all seven layouts
+(r25, E3 and its ECO, G1-H, release 1.3's layout and its ECO, B7) and gave
+SIGNOFF PASS on each of the five levels (29, 31, 30, 31 and 30 checks,
+`record` within S13, S32, S17, S33 and S37), with every own check, the
+walker's catch-up runs and each level's hand-off views passing, in 95
+minutes (S38, exit 0). Six final DEFs equal the working checkout's byte for
+byte (r25 `bf0239f5...`, E3 `95a6c36c...`, its ECO `1dbd85cc...`, G1-H
+`3fd3da33...`, release 1.3's layout `b4b285e0...`, its ECO `2707b96c...`);
+B7 is `d2692454...`, routed differently from the working checkout's
+`1f630547...` that S37 signed off (see the open items). `signoff run
+--release` then gave SIGNOFF PASS with nothing open on each level (S39).
+Later commits change only documents and records. The targets table of
+release 1.5 shows S32, S33, S38 and the own checks on those layouts. Signed
+off: everything in that table that names a sign-off check; the own checks
+stand beside it, and the open items above stay listed.
 
 ## Building and testing
 
